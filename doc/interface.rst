@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------
+.. interface.rst  Bukavu-RXE ports, registers and behaviour
+.. ---------------------------------------------------------------
+
 =====================================
 Bukavu-RXE interface specification
 =====================================
@@ -27,6 +31,7 @@ Name               Value    Meaning
 ``CONTEXTS``       8        stream contexts per engine
 ``ENGINES``        4        engines in the block
 ``DEPTH``          256      history bytes per context, 8 x floor(256/CONTEXTS)
+``BEATS``          3        input buffer slots per context in an engine
 ``SCAN_CHAINS``    8        top-level scan chains
 =================  =======  =============================================
 
@@ -98,7 +103,8 @@ below ``CONTEXTS``. With ``CONTEXTS`` at 8 the valid flow IDs are 0 to 31.
 -------------------
 
 A packet with an invalid flow ID is dropped whole and counted once in the
-``drops`` counter of the engine named by bits 1:0 of its flow ID.
+``drops`` counter of the engine named by bits 1:0 of its flow ID, and in
+no other counter, whatever its keep pattern.
 
 A beat whose ``in_tkeep`` is not packed from byte 0 is a keep error. That
 beat and every later beat up to and including ``in_tlast`` are dropped.
@@ -119,9 +125,9 @@ arrival order, because the distributor skips a packet whose context has
 no input buffer credit.
 
 Each engine scans one byte per cycle when it has bytes. The block holds
-3.6 GB/s (4 bytes per cycle at 900 MHz) on match-free traffic when the
-four engines receive equal byte totals, within the 4 KB of staging that
-each engine has. Traffic that sends more bytes to one engine than to the
+3.6 GB/s (4 bytes per cycle at 900 MHz) on match-free traffic of packets
+of 64 bytes or more when the four engines receive equal byte totals,
+within the 4 KB of staging that each engine has. Traffic that sends more bytes to one engine than to the
 others fills that engine's staging, ``in_tready`` then falls for every
 flow, and the rate drops to what the busiest engine scans.
 
@@ -191,10 +197,10 @@ reset or clear of its context, and wrap at 2^32.
 5.1 Access
 ----------
 
-The register file is on ``apb_pclk``. Every transfer has at least one
-wait state. Reads and writes of the registers below complete in the
-access phase's first cycle, except ``LOAD_GO`` and ``SNAPSHOT``, whose
-write waits for the core clock domain (section 5.4). An address that the
+The register file is on ``apb_pclk``. A master must wait for
+``apb_pready`` on every transfer. Writes to ``LOAD_GO`` and ``SNAPSHOT``
+wait for the core clock domain (section 5.4), and every other transfer
+completes within two cycles of its access phase. An address that the
 map does not list, a write to a read-only register and a read of a
 write-only register complete with ``apb_pslverr`` high, read zero and
 change nothing. ``apb_pready`` is low while ``apb_presetn`` is low.
@@ -217,7 +223,7 @@ Address       Name           Access  Reset         Function
 0x020         ``LOAD_ADDR``  RW      0x00000000    load word kind and address
 0x024         ``LOAD_GO``    WO      --            sends the load word
 0x030         ``SNAPSHOT``   WO      --            copies every counter
-0x100-0x19C   ``COUNT``      RO      0x00000000    counter snapshots
+0x100-0x17C   ``COUNT``      RO      0x00000000    counter snapshots
 ============  =============  ======  ============  ==========================
 
 ``CTRL`` fields:
@@ -261,7 +267,8 @@ Bits     Field     Meaning
 of 6 and 7 read zero without error. The counters
 run on the core clock, count every event, wrap at 2^32 and are cleared
 by the core reset. The snapshot registers are cleared by the core reset
-too.
+too, and a ``COUNT`` read while ``STATUS.core_reset`` is 1 returns an
+undefined value.
 
 5.3 Table loads
 ---------------
@@ -334,14 +341,16 @@ as a start candidate, and the last candidate is the reported ``start``.
 The walk stops after an entry with ``dead`` set, or after the oldest byte
 held.
 
-The history holds the newest ``DEPTH`` bytes of the context's stream,
-so the oldest byte held is at offset ``max(0, end + 1 - DEPTH)``. The
-flags are set as follows.
+Let ``n`` be the number of bytes of the context's stream up to and
+including byte ``end`` since the context was last cleared, counted
+without wrap and saturating above ``DEPTH``. The history holds the newest
+``min(n, DEPTH)`` of them, and the walk consumes at most that many bytes.
+The flags are set as follows.
 
 * ``found`` is 1 when some entry had ``accept`` set.
 * ``truncated`` is 1 when the walk stopped at the oldest byte held with
   ``dead`` clear on its last entry, and the stream had bytes before that
-  byte (``end + 1 > DEPTH``).
+  byte (``n > DEPTH``).
 * When ``found`` is 0, ``start`` is the offset of the oldest byte that the
   walk consumed.
 
@@ -387,7 +396,8 @@ A configuration word (``kind`` 3) has these addresses:
             bits ``4 * (v % 32) + 3`` to ``4 * (v % 32)``
 8           bits 7:0 forward start state, 15:8 anchored start state,
             23:16 reverse start state, 24 capture enable
-9           context clear: bit ``c`` of bits 15:0 clears context ``c``
+9           context clear: bit ``c`` of bits 15:0 clears context ``c`` of
+            every engine
 ==========  ===================================================================
 
 The core reset clears the class map (every byte in class 0), the start
@@ -502,7 +512,9 @@ credits for every context.
 
 The engine sends record words with ``match_valid`` only in cycles that
 follow a cycle in which its registered copy of ``match_ready`` was high.
-The hub must therefore accept every word sent, and it lowers
-``match_ready`` while it has fewer than four free entries for the engine.
+The hub must accept every word sent. Its receive buffer for each engine
+therefore holds every word that can arrive after it lowers
+``match_ready``, which is one word for each register on the round trip
+between the hub's buffer and the engine's output register.
 The engine fills bits 57:56 of the header with zero, and the hub
 replaces them with the engine number.
