@@ -433,7 +433,9 @@ synchronizer on ``apb_pclk``. It must be held low for at least 4
 
 An APB reset alone clears the registers of section 5 to their reset
 values, so ``CTRL.pause`` becomes 0 and the core resumes sending data.
-The core domain, the counters and the tables are not affected. A load
+The core domain, the counters, their ``COUNT`` snapshots and the tables
+are not affected. Staging accepts beats while ``pause`` is set, until it
+is full. A load
 word or snapshot already accepted by the core domain completes there.
 ``apb_pready`` is low while ``apb_presetn`` is low.
 

@@ -1,0 +1,608 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------
+# gen_cases.py  Generates the top and engine test vectors
+# ---------------------------------------------------------------
+import argparse
+import os
+import random
+import sys
+
+# Keep the checkout free of bytecode caches
+sys.dont_write_bytecode = True
+
+import engine as engine_model
+import selfcheck
+import stimulus
+import tables
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+CASES = os.path.join(ROOT, "tests", "cases")
+DEPTH = engine_model.DEPTH
+
+# ---------------------------------------------------------------
+# Pattern sets
+# ---------------------------------------------------------------
+
+QUIET = ["evil\\xff", "x[0-9]+\\xff"]
+DENSE = ["(a|ab)(bcd|c)", "x[e-w]*y", "[0-9][0-9]"]
+TAGGED = ["k([0-9]+)=([a-j]+);", "m([0-9]+)"]
+BURST = ["k([0-9]+)=([a-z]+);", "[0-9][0-9]"]
+BEFORE = ["=([0-9]+);", "x([e-w]+)y"]
+AFTER = ["y[e-w]*x", ";[0-9]+="]
+SHORT = ["abc", "z[0-9]"]
+PARKED = ["abc", "x([e-w]+)y"]
+ORDER = ["abc", "<[d-w]+>"]
+BASIC = ["k([0-9]+)=([a-z]+);", "abc"]
+HISTORY = ["[e-w]*abc", "<([a-w]+)>"]
+ORDER_TAGGED = ["abc", "<([d-w]+)>"]
+
+# Fragments that the self-check builds its streams from
+SAMPLES = [
+    (QUIET, [b"evil\xff", b"x12\xff", b"evil", b"x0"]),
+    (DENSE, [b"xabcdx", b"12", b"xefgy", b"ab", b"c"]),
+    (TAGGED, [b"k12=abc;", b"k7=j;", b"m5", b"m123", b"k=a;"]),
+    (BURST, [b"k12=ab;", b"123", b"k="]),
+    (BEFORE, [b"=12;", b"xefgy", b"=;", b"xy"]),
+    (AFTER, [b"yfx", b";9=", b"yx"]),
+    (SHORT, [b"abc", b"z1", b"ab", b"c"]),
+    (PARKED, [b"abc", b"xefy", b"xy"]),
+    (ORDER, [b"abc", b"<def>", b"<>"]),
+    (BASIC, [b"k12=abc;", b"abc", b"k5=z;"]),
+    (HISTORY, [b"efgabc", b"<abc>", b"<>"]),
+    (ORDER_TAGGED, [b"abc", b"<def>", b"<>"]),
+]
+
+FILLER = b"efghijklmnopqrstuvw"
+QUIET_BYTES = bytes(range(0xFF))
+
+
+def flow(engine, context):
+    return (context << 2) | engine
+
+
+def pick(rng, count, alphabet):
+    return bytes(rng.choice(alphabet) for _ in range(count))
+
+
+def split(rng, length, low=1, high=16):
+    sizes = []
+    while length:
+        size = min(length, rng.randint(low, high))
+        sizes.append(size)
+        length -= size
+    return sizes
+
+
+def quiet_payload(rng, length):
+    """Match-free bytes for QUIET that still walk the forward automaton."""
+    payload = bytearray()
+    while len(payload) < length:
+        if rng.random() < 0.05:
+            payload += rng.choice((b"evil", b"evi", b"x12", b"x0", b"ev"))
+        else:
+            payload += pick(rng, 8, QUIET_BYTES)
+    return bytes(payload[:length])
+
+
+def long_match(rng, length, first=b"x", last=b"y", alphabet=FILLER):
+    return first + pick(rng, length - 2, alphabet) + last
+
+
+# ---------------------------------------------------------------
+# Top-level runs
+# ---------------------------------------------------------------
+
+def rotate(stim, rng, per_engine, sizes):
+    """Equal byte totals per engine in each round, engines in turn."""
+    sent = 0
+    while sent < per_engine:
+        size = sizes()
+        for engine in range(4):
+            stim.packet(flow(engine, rng.randrange(8)), quiet_payload(rng, size))
+        sent += size
+
+
+def top_workload(rng):
+    stim = stimulus.TopStim(rng)
+    stim.load(tables.Tables(QUIET))
+
+    def sizes():
+        return rng.randint(64, 1518)
+
+    rotate(stim, rng, 6000, sizes)
+    stim.measure_start()
+    rotate(stim, rng, 13500, sizes)
+    stim.measure_stop("scan_mbytes_per_s", 3600)
+    return stim, [QUIET]
+
+
+def top_random_order(rng):
+    stim = stimulus.TopStim(rng)
+    stim.load(tables.Tables(QUIET))
+
+    # Random engine per packet
+    def random_packets(total):
+        sent = 0
+        while sent < total:
+            size = rng.randint(64, 1518)
+            stim.packet(flow(rng.randrange(4), rng.randrange(8)), quiet_payload(rng, size))
+            sent += size
+
+    random_packets(10000)
+    stim.measure_start()
+    random_packets(12000)
+    stim.measure_stop("random_order_mbytes_per_s")
+
+    # Engine 0 takes 1,518-byte packets, the others 64
+    def unbalanced(rounds):
+        for _ in range(rounds):
+            stim.packet(flow(0, rng.randrange(8)), quiet_payload(rng, 1518))
+            for engine in (1, 2, 3):
+                stim.packet(flow(engine, rng.randrange(8)), quiet_payload(rng, 64))
+
+    unbalanced(3)
+    stim.measure_start()
+    unbalanced(3)
+    stim.measure_stop("unbalanced_mbytes_per_s")
+    return stim, [QUIET]
+
+
+def top_short_packets(rng):
+    stim = stimulus.TopStim(rng)
+    stim.load(tables.Tables(QUIET))
+    flows = [flow(engine, (3 * engine) % 8) for engine in range(4)]
+
+    def rounds(count):
+        for _ in range(count):
+            for number in flows:
+                stim.packet(number, quiet_payload(rng, 65))
+
+    rounds(70)
+    stim.measure_start()
+    rounds(95)
+    stim.measure_stop("short_packet_mbytes_per_s", 3600)
+    return stim, [QUIET]
+
+
+def digit_streams(stim, rng, flows, total, letters=b"abcdxy"):
+    """Digit runs cut into small packets of random beat sizes, flows interleaved."""
+    for _ in range(total):
+        number = rng.choice(flows)
+        payload = bytearray()
+        for _ in range(rng.randint(1, 40)):
+            payload += bytes([rng.choice(b"0123456789")]) if rng.random() < 0.85 \
+                else bytes([rng.choice(letters)])
+        stim.packet(number, bytes(payload), split(rng, len(payload)))
+
+
+def long_matches(stim, rng, number, lengths, gap=b"zz"):
+    """Matches of the given lengths on one flow, sent in 64-byte packets."""
+    payload = b"zzzzzzzzzzzzzzzzzzzz"
+    for length in lengths:
+        payload += long_match(rng, length) + gap
+    for start in range(0, len(payload), 64):
+        chunk = payload[start:start + 64]
+        stim.packet(number, chunk, split(rng, len(chunk), 4, 16))
+
+
+def top_dense(rng):
+    stim = stimulus.TopStim(rng)
+    stim.load(tables.Tables(DENSE))
+
+    # Matches in the first bytes of a stream
+    stim.packet(flow(1, 0), b"12")
+    stim.packet(flow(2, 5), b"xabcdx")
+
+    # Dense matches across packet boundaries
+    digit_streams(stim, rng, [flow(0, 1), flow(1, 2), flow(2, 3), flow(3, 4), flow(0, 6)], 60)
+
+    # DEPTH-1, DEPTH and DEPTH+1 bytes after earlier bytes, and from offset 0
+    long_matches(stim, rng, flow(3, 7), (DEPTH - 1, DEPTH, DEPTH + 1))
+    stim.packet(flow(0, 2), long_match(rng, DEPTH), split(rng, DEPTH, 8, 16))
+    stim.packet(flow(1, 3), long_match(rng, DEPTH + 1), split(rng, DEPTH + 1, 8, 16))
+
+    # One-pass captures, tags checked
+    stim.settle()
+    stim.load(tables.Tables(TAGGED), clear=range(8))
+    tokens = [b"k12=abc;", b"k7=j;", b"m5", b"m123", b"k123=hij;m4"]
+    for _ in range(40):
+        number = flow(rng.randrange(4), rng.randrange(8))
+        payload = b"".join(rng.choice(tokens) + pick(rng, rng.randint(0, 3), b"09=;q")
+                           for _ in range(rng.randint(1, 4)))
+        stim.packet(number, payload, split(rng, len(payload)))
+    for length in (5, 100, 301):
+        payload = b"k" + pick(rng, length - 5, b"0123456789") + b"=ab;"
+        stim.packet(flow(2, 6), payload, split(rng, len(payload), 8, 16))
+    return stim, [DENSE, TAGGED]
+
+
+def top_backpressure(rng):
+    stim = stimulus.TopStim(rng)
+    stim.load(tables.Tables(BURST))
+    flows = [flow(engine, context) for engine in range(4) for context in (0, 5)]
+
+    stim.ready_mode(1)
+    digit_streams(stim, rng, flows, 24, b"k=ab;")
+    stim.drain()
+
+    stim.ready_mode(2)
+    digit_streams(stim, rng, flows, 6, b"k=ab;")
+    stim.drain()
+
+    # Result port held off, then released
+    stim.ready_mode(3)
+    digit_streams(stim, rng, flows, 5, b"k=ab;")
+    stim.idle(1500)
+    stim.ready_mode(0)
+    stim.drain()
+    return stim, [BURST]
+
+
+def top_tables(rng):
+    stim = stimulus.TopStim(rng)
+    first = tables.Tables(BEFORE)
+    stim.load(first)
+    tokens = [b"=12;", b"xefgy", b"=7;", b"xhhhhhhy", b";9=", b"yfx"]
+
+    def traffic(count):
+        for _ in range(count):
+            payload = b"".join(rng.choice(tokens) for _ in range(rng.randint(1, 3)))
+            stim.packet(flow(rng.randrange(4), rng.randrange(8)), payload, split(rng, len(payload)))
+
+    # Load requests during traffic must fail and change nothing
+    traffic(10)
+    stim.apb_write(0x010, 0xFFFFFFFF)
+    stim.apb_write(0x014, 0xFFFFFFFF)
+    stim.apb_write(0x020, (tables.KIND_TABLE << 16) | (tables.BANK_FORWARD << 8))
+    stim.apb_write(0x024, 0, error=1)
+    traffic(10)
+    stim.apb_write(0x020, (tables.KIND_CONFIG << 16) | 0)
+    stim.apb_write(0x024, 0, error=1)
+    traffic(10)
+
+    # Match in flight when the pause arrives
+    number = flow(1, 4)
+    payload = long_match(rng, 230)
+    stim.settle()
+    stim.packet(number, payload[:-32])
+    stim.settle()
+    stim.packet(number, payload[-32:])
+    stim.idle(64)
+    stim.pause()
+
+    # Register checks while paused and idle
+    stim.apb_read(0x008, mask=0x7)
+    stim.apb_read(0x010)
+    stim.apb_read(0x020)
+    stim.apb_write(0x020, 1 << 16)
+    stim.apb_write(0x024, 0, error=1)
+    stim.apb_write(0x020, (tables.KIND_CONFIG << 16) | 10)
+    stim.apb_write(0x024, 0, error=1)
+    stim.apb_write(0x000, 0, error=1)
+    stim.apb_write(0x040, 0, error=1)
+    stim.apb_read(0x040, error=1)
+    stim.apb_read(0x024, error=1)
+    stim.apb_read(0x030, error=1)
+    stim.apb_read(0x118, error=0)
+
+    # New tables, every context cleared, then resume
+    stim.load(tables.Tables(AFTER), clear=range(8))
+    traffic(20)
+    stim.packet(number, b";5=" + long_match(rng, 40, b"y", b"x"))
+    return stim, [BEFORE, AFTER]
+
+
+def top_errors(rng):
+    stim = stimulus.TopStim(rng)
+    stim.load(tables.Tables(SHORT))
+    letters = b"defghijklmnopqrstuvwxy"
+
+    # Invalid flow IDs on consecutive beats
+    for _ in range(48):
+        user = rng.choice((rng.randrange(0x20, 0x40), rng.randrange(0x40, 0x100)))
+        stim.packet(user, b"abcz1" + pick(rng, rng.randint(0, 11), letters))
+    stim.packet(0xE1, b"abc" * 10, [16, 14], later_user=lambda index: flow(1, 1))
+    for engine in range(4):
+        stim.packet(flow(engine, 2), b"abcz9" + pick(rng, 20, letters))
+    stim.settle()
+    stim.read_counters()
+
+    # Bad keep on the first, middle and last beat of packets of 1, 20 and 600 beats
+    bad_keeps = [0xFF00, 0x0002, 0xFFFE, 0x8000, 0x0F0F, 0x7FFE, 0x00F0]
+    cases = [(1, 0), (20, 0), (20, 10), (20, 19), (600, 0), (600, 300), (600, 599)]
+    for index, (beats, bad) in enumerate(cases):
+        number = flow(index % 3 + 1, index % 8)
+        stim.packet(number, b"ab" + pick(rng, 10, letters) + b"ab")
+        chunks = [pick(rng, 16, letters) for _ in range(beats)]
+        for position in (2, beats // 2 - 1, beats - 2):
+            if 0 <= position < bad:
+                chunks[position] = chunks[position][:8] + b"abc" + chunks[position][11:]
+        stim.bad_packet(number, chunks, bad, bad_keeps[index])
+        stim.packet(number, b"c" + pick(rng, 6, letters) + b"abcz5")
+
+    # Keep error right after "ab", next packet starts with "c"
+    number = flow(0, 3)
+    stim.packet(number, pick(rng, 30, letters))
+    stim.bad_packet(number, [pick(rng, 16, letters), pick(rng, 14, letters) + b"ab",
+                             b"c" * 16, pick(rng, 16, letters)], 2, 0xFF00)
+    stim.packet(number, b"c" + pick(rng, 20, letters) + b"abc")
+
+    # Empty beats and empty packets on one flow
+    def other_user(index):
+        return 0xC0 | index
+
+    number = flow(2, 5)
+    stim.packet(number, b"", [0])
+    stim.packet(number, b"", [0, 0, 0], later_user=other_user)
+    stim.packet(number, b"abc", [0, 2, 0, 0, 1, 0], later_user=other_user)
+    stim.packet(number, b"", [0])
+    stim.packet(number, b"xz7ab", [0, 5])
+    stim.packet(number, b"c", [1])
+
+    stim.settle()
+    stim.read_counters()
+    return stim, [SHORT]
+
+
+def top_core_reset(rng):
+    stim = stimulus.TopStim(rng)
+    compiled = tables.Tables(PARKED)
+    stim.load(compiled)
+    tokens = [b"abc", b"xefy", b"qq", b"xghijy"]
+
+    def traffic(count, flows):
+        for _ in range(count):
+            payload = b"".join(rng.choice(tokens) for _ in range(rng.randint(1, 4)))
+            stim.packet(rng.choice(flows), payload, split(rng, len(payload)))
+
+    everyone = [flow(engine, context) for engine in range(4) for context in range(8)]
+    traffic(20, everyone)
+
+    # Park a context on a long match, then reset in mid-traffic
+    number = flow(1, 3)
+    payload = long_match(rng, 240)
+    stim.settle()
+    stim.packet(number, payload[:-16])
+    stim.settle()
+    stim.packet(number, payload[-16:])
+    traffic(6, [n for n in everyone if n != number])
+    stim.idle(40)
+    stim.apb_write(0x004, 1)
+    stim.core_reset(37, 300)
+
+    # A beat of the parked flow in the first cycle after the reset
+    stim.packet(number, b"qabcq")
+    stim.apb_read(0x000)
+    stim.wait_idle()
+    stim.apb_read(0x008, mask=0x7)
+    stim.apb_read(0x100 + 0x20 * 1)
+    stim.load(compiled)
+    traffic(20, everyone)
+    stim.settle()
+    stim.read_counters()
+
+    # Second reset while idle, at the minimum length, then reload
+    stim.core_reset(37, 800)
+    stim.load(compiled)
+    traffic(10, everyone)
+    return stim, [PARKED]
+
+
+def top_apb_reset(rng):
+    stim = stimulus.TopStim(rng)
+    stim.load(tables.Tables(SHORT))
+    tokens = [b"abc", b"z1", b"qq", b"ab", b"c"]
+    everyone = [flow(engine, context) for engine in range(4) for context in range(8)]
+
+    def traffic(count):
+        for _ in range(count):
+            payload = b"".join(rng.choice(tokens) for _ in range(rng.randint(1, 5)))
+            stim.packet(rng.choice(everyone), payload, split(rng, len(payload)))
+
+    # Reset alone in mid-traffic, access in the first cycle after
+    traffic(15)
+    stim.apb_reset(4)
+    stim.apb_read(0x000)
+    traffic(15)
+
+    # Reset clears the pause and the load registers
+    stim.settle()
+    stim.apb_write(0x014, 0x12345678)
+    stim.apb_write(0x004, 1)
+    traffic(8)
+    stim.apb_read(0x004)
+    stim.apb_read(0x014)
+    stim.apb_reset(4)
+    stim.apb_read(0x004)
+    stim.apb_read(0x014)
+    stim.apb_write(0x024, 0, error=1)
+    traffic(10)
+    stim.settle()
+    stim.read_counters()
+    return stim, [SHORT]
+
+
+def top_context_order(rng):
+    stim = stimulus.TopStim(rng)
+    stim.load(tables.Tables(ORDER))
+    first = flow(2, 1)
+    second = flow(2, 6)
+
+    # A, one byte of B, A, then A, A with a match across A's packets
+    stim.packet(first, b"qqqqqqqqqqqqqqab", [16])
+    stim.packet(second, b"a", [1])
+    stim.packet(first, b"cqq", [3])
+    stim.packet(first, b"qa", [2])
+    stim.packet(first, b"bc", [2])
+    stim.packet(first, b"a", [1])
+    stim.packet(first, b"b", [1])
+    stim.packet(second, b"b", [1])
+    stim.packet(first, b"c", [1])
+    stim.packet(second, b"c", [1])
+    stim.packet(first, b"abcabc", [3, 3])
+
+    # Mid-packet match, then packets of other flows in the same engine
+    number = flow(2, 3)
+    payload = pick(rng, 2, b"qz") + long_match(rng, 99, b"<", b">") + pick(rng, 1399, b"abcz<>")
+    stim.packet(number, payload)
+    for _ in range(12):
+        other = flow(rng.choice((2, 2, 2, 0, 1, 3)), rng.choice((0, 2, 4, 5, 7)))
+        chunk = pick(rng, rng.randint(16, 80), b"abcq<>ef")
+        stim.packet(other, chunk, split(rng, len(chunk)))
+
+    # Same again with a sparse source
+    stim.source_gap(25)
+    for _ in range(20):
+        number = rng.choice((first, second, flow(0, 0), flow(3, 7)))
+        chunk = pick(rng, rng.randint(1, 40), b"abcq")
+        stim.packet(number, chunk, split(rng, len(chunk)))
+    stim.source_gap(0)
+    return stim, [ORDER]
+
+
+TOP_RUNS = {
+    "workload": top_workload,
+    "random_order": top_random_order,
+    "short_packets": top_short_packets,
+    "dense": top_dense,
+    "backpressure": top_backpressure,
+    "tables": top_tables,
+    "errors": top_errors,
+    "core_reset": top_core_reset,
+    "apb_reset": top_apb_reset,
+    "context_order": top_context_order,
+}
+
+# ---------------------------------------------------------------
+# Engine runs
+# ---------------------------------------------------------------
+
+def engine_basic(rng):
+    stim = stimulus.EngineStim(rng)
+    stim.load(tables.Tables(BASIC))
+    tokens = [b"k12=abc;", b"abc", b"k5=z;", b"qq", b"ab", b"c"]
+    for _ in range(30):
+        context = rng.choice((0, 5))
+        payload = b"".join(rng.choice(tokens) for _ in range(rng.randint(1, 3)))
+        stim.data(context, payload, split(rng, len(payload)))
+    stim.ready_mode(1)
+    for _ in range(20):
+        context = rng.choice((0, 5))
+        payload = b"".join(rng.choice(tokens) for _ in range(rng.randint(1, 3)))
+        stim.data(context, payload, split(rng, len(payload)))
+    stim.ready_mode(0)
+    return stim, [BASIC]
+
+
+def engine_history(rng):
+    stim = stimulus.EngineStim(rng)
+    stim.load(tables.Tables(HISTORY))
+    letters = b"abcdefghijklmnopqrstuvw"
+
+    # Short streams from offset 0
+    stim.data(2, b"abc")
+    stim.data(3, b"efgabc")
+
+    # DEPTH-1, DEPTH and DEPTH+1 bytes after earlier bytes
+    payload = b"0" * 20
+    for length in (DEPTH - 1, DEPTH, DEPTH + 1):
+        payload += long_match(rng, length, b"<", b">", letters) + b"00"
+    stim.data(4, payload)
+
+    # DEPTH and DEPTH+1 bytes from offset 0, and 300 bytes
+    stim.data(5, long_match(rng, DEPTH, b"<", b">", letters))
+    stim.data(6, long_match(rng, DEPTH + 1, b"<", b">", letters))
+    stim.data(7, long_match(rng, 300, b"<", b">", letters))
+
+    # Letter run longer than the history before abc
+    stim.data(1, b"0" + pick(rng, 300, b"efgh") + b"abc")
+
+    # In-order clear, then a new stream on the same context
+    stim.clear(2)
+    stim.data(2, b"abcab")
+    stim.clear(2)
+    stim.data(2, b"c<ab>")
+    return stim, [HISTORY]
+
+
+def engine_order(rng):
+    stim = stimulus.EngineStim(rng)
+    stim.load(tables.Tables(ORDER_TAGGED))
+
+    # A lone match that finds the reverse pass idle
+    stim.data(1, b"qqabc")
+    stim.wait_idle()
+
+    # A, one byte of B, A, then single-byte words of A
+    stim.data(2, b"qqab")
+    stim.data(6, b"a")
+    stim.data(2, b"cq")
+    stim.data(2, b"a")
+    stim.data(2, b"b")
+    stim.data(6, b"b")
+    stim.data(2, b"c")
+    stim.data(6, b"c")
+    stim.data(2, b"abcabc", [3, 3])
+
+    # Mid-stream match on context 3, then other contexts while it is parked
+    payload = b"qq" + long_match(rng, 99, b"<", b">", b"defghijklmnopqrstuvw") + pick(rng, 1399, b"abcq<>")
+    stim.data(3, payload[:144])
+    for _ in range(10):
+        context = rng.choice((4, 5, 0))
+        chunk = pick(rng, rng.randint(8, 48), b"abcqd<>")
+        stim.data(context, chunk, split(rng, len(chunk)))
+    stim.data(3, payload[144:])
+    return stim, [ORDER_TAGGED]
+
+
+ENGINE_RUNS = {
+    "basic": engine_basic,
+    "history": engine_history,
+    "order": engine_order,
+}
+
+# ---------------------------------------------------------------
+# Main
+# ---------------------------------------------------------------
+
+def seed_of(level, name):
+    return sum((index + 1) * ord(char) for index, char in enumerate(f"{level}/{name}"))
+
+
+def build(level, runs):
+    results = []
+    for name, builder in runs.items():
+        rng = random.Random(seed_of(level, name))
+        stim, sets = builder(rng)
+        lines, expect = stim.finish()
+        results.append((level, name, lines, expect, stim, sets))
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the Bukavu-RXE test vectors.")
+    parser.add_argument("--selftest-bad", action="store_true",
+                        help="corrupt one table entry to show that the self-check fails")
+    parser.add_argument("--check-only", action="store_true", help="run the self-check and stop")
+    arguments = parser.parse_args()
+
+    try:
+        summary = selfcheck.run(bad=arguments.selftest_bad, samples=SAMPLES)
+    except selfcheck.SelfCheckError as error:
+        print(f"SELF-CHECK FAILED: {error}", file=sys.stderr)
+        return 1
+    for patterns, description, records in summary:
+        print(f"self-check  {records:4d} records  {' | '.join(patterns)}  ({description})")
+    if arguments.check_only:
+        return 0
+
+    results = build("top", TOP_RUNS) + build("engine", ENGINE_RUNS)
+    for level, name, lines, expect, stim, sets in results:
+        stimulus.write_case(os.path.join(CASES, level, name), lines, expect)
+        print(f"{level:6s} {name:14s} {len(lines):6d} ops  {stim.record_count():5d} records  "
+              f"~{stim.estimate.now:6d} cycles  {' / '.join(' | '.join(s) for s in sets)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
