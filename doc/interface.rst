@@ -200,7 +200,10 @@ reset or clear of its context, and wrap at 2^32.
 The register file is on ``apb_pclk``. A master must wait for
 ``apb_pready`` on every transfer. Writes to ``LOAD_GO`` and ``SNAPSHOT``
 wait for the core clock domain (section 5.4), and every other transfer
-completes within two cycles of its access phase. An address that the
+completes within two cycles of its access phase. A transfer whose setup
+phase falls within two ``apb_pclk`` cycles after ``apb_presetn`` rises
+can take two cycles more, because the register file leaves reset through
+a synchronizer. An address that the
 map does not list, a write to a read-only register and a read of a
 write-only register complete with ``apb_pslverr`` high, read zero and
 change nothing. ``apb_pready`` is low while ``apb_presetn`` is low.

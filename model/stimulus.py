@@ -22,6 +22,12 @@ OP_MEASURE_START = 0x0A
 OP_MEASURE_STOP  = 0x0B
 OP_SOURCE_GAP    = 0x0C
 
+# Carried out by the top bench itself
+OP_LOAD_GO_SWEEP = 0x10
+OP_RANDOM        = 0x11
+OP_RESET_MIN     = 0x12
+OP_BEAT_RESET    = 0x13
+
 FIGURES = ("scan_mbytes_per_s", "random_order_mbytes_per_s",
            "unbalanced_mbytes_per_s", "short_packet_mbytes_per_s")
 
@@ -37,6 +43,10 @@ APB_CYCLES           = 30
 APB_HANDSHAKE_CYCLES = 75
 PARK_CYCLES          = 8
 WORD_CYCLES          = (2, 4, 20, 2)
+PCLK_CYCLES          = 9
+CORE_RESET_MIN       = 37
+APB_RESET_MIN        = 4
+SWEEP_CYCLES         = (20000, 2000)
 
 
 def stim_line(code, fields=0):
@@ -116,11 +126,17 @@ class TopStim:
 
     # Ingress
 
-    def beat(self, data, keep, last, user):
+    def beat_fields(self, data, keep, last, user):
         padded = bytes(data) + bytes(self.rng.randrange(256) for _ in range(BEAT_BYTES - len(data)))
         tdata = int.from_bytes(padded, "little")
-        self.op(OP_BEAT, (int(last) << 152) | (user << 144) | (keep << 128) | tdata)
+        return (int(last) << 152) | (user << 144) | (keep << 128) | tdata
+
+    def beat(self, data, keep, last, user):
+        self.op(OP_BEAT, self.beat_fields(data, keep, last, user))
         self.estimate.now += round(100 / (100 - self.gap))
+        self.follow(data, keep, last, user)
+
+    def follow(self, data, keep, last, user):
         if not self.mid_packet:
             self.flow_engine = user & 3
         self.mid_packet = not last
@@ -181,13 +197,16 @@ class TopStim:
         self.estimate.now += APB_CYCLES
 
     def wait_idle(self):
+        self.block.require_known("WAIT_IDLE")
         remaining = self.estimate.drain()
         self.op(OP_WAIT_IDLE, max(2000, remaining // 3))
         self.estimate.now += APB_CYCLES
 
     def drain(self):
+        self.block.require_known("DRAIN")
         remaining = self.estimate.drain()
         self.op(OP_DRAIN, max(20000, 3 * remaining))
+        self.block.segments.append([])
 
     def settle(self):
         """Waits until every byte sent so far has been scanned.
@@ -208,12 +227,15 @@ class TopStim:
     def resume(self):
         self.apb_write(block_model.ADDR_CTRL, 0)
 
-    def load_word(self, kind, addr, data):
+    def load_registers(self, kind, addr, data):
         for index, register in enumerate(block_model.ADDR_LOAD_DATA):
             value = (data >> (32 * index)) & 0xFFFFFFFF
             if value != self.block.load_data[index]:
                 self.apb_write(register, value)
         self.apb_write(block_model.ADDR_LOAD_ADDR, (kind << 16) | addr)
+
+    def load_word(self, kind, addr, data):
+        self.load_registers(kind, addr, data)
         self.apb_write(block_model.ADDR_LOAD_GO, 0, error=0)
 
     def load(self, compiled, clear=()):
@@ -234,6 +256,9 @@ class TopStim:
 
     def core_reset(self, cycles, phase_ps):
         self.op(OP_CORE_RESET, (phase_ps << 32) | cycles)
+        self.after_core_reset(cycles)
+
+    def after_core_reset(self, cycles):
         self.block.core_reset()
         self.mid_packet = False
         self.estimate.now += cycles + 10
@@ -242,8 +267,11 @@ class TopStim:
 
     def apb_reset(self, cycles):
         self.op(OP_APB_RESET, cycles)
+        self.after_apb_reset(cycles)
+
+    def after_apb_reset(self, cycles):
         self.block.apb_reset()
-        self.estimate.now += cycles * 9 + 20
+        self.estimate.now += cycles * PCLK_CYCLES + 20
 
     def measure_start(self):
         self.op(OP_MEASURE_START)
@@ -252,6 +280,60 @@ class TopStim:
     def measure_stop(self, figure, bar=0):
         self.op(OP_MEASURE_STOP, (bar << 32) | FIGURES.index(figure))
         self.estimate.now += APB_HANDSHAKE_CYCLES + 24 * APB_CYCLES
+
+    # Bench-directed operations
+
+    def random_traffic(self, cycles):
+        """Bench traffic that the model cannot follow, cut after the given cycles."""
+        block = self.block
+        if block.paused or block.pending or self.mid_packet:
+            raise engine_model.ModelError("random traffic needs the scan running and no packet open")
+        if not all(unit.banks[tables.BANK_FORWARD] for unit in block.engines):
+            raise engine_model.ModelError("random traffic before the tables are loaded")
+        self.op(OP_RANDOM, cycles)
+        block.scramble()
+        self.estimate.now += cycles
+
+    def reset_min(self, core=True, apb=False, offset_ps=0):
+        self.op(OP_RESET_MIN, (offset_ps << 32) | (int(apb) << 1) | int(core))
+        if core:
+            self.after_core_reset(CORE_RESET_MIN)
+        if apb:
+            self.after_apb_reset(APB_RESET_MIN)
+
+    def beat_reset(self, flow, data, offset_ps):
+        """One-beat packet offered in the cycle in which rst_n falls."""
+        keep = (1 << len(data)) - 1
+        fields = self.beat_fields(data, keep, True, flow)
+        self.op(OP_BEAT_RESET, (offset_ps << 168) | fields)
+        self.after_core_reset(CORE_RESET_MIN)
+        self.follow(data, keep, True, flow)
+
+    def load_go_sweep(self, apb, offset_ps):
+        """Resets stepped through a LOAD_GO of the word held in the load registers."""
+        block = self.block
+        block.require_known("LOAD_GO sweep")
+        if not block.paused or block.pending:
+            raise engine_model.ModelError("LOAD_GO sweep needs the scan paused with nothing staged")
+
+        # Every step may apply the word, so it must change nothing
+        before = [unit.image() for unit in block.engines]
+        if block.load_go() or [unit.image() for unit in block.engines] != before:
+            raise engine_model.ModelError("the sweep's load word is refused or changes the tables")
+
+        self.op(OP_LOAD_GO_SWEEP, (offset_ps << 32) | int(apb))
+        if apb:
+            data, addr = list(block.load_data), block.load_addr
+            self.after_apb_reset(APB_RESET_MIN)
+            block.write(block_model.ADDR_CTRL, 1)
+            for register, value in zip(block_model.ADDR_LOAD_DATA, data):
+                block.write(register, value)
+            block.write(block_model.ADDR_LOAD_ADDR, addr)
+        else:
+            self.after_core_reset(CORE_RESET_MIN)
+        if block.load_go():
+            raise engine_model.ModelError("the LOAD_GO after the sweep is refused")
+        self.estimate.now += SWEEP_CYCLES[int(apb)]
 
     def finish(self):
         self.op(OP_END)
@@ -271,6 +353,8 @@ class EngineStim:
         self.engine = engine_model.Engine(0, self.collect)
         self.lines = []
         self.estimate = Estimate(1)
+        self.placed = {}
+        self.recent = []
 
     def collect(self, record):
         self.segments[-1].append(record)
@@ -283,7 +367,40 @@ class EngineStim:
         self.op(OP_FEED, (kind << 164) | (context << 160) | (count << 155) | (addr << 144) | data)
         self.estimate.now += 1
 
+    def place(self, context):
+        """Engine context of a run's context, which the runs number 0 to 7.
+
+        With 8 contexts or more the run's contexts are spread up to the
+        top one. With fewer, a context that finds none free takes the
+        least recently used one, which is cleared first.
+        """
+        if not 0 <= context < 8:
+            raise engine_model.ModelError(f"run context {context} is outside 0 to 7")
+        count = engine_model.CONTEXTS
+        if context not in self.placed:
+            taken = set(self.placed.values())
+            free = [number for number in range(count) if number not in taken]
+            if count >= 8:
+                number = (context + 1) * count // 8 - 1
+            elif context in free:
+                number = context
+            elif free:
+                number = free[0]
+            else:
+                number = self.recent[0]
+                owner = next(key for key, value in self.placed.items() if value == number)
+                del self.placed[owner]
+                self.feed(FEED_CLEAR, number)
+                self.engine.clear(number)
+            self.placed[context] = number
+        number = self.placed[context]
+        if number in self.recent:
+            self.recent.remove(number)
+        self.recent.append(number)
+        return number
+
     def data(self, context, payload, sizes=None):
+        context = self.place(context)
         if sizes is None:
             sizes = [min(BEAT_BYTES, len(payload) - start) for start in range(0, len(payload), BEAT_BYTES)]
         position = 0
@@ -296,6 +413,7 @@ class EngineStim:
             position += size
 
     def clear(self, context):
+        context = self.place(context)
         self.feed(FEED_CLEAR, context)
         self.engine.clear(context)
 
@@ -308,7 +426,7 @@ class EngineStim:
         for word in compiled.load_words():
             self.load_word(*word)
         if clear:
-            self.load_word(*tables.clear_word(clear))
+            self.load_word(*tables.clear_word([self.place(context) for context in clear]))
 
     def idle(self, cycles):
         self.op(OP_IDLE, cycles)
@@ -321,6 +439,7 @@ class EngineStim:
     def drain(self):
         remaining = self.estimate.drain()
         self.op(OP_DRAIN, max(20000, 3 * remaining))
+        self.segments.append([])
 
     def ready_mode(self, mode):
         self.op(OP_READY_MODE, mode)

@@ -1,0 +1,312 @@
+// ---------------------------------------------------------------
+// rxe_distributor.sv  Feed bus scheduler and engine credits
+// ---------------------------------------------------------------
+
+module rxe_distributor
+  import rxe_pkg::*;
+#(
+  parameter  int DESCRIPTORS = 16,
+  localparam int CW          = $clog2(CONTEXTS),
+  localparam int DW          = $clog2(DESCRIPTORS),
+  localparam int BW          = $clog2(BEATS + 1)
+) (
+  input  logic                                         clk,
+  input  logic                                         reset,
+  input  logic                                         pause,
+
+  // Load word from the register file
+  input  logic                                         load_valid,
+  input  logic [1:0]                                   load_kind,
+  input  logic [9:0]                                   load_addr,
+  input  logic [127:0]                                 load_data,
+  output logic                                         load_taken,
+
+  // Credit returns
+  input  logic [ENGINES-1:0]                           stat_credit_valid,
+  input  logic [ENGINES-1:0][3:0]                      stat_credit_context,
+
+  // Staging descriptors
+  input  logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_data_ready,
+  input  logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_clear_ready,
+  input  logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_last_word,
+  input  logic [ENGINES-1:0][DESCRIPTORS-1:0][CW-1:0]  desc_context,
+  input  logic [ENGINES-1:0][DESCRIPTORS-1:0][7:0]     desc_word,
+  input  logic [ENGINES-1:0][DESCRIPTORS-1:0][3:0]     desc_last_count,
+  input  logic [ENGINES-1:0][DW-1:0]                   desc_head,
+
+  output logic                                         pick_valid,
+  output logic [1:0]                                   pick_engine,
+  output logic [DW-1:0]                                pick_index,
+  output logic                                         pick_clear,
+
+  // Staging read port
+  output logic                                         read_valid,
+  output logic                                         read_sram,
+  output logic [7:0]                                   read_address,
+  input  logic [1:0]                                   write_busy,
+  input  logic [1:0][255:0]                            read_data,
+
+  // Feed word, registered in the feed pipe
+  output logic [ENGINES-1:0]                           word_valid,
+  output logic [1:0]                                   word_kind,
+  output logic [3:0]                                   word_context,
+  output logic [4:0]                                   word_count,
+  output logic [9:0]                                   word_addr,
+  output logic [127:0]                                 word_data,
+
+  output logic                                         busy
+);
+
+  // ---------------------------------------------------------------
+  // Credits
+  // ---------------------------------------------------------------
+  logic [BW-1:0]                     credit_q [ENGINES][CONTEXTS];
+  logic [ENGINES-1:0][CONTEXTS-1:0]  credit_up;
+  logic [ENGINES-1:0][CONTEXTS-1:0]  credit_down;
+  logic [CW-1:0]                     pick_context;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_credit_engine
+    for (genvar c = 0; c < CONTEXTS; c++) begin : g_credit_context
+      assign credit_up[e][c]   = stat_credit_valid[e] && (stat_credit_context[e] == 4'(c));
+      assign credit_down[e][c] = pick_valid && (pick_engine == 2'(e)) && (pick_context == CW'(c));
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          credit_q[e][c] <= BW'(BEATS);
+        end else begin
+          credit_q[e][c] <= credit_q[e][c] + BW'(credit_up[e][c]) - BW'(credit_down[e][c]);
+          assert (!(credit_up[e][c] && !credit_down[e][c] && (credit_q[e][c] == BW'(BEATS))))
+            else $error("distributor: credit returned above BEATS");
+          assert (!(credit_down[e][c] && (credit_q[e][c] == '0)))
+            else $error("distributor: word sent without credit");
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Candidate per engine
+  // ---------------------------------------------------------------
+  // The oldest descriptor with a word to send and a credit for its
+  // context. A candidate is one cycle old when it is used, so an
+  // engine picked in one cycle is skipped in the next.
+  function automatic logic [DESCRIPTORS-1:0] oldest(
+    input logic [DESCRIPTORS-1:0] request,
+    input logic [DW-1:0]          head
+  );
+    logic [DESCRIPTORS-1:0] upper;
+    logic [DESCRIPTORS-1:0] choice;
+    upper  = request & ~((DESCRIPTORS'(1) << head) - DESCRIPTORS'(1));
+    choice = (upper != '0) ? upper : request;
+    return choice & (~choice + DESCRIPTORS'(1));
+  endfunction
+
+  logic [ENGINES-1:0][DESCRIPTORS-1:0]  eligible;
+  logic [ENGINES-1:0]                   candidate_valid_q;
+  logic [ENGINES-1:0][DESCRIPTORS-1:0]  candidate_q;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_candidate
+    for (genvar i = 0; i < DESCRIPTORS; i++) begin : g_entry
+      assign eligible[e][i] = (desc_data_ready[e][i] || desc_clear_ready[e][i])
+                           && (credit_q[e][desc_context[e][i]] != '0);
+    end
+
+    always_ff @(posedge clk) begin
+      candidate_q[e] <= oldest(eligible[e], desc_head[e]);
+      if (reset) begin
+        candidate_valid_q[e] <= 1'b0;
+      end else begin
+        candidate_valid_q[e] <= (eligible[e] != '0);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Candidate fields
+  // ---------------------------------------------------------------
+  logic [ENGINES-1:0]          field_data;
+  logic [ENGINES-1:0]          field_last;
+  logic [ENGINES-1:0][CW-1:0]  field_context;
+  logic [ENGINES-1:0][7:0]     field_word;
+  logic [ENGINES-1:0][3:0]     field_last_count;
+  logic [ENGINES-1:0][DW-1:0]  field_index;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_field
+    logic [DESCRIPTORS-1:0][CW-1:0] context_bits;
+    logic [DESCRIPTORS-1:0][7:0]    word_bits;
+    logic [DESCRIPTORS-1:0][3:0]    last_count_bits;
+    logic [DESCRIPTORS-1:0][DW-1:0] index_bits;
+
+    for (genvar i = 0; i < DESCRIPTORS; i++) begin : g_entry
+      assign context_bits[i]    = candidate_q[e][i] ? desc_context[e][i] : '0;
+      assign word_bits[i]       = candidate_q[e][i] ? desc_word[e][i] : '0;
+      assign last_count_bits[i] = candidate_q[e][i] ? desc_last_count[e][i] : '0;
+      assign index_bits[i]      = candidate_q[e][i] ? DW'(i) : '0;
+    end
+
+    always_comb begin
+      field_context[e]    = '0;
+      field_word[e]       = '0;
+      field_last_count[e] = '0;
+      field_index[e]      = '0;
+      for (int i = 0; i < DESCRIPTORS; i++) begin
+        field_context[e]    = field_context[e] | context_bits[i];
+        field_word[e]       = field_word[e] | word_bits[i];
+        field_last_count[e] = field_last_count[e] | last_count_bits[i];
+        field_index[e]      = field_index[e] | index_bits[i];
+      end
+    end
+
+    assign field_data[e] = |(candidate_q[e] & desc_data_ready[e]);
+    assign field_last[e] = |(candidate_q[e] & desc_last_word[e]);
+  end
+
+  // ---------------------------------------------------------------
+  // Engine choice
+  // ---------------------------------------------------------------
+  typedef struct packed {
+    logic          valid;
+    logic          clear;
+    logic [1:0]    engine;
+    logic [7:0]    address;
+    logic          half;
+    logic [CW-1:0] context_id;
+    logic [4:0]    count;
+  } read_t;
+
+  typedef struct packed {
+    logic          valid;
+    logic          clear;
+    logic [1:0]    engine;
+    logic          half;
+    logic [CW-1:0] context_id;
+    logic [4:0]    count;
+  } data_t;
+
+  read_t               read_q;
+  data_t               data_q;
+  logic                stall;
+  logic [ENGINES-1:0]  picked_q;
+  logic [1:0]          turn_q;
+  logic [ENGINES-1:0]  ready;
+  logic                found;
+  logic [1:0]          chosen;
+
+  assign stall = read_q.valid && !read_q.clear && write_busy[read_q.engine[1]];
+  assign ready = candidate_valid_q & ~picked_q;
+
+  // Round robin from turn_q
+  always_comb begin
+    found  = 1'b0;
+    chosen = turn_q;
+    for (int k = 0; k < ENGINES; k++) begin
+      if (!found && ready[2'(turn_q + 2'(k))]) begin
+        found  = 1'b1;
+        chosen = 2'(turn_q + 2'(k));
+      end
+    end
+  end
+
+  // Load words go first and only reach idle engines, so data picks
+  // stop while one waits.
+  logic [7:0] chosen_word;
+
+  assign chosen_word  = field_word[chosen];
+  assign pick_valid   = found && !pause && !load_valid && !(read_q.valid && stall);
+  assign pick_engine  = chosen;
+  assign pick_index   = field_index[chosen];
+  assign pick_clear   = !field_data[chosen];
+  assign pick_context = field_context[chosen];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      picked_q <= '0;
+      turn_q   <= 2'd0;
+    end else begin
+      picked_q <= pick_valid ? (ENGINES'(1) << chosen) : '0;
+      if (pick_valid) begin
+        turn_q <= chosen + 2'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Read and data registers
+  // ---------------------------------------------------------------
+  // read_q addresses the SRAM in its cycle and is held while a row
+  // write has the port. data_q is its copy in the cycle that the
+  // SRAM drives its data.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_q.valid <= 1'b0;
+      data_q.valid <= 1'b0;
+    end else begin
+      if (!stall) begin
+        read_q.valid <= pick_valid;
+      end
+      data_q.valid <= read_q.valid && !stall;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      read_q.clear   <= pick_clear;
+      read_q.engine  <= chosen;
+      read_q.address <= {chosen[0], chosen_word[7:1]};
+      read_q.half    <= chosen_word[0];
+      read_q.context_id <= field_context[chosen];
+      if (pick_clear) begin
+        read_q.count <= 5'd0;
+      end else if (field_last[chosen]) begin
+        read_q.count <= {1'b0, field_last_count[chosen]} + 5'd1;
+      end else begin
+        read_q.count <= 5'd16;
+      end
+    end
+    if (read_q.valid && !stall) begin
+      data_q.clear   <= read_q.clear;
+      data_q.engine  <= read_q.engine;
+      data_q.half    <= read_q.half;
+      data_q.context_id <= read_q.context_id;
+      data_q.count   <= read_q.count;
+    end
+  end
+
+  assign read_valid   = read_q.valid && !read_q.clear && !stall;
+  assign read_sram    = read_q.engine[1];
+  assign read_address = read_q.address;
+
+  // ---------------------------------------------------------------
+  // Feed word
+  // ---------------------------------------------------------------
+  logic [255:0] row;
+
+  assign row        = read_data[data_q.engine[1]];
+  assign load_taken = load_valid && !data_q.valid;
+
+  always_comb begin
+    word_valid   = '0;
+    word_kind    = FEED_DATA;
+    word_context = 4'(data_q.context_id);
+    word_count   = data_q.count;
+    word_addr    = 10'd0;
+    word_data    = 128'd0;
+    if (data_q.valid) begin
+      word_valid[data_q.engine] = 1'b1;
+      word_kind = data_q.clear ? FEED_CLEAR : FEED_DATA;
+      if (!data_q.clear) begin
+        word_data = data_q.half ? row[255:128] : row[127:0];
+      end
+    end else if (load_valid) begin
+      word_valid   = '1;
+      word_kind    = load_kind;
+      word_context = 4'd0;
+      word_count   = 5'd0;
+      word_addr    = load_addr;
+      word_data    = load_data;
+    end
+  end
+
+  assign busy = read_q.valid || data_q.valid;
+
+endmodule

@@ -1,0 +1,378 @@
+// ---------------------------------------------------------------
+// rxe_staging.sv  Packet staging buffers and descriptor queues
+// ---------------------------------------------------------------
+
+module rxe_staging
+  import rxe_pkg::*;
+#(
+  parameter  int DESCRIPTORS = 16,
+  localparam int CW          = $clog2(CONTEXTS),
+  localparam int DW          = $clog2(DESCRIPTORS)
+) (
+  input  logic                                         clk,
+  input  logic                                         reset,
+
+  // Beats from ingress
+  input  logic                                         beat_valid,
+  input  logic [1:0]                                   beat_engine,
+  input  logic [CW-1:0]                                beat_context,
+  input  logic [4:0]                                   beat_count,
+  input  logic [127:0]                                 beat_data,
+  input  logic                                         beat_end,
+  input  logic                                         beat_clear,
+  output logic                                         space_ok,
+
+  // Descriptor state
+  output logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_data_ready,
+  output logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_clear_ready,
+  output logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_last_word,
+  output logic [ENGINES-1:0][DESCRIPTORS-1:0][CW-1:0]  desc_context,
+  output logic [ENGINES-1:0][DESCRIPTORS-1:0][7:0]     desc_word,
+  output logic [ENGINES-1:0][DESCRIPTORS-1:0][3:0]     desc_last_count,
+  output logic [ENGINES-1:0][DW-1:0]                   desc_head,
+
+  // Distributor picks
+  input  logic                                         pick_valid,
+  input  logic [1:0]                                   pick_engine,
+  input  logic [DW-1:0]                                pick_index,
+  input  logic                                         pick_clear,
+
+  // Read port
+  input  logic                                         read_valid,
+  input  logic                                         read_sram,
+  input  logic [7:0]                                   read_address,
+  output logic [1:0]                                   write_busy,
+  output logic [1:0][255:0]                            read_data
+);
+
+  // ---------------------------------------------------------------
+  // Sizes
+  // ---------------------------------------------------------------
+  // Each engine owns 128 rows of 32 bytes in one SRAM. A packet
+  // starts on a row, and its words are 16 bytes except the last.
+  localparam int ROWS = 128;
+
+  // Up to four beats are accepted before they reach the room check
+  // below. Together with the open row they can emit seven rows and
+  // open four packets, so that much room is kept back.
+  localparam int ROW_MARGIN         = 8;
+  localparam int DESCRIPTOR_MARGIN  = 4;
+
+  // ---------------------------------------------------------------
+  // Row assembly
+  // ---------------------------------------------------------------
+  logic         open_q;
+  logic         first_q;
+  logic [4:0]   fill_q;
+  logic [255:0] assembly_q;
+  logic [7:0]   alloc_row_q [ENGINES];
+
+  logic [4:0]   fill;
+  logic         first;
+  logic [5:0]   total;
+  logic         full_row;
+  logic [4:0]   remainder;
+  logic         has_content;
+  logic         push_full;
+  logic         push_tail;
+  logic         tail_has_row;
+  logic [7:0]   row_base;
+  logic [6:0]   shift;
+  logic [127:0] rotated;
+  logic [255:0] merged;
+  logic [127:0] overflow;
+  logic [255:0] carry_row;
+
+  assign fill         = open_q ? fill_q : 5'd0;
+  assign first        = open_q ? first_q : 1'b1;
+  assign total        = {1'b0, fill} + {1'b0, beat_count};
+  assign full_row     = total[5];
+  assign remainder    = total[4:0];
+  assign has_content  = open_q || (beat_count != 5'd0) || beat_clear;
+  assign push_full    = beat_valid && full_row;
+  assign push_tail    = beat_valid && beat_end && has_content && !(full_row && (remainder == 5'd0));
+  assign tail_has_row = (remainder != 5'd0);
+  assign row_base     = alloc_row_q[beat_engine];
+
+  // Byte alignment
+  assign shift   = {fill[3:0], 3'b000};
+  assign rotated = (beat_data << shift) | (beat_data >> (8'd128 - {1'b0, shift}));
+
+  // Bytes past the packet's end are written as zero.
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      if (p < int'(fill)) begin
+        merged[8*p +: 8] = assembly_q[8*p +: 8];
+      end else if (p < int'(total)) begin
+        merged[8*p +: 8] = rotated[8*(p%16) +: 8];
+      end else begin
+        merged[8*p +: 8] = 8'd0;
+      end
+    end
+    for (int q = 0; q < 16; q++) begin
+      overflow[8*q +: 8] = (q < int'(remainder)) ? rotated[8*q +: 8] : 8'd0;
+    end
+  end
+
+  assign carry_row = full_row ? {128'd0, overflow} : merged;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open_q  <= 1'b0;
+      first_q <= 1'b0;
+      fill_q  <= 5'd0;
+      for (int e = 0; e < ENGINES; e++) begin
+        alloc_row_q[e] <= 8'd0;
+      end
+    end else if (beat_valid) begin
+      open_q  <= !beat_end && has_content;
+      first_q <= first && !push_full;
+      fill_q  <= remainder;
+      alloc_row_q[beat_engine] <= row_base + 8'(push_full) + 8'(push_tail && tail_has_row);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      assembly_q <= carry_row;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Row events
+  // ---------------------------------------------------------------
+  typedef struct packed {
+    logic          valid;
+    logic          has_row;
+    logic [1:0]    engine;
+    logic [CW-1:0] context_id;
+    logic [7:0]    row;
+    logic [1:0]    words;
+    logic          first;
+    logic          last;
+    logic [3:0]    last_count;
+    logic          clear;
+    logic [255:0]  data;
+  } row_event_t;
+
+  row_event_t full_event;
+  row_event_t tail_event;
+  row_event_t pending_q;
+  row_event_t write_q;
+  row_event_t pending_next;
+  row_event_t write_next;
+
+  // A tail event closes the packet. It holds the partial last row, or
+  // no row at all when the packet ended on a row boundary or was
+  // cleared before any byte.
+  always_comb begin
+    full_event            = '0;
+    full_event.valid      = push_full;
+    full_event.has_row    = 1'b1;
+    full_event.engine     = beat_engine;
+    full_event.context_id    = beat_context;
+    full_event.row        = row_base;
+    full_event.words      = 2'd2;
+    full_event.first      = first;
+    full_event.last       = beat_end && (remainder == 5'd0);
+    full_event.last_count = 4'd15;
+    full_event.data       = merged;
+
+    tail_event            = '0;
+    tail_event.valid      = push_tail;
+    tail_event.has_row    = tail_has_row;
+    tail_event.engine     = beat_engine;
+    tail_event.context_id    = beat_context;
+    tail_event.row        = row_base + 8'(push_full);
+    tail_event.words      = !tail_has_row ? 2'd0 : ((remainder > 5'd16) ? 2'd2 : 2'd1);
+    tail_event.first      = first && !push_full;
+    tail_event.last       = 1'b1;
+    tail_event.last_count = 4'(remainder - 5'd1);
+    tail_event.clear      = beat_clear;
+    tail_event.data       = carry_row;
+  end
+
+  // Two events come together only at a packet end that follows a beat
+  // that emitted nothing, so one pending register is enough.
+  always_comb begin
+    if (pending_q.valid) begin
+      write_next   = pending_q;
+      pending_next = full_event.valid ? full_event : tail_event;
+    end else if (full_event.valid) begin
+      write_next   = full_event;
+      pending_next = tail_event;
+    end else begin
+      write_next         = tail_event;
+      pending_next       = tail_event;
+      pending_next.valid = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_q   <= write_next;
+    pending_q <= pending_next;
+    if (reset) begin
+      write_q.valid   <= 1'b0;
+      pending_q.valid <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // SRAMs
+  // ---------------------------------------------------------------
+  // Engines 0 and 1 share u_sram0, engines 2 and 3 share u_sram1. A
+  // row write takes the port, and the distributor holds its read.
+  logic [1:0]       sram_ce;
+  logic [1:0]       sram_we;
+  logic [1:0][7:0]  sram_address;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      write_busy[s]   = write_q.valid && write_q.has_row && (write_q.engine[1] == 1'(s));
+      sram_ce[s]      = write_busy[s] || (read_valid && (read_sram == 1'(s)));
+      sram_we[s]      = write_busy[s];
+      sram_address[s] = write_busy[s] ? {write_q.engine[0], write_q.row[6:0]} : read_address;
+    end
+  end
+
+  rxe_sram_256x256 u_sram0 (
+    .clk   (clk),
+    .ce    (sram_ce[0]),
+    .we    (sram_we[0]),
+    .addr  (sram_address[0]),
+    .wdata (write_q.data),
+    .rdata (read_data[0])
+  );
+
+  rxe_sram_256x256 u_sram1 (
+    .clk   (clk),
+    .ce    (sram_ce[1]),
+    .we    (sram_we[1]),
+    .addr  (sram_address[1]),
+    .wdata (write_q.data),
+    .rdata (read_data[1])
+  );
+
+  // ---------------------------------------------------------------
+  // Descriptor queues
+  // ---------------------------------------------------------------
+  logic [DESCRIPTORS-1:0]  valid_q    [ENGINES];
+  logic [DESCRIPTORS-1:0]  complete_q [ENGINES];
+  logic [DESCRIPTORS-1:0]  clear_q    [ENGINES];
+  logic [CW-1:0]           context_q  [ENGINES][DESCRIPTORS];
+  logic [8:0]              read_q     [ENGINES][DESCRIPTORS];
+  logic [8:0]              end_q      [ENGINES][DESCRIPTORS];
+  logic [3:0]              last_q     [ENGINES][DESCRIPTORS];
+  logic [DW-1:0]           head_q     [ENGINES];
+  logic [DW-1:0]           tail_q     [ENGINES];
+  logic [DW:0]             reserved_q [ENGINES];
+  logic [7:0]              release_q  [ENGINES];
+
+  logic [ENGINES-1:0]      write_here;
+  logic [DW-1:0]           write_slot [ENGINES];
+  logic [8:0]              write_end;
+  logic [ENGINES-1:0]      retire;
+  logic [ENGINES-1:0]      reserve;
+  logic [ENGINES-1:0]      room;
+
+  assign write_end = {write_q.row, 1'b0} + 9'(write_q.words);
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      write_here[e] = write_q.valid && (write_q.engine == 2'(e));
+      write_slot[e] = write_q.first ? tail_q[e] : tail_q[e] - 1'b1;
+      retire[e]     = valid_q[e][head_q[e]] && complete_q[e][head_q[e]] && !clear_q[e][head_q[e]]
+                   && (read_q[e][head_q[e]] == end_q[e][head_q[e]]);
+      reserve[e]    = beat_valid && (beat_engine == 2'(e)) && first && (push_full || push_tail);
+      room[e]       = (8'(alloc_row_q[e] - release_q[e]) <= 8'(ROWS - ROW_MARGIN))
+                   && (reserved_q[e] <= (DW+1)'(DESCRIPTORS - DESCRIPTOR_MARGIN));
+    end
+  end
+
+  assign space_ok = &room;
+
+  // Queue pointers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        valid_q[e]    <= '0;
+        head_q[e]     <= '0;
+        tail_q[e]     <= '0;
+        reserved_q[e] <= '0;
+        release_q[e]  <= 8'd0;
+      end
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (write_here[e] && write_q.first) begin
+          valid_q[e][tail_q[e]] <= 1'b1;
+          tail_q[e] <= tail_q[e] + 1'b1;
+        end
+        if (retire[e]) begin
+          valid_q[e][head_q[e]] <= 1'b0;
+          head_q[e]             <= head_q[e] + 1'b1;
+        end
+        reserved_q[e] <= reserved_q[e] + (DW+1)'(reserve[e]) - (DW+1)'(retire[e]);
+        if (retire[e]) begin
+          release_q[e] <= 8'((end_q[e][head_q[e]] + 9'd1) >> 1);
+        end else if (valid_q[e][head_q[e]]) begin
+          release_q[e] <= read_q[e][head_q[e]][8:1];
+        end
+      end
+    end
+  end
+
+  // Descriptor fields
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int i = 0; i < DESCRIPTORS; i++) begin
+        if (write_here[e] && (write_slot[e] == DW'(i))) begin
+          if (write_q.first) begin
+            context_q[e][i] <= write_q.context_id;
+            read_q[e][i]    <= {write_q.row, 1'b0};
+          end
+          end_q[e][i]      <= write_end;
+          complete_q[e][i] <= write_q.last;
+          clear_q[e][i]    <= write_q.clear;
+          last_q[e][i]     <= write_q.last_count;
+        end
+        if (pick_valid && (pick_engine == 2'(e)) && (pick_index == DW'(i))) begin
+          if (pick_clear) begin
+            clear_q[e][i] <= 1'b0;
+          end else begin
+            read_q[e][i] <= read_q[e][i] + 9'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Descriptor outputs
+  // ---------------------------------------------------------------
+  for (genvar e = 0; e < ENGINES; e++) begin : g_queue
+    assign desc_head[e] = head_q[e];
+    for (genvar i = 0; i < DESCRIPTORS; i++) begin : g_entry
+      assign desc_data_ready[e][i]  = valid_q[e][i] && (read_q[e][i] != end_q[e][i]);
+      assign desc_clear_ready[e][i] = valid_q[e][i] && complete_q[e][i] && clear_q[e][i] && (read_q[e][i] == end_q[e][i]);
+      assign desc_last_word[e][i]   = complete_q[e][i] && ((read_q[e][i] + 9'd1) == end_q[e][i]);
+      assign desc_context[e][i]     = context_q[e][i];
+      assign desc_word[e][i]        = read_q[e][i][7:0];
+      assign desc_last_count[e][i]  = last_q[e][i];
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(pending_q.valid && full_event.valid && tail_event.valid))
+        else $error("staging: row event lost");
+      for (int e = 0; e < ENGINES; e++) begin
+        assert (!(write_here[e] && write_q.first && valid_q[e][tail_q[e]]))
+          else $error("staging: descriptor queue overflow");
+      end
+    end
+  end
+
+endmodule
