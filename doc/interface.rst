@@ -460,7 +460,10 @@ history port         forward write, reverse read, capture   Order is free to the
 staging memory       ingress write, distributor read        Order is free to the user. Beats of one flow
                                                             leave in arrival order.
 feed bus             data beats of four engines, load       A load word goes first. Data beats go to the
-                     words                                  oldest packet with credit in each engine.
+                     words                                  oldest packet with words to send in each
+                                                            engine. A younger packet is sent only while
+                                                            the oldest has no credit and the engine has
+                                                            scanned nothing for 16 cycles.
 result merge         records of four engines                Records are never interleaved. Engines are
                                                             served in turn.
 APB against core     register access while core runs        Loads are refused unless paused and idle.

@@ -45,9 +45,14 @@ forward pass resumes a parked context only after its record has been
 formed, so it cannot overwrite history that a later pass of the same
 context still has to read.
 
-The hub sends the packets of one engine out of arrival order when an
-earlier packet's context has no free input slot. Packets of one context
-keep their order.
+The hub feeds each engine from its oldest staged packet, and waits for
+that packet's credit to return rather than spread the engine over
+several contexts. Staging frees space only behind the oldest packet, so
+feeding younger packets first would hold the whole 4 KB while the engine
+scans. When the oldest packet's context has no credit and the engine has
+scanned nothing for 16 cycles (for example because that context is
+parked on a match), the hub sends a younger packet of another context.
+Packets of one context keep their order.
 
 1.3 Drops, clears and table loads
 ---------------------------------
@@ -183,8 +188,9 @@ Unit                   Function                                                 
                        removal of zero-byte beats, byte packing
 ``rxe_staging``        a 4 KB circular buffer and a packet descriptor queue per    two 256x256
                        engine
-``rxe_distributor``    load words first, then per engine the oldest packet whose   flops
-                       context holds a credit, with its clear word after a drop
+``rxe_distributor``    load words first, then per engine the oldest packet with    flops
+                       words to send, a younger one only while the oldest has
+                       no credit and the engine has been starved 16 cycles
 ``rxe_feed_pipe``      spine register on the east branch of the feed bus           flops
 ``rxe_result_merge``   record-atomic arbitration of the engines, result queue      one 128x64
                        with a bypass, output stage at the east edge

@@ -24,6 +24,7 @@ module rxe_distributor
   // Credit returns
   input  logic [ENGINES-1:0]                           stat_credit_valid,
   input  logic [ENGINES-1:0][3:0]                      stat_credit_context,
+  input  logic [ENGINES-1:0]                           stat_scanned,
 
   // Staging descriptors
   input  logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_data_ready,
@@ -101,14 +102,44 @@ module rxe_distributor
     return choice & (~choice + DESCRIPTORS'(1));
   endfunction
 
+  // A younger packet is sent only once the engine has scanned nothing
+  // for STALL_CYCLES cycles while the oldest packet lacks a credit. The
+  // engine takes its contexts in turn word by word, and staging frees
+  // space only behind the oldest packet, so younger packets fed early
+  // fill staging with words already read. The value is above the 10
+  // cycles from a pick to its first scanned byte at the far engines.
+  localparam int STALL_CYCLES = 16;
+  localparam int SCW          = $clog2(STALL_CYCLES + 1);
+
+  logic [ENGINES-1:0][DESCRIPTORS-1:0]  pending;
+  logic [ENGINES-1:0][DESCRIPTORS-1:0]  credited;
   logic [ENGINES-1:0][DESCRIPTORS-1:0]  eligible;
+  logic [ENGINES-1:0]                   first_credited;
+  logic [ENGINES-1:0]                   blocked;
+  logic [ENGINES-1:0][SCW-1:0]          stall_count_q;
+  logic [ENGINES-1:0]                   skip_q;
   logic [ENGINES-1:0]                   candidate_valid_q;
   logic [ENGINES-1:0][DESCRIPTORS-1:0]  candidate_q;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_candidate
     for (genvar i = 0; i < DESCRIPTORS; i++) begin : g_entry
-      assign eligible[e][i] = (desc_data_ready[e][i] || desc_clear_ready[e][i])
-                           && (credit_q[e][desc_context[e][i]] != '0);
+      assign pending[e][i]  = desc_data_ready[e][i] || desc_clear_ready[e][i];
+      assign credited[e][i] = (credit_q[e][desc_context[e][i]] != '0);
+    end
+
+    assign eligible[e]       = pending[e] & credited[e];
+    assign first_credited[e] = |(oldest(pending[e], desc_head[e]) & credited[e]);
+    assign blocked[e]        = (pending[e] != '0) && !first_credited[e];
+
+    // Younger packets after a stall
+    always_ff @(posedge clk) begin
+      if (reset || !blocked[e]) begin
+        stall_count_q[e] <= '0;
+        skip_q[e]        <= 1'b0;
+      end else if (!stat_scanned[e] && !skip_q[e]) begin
+        stall_count_q[e] <= stall_count_q[e] + 1'b1;
+        skip_q[e]        <= (stall_count_q[e] == SCW'(STALL_CYCLES - 1));
+      end
     end
 
     always_ff @(posedge clk) begin
@@ -116,7 +147,7 @@ module rxe_distributor
       if (reset) begin
         candidate_valid_q[e] <= 1'b0;
       end else begin
-        candidate_valid_q[e] <= (eligible[e] != '0);
+        candidate_valid_q[e] <= (eligible[e] != '0) && (first_credited[e] || skip_q[e]);
       end
     end
   end

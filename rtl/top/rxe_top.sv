@@ -201,6 +201,7 @@ module rxe_top
     .load_taken          (load_taken),
     .stat_credit_valid   (stat_credit_valid),
     .stat_credit_context (stat_credit_context),
+    .stat_scanned        (stat_scanned),
     .desc_data_ready     (desc_data_ready),
     .desc_clear_ready    (desc_clear_ready),
     .desc_last_word      (desc_last_word),
