@@ -43,6 +43,10 @@ class Block:
     scanned when the pause is cleared, with the tables loaded by then.
     The generator settles the traffic before it pauses, so every earlier
     beat has reached its engine by the time the pause takes effect.
+
+    Random traffic that the bench makes up itself leaves the core in an
+    unknown state until the next core reset. Beats in that state are not
+    followed, and reads that depend on the core are refused.
     """
 
     def __init__(self):
@@ -62,6 +66,7 @@ class Block:
     def core_reset(self, new_segment=True):
         if new_segment:
             self.segments.append([])
+        self.unknown = False
         for unit in self.engines:
             unit.reset()
         self.counters = [dict.fromkeys(("packets", "bytes", "drops", "errors"), 0)
@@ -74,8 +79,14 @@ class Block:
         self.ctrl = 0
         self.load_data = [0] * 4
         self.load_addr = 0
-        self.snapshot = [[0] * 6 for _ in range(ENGINES)]
         self.release()
+
+    def scramble(self):
+        self.unknown = True
+
+    def require_known(self, what):
+        if self.unknown:
+            raise engine_model.ModelError(f"{what} before a core reset ends the random traffic")
 
     @property
     def paused(self):
@@ -88,6 +99,8 @@ class Block:
     # Ingress
 
     def beat(self, data, keep, last, user):
+        if self.unknown:
+            return
         if self.paused:
             self.pending.append((data, keep, last, user))
         else:
@@ -141,8 +154,10 @@ class Block:
             self.load_addr = data & 0x303FF
             return 0
         if addr == ADDR_LOAD_GO:
+            self.require_known("LOAD_GO")
             return self.load_go()
         if addr == ADDR_SNAPSHOT:
+            self.require_known("SNAPSHOT")
             if self.pending:
                 raise engine_model.ModelError("snapshot taken with beats still staged")
             self.snapshot = [self.counter_values(number) for number in range(ENGINES)]
@@ -170,12 +185,14 @@ class Block:
         if addr == ADDR_CTRL:
             return self.ctrl, 0
         if addr == ADDR_STATUS:
+            self.require_known("STATUS read")
             return (3 if self.paused else 0), 0
         if addr in ADDR_LOAD_DATA:
             return self.load_data[ADDR_LOAD_DATA.index(addr)], 0
         if addr == ADDR_LOAD_ADDR:
             return self.load_addr, 0
         if ADDR_COUNT <= addr <= ADDR_COUNT_LAST and addr % 4 == 0:
+            self.require_known("COUNT read")
             number, index = divmod((addr - ADDR_COUNT) // 4, 8)
             return (self.snapshot[number][index] if index < 6 else 0), 0
         return 0, 1

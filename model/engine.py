@@ -12,6 +12,15 @@ class ModelError(RuntimeError):
     pass
 
 
+def configure(contexts):
+    """Sizes the model for another CONTEXTS, with the history depth to match."""
+    global CONTEXTS, DEPTH
+    if not 4 <= contexts <= 16:
+        raise ModelError(f"CONTEXTS of {contexts} is outside 4 to 16")
+    CONTEXTS = contexts
+    DEPTH = 8 * (256 // contexts)
+
+
 class Record:
     def __init__(self, flow, end, start, found, truncated, tags, final_state, walk):
         self.flow = flow
@@ -99,6 +108,13 @@ class Engine:
 
     def clear(self, context):
         self.contexts[context].clear(self.forward_start)
+
+    def image(self):
+        """Everything a load word can change, for comparisons."""
+        banks = tuple(tuple(sorted(bank.items())) for bank in self.banks)
+        contexts = tuple((entry.state, entry.offset, bytes(entry.history)) for entry in self.contexts)
+        starts = (self.forward_start, self.anchored_start, self.reverse_start, self.capture_enable)
+        return banks, tuple(self.class_map), starts, contexts
 
     def entry(self, base, state, value):
         cls = self.class_map[value]

@@ -17,7 +17,6 @@ import tables
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 CASES = os.path.join(ROOT, "tests", "cases")
-DEPTH = engine_model.DEPTH
 
 # ---------------------------------------------------------------
 # Pattern sets
@@ -35,6 +34,7 @@ ORDER = ["abc", "<[d-w]+>"]
 BASIC = ["k([0-9]+)=([a-z]+);", "abc"]
 HISTORY = ["[e-w]*abc", "<([a-w]+)>"]
 ORDER_TAGGED = ["abc", "<([d-w]+)>"]
+RESET = ["a", "x([e-w]+)y", "[\\x80-\\xff][\\x00-\\x0f]"]
 
 # Fragments that the self-check builds its streams from
 SAMPLES = [
@@ -50,6 +50,7 @@ SAMPLES = [
     (BASIC, [b"k12=abc;", b"abc", b"k5=z;"]),
     (HISTORY, [b"efgabc", b"<abc>", b"<>"]),
     (ORDER_TAGGED, [b"abc", b"<def>", b"<>"]),
+    (RESET, [b"a", b"xefy", b"xy", b"\x80\x0f", b"\xff\x00\x10"]),
 ]
 
 FILLER = b"efghijklmnopqrstuvw"
@@ -197,9 +198,10 @@ def top_dense(rng):
     digit_streams(stim, rng, [flow(0, 1), flow(1, 2), flow(2, 3), flow(3, 4), flow(0, 6)], 60)
 
     # DEPTH-1, DEPTH and DEPTH+1 bytes after earlier bytes, and from offset 0
-    long_matches(stim, rng, flow(3, 7), (DEPTH - 1, DEPTH, DEPTH + 1))
-    stim.packet(flow(0, 2), long_match(rng, DEPTH), split(rng, DEPTH, 8, 16))
-    stim.packet(flow(1, 3), long_match(rng, DEPTH + 1), split(rng, DEPTH + 1, 8, 16))
+    depth = engine_model.DEPTH
+    long_matches(stim, rng, flow(3, 7), (depth - 1, depth, depth + 1))
+    stim.packet(flow(0, 2), long_match(rng, depth), split(rng, depth, 8, 16))
+    stim.packet(flow(1, 3), long_match(rng, depth + 1), split(rng, depth + 1, 8, 16))
 
     # One-pass captures, tags checked
     stim.settle()
@@ -460,6 +462,137 @@ def top_context_order(rng):
     return stim, [ORDER]
 
 
+def top_reset_min(rng):
+    stim = stimulus.TopStim(rng)
+    compiled = tables.Tables(RESET)
+    stim.load(compiled)
+    tokens = [b"a", b"xefy", b"qq", b"\x90\x05", b"xghijklmy"]
+    everyone = [flow(engine, context) for engine in range(4) for context in range(8)]
+
+    def traffic(count):
+        for _ in range(count):
+            payload = b"".join(rng.choice(tokens) for _ in range(rng.randint(1, 4)))
+            stim.packet(rng.choice(everyone), payload, split(rng, len(payload)))
+
+    # Offsets after a clock edge, 0 standing for 1 ps
+    def clk_offset():
+        return rng.randrange(1111)
+
+    def pclk_offset():
+        return rng.randrange(10000)
+
+    # READY_MODE 3 would stall the random traffic for good once staging fills
+    def random_start(mode):
+        traffic(6)
+        stim.drain()
+        stim.ready_mode(mode)
+        stim.random_traffic(rng.randint(100, 800))
+
+    # A core reset leaves the banks undefined, so each one is followed by
+    # a full load before any byte is scanned.
+    def reload():
+        stim.ready_mode(0)
+        stim.load(compiled)
+        traffic(6)
+        stim.settle()
+        stim.read_counters()
+
+    # Core reset alone after random traffic
+    random_start(1)
+    stim.reset_min(core=True, offset_ps=clk_offset())
+    stim.packet(flow(2, 6), b"", [0])
+    stim.apb_read(0x000)
+    stim.apb_read(0x004)
+    reload()
+
+    random_start(2)
+    stim.reset_min(core=True, offset_ps=clk_offset())
+    stim.apb_read(0x004)
+    stim.packet(0x20 | 1, b"qa")
+    reload()
+
+    # Core reset with the scan paused, so that a beat with bytes waits for the load
+    random_start(2)
+    stim.apb_write(0x004, 1)
+    stim.reset_min(core=True, offset_ps=clk_offset())
+    stim.packet(flow(1, 5), b"xa")
+    stim.apb_read(0x004)
+    reload()
+
+    # Beat offered as rst_n falls, with records in flight and then after random traffic
+    stim.ready_mode(1)
+    traffic(8)
+    stim.apb_write(0x004, 1)
+    stim.beat_reset(flow(3, 2), b"a", clk_offset())
+    stim.apb_read(0x000)
+    reload()
+
+    random_start(1)
+    stim.beat_reset(flow(0, 7), b"", clk_offset())
+    stim.apb_read(0x004)
+    reload()
+
+    # APB reset alone in mid-traffic, which the core does not see
+    stim.ready_mode(1)
+    traffic(10)
+    stim.reset_min(core=False, apb=True, offset_ps=pclk_offset())
+    stim.packet(flow(0, 4), b"aqa")
+    stim.apb_read(0x004)
+    traffic(6)
+    stim.ready_mode(0)
+    stim.drain()
+
+    # APB reset alone while paused, which releases the staged beats
+    stim.settle()
+    stim.apb_write(0x014, 0x5A5A0F0F)
+    stim.apb_write(0x004, 1)
+    traffic(4)
+    stim.reset_min(core=False, apb=True, offset_ps=pclk_offset())
+    stim.apb_read(0x004)
+    stim.apb_read(0x014)
+    stim.packet(flow(2, 3), b"xefya")
+    stim.drain()
+
+    # APB reset alone after random traffic, closed by a core reset
+    random_start(1)
+    stim.reset_min(core=False, apb=True, offset_ps=pclk_offset())
+    stim.apb_read(0x000)
+    stim.packet(flow(1, 1), b"a")
+    stim.reset_min(core=True, offset_ps=clk_offset())
+    stim.packet(flow(1, 1), b"", [0])
+    stim.apb_read(0x004)
+    reload()
+
+    # Both resets together after random traffic
+    random_start(2)
+    stim.reset_min(core=True, apb=True, offset_ps=clk_offset())
+    stim.packet(flow(3, 0), b"", [0])
+    stim.apb_read(0x004)
+    stim.apb_read(0x010)
+    reload()
+
+    random_start(2)
+    stim.reset_min(core=True, apb=True, offset_ps=clk_offset())
+    stim.apb_read(0x000)
+    stim.packet(0x40 | 2, b"a")
+    reload()
+
+    # Resets stepped through LOAD_GO, with words that the tables already hold
+    stim.pause()
+    stim.load_registers(*compiled.table_words()[0])
+    stim.load_go_sweep(False, clk_offset())
+    stim.load(compiled)
+    stim.pause()
+    stim.load_registers(*compiled.class_words()[ord("a") // 32])
+    stim.load_go_sweep(True, pclk_offset())
+    stim.load_go_sweep(True, pclk_offset())
+    stim.resume()
+    traffic(10)
+    stim.settle()
+    stim.read_counters()
+    return stim, [RESET]
+
+
 TOP_RUNS = {
     "workload": top_workload,
     "random_order": top_random_order,
@@ -470,6 +603,7 @@ TOP_RUNS = {
     "errors": top_errors,
     "core_reset": top_core_reset,
     "apb_reset": top_apb_reset,
+    "reset_min": top_reset_min,
     "context_order": top_context_order,
 }
 
@@ -504,18 +638,20 @@ def engine_history(rng):
     stim.data(3, b"efgabc")
 
     # DEPTH-1, DEPTH and DEPTH+1 bytes after earlier bytes
+    depth = engine_model.DEPTH
+    beyond = max(300, depth + 44)
     payload = b"0" * 20
-    for length in (DEPTH - 1, DEPTH, DEPTH + 1):
+    for length in (depth - 1, depth, depth + 1):
         payload += long_match(rng, length, b"<", b">", letters) + b"00"
     stim.data(4, payload)
 
-    # DEPTH and DEPTH+1 bytes from offset 0, and 300 bytes
-    stim.data(5, long_match(rng, DEPTH, b"<", b">", letters))
-    stim.data(6, long_match(rng, DEPTH + 1, b"<", b">", letters))
-    stim.data(7, long_match(rng, 300, b"<", b">", letters))
+    # DEPTH and DEPTH+1 bytes from offset 0, and one well beyond
+    stim.data(5, long_match(rng, depth, b"<", b">", letters))
+    stim.data(6, long_match(rng, depth + 1, b"<", b">", letters))
+    stim.data(7, long_match(rng, beyond, b"<", b">", letters))
 
     # Letter run longer than the history before abc
-    stim.data(1, b"0" + pick(rng, 300, b"efgh") + b"abc")
+    stim.data(1, b"0" + pick(rng, beyond, b"efgh") + b"abc")
 
     # In-order clear, then a new stream on the same context
     stim.clear(2)
@@ -584,7 +720,22 @@ def main():
     parser.add_argument("--selftest-bad", action="store_true",
                         help="corrupt one table entry to show that the self-check fails")
     parser.add_argument("--check-only", action="store_true", help="run the self-check and stop")
+    parser.add_argument("--contexts", type=int,
+                        help="write only the engine runs, for this CONTEXTS, into --out")
+    parser.add_argument("--out", help="folder that receives one folder per engine run")
     arguments = parser.parse_args()
+
+    # Engine runs at another size go to a build folder, never into tests/cases
+    if (arguments.contexts is None) != (arguments.out is None):
+        parser.error("--contexts and --out go together")
+    if arguments.out is not None:
+        out = os.path.abspath(arguments.out)
+        if os.path.commonpath([out, CASES]) == CASES:
+            parser.error(f"{arguments.out} is inside tests/cases")
+        try:
+            engine_model.configure(arguments.contexts)
+        except engine_model.ModelError as error:
+            parser.error(str(error))
 
     try:
         summary = selfcheck.run(bad=arguments.selftest_bad, samples=SAMPLES)
@@ -596,9 +747,14 @@ def main():
     if arguments.check_only:
         return 0
 
-    results = build("top", TOP_RUNS) + build("engine", ENGINE_RUNS)
+    if arguments.out is not None:
+        print(f"CONTEXTS {engine_model.CONTEXTS}, DEPTH {engine_model.DEPTH}")
+        results = build("engine", ENGINE_RUNS)
+    else:
+        results = build("top", TOP_RUNS) + build("engine", ENGINE_RUNS)
     for level, name, lines, expect, stim, sets in results:
-        stimulus.write_case(os.path.join(CASES, level, name), lines, expect)
+        folder = os.path.join(CASES, level) if arguments.out is None else arguments.out
+        stimulus.write_case(os.path.join(folder, name), lines, expect)
         print(f"{level:6s} {name:14s} {len(lines):6d} ops  {stim.record_count():5d} records  "
               f"~{stim.estimate.now:6d} cycles  {' / '.join(' | '.join(s) for s in sets)}")
     return 0

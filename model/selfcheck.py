@@ -9,7 +9,6 @@ import engine as engine_model
 import pattern
 import tables
 
-DEPTH = engine_model.DEPTH
 LETTERS = bytes(range(ord("a"), ord("w") + 1))
 
 
@@ -23,7 +22,9 @@ def letters(rng, count, alphabet=LETTERS):
 
 def cases(rng):
     """Pattern sets with the fragments and filler their streams are built from."""
-    long_runs = [b"x" + letters(rng, n) + b"y" for n in (DEPTH - 3, DEPTH - 2, DEPTH - 1, 300)]
+    depth = engine_model.DEPTH
+    lengths = (depth - 3, depth - 2, depth - 1, max(300, depth + 44))
+    long_runs = [b"x" + letters(rng, n) + b"y" for n in lengths]
     return [
         (["abc"], [b"abc", b"ab", b"c"], b"abcx", 300),
         (["(a|ab)(bcd|c)"], [b"xabcdx", b"abcd", b"ac"], b"abcdx", 300),
@@ -98,7 +99,7 @@ def check_stream(compiled, regex, stream, rng, bad):
     position = 0
     while position < len(stream):
         size = rng.randint(1, 16)
-        unit.scan(5, stream[position:position + size])
+        unit.scan(engine_model.CONTEXTS - 1, stream[position:position + size])
         position += size
 
     expected = [end for end in range(len(stream)) if least_start(regex, stream, 0, end) is not None]
@@ -116,7 +117,8 @@ def check_stream(compiled, regex, stream, rng, bad):
 
 def check_record(compiled, regex, stream, record):
     end = record.end
-    oldest = max(0, end + 1 - DEPTH)
+    depth = engine_model.DEPTH
+    oldest = max(0, end + 1 - depth)
     leftmost = least_start(regex, stream, 0, end)
     in_window = least_start(regex, stream, oldest, end)
     where = f"{compiled.patterns} end {end}"
@@ -128,8 +130,8 @@ def check_record(compiled, regex, stream, record):
     if not record.found and (record.start != oldest or not record.truncated):
         raise SelfCheckError(f"{where}: no start found but start {record.start}, "
                              f"truncated {record.truncated}")
-    if record.truncated and end + 1 <= DEPTH:
-        raise SelfCheckError(f"{where}: truncated within the first {DEPTH} bytes")
+    if record.truncated and end + 1 <= depth:
+        raise SelfCheckError(f"{where}: truncated within the first {depth} bytes")
     if leftmost < oldest and not record.truncated:
         raise SelfCheckError(f"{where}: start {leftmost} is out of history but not truncated")
     if not record.truncated and record.start != leftmost:

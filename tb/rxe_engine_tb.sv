@@ -10,7 +10,7 @@ module rxe_engine_tb;
   // ---------------------------------------------------------------
   localparam int  STIM_DEPTH      = 1 << 16;
   localparam int  EXPECT_DEPTH    = 1 << 16;
-  localparam int  CONTEXTS        = 8;
+  localparam int  CONTEXTS        = rxe_pkg::CONTEXTS;
   localparam int  BEATS           = 3;
   localparam int  KEYS            = 16;
   localparam int  SKEW_PS         = 1;
