@@ -28,9 +28,9 @@ Sizes used below:
 =================  =======  =============================================
 Name               Value    Meaning
 =================  =======  =============================================
-``CONTEXTS``       8        stream contexts per engine
+``CONTEXTS``       4        stream contexts per engine
 ``ENGINES``        4        engines in the block
-``DEPTH``          256      history bytes per context, 8 x floor(256/CONTEXTS)
+``DEPTH``          512      history bytes per context, 8 x floor(256/CONTEXTS)
 ``BEATS``          3        input buffer slots per context in an engine
 ``SCAN_CHAINS``    8        top-level scan chains
 =================  =======  =============================================
@@ -97,7 +97,7 @@ Flow ID bits    Meaning
 ==============  ============================================
 
 A flow ID is invalid when bits 7:6 are not zero or the context is not
-below ``CONTEXTS``. With ``CONTEXTS`` at 8 the valid flow IDs are 0 to 31.
+below ``CONTEXTS``. With ``CONTEXTS`` at 4 the valid flow IDs are 0 to 15.
 
 3.2 Dropped packets
 -------------------

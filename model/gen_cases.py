@@ -57,8 +57,10 @@ FILLER = b"efghijklmnopqrstuvw"
 QUIET_BYTES = bytes(range(0xFF))
 
 
+# Contexts are named as for eight per engine and folded onto the contexts
+# that the engine has, so the runs keep their shape at every size.
 def flow(engine, context):
-    return (context << 2) | engine
+    return ((context % engine_model.CONTEXTS) << 2) | engine
 
 
 def pick(rng, count, alphabet):
@@ -301,7 +303,7 @@ def top_errors(rng):
 
     # Invalid flow IDs on consecutive beats
     for _ in range(48):
-        user = rng.choice((rng.randrange(0x20, 0x40), rng.randrange(0x40, 0x100)))
+        user = rng.choice((rng.randrange(engine_model.CONTEXTS << 2, 0x40), rng.randrange(0x40, 0x100)))
         stim.packet(user, b"abcz1" + pick(rng, rng.randint(0, 11), letters))
     stim.packet(0xE1, b"abc" * 10, [16, 14], later_user=lambda index: flow(1, 1))
     for engine in range(4):

@@ -314,9 +314,18 @@ module rxe_result_merge
     end
     if (from_slot) begin
       out_data_q <= slot_data_q[slot_read_q];
-      out_last_q <= slot_last_q[slot_read_q];
     end else if (direct) begin
       out_data_q <= spine_data_q;
+    end
+  end
+
+  // res_last is a control output, so it has a known value from reset on
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_last_q <= 1'b0;
+    end else if (from_slot) begin
+      out_last_q <= slot_last_q[slot_read_q];
+    end else if (direct) begin
       out_last_q <= spine_last_q;
     end
   end

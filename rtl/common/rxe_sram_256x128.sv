@@ -1,0 +1,23 @@
+// ---------------------------------------------------------------
+// rxe_sram_256x128.sv  Wrapper for the fakeram_256x128 macro
+// ---------------------------------------------------------------
+
+module rxe_sram_256x128 (
+  input  logic           clk,
+  input  logic           ce,
+  input  logic           we,
+  input  logic [7:0]     addr,
+  input  logic [127:0]   wdata,
+  output logic [127:0]   rdata
+);
+
+  fakeram_256x128 u_macro (
+    .rd_out  (rdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (ce)
+  );
+
+endmodule
