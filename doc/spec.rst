@@ -749,9 +749,28 @@ five per input. With the shared ``wd_in`` trunk about 250 such inputs
 remain, which gives about 1,250 buffers (5%). A delay chain at each of
 the 640 inputs would have given about 3,200 (13%). The count is corrected
 once the first clock tree and hold repair have run. The top-level logic
-is estimated at 14,000 instances, and the block at about 110,000. The
-value chosen and the counts it rests on are recorded in this section
-after the first synthesis.
+is estimated at 14,000 instances, and the block at about 110,000.
+
+The first synthesis of ``rxe_engine`` (OpenROAD-flow-scripts, ASAP7 at
+the SS corner, 1,111 ps, hierarchical) gave the cell counts below. The
+same RTL was synthesized at each value with only ``CONTEXTS`` changed.
+
+==========  ===========  ==================
+CONTEXTS    Cells        Cell and macro area
+==========  ===========  ==================
+4           33,814       10,400 um2
+8           45,886       11,945 um2
+16          71,181       15,100 um2
+==========  ===========  ==================
+
+``CONTEXTS`` is therefore 4, the value nearest 24,000. The engine is
+still 41% above the planned count at that value. About 11,000 of its
+cells do not scale with ``CONTEXTS``: the class map with its two
+256-entry read multiplexers (about 7,400 cells) and the result formatter
+(about 4,300 cells, mostly its record register and output FIFO). No
+function was cut or padded to move the count. With four engines the
+block is near 160,000 instances before clock tree and hold repair,
+against the 110,000 planned.
 
 14. Late kit update and ECO
 ===========================
