@@ -24,7 +24,8 @@
     "files": ["tb/rxe_engine_tb.sv"],
     "inc": [],
     "data": ["tests/cases/engine"],
-    "plusargs": ["+test=basic", "+test=history", "+test=order"]
+    "plusargs": ["+test=basic", "+test=history", "+test=order", "+test=captures",
+                 "+test=overlap", "+test=reset", "+test=random"]
   },
   "spec": "doc/interface.rst",
   "model": "model/engine.py",

@@ -10,6 +10,7 @@ import sys
 # Keep the checkout free of bytecode caches
 sys.dont_write_bytecode = True
 
+import byteclass
 import engine as engine_model
 import selfcheck
 import stimulus
@@ -35,6 +36,9 @@ BASIC = ["k([0-9]+)=([a-z]+);", "abc"]
 HISTORY = ["[e-w]*abc", "<([a-w]+)>"]
 ORDER_TAGGED = ["abc", "<([d-w]+)>"]
 RESET = ["a", "x([e-w]+)y", "[\\x80-\\xff][\\x00-\\x0f]"]
+SPANS = ["a([0-9]+)b([\\x80-\\xff]+)c([e-w]+)d", "[\\xc0-\\xff][\\x00-\\x0f]"]
+NULLS = ["\\x00\\x00\\x00"]
+MIXED = ["k([0-9]+)=([a-z\\x80-\\xff]+);", "abc", "[\\xf0-\\xff]x", "q[^q]*q"]
 
 # Fragments that the self-check builds its streams from
 SAMPLES = [
@@ -51,6 +55,9 @@ SAMPLES = [
     (HISTORY, [b"efgabc", b"<abc>", b"<>"]),
     (ORDER_TAGGED, [b"abc", b"<def>", b"<>"]),
     (RESET, [b"a", b"xefy", b"xy", b"\x80\x0f", b"\xff\x00\x10"]),
+    (SPANS, [b"a12b\x80\xffcefd", b"a0b\xc5\x03cwd", b"\xc0\x0f", b"a1b\x90c", b"ab\x80cd"]),
+    (NULLS, [b"\x00\x00\x00\x00", b"\x00", b"\x01\x00"]),
+    (MIXED, [b"k12=a\xf0b;", b"abc", b"\xf5x", b"qabcq", b"q\x00\xffq", b"k=;"]),
 ]
 
 FILLER = b"efghijklmnopqrstuvw"
@@ -693,10 +700,236 @@ def engine_order(rng):
     return stim, [ORDER_TAGGED]
 
 
+DIGITS = b"0123456789"
+HIGH = bytes(range(0x80, 0x100))
+SPAN_FILLER = b"xyz019q" + bytes((0x7F, 0x80, 0xC5, 0xFF))
+
+
+def span_match(rng, length):
+    """Match of the first SPANS pattern with its three groups cut at random."""
+    inner = length - 4
+    digits = rng.randint(1, inner - 2)
+    high = rng.randint(1, inner - digits - 1)
+    letters = inner - digits - high
+    return (b"a" + pick(rng, digits, DIGITS) + b"b" + pick(rng, high, HIGH)
+            + b"c" + pick(rng, letters, FILLER) + b"d")
+
+
+def span_filler(rng, length):
+    return pick(rng, length, SPAN_FILLER)
+
+
+def interleave(stim, rng, payloads, sizes):
+    """Feeds the payloads of several contexts word by word in random turns."""
+    queues = {}
+    for context, payload in payloads.items():
+        words = []
+        position = 0
+        for size in split(rng, len(payload), *sizes):
+            words.append(payload[position:position + size])
+            position += size
+        queues[context] = words
+    while queues:
+        context = rng.choice(sorted(queues))
+        word = queues[context].pop(0)
+        stim.data(context, word, [len(word)])
+        if not queues[context]:
+            del queues[context]
+
+
+def round_robin(stim, payloads, size):
+    """Feeds equal payloads in words of one size, contexts in a fixed turn."""
+    length = max(len(payload) for payload in payloads.values())
+    for start in range(0, length, size):
+        for context in sorted(payloads):
+            word = payloads[context][start:start + size]
+            if word:
+                stim.data(context, word, [len(word)])
+
+
+def permuted_words(compiled, order):
+    """Load words with class c renumbered order[c], both banks written."""
+    words = []
+    spaces = ((tables.BANK_FORWARD, compiled.forward_space, compiled.forward_row),
+              (tables.BANK_REVERSE, compiled.reverse.count, compiled.reverse_row))
+    for base, count, row_of in spaces:
+        for state in range(count):
+            lanes = [0] * (2 * tables.LANES)
+            for cls, value in enumerate(row_of(state)):
+                lanes[order[cls]] = value
+            for half in range(2):
+                bank = lanes[tables.LANES * half:tables.LANES * (half + 1)]
+                data = sum(value << (16 * lane) for lane, value in enumerate(bank))
+                words.append((tables.KIND_TABLE, ((base + half) << 8) | state, data))
+    for index in range(8):
+        data = 0
+        for value in range(32):
+            data |= order[compiled.class_of[32 * index + value]] << (4 * value)
+        words.append((tables.KIND_CONFIG, index, data))
+    return words + [compiled.start_word()]
+
+
+def engine_core_reset(stim, cycles):
+    """Engine reset with records of the open segment still allowed to arrive."""
+    stim.op(stimulus.OP_CORE_RESET, cycles)
+    stim.engine.reset()
+    stim.segments.append([])
+    stim.estimate.now += cycles + 10
+    stim.estimate.ready = [stim.estimate.now]
+    stim.estimate.results = stim.estimate.now
+
+
+def engine_captures(rng):
+    stim = stimulus.EngineStim(rng)
+    stim.load(tables.Tables(SPANS))
+    depth = engine_model.DEPTH
+
+    # Tagged matches from 9 bytes to beyond DEPTH at every lane, rings wrapped
+    payloads = {}
+    for context in range(4):
+        lengths = [rng.randint(9, 40) for _ in range(6)] + [64, 130, 250, depth - 1, depth, depth + 20]
+        rng.shuffle(lengths)
+        payload = span_filler(rng, rng.randint(0, 7))
+        for length in lengths:
+            payload += span_match(rng, length) + span_filler(rng, rng.randint(1, 9))
+        payloads[context] = payload
+    interleave(stim, rng, payloads, (4, 16))
+
+    # Same under random match_ready, one context at a time
+    stim.ready_mode(1)
+    for context in range(4):
+        payload = b""
+        for _ in range(4):
+            payload += span_filler(rng, rng.randint(0, 9)) + span_match(rng, rng.randint(17, 120))
+        stim.data(context, payload, split(rng, len(payload), 1, 16))
+    stim.ready_mode(0)
+    return stim, [SPANS]
+
+
+def engine_overlap(rng):
+    stim = stimulus.EngineStim(rng)
+    stim.load(tables.Tables(SPANS))
+
+    # Four contexts end long matches together, so the reverse pass of
+    # one context runs beside the capture pass of another
+    for turn in range(24):
+        stim.ready_mode(turn % 3)
+        matches = {context: span_filler(rng, rng.randint(0, 20)) + span_match(rng, rng.randint(12, 120))
+                   for context in range(4)}
+        length = max(len(payload) for payload in matches.values())
+        payloads = {context: span_filler(rng, length - len(payload)) + payload
+                    for context, payload in matches.items()}
+        round_robin(stim, payloads, rng.choice((16, 8, 5)))
+
+    # A match inside a word while the same context queues short words
+    for mode in (0, 2):
+        stim.ready_mode(mode)
+        for context in range(4):
+            stim.wait_idle()
+            lane = rng.randint(0, 14)
+            word = span_filler(rng, lane) + b"\xc5\x03" + span_filler(rng, 14 - lane)
+            stim.data(context, word)
+            for _ in range(4):
+                stim.data(context, span_filler(rng, 1))
+            stim.data(context, b"\xd0")
+            stim.data(context, b"\x01")
+            for _ in range(3):
+                stim.data(context, span_filler(rng, rng.randint(1, 2)))
+
+    # Short words on every context under random match_ready
+    stim.ready_mode(1)
+    tokens = [b"\xc5\x03", b"\xf0\x0f\xc0\x00", b"z", b"a7b\x80cwd", b"q"]
+    payloads = {}
+    for context in range(4):
+        payloads[context] = b"".join(rng.choice(tokens) for _ in range(40))
+    interleave(stim, rng, payloads, (1, 4))
+    stim.ready_mode(0)
+    return stim, [SPANS]
+
+
+def engine_reset(rng):
+    stim = stimulus.EngineStim(rng)
+    spans = tables.Tables(SPANS)
+    nulls = tables.Tables(NULLS)
+
+    # Class numbers scrambled so that no byte is in class 0
+    order = [(7 * cls + 5) % byteclass.CLASSES for cls in range(spans.classes)]
+    assert 0 not in order
+    stim.wait_idle()
+    for word in permuted_words(spans, order):
+        stim.load_word(*word)
+
+    # Reset while every context is busy. The last word stays on the feed
+    # pins through the reset and has no zero nibble, so a class map entry
+    # taken from the pins instead of cleared would show.
+    stim.ready_mode(1)
+    payloads = {context: span_filler(rng, rng.randint(0, 9)) + span_match(rng, rng.randint(40, 90))
+                for context in range(4)}
+    round_robin(stim, payloads, 16)
+    stim.data(3, pick(rng, 16, [value for value in range(256) if value & 0x0F and value & 0xF0]))
+    engine_core_reset(stim, 16)
+
+    # Banks only: every byte is in class 0, capture enable is off
+    stim.ready_mode(0)
+    stim.wait_idle()
+    for word in nulls.table_words():
+        stim.load_word(*word)
+    for context in range(4):
+        values = list(range(256))
+        rng.shuffle(values)
+        stim.data(context, bytes(values), split(rng, 256, 1, 16))
+    stim.drain()
+
+    # Full load afterwards, captures back on
+    stim.load(spans)
+    payloads = {context: span_filler(rng, rng.randint(0, 9)) + span_match(rng, rng.randint(20, 200))
+                for context in range(4)}
+    interleave(stim, rng, payloads, (1, 16))
+    return stim, [SPANS, NULLS]
+
+
+def engine_random(rng):
+    stim = stimulus.EngineStim(rng)
+    tokens = [b"k12=ab\xf0;", b"abc", b"\xf7x", b"q", b"k", b"=", b";", b"\x80", b"zz"]
+
+    def traffic(count, contexts):
+        for _ in range(count):
+            context = rng.choice(contexts)
+            payload = b"".join(rng.choice(tokens) for _ in range(rng.randint(1, 12)))
+            payload += pick(rng, rng.randint(0, 20), b"0123abcqxyz\x00\x7f\xf0\xf9")
+            stim.data(context, payload, split(rng, len(payload), *rng.choice(((1, 3), (1, 16), (16, 16)))))
+            if rng.random() < 0.05:
+                stim.clear(context)
+
+    stim.load(tables.Tables(MIXED))
+    for mode in (0, 1, 2, 0):
+        stim.ready_mode(mode)
+        traffic(25, list(range(8)))
+
+    # Result port held off with words queued, then released
+    stim.ready_mode(3)
+    for context in range(4):
+        stim.data(context, b"abcq\xf1xq")
+    stim.idle(400)
+    stim.ready_mode(0)
+
+    # Reload with some contexts cleared
+    stim.load(tables.Tables(SPANS), clear=[0, 2])
+    tokens = [b"\xc5\x03", b"z", b"a7b\x80cwd", b"a12b\xff\x90cefd"]
+    stim.ready_mode(1)
+    traffic(30, list(range(4)))
+    stim.ready_mode(0)
+    return stim, [MIXED, SPANS]
+
+
 ENGINE_RUNS = {
     "basic": engine_basic,
     "history": engine_history,
     "order": engine_order,
+    "captures": engine_captures,
+    "overlap": engine_overlap,
+    "reset": engine_reset,
+    "random": engine_random,
 }
 
 # ---------------------------------------------------------------

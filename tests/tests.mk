@@ -11,7 +11,7 @@ VERILATOR ?= verilator
 # The bench reads tests/cases/engine from its working directory, so
 # each size runs from its own folder with the vectors placed there.
 CONTEXTS_SIZES   := 4 12 16
-CONTEXTS_RUNS    := basic history order
+CONTEXTS_RUNS    := basic history order captures overlap reset random
 CONTEXTS_BUILD   := build/contexts
 CONTEXTS_JOBS    ?= 3
 CONTEXTS_PERIOD  := 1.111
