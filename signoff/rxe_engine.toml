@@ -22,6 +22,26 @@ name = "shift"
 sdc  = ["constraints/rxe_engine_shift.sdc"]
 
 # ===============================================================
+# Port budgets
+# ===============================================================
+# Every engine pin is registered on both sides. The top's wire to the far
+# engine takes the larger share of the period; scan pins keep the 40% of
+# the shift period that the top's ports have.
+[[timing.port]]
+name       = ["scan_*"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4.0
+
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4.0
+
+# ===============================================================
 # Macros
 # ===============================================================
 [[macro]]

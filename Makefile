@@ -1,0 +1,145 @@
+# ---------------------------------------------------------------
+# Makefile  Build flow of the Bukavu-RXE block
+# ---------------------------------------------------------------
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -euo pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+include flow/common/asap7.mk
+
+.PHONY: help FORCE
+FORCE:
+
+help:
+	@echo "synth-engine      synthesize rxe_engine"
+	@echo "floorplan-engine  outline, macros, pins, taps, scan swap and power grid"
+	@echo "place-engine      global and detailed placement with the placed timing report"
+	@echo "engine-views      abstract LEF and one Liberty view per corner of the placed engine"
+	@echo "ci-flow           engine through global placement, then the flow checks"
+
+# ===============================================================
+# Engine partition
+# ===============================================================
+ENGINE         := build/rxe_engine
+ENGINE_THREADS ?= 8
+ENGINE_JSON    := designs/rxe_engine.json
+ENGINE_FILES   := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ENGINE_JSON))
+ENGINE_SDC     := constraints/rxe_engine_flow.sdc constraints/rxe_engine_ports.sdc
+ENGINE_COMMON  := flow/common/kit.tcl flow/common/asap7.mk flow/rxe_engine/engine.tcl '=$(TOOL_VERSIONS)'
+ENGINE_RUN     := FLOW_HOME=$(FLOW_HOME) KIT_DONT_USE='$(KIT_DONT_USE)' ENGINE_BUILD=$(ENGINE) \
+                  $(OPENROAD) -exit -no_init -threads $(ENGINE_THREADS)
+
+.PHONY: synth-engine floorplan-engine place-engine engine-views ci-flow clean-engine
+
+synth-engine:     $(ENGINE)/synth.v
+floorplan-engine: $(ENGINE)/2_3_pdn.odb
+place-engine:     $(ENGINE)/3_3_placed.odb
+engine-views:     $(ENGINE)/views/rxe_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/views/rxe_engine_$(corner).lib)
+
+clean-engine:
+	rm -rf $(ENGINE)
+
+# ---------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------
+ENGINE_ORFS        := $(abspath $(ENGINE)/orfs)
+ENGINE_ORFS_RESULT := $(ENGINE_ORFS)/results/asap7/rxe_engine/base
+ENGINE_ORFS_REPORT := $(ENGINE_ORFS)/reports/asap7/rxe_engine/base
+
+$(ENGINE)/logs:
+	mkdir -p $@
+
+$(ENGINE)/synth.hash: FORCE | $(ENGINE)/logs
+	@flow/common/input_hash.sh $@ $(ENGINE_JSON) $(ENGINE_FILES) flow/rxe_engine/config.mk \
+	    flow/common/rxe_clock_gate_icg.sv flow/common/cells_adders_asap7.v $(ENGINE_SDC) $(ENGINE_COMMON) \
+	    '=$(KIT_DONT_USE)'
+
+$(ENGINE)/synth.v: $(ENGINE)/synth.hash
+	rm -rf $(ENGINE_ORFS)
+	mkdir -p $(ENGINE)/reports
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/rxe_engine/config.mk) WORK_HOME=$(ENGINE_ORFS) \
+	    NUM_CORES=$(ENGINE_THREADS) DONT_USE_CELLS='$(KIT_DONT_USE)' $(ENGINE_ORFS_RESULT)/1_2_yosys.v
+	cp $(ENGINE_ORFS_REPORT)/synth_stat.txt $(ENGINE)/reports/synth_stat.txt
+	cp $(ENGINE_ORFS)/logs/asap7/rxe_engine/base/1_2_yosys.log $(ENGINE)/logs/1_2_yosys.log
+	cp $(ENGINE_ORFS_RESULT)/1_2_yosys.v $@
+
+# ---------------------------------------------------------------
+# Floorplan, scan swap and power grid
+# ---------------------------------------------------------------
+$(ENGINE)/floorplan.hash: $(ENGINE)/synth.v FORCE
+	@flow/common/input_hash.sh $@ $< flow/rxe_engine/floorplan.tcl $(ENGINE_SDC) $(ENGINE_COMMON)
+
+$(ENGINE)/2_1_floorplan.odb: $(ENGINE)/floorplan.hash
+	$(ENGINE_RUN) flow/rxe_engine/floorplan.tcl 2>&1 | tee $(ENGINE)/logs/2_1_floorplan.log
+
+$(ENGINE)/scan_swap.hash: $(ENGINE)/2_1_floorplan.odb FORCE
+	@flow/common/input_hash.sh $@ $< flow/rxe_engine/scan_swap.tcl $(ENGINE_COMMON)
+
+$(ENGINE)/2_2_scan_swap.odb: $(ENGINE)/scan_swap.hash
+	$(ENGINE_RUN) flow/rxe_engine/scan_swap.tcl 2>&1 | tee $(ENGINE)/logs/2_2_scan_swap.log
+
+$(ENGINE)/pdn.hash: $(ENGINE)/2_2_scan_swap.odb FORCE
+	@flow/common/input_hash.sh $@ $< flow/rxe_engine/pdn.tcl $(ENGINE_COMMON)
+
+$(ENGINE)/2_3_pdn.odb: $(ENGINE)/pdn.hash
+	$(ENGINE_RUN) flow/rxe_engine/pdn.tcl 2>&1 | tee $(ENGINE)/logs/2_3_pdn.log
+
+# ---------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------
+$(ENGINE)/global_place.hash: $(ENGINE)/2_3_pdn.odb FORCE
+	@flow/common/input_hash.sh $@ $< flow/rxe_engine/global_place.tcl $(ENGINE_SDC) $(ENGINE_COMMON)
+
+$(ENGINE)/3_1_global_place.odb: $(ENGINE)/global_place.hash
+	$(ENGINE_RUN) flow/rxe_engine/global_place.tcl 2>&1 | tee $(ENGINE)/logs/3_1_global_place.log
+
+$(ENGINE)/scan_stitch.hash: $(ENGINE)/3_1_global_place.odb FORCE
+	@flow/common/input_hash.sh $@ $< flow/rxe_engine/scan_stitch.tcl $(ENGINE_COMMON)
+
+$(ENGINE)/3_2_scan_stitch.odb: $(ENGINE)/scan_stitch.hash
+	$(ENGINE_RUN) flow/rxe_engine/scan_stitch.tcl 2>&1 | tee $(ENGINE)/logs/3_2_scan_stitch.log
+
+$(ENGINE)/place.hash: $(ENGINE)/3_2_scan_stitch.odb FORCE
+	@flow/common/input_hash.sh $@ $< flow/rxe_engine/place.tcl $(ENGINE_SDC) $(ENGINE_COMMON)
+
+$(ENGINE)/3_3_placed.odb: $(ENGINE)/place.hash
+	$(ENGINE_RUN) flow/rxe_engine/place.tcl 2>&1 | tee $(ENGINE)/logs/3_3_place.log
+
+# ---------------------------------------------------------------
+# Views for the top
+# ---------------------------------------------------------------
+# Each corner is written in a session of its own: with several corners
+# loaded, every view gets the slow corner's clock-to-output.
+$(ENGINE)/views.hash: $(ENGINE)/3_3_placed.odb FORCE
+	@flow/common/input_hash.sh $@ $< flow/rxe_engine/views.tcl $(ENGINE_SDC) $(ENGINE_COMMON)
+
+$(ENGINE)/views/rxe_engine.lef: $(ENGINE)/views.hash
+	mkdir -p $(ENGINE)/views
+	VIEW=lef $(ENGINE_RUN) flow/rxe_engine/views.tcl 2>&1 | tee $(ENGINE)/logs/views_lef.log
+
+$(ENGINE)/views/rxe_engine_%.lib: $(ENGINE)/views.hash
+	mkdir -p $(ENGINE)/views
+	VIEW=$* $(ENGINE_RUN) flow/rxe_engine/views.tcl 2>&1 | tee $(ENGINE)/logs/views_$*.log
+
+# ---------------------------------------------------------------
+# CI
+# ---------------------------------------------------------------
+# Each mode is read in a session of its own, so that every SDC is judged
+# on its own names and endpoints.
+ci-flow: $(ENGINE)/3_2_scan_stitch.odb
+	failed=0; \
+	for mode in flow func shift; do \
+	    CHECK_MODE=$$mode $(ENGINE_RUN) flow/rxe_engine/ci_checks.tcl 2>&1 | tee $(ENGINE)/logs/ci_$$mode.log || failed=1; \
+	done; \
+	exit $$failed
+
+# ===============================================================
+# Top level
+# ===============================================================
+-include flow/rxe_top/rxe_top.mk
+
+-include flow/common/ci.mk
+-include checks/checks.mk
+-include tests/tests.mk

@@ -1,0 +1,43 @@
+# ---------------------------------------------------------------
+# config.mk  ORFS synthesis settings of the engine partition
+# ---------------------------------------------------------------
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+export DESIGN_NAME = rxe_engine
+export PLATFORM    = asap7
+
+# ===============================================================
+# Sources
+# ===============================================================
+# The file list is the one in the design description. The clock-gate
+# wrapper is replaced by the version that instantiates the kit's ICG.
+ENGINE_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/rxe_engine.json)
+
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out rtl/common/rxe_clock_gate.sv,$(ENGINE_FILES))) \
+                       $(PROJECT_ROOT)/flow/common/rxe_clock_gate_icg.sv
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/rxe_engine_flow.sdc
+
+# ===============================================================
+# Kit
+# ===============================================================
+# RVT logic from ABC, LVT flops from dfflibmap. The LVT sequential view also
+# gives slang the ICG cell of the clock-gate wrapper.
+export CORNER          = WC
+export ASAP7_USE_VT    = RVT
+export DFF_LIB_FILE    = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export ADDITIONAL_LIBS = $(DFF_LIB_FILE) \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# ===============================================================
+# Synthesis
+# ===============================================================
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE          = $(PROJECT_ROOT)/flow/common/cells_adders_asap7.v
+export ABC_CLOCK_PERIOD_IN_PS  = 1111
