@@ -444,16 +444,18 @@ methods below.
 Signal                         Direction      Method
 =============================  =============  =====================================
 ``CTRL.pause``                 pclk to clk    two-stage ``rxe_sync``
-load word and address          pclk to clk    held during a four-phase handshake
-``LOAD_GO`` and ``SNAPSHOT``   both           four-phase request and acknowledge,
-                                              each through ``rxe_sync``
-counter snapshots              clk to pclk    held until the next ``SNAPSHOT``
+load word and address          pclk to clk    held while its request is pending
+``LOAD_GO`` and ``SNAPSHOT``   both           two-phase request and acknowledge
+                                              toggles, each through ``rxe_sync``
+counter snapshots              clk to pclk    static between a ``SNAPSHOT`` and
+                                              the next, read directly by APB
 ``STATUS`` bits                clk to pclk    two-stage ``rxe_sync``
 =============================  =============  =====================================
 
-The held buses are not cut. They get a datapath-only maximum delay of one
-period of the receiving clock, so that they settle before the request or
-acknowledge that qualifies them leaves its synchronizer.
+The held buses are not cut. They get a datapath-only maximum delay of
+1,111 ps in both directions, one core period, which is less than the two
+synchronizer stages that the request or acknowledge qualifying them
+takes in either clock.
 
 6.5 Closure
 -----------
@@ -471,8 +473,10 @@ starts. Routed closure keeps setup margin for the late kit update
 
 Each clock domain has a separate reset pin (``rst_n``, ``apb_presetn``),
 asserted asynchronously and released through a two-stage
-``rxe_reset_sync``. All other flops have a synchronous reset, because no
-ASAP7 scan flop has an asynchronous one. The core reset reaches the
+``rxe_reset_sync``. Every other flop that holds control state has a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+Data registers (staging words, load words, counter snapshots) have no
+reset and are qualified by control state that has. The core reset reaches the
 engines as a registered synchronous reset through a register in the hub,
 a spine register for the far engines and the engine pin register.
 
@@ -484,12 +488,13 @@ because a gated flop with a synchronous reset would otherwise miss a
 reset that arrives while its clock is off. ``scan_mode`` bypasses the
 reset synchronizers.
 
-Both handshakes between the clocks are four-phase. The core side acts on
-a rising request only, and its edge detector leaves reset as if the
-request were already high, so a request left high across a core reset is
-not taken as new. The APB side raises a request only while the
-acknowledge is low, so a stale acknowledge after an APB reset is not
-taken as an answer.
+Both requests between the clocks are two-phase: the APB side toggles
+its request, and the core answers by copying the synchronized toggle into
+its acknowledge. While the core is in reset its acknowledge follows the
+request, so a request that meets a core reset is answered with an error
+and never acted on. After an APB reset the request toggle restarts at 0,
+and a request of kind none, answered without effect, realigns the two
+toggles.
 
 What each reset alone does at the ports, and the published minimum
 lengths, are given in the *Bukavu-RXE interface specification*,
@@ -749,7 +754,10 @@ five per input. With the shared ``wd_in`` trunk about 250 such inputs
 remain, which gives about 1,250 buffers (5%). A delay chain at each of
 the 640 inputs would have given about 3,200 (13%). The count is corrected
 once the first clock tree and hold repair have run. The top-level logic
-is estimated at 14,000 instances, and the block at about 110,000.
+is estimated at 14,000 instances, and the block at about 110,000. The
+top's own logic synthesizes to 38,723 cells (35,273 without buffers),
+against a ceiling of 42,000 counted cells, mainly in staging (15,688),
+the result merge (7,666) and the counters (5,575).
 
 The first synthesis of ``rxe_engine`` (OpenROAD-flow-scripts, ASAP7 at
 the SS corner, 1,111 ps, hierarchical) gave the cell counts below. The
@@ -769,7 +777,7 @@ cells do not scale with ``CONTEXTS``: the class map with its two
 256-entry read multiplexers (about 7,400 cells) and the result formatter
 (about 4,300 cells, mostly its record register and output FIFO). No
 function was cut or padded to move the count. With four engines the
-block is near 160,000 instances before clock tree and hold repair,
+block is near 175,000 instances before clock tree and hold repair,
 against the 110,000 planned.
 
 14. Late kit update and ECO

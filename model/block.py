@@ -17,7 +17,7 @@ ADDR_LOAD_ADDR  = 0x020
 ADDR_LOAD_GO    = 0x024
 ADDR_SNAPSHOT   = 0x030
 ADDR_COUNT      = 0x100
-ADDR_COUNT_LAST = 0x19C
+ADDR_COUNT_LAST = 0x17C
 
 COUNTERS = ("packets", "bytes", "matches", "drops", "errors", "scanned")
 

@@ -51,7 +51,7 @@ module rxe_apb_regs
   localparam logic [11:0] ADDRESS_GO       = 12'h024;
   localparam logic [11:0] ADDRESS_SNAPSHOT = 12'h030;
   localparam logic [11:0] ADDRESS_COUNT    = 12'h100;
-  localparam logic [11:0] ADDRESS_COUNT_TOP = 12'h19C;
+  localparam logic [11:0] ADDRESS_COUNT_TOP = 12'h17C;
 
   localparam logic [31:0] IDENTIFIER = 32'h5258_4531;
   localparam logic [9:0]  CONFIG_TOP = 10'(CONFIG_CLEAR);
@@ -107,13 +107,38 @@ module rxe_apb_regs
   // ---------------------------------------------------------------
   // Read data
   // ---------------------------------------------------------------
-  logic [31:0]  count_copy_q [ENGINES][6];
-  logic [31:0]  read_value;
-  logic [2:0]   count_engine;
-  logic [2:0]   count_kind;
+  // COUNT is read straight from the core-domain snapshot registers.
+  // They change only in the core cycle that a SNAPSHOT request is
+  // taken, and that write holds apb_pready until its answer has come
+  // back through the synchronizer, so a read never sees them move.
+  logic [31:0] read_value;
+  logic [31:0] count_value;
+  logic [31:0] count_word [ENGINES][6];
+  logic [2:0]  count_engine;
+  logic [2:0]  count_kind;
 
   assign count_engine = apb_paddr[7:5];
   assign count_kind   = apb_paddr[4:2];
+
+  // The snapshots are copied into an unpacked array first, because
+  // Icarus rejects a loop index into a packed array port.
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    for (genvar k = 0; k < 6; k++) begin : g_kind
+      assign count_word[e][k] = snapshot_data[e][k];
+    end
+  end
+
+  // Kinds 6 and 7 and engines past the last read zero
+  always_comb begin
+    count_value = 32'd0;
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int k = 0; k < 6; k++) begin
+        if ((count_engine == 3'(e)) && (count_kind == 3'(k))) begin
+          count_value = count_word[e][k];
+        end
+      end
+    end
+  end
 
   always_comb begin
     read_value = 32'd0;
@@ -132,8 +157,8 @@ module rxe_apb_regs
     if (is_load) begin
       read_value = {14'd0, load_kind, 6'd0, load_addr};
     end
-    if (is_count && (count_engine < 3'(ENGINES)) && (count_kind < 3'd6)) begin
-      read_value = count_copy_q[count_engine[1:0]][count_kind];
+    if (is_count) begin
+      read_value = count_value;
     end
   end
 
@@ -144,14 +169,11 @@ module rxe_apb_regs
   // from values registered in the setup phase.
   logic        error_q;
   logic [31:0] rdata_q;
-  logic        snapshot_q;
   logic        go_active;
-  logic        captured;
 
   // A transfer refused at once by the core-domain check finishes in
   // the cycle of go_start.
   assign go_active = go_start || waiting_q;
-  assign captured  = waiting_q && go_done && !go_error && snapshot_q;
 
   always_ff @(posedge apb_pclk) begin
     if (apb_reset) begin
@@ -159,13 +181,9 @@ module rxe_apb_regs
       error_q    <= 1'b0;
       rdata_q    <= 32'd0;
       waiting_q  <= 1'b0;
-      snapshot_q <= 1'b0;
     end else begin
       ready_q   <= immediate || (go_active && go_done);
       waiting_q <= go_active && !go_done;
-      if (go_start) begin
-        snapshot_q <= is_snapshot;
-      end
       if (immediate) begin
         error_q <= error;
         rdata_q <= (!apb_pwrite && read_ok) ? read_value : 32'd0;
@@ -200,15 +218,11 @@ module rxe_apb_regs
   always_ff @(posedge register_clk) begin
     if (apb_reset) begin
       ctrl_pause <= 1'b0;
-      load_data  <= 128'd0;
       load_addr  <= 10'd0;
       load_kind  <= 2'd0;
     end else if (register_write) begin
       if (is_ctrl) begin
         ctrl_pause <= apb_pwdata[0];
-      end
-      if (is_data) begin
-        load_data[32*apb_paddr[3:2] +: 32] <= apb_pwdata;
       end
       if (is_load) begin
         load_addr <= apb_pwdata[9:0];
@@ -217,32 +231,15 @@ module rxe_apb_regs
     end
   end
 
-  // ---------------------------------------------------------------
-  // Counter copies
-  // ---------------------------------------------------------------
-  // The snapshot is copied once its answer has come back through the
-  // synchronizer, and is cleared while the core domain is in reset.
-  logic count_clear;
-  logic count_clk;
-
-  assign count_clear = status[2];
-
-  rxe_clock_gate u_count_gate (
-    .clk         (apb_pclk),
-    .enable      (captured || count_clear),
-    .reset       (apb_reset),
-    .test_enable (scan_en),
-    .gated_clk   (count_clk)
-  );
-
-  for (genvar e = 0; e < ENGINES; e++) begin : g_engine
-    for (genvar k = 0; k < 6; k++) begin : g_kind
-      always_ff @(posedge count_clk) begin
-        if (apb_reset || count_clear) begin
-          count_copy_q[e][k] <= 32'd0;
-        end else if (captured) begin
-          count_copy_q[e][k] <= snapshot_data[e][k];
-        end
+  // Each load word has its own enable. Yosys turns a write at a
+  // variable offset into a part-select with a negative base, and the
+  // netlist it writes then loses that write when run in Verilator.
+  for (genvar w = 0; w < 4; w++) begin : g_load_word
+    always_ff @(posedge register_clk) begin
+      if (apb_reset) begin
+        load_data[32*w +: 32] <= 32'd0;
+      end else if (register_write && is_data && (apb_paddr[3:2] == 2'(w))) begin
+        load_data[32*w +: 32] <= apb_pwdata;
       end
     end
   end

@@ -81,6 +81,10 @@ module rxe_counters
   // All twenty-four are copied in one cycle. The copies stay still
   // until the next snapshot, so the APB side reads them once the
   // answer has crossed back.
+  //
+  // The copies have no reset term of their own. The gate is open during
+  // reset and the counters clear at its first edge, so the copies are
+  // zero from the second.
   logic snapshot_clk;
 
   rxe_clock_gate u_snapshot_gate (
@@ -94,11 +98,7 @@ module rxe_counters
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     for (genvar k = 0; k < KINDS; k++) begin : g_kind
       always_ff @(posedge snapshot_clk) begin
-        if (reset) begin
-          snapshot_data[e][k] <= 32'd0;
-        end else if (snapshot) begin
-          snapshot_data[e][k] <= count_q[e][k];
-        end
+        snapshot_data[e][k] <= count_q[e][k];
       end
     end
   end

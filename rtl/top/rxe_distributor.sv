@@ -29,9 +29,10 @@ module rxe_distributor
   // Staging descriptors
   input  logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_data_ready,
   input  logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_clear_ready,
-  input  logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_last_word,
+  input  logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_complete,
   input  logic [ENGINES-1:0][DESCRIPTORS-1:0][CW-1:0]  desc_context,
-  input  logic [ENGINES-1:0][DESCRIPTORS-1:0][7:0]     desc_word,
+  input  logic [ENGINES-1:0][DESCRIPTORS-1:0][8:0]     desc_read,
+  input  logic [ENGINES-1:0][DESCRIPTORS-1:0][8:0]     desc_end,
   input  logic [ENGINES-1:0][DESCRIPTORS-1:0][3:0]     desc_last_count,
   input  logic [ENGINES-1:0][DW-1:0]                   desc_head,
 
@@ -39,6 +40,7 @@ module rxe_distributor
   output logic [1:0]                                   pick_engine,
   output logic [DW-1:0]                                pick_index,
   output logic                                         pick_clear,
+  output logic [8:0]                                   pick_next,
 
   // Staging read port
   output logic                                         read_valid,
@@ -156,40 +158,45 @@ module rxe_distributor
   // Candidate fields
   // ---------------------------------------------------------------
   logic [ENGINES-1:0]          field_data;
-  logic [ENGINES-1:0]          field_last;
+  logic [ENGINES-1:0]          field_complete;
   logic [ENGINES-1:0][CW-1:0]  field_context;
-  logic [ENGINES-1:0][7:0]     field_word;
+  logic [ENGINES-1:0][8:0]     field_read;
+  logic [ENGINES-1:0][8:0]     field_end;
   logic [ENGINES-1:0][3:0]     field_last_count;
   logic [ENGINES-1:0][DW-1:0]  field_index;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_field
     logic [DESCRIPTORS-1:0][CW-1:0] context_bits;
-    logic [DESCRIPTORS-1:0][7:0]    word_bits;
+    logic [DESCRIPTORS-1:0][8:0]    read_bits;
+    logic [DESCRIPTORS-1:0][8:0]    end_bits;
     logic [DESCRIPTORS-1:0][3:0]    last_count_bits;
     logic [DESCRIPTORS-1:0][DW-1:0] index_bits;
 
     for (genvar i = 0; i < DESCRIPTORS; i++) begin : g_entry
       assign context_bits[i]    = candidate_q[e][i] ? desc_context[e][i] : '0;
-      assign word_bits[i]       = candidate_q[e][i] ? desc_word[e][i] : '0;
+      assign read_bits[i]       = candidate_q[e][i] ? desc_read[e][i] : '0;
+      assign end_bits[i]        = candidate_q[e][i] ? desc_end[e][i] : '0;
       assign last_count_bits[i] = candidate_q[e][i] ? desc_last_count[e][i] : '0;
       assign index_bits[i]      = candidate_q[e][i] ? DW'(i) : '0;
     end
 
     always_comb begin
       field_context[e]    = '0;
-      field_word[e]       = '0;
+      field_read[e]       = '0;
+      field_end[e]        = '0;
       field_last_count[e] = '0;
       field_index[e]      = '0;
       for (int i = 0; i < DESCRIPTORS; i++) begin
         field_context[e]    = field_context[e] | context_bits[i];
-        field_word[e]       = field_word[e] | word_bits[i];
+        field_read[e]       = field_read[e] | read_bits[i];
+        field_end[e]        = field_end[e] | end_bits[i];
         field_last_count[e] = field_last_count[e] | last_count_bits[i];
         field_index[e]      = field_index[e] | index_bits[i];
       end
     end
 
-    assign field_data[e] = |(candidate_q[e] & desc_data_ready[e]);
-    assign field_last[e] = |(candidate_q[e] & desc_last_word[e]);
+    assign field_data[e]     = |(candidate_q[e] & desc_data_ready[e]);
+    assign field_complete[e] = |(candidate_q[e] & desc_complete[e]);
   end
 
   // ---------------------------------------------------------------
@@ -240,14 +247,17 @@ module rxe_distributor
 
   // Load words go first and only reach idle engines, so data picks
   // stop while one waits.
-  logic [7:0] chosen_word;
+  logic [8:0] chosen_read;
+  logic       chosen_last;
 
-  assign chosen_word  = field_word[chosen];
+  assign chosen_read  = field_read[chosen];
+  assign chosen_last  = field_complete[chosen] && (pick_next == field_end[chosen]);
   assign pick_valid   = found && !pause && !load_valid && !(read_q.valid && stall);
   assign pick_engine  = chosen;
   assign pick_index   = field_index[chosen];
   assign pick_clear   = !field_data[chosen];
   assign pick_context = field_context[chosen];
+  assign pick_next    = chosen_read + 9'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -283,12 +293,12 @@ module rxe_distributor
     if (pick_valid) begin
       read_q.clear   <= pick_clear;
       read_q.engine  <= chosen;
-      read_q.address <= {chosen[0], chosen_word[7:1]};
-      read_q.half    <= chosen_word[0];
+      read_q.address <= {chosen[0], chosen_read[7:1]};
+      read_q.half    <= chosen_read[0];
       read_q.context_id <= field_context[chosen];
       if (pick_clear) begin
         read_q.count <= 5'd0;
-      end else if (field_last[chosen]) begin
+      end else if (chosen_last) begin
         read_q.count <= {1'b0, field_last_count[chosen]} + 5'd1;
       end else begin
         read_q.count <= 5'd16;

@@ -96,7 +96,6 @@ module rxe_result_merge
 
   logic                merged_valid_q;
   logic [63:0]         merged_data_q;
-  logic                merged_last_q;
   logic                merged_free;
   logic                merged_taken;
 
@@ -150,7 +149,6 @@ module rxe_result_merge
   always_ff @(posedge clk) begin
     if (found && merged_free) begin
       merged_data_q <= chosen_data;
-      merged_last_q <= chosen_last;
       if (!locked_q) begin
         merged_data_q[RECORD_ENGINE_MSB:RECORD_ENGINE_LSB] <= chosen;
       end
@@ -170,8 +168,6 @@ module rxe_result_merge
   logic [6:0]        queue_read_q;
   logic              queue_reading_q;
   logic              read_turn_q;
-  logic [QUEUE-1:0]  queue_last_q;
-  logic              queue_read_last_q;
   logic [63:0]       queue_rdata;
   logic [2:0]        credit_q;
   logic              credit_return_q;
@@ -214,16 +210,6 @@ module rxe_result_merge
     end
   end
 
-  // The macro holds 64 bits, so the last flags sit beside it in flops.
-  always_ff @(posedge clk) begin
-    if (do_write) begin
-      queue_last_q[queue_write_q] <= merged_last_q;
-    end
-    if (do_read) begin
-      queue_read_last_q <= queue_last_q[queue_read_q];
-    end
-  end
-
   rxe_sram_128x64 u_queue (
     .clk   (clk),
     .ce    (do_write || do_read),
@@ -236,25 +222,44 @@ module rxe_result_merge
   // ---------------------------------------------------------------
   // Spine register
   // ---------------------------------------------------------------
+  // The queue holds 64-bit words only. Records leave whole and in
+  // order, so res_last is rebuilt from the word's place in its record,
+  // which ends at word 1, or at word 3 when the header's captures bit
+  // is set.
   logic        spine_valid_q;
   logic [63:0] spine_data_q;
   logic        spine_last_q;
+  logic [1:0]  position_q;
+  logic        long_q;
+  logic        spine_load;
+  logic [63:0] spine_word;
+  logic        spine_last;
+
+  assign spine_load = bypass || queue_reading_q;
+  assign spine_word = bypass ? merged_data_q : queue_rdata;
+  assign spine_last = (position_q == 2'd3) || ((position_q == 2'd1) && !long_q);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       spine_valid_q <= 1'b0;
+      spine_last_q  <= 1'b0;
+      position_q    <= 2'd0;
+      long_q        <= 1'b0;
     end else begin
-      spine_valid_q <= bypass || queue_reading_q;
+      spine_valid_q <= spine_load;
+      if (spine_load) begin
+        spine_last_q <= spine_last;
+        position_q   <= spine_last ? 2'd0 : position_q + 2'd1;
+        if (position_q == 2'd0) begin
+          long_q <= spine_word[RECORD_CAPTURES];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (bypass) begin
-      spine_data_q <= merged_data_q;
-      spine_last_q <= merged_last_q;
-    end else if (queue_reading_q) begin
-      spine_data_q <= queue_rdata;
-      spine_last_q <= queue_read_last_q;
+    if (spine_load) begin
+      spine_data_q <= spine_word;
     end
   end
 

@@ -25,9 +25,10 @@ module rxe_staging
   // Descriptor state
   output logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_data_ready,
   output logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_clear_ready,
-  output logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_last_word,
+  output logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_complete,
   output logic [ENGINES-1:0][DESCRIPTORS-1:0][CW-1:0]  desc_context,
-  output logic [ENGINES-1:0][DESCRIPTORS-1:0][7:0]     desc_word,
+  output logic [ENGINES-1:0][DESCRIPTORS-1:0][8:0]     desc_read,
+  output logic [ENGINES-1:0][DESCRIPTORS-1:0][8:0]     desc_end,
   output logic [ENGINES-1:0][DESCRIPTORS-1:0][3:0]     desc_last_count,
   output logic [ENGINES-1:0][DW-1:0]                   desc_head,
 
@@ -36,6 +37,7 @@ module rxe_staging
   input  logic [1:0]                                   pick_engine,
   input  logic [DW-1:0]                                pick_index,
   input  logic                                         pick_clear,
+  input  logic [8:0]                                   pick_next,
 
   // Read port
   input  logic                                         read_valid,
@@ -152,7 +154,6 @@ module rxe_staging
     logic          last;
     logic [3:0]    last_count;
     logic          clear;
-    logic [255:0]  data;
   } row_event_t;
 
   row_event_t full_event;
@@ -161,6 +162,7 @@ module rxe_staging
   row_event_t write_q;
   row_event_t pending_next;
   row_event_t write_next;
+  logic [255:0] write_data_q;
 
   // A tail event closes the packet. It holds the partial last row, or
   // no row at all when the packet ended on a row boundary or was
@@ -176,7 +178,6 @@ module rxe_staging
     full_event.first      = first;
     full_event.last       = beat_end && (remainder == 5'd0);
     full_event.last_count = 4'd15;
-    full_event.data       = merged;
 
     tail_event            = '0;
     tail_event.valid      = push_tail;
@@ -189,23 +190,23 @@ module rxe_staging
     tail_event.last       = 1'b1;
     tail_event.last_count = 4'(remainder - 5'd1);
     tail_event.clear      = beat_clear;
-    tail_event.data       = carry_row;
   end
 
   // Two events come together only at a packet end that follows a beat
-  // that emitted nothing, so one pending register is enough.
+  // that emitted nothing, and the next beat then opens a new packet and
+  // cannot fill a row. One pending event is enough, and its row is the
+  // one just left in assembly_q, which is written out before the next
+  // beat can replace it.
   always_comb begin
     if (pending_q.valid) begin
-      write_next   = pending_q;
-      pending_next = full_event.valid ? full_event : tail_event;
+      write_next = pending_q;
     end else if (full_event.valid) begin
-      write_next   = full_event;
-      pending_next = tail_event;
+      write_next = full_event;
     end else begin
-      write_next         = tail_event;
-      pending_next       = tail_event;
-      pending_next.valid = 1'b0;
+      write_next = tail_event;
     end
+    pending_next       = tail_event;
+    pending_next.valid = tail_event.valid && (pending_q.valid || full_event.valid);
   end
 
   always_ff @(posedge clk) begin
@@ -215,6 +216,13 @@ module rxe_staging
       write_q.valid   <= 1'b0;
       pending_q.valid <= 1'b0;
     end
+  end
+
+  // Outside a pending event every row written is the merged one,
+  // because a partial tail row is only written alone when the beat
+  // did not fill a row.
+  always_ff @(posedge clk) begin
+    write_data_q <= pending_q.valid ? assembly_q : merged;
   end
 
   // ---------------------------------------------------------------
@@ -240,7 +248,7 @@ module rxe_staging
     .ce    (sram_ce[0]),
     .we    (sram_we[0]),
     .addr  (sram_address[0]),
-    .wdata (write_q.data),
+    .wdata (write_data_q),
     .rdata (read_data[0])
   );
 
@@ -249,13 +257,16 @@ module rxe_staging
     .ce    (sram_ce[1]),
     .we    (sram_we[1]),
     .addr  (sram_address[1]),
-    .wdata (write_q.data),
+    .wdata (write_data_q),
     .rdata (read_data[1])
   );
 
   // ---------------------------------------------------------------
   // Descriptor queues
   // ---------------------------------------------------------------
+  // Read and end pointers count 16-byte words. The distributor adds one
+  // to the read pointer of the packet it picks and hands it back on
+  // pick_next, so the entries hold no incrementer of their own.
   logic [DESCRIPTORS-1:0]  valid_q    [ENGINES];
   logic [DESCRIPTORS-1:0]  complete_q [ENGINES];
   logic [DESCRIPTORS-1:0]  clear_q    [ENGINES];
@@ -268,6 +279,9 @@ module rxe_staging
   logic [DW:0]             reserved_q [ENGINES];
   logic [7:0]              release_q  [ENGINES];
 
+  logic [DESCRIPTORS-1:0]  drained    [ENGINES];
+  logic [DESCRIPTORS-1:0]  finished   [ENGINES];
+  logic [8:0]              head_read  [ENGINES];
   logic [ENGINES-1:0]      write_here;
   logic [DW-1:0]           write_slot [ENGINES];
   logic [8:0]              write_end;
@@ -279,10 +293,14 @@ module rxe_staging
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
+      for (int i = 0; i < DESCRIPTORS; i++) begin
+        drained[e][i]  = (read_q[e][i] == end_q[e][i]);
+        finished[e][i] = complete_q[e][i] && !clear_q[e][i] && drained[e][i];
+      end
+      head_read[e]  = read_q[e][head_q[e]];
       write_here[e] = write_q.valid && (write_q.engine == 2'(e));
       write_slot[e] = write_q.first ? tail_q[e] : tail_q[e] - 1'b1;
-      retire[e]     = valid_q[e][head_q[e]] && complete_q[e][head_q[e]] && !clear_q[e][head_q[e]]
-                   && (read_q[e][head_q[e]] == end_q[e][head_q[e]]);
+      retire[e]     = valid_q[e][head_q[e]] && finished[e][head_q[e]];
       reserve[e]    = beat_valid && (beat_engine == 2'(e)) && first && (push_full || push_tail);
       room[e]       = (8'(alloc_row_q[e] - release_q[e]) <= 8'(ROWS - ROW_MARGIN))
                    && (reserved_q[e] <= (DW+1)'(DESCRIPTORS - DESCRIPTOR_MARGIN));
@@ -291,7 +309,8 @@ module rxe_staging
 
   assign space_ok = &room;
 
-  // Queue pointers
+  // Queue pointers. A retired packet has read == end, so the next row
+  // to free follows from the head read pointer alone.
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int e = 0; e < ENGINES; e++) begin
@@ -313,9 +332,9 @@ module rxe_staging
         end
         reserved_q[e] <= reserved_q[e] + (DW+1)'(reserve[e]) - (DW+1)'(retire[e]);
         if (retire[e]) begin
-          release_q[e] <= 8'((end_q[e][head_q[e]] + 9'd1) >> 1);
+          release_q[e] <= 8'((head_read[e] + 9'd1) >> 1);
         end else if (valid_q[e][head_q[e]]) begin
-          release_q[e] <= read_q[e][head_q[e]][8:1];
+          release_q[e] <= head_read[e][8:1];
         end
       end
     end
@@ -339,7 +358,7 @@ module rxe_staging
           if (pick_clear) begin
             clear_q[e][i] <= 1'b0;
           end else begin
-            read_q[e][i] <= read_q[e][i] + 9'd1;
+            read_q[e][i] <= pick_next;
           end
         end
       end
@@ -352,11 +371,12 @@ module rxe_staging
   for (genvar e = 0; e < ENGINES; e++) begin : g_queue
     assign desc_head[e] = head_q[e];
     for (genvar i = 0; i < DESCRIPTORS; i++) begin : g_entry
-      assign desc_data_ready[e][i]  = valid_q[e][i] && (read_q[e][i] != end_q[e][i]);
-      assign desc_clear_ready[e][i] = valid_q[e][i] && complete_q[e][i] && clear_q[e][i] && (read_q[e][i] == end_q[e][i]);
-      assign desc_last_word[e][i]   = complete_q[e][i] && ((read_q[e][i] + 9'd1) == end_q[e][i]);
+      assign desc_data_ready[e][i]  = valid_q[e][i] && !drained[e][i];
+      assign desc_clear_ready[e][i] = valid_q[e][i] && complete_q[e][i] && clear_q[e][i] && drained[e][i];
+      assign desc_complete[e][i]    = complete_q[e][i];
       assign desc_context[e][i]     = context_q[e][i];
-      assign desc_word[e][i]        = read_q[e][i][7:0];
+      assign desc_read[e][i]        = read_q[e][i];
+      assign desc_end[e][i]         = end_q[e][i];
       assign desc_last_count[e][i]  = last_q[e][i];
     end
   end
@@ -366,7 +386,7 @@ module rxe_staging
   // ---------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(pending_q.valid && full_event.valid && tail_event.valid))
+      assert (!(pending_q.valid && full_event.valid))
         else $error("staging: row event lost");
       for (int e = 0; e < ENGINES; e++) begin
         assert (!(write_here[e] && write_q.first && valid_q[e][tail_q[e]]))

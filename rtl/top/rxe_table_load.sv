@@ -214,24 +214,20 @@ module rxe_table_load
     end
   end
 
+  // The held word is data qualified by load_valid, so it has no reset
+  // and the gate alone decides when it is taken.
   rxe_clock_gate u_load_gate (
     .clk         (clk),
     .enable      (take_load),
-    .reset       (reset),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .gated_clk   (load_clk)
   );
 
   always_ff @(posedge load_clk) begin
-    if (reset) begin
-      load_kind <= 2'd0;
-      load_addr <= 10'd0;
-      load_data <= 128'd0;
-    end else if (take_load) begin
-      load_kind <= load_kind_apb;
-      load_addr <= load_addr_apb;
-      load_data <= load_data_apb;
-    end
+    load_kind <= load_kind_apb;
+    load_addr <= load_addr_apb;
+    load_data <= load_data_apb;
   end
 
 endmodule

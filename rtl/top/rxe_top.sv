@@ -114,15 +114,17 @@ module rxe_top
   // ---------------------------------------------------------------
   logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_data_ready;
   logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_clear_ready;
-  logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_last_word;
+  logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_complete;
   logic [ENGINES-1:0][DESCRIPTORS-1:0][CW-1:0]  desc_context;
-  logic [ENGINES-1:0][DESCRIPTORS-1:0][7:0]     desc_word;
+  logic [ENGINES-1:0][DESCRIPTORS-1:0][8:0]     desc_read;
+  logic [ENGINES-1:0][DESCRIPTORS-1:0][8:0]     desc_end;
   logic [ENGINES-1:0][DESCRIPTORS-1:0][3:0]     desc_last_count;
   logic [ENGINES-1:0][DW-1:0]                   desc_head;
   logic                                         pick_valid;
   logic [1:0]                                   pick_engine;
   logic [DW-1:0]                                pick_index;
   logic                                         pick_clear;
+  logic [8:0]                                   pick_next;
   logic                                         read_valid;
   logic                                         read_sram;
   logic [7:0]                                   read_address;
@@ -144,15 +146,17 @@ module rxe_top
     .space_ok         (space_ok),
     .desc_data_ready  (desc_data_ready),
     .desc_clear_ready (desc_clear_ready),
-    .desc_last_word   (desc_last_word),
+    .desc_complete    (desc_complete),
     .desc_context     (desc_context),
-    .desc_word        (desc_word),
+    .desc_read        (desc_read),
+    .desc_end         (desc_end),
     .desc_last_count  (desc_last_count),
     .desc_head        (desc_head),
     .pick_valid       (pick_valid),
     .pick_engine      (pick_engine),
     .pick_index       (pick_index),
     .pick_clear       (pick_clear),
+    .pick_next        (pick_next),
     .read_valid       (read_valid),
     .read_sram        (read_sram),
     .read_address     (read_address),
@@ -204,15 +208,17 @@ module rxe_top
     .stat_scanned        (stat_scanned),
     .desc_data_ready     (desc_data_ready),
     .desc_clear_ready    (desc_clear_ready),
-    .desc_last_word      (desc_last_word),
+    .desc_complete       (desc_complete),
     .desc_context        (desc_context),
-    .desc_word           (desc_word),
+    .desc_read           (desc_read),
+    .desc_end            (desc_end),
     .desc_last_count     (desc_last_count),
     .desc_head           (desc_head),
     .pick_valid          (pick_valid),
     .pick_engine         (pick_engine),
     .pick_index          (pick_index),
     .pick_clear          (pick_clear),
+    .pick_next           (pick_next),
     .read_valid          (read_valid),
     .read_sram           (read_sram),
     .read_address        (read_address),
