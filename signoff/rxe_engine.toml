@@ -5,9 +5,13 @@
 include = "signoff/rxe_engine.limits.toml"
 design  = "designs/rxe_engine.json"
 
+# -D stage=3_3_placed points the layout checks at an earlier database
+[vars]
+stage = "final"
+
 [files]
 synth = "build/rxe_engine/synth.v"
-odb   = "build/rxe_engine/final.odb"
+odb   = "build/rxe_engine/$stage.odb"
 gds   = "build/rxe_engine/final.gds"
 
 # ===============================================================

@@ -6,9 +6,13 @@ include = "signoff/rxe_top.limits.toml"
 design  = "designs/rxe_top.json"
 patience = 4
 
+# -D stage=3_3_placed points the layout checks at an earlier database
+[vars]
+stage = "final"
+
 [files]
 synth = "build/rxe_top/synth.v"
-odb   = "build/rxe_top/final.odb"
+odb   = "build/rxe_top/$stage.odb"
 gds   = "build/rxe_top/final.gds"
 
 # ===============================================================
@@ -55,3 +59,51 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's flops join the eight chains in the placed database; the RTL carries only the partition chains"
+
+# ===============================================================
+# Structure
+# ===============================================================
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a top-level chain passes between the pclk and clk flops"
+
+# ===============================================================
+# Clock-domain crossings
+# ===============================================================
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_ctrl.u_core_sync.first", "u_reset_ctrl.u_core_sync.second"]
+reason = "core reset pin, asserted asynchronously and released through rxe_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_presetn"]
+to     = ["u_reset_ctrl.u_apb_sync.first", "u_reset_ctrl.u_apb_sync.second"]
+reason = "APB reset pin, asserted asynchronously and released through rxe_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.ctrl_pause", "u_table_load.acknowledge_q", "u_table_load.idle_q", "u_table_load.paused_q", "u_table_load.request_q", "u_reset_ctrl.core_reset"]
+reason = "pause, the request and acknowledge toggles and the STATUS bits, each through a two-stage rxe_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.load_kind", "u_apb_regs.load_addr", "u_apb_regs.load_data", "u_table_load.request_kind_q"]
+reason = "held by the APB side while its request toggle is pending, and taken by the core only when the synchronized toggle differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_table_load.answer_error_q"]
+reason = "written with the acknowledge toggle and read by the APB side only once the synchronized acknowledge matches its request"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_counters.snapshot_data"]
+reason = "the snapshots change only in the core cycle that takes a SNAPSHOT, and that write holds apb_pready low until its acknowledge has crossed back, so a COUNT read never sees them move"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_engine*.stat_credit_context"]
+reason = "bits 3:2 are tied to zero inside the partition at CONTEXTS 4 and have no timing arc in its Liberty; bits 1:0 are registered and timed on clk"

@@ -20,10 +20,10 @@ ci:
 	$(CI_STEP) flow-engine      $(MAKE) ci-flow
 	$(CI_STEP) early-engine     signoff run signoff/rxe_engine.toml --early build/rxe_engine/3_2_scan_stitch.odb -j $(CI_THREADS) --out build/ci/signoff-early-engine
 	$(CI_STEP) floorplan-engine $(MAKE) check-floorplan-engine-global
-	$(CI_STEP) banned-engine    $(MAKE) check-banned-engine-synth
+	$(CI_STEP) banned-engine    $(MAKE) check-banned-engine CHECK_ENGINE_FINAL=build/rxe_engine/3_2_scan_stitch.odb
 	$(CI_STEP) synth-top        $(MAKE) synth-top
 	$(CI_STEP) early-top        signoff run signoff/rxe_top.toml --early build/rxe_top/synth.v -j $(CI_THREADS) --out build/ci/signoff-early-top
-	$(CI_STEP) banned-top       $(MAKE) check-banned-top-synth
+	$(CI_STEP) banned-top       $(MAKE) check-banned-top CHECK_TOP_FINAL=build/rxe_top/synth.v
 	$(CI_STEP) check-selftest   $(MAKE) check-selftest
 	$(MAKE) --no-print-directory ci-summary
 

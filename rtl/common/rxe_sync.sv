@@ -11,15 +11,19 @@ module rxe_sync #(
   output logic [WIDTH-1:0] q
 );
 
-  logic [WIDTH-1:0] stage [STAGES];
+  // The first stage has a name of its own, so that scan insertion and the
+  // crossing checks can keep it off the chains.
+  logic [WIDTH-1:0] first_stage;
+  logic [WIDTH-1:0] later_stage [STAGES-1];
 
   always_ff @(posedge clk) begin
-    stage[0] <= d;
-    for (int i = 1; i < STAGES; i++) begin
-      stage[i] <= stage[i-1];
+    first_stage    <= d;
+    later_stage[0] <= first_stage;
+    for (int i = 1; i < STAGES - 1; i++) begin
+      later_stage[i] <= later_stage[i-1];
     end
   end
 
-  assign q = stage[STAGES-1];
+  assign q = later_stage[STAGES-2];
 
 endmodule

@@ -183,7 +183,7 @@ def top_case():
     scan_flop(block, db, "u_ingress/beat_q", 50.0, 50.0, "scan_in[0]", "to_engine")
     engines[0].findITerm("scan_in[0]").connect(net(block, "to_engine"))
     engines[0].findITerm("scan_out[0]").connect(net(block, "from_engine"))
-    scan_flop(block, db, "u_table_load/u_go_sync/stage[0]", 60.0, 50.0,
+    scan_flop(block, db, "u_table_load/u_go_sync/first_stage[0]", 60.0, 50.0,
               "from_engine", "scan_out[0]")
     place(block, db, "BUFx2_ASAP7_75t_R", "u_stray", 200.0, 180.0)
 

@@ -731,7 +731,7 @@ COMPONENTS 7 ;
     - u_engine3 rxe_engine + PLACED ( 175000 75000 ) FS ;
     - u_ingress/beat_q SDFHx1_ASAP7_75t_R + PLACED ( 50000 50000 ) N ;
     - u_stray BUFx2_ASAP7_75t_R + PLACED ( 200000 180000 ) N ;
-    - u_table_load/u_go_sync/stage[0] SDFHx1_ASAP7_75t_R + PLACED ( 60000 50000 ) N ;
+    - u_table_load/u_go_sync/first_stage[0] SDFHx1_ASAP7_75t_R + PLACED ( 60000 50000 ) N ;
 END COMPONENTS
 PINS 6 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -760,13 +760,13 @@ PINS 6 ;
         + PLACED ( 103012 240 ) N ;
 END PINS
 NETS 8 ;
-    - clk ( PIN clk ) ( u_table_load/u_go_sync/stage[0] CLK ) ( u_ingress/beat_q CLK ) + USE SIGNAL ;
-    - from_engine ( u_table_load/u_go_sync/stage[0] SI ) ( u_engine0 scan_out[0] ) + USE SIGNAL ;
+    - clk ( PIN clk ) ( u_table_load/u_go_sync/first_stage[0] CLK ) ( u_ingress/beat_q CLK ) + USE SIGNAL ;
+    - from_engine ( u_table_load/u_go_sync/first_stage[0] SI ) ( u_engine0 scan_out[0] ) + USE SIGNAL ;
     - in_tvalid ( PIN in_tvalid ) + USE SIGNAL ;
     - res_valid ( PIN res_valid ) + USE SIGNAL ;
-    - scan_en ( PIN scan_en ) ( u_table_load/u_go_sync/stage[0] SE ) ( u_ingress/beat_q SE ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( u_table_load/u_go_sync/first_stage[0] SE ) ( u_ingress/beat_q SE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_ingress/beat_q SI ) + USE SIGNAL ;
-    - scan_out[0] ( PIN scan_out[0] ) ( u_table_load/u_go_sync/stage[0] QN ) + USE SIGNAL ;
+    - scan_out[0] ( PIN scan_out[0] ) ( u_table_load/u_go_sync/first_stage[0] QN ) + USE SIGNAL ;
     - to_engine ( u_engine0 scan_in[0] ) ( u_ingress/beat_q QN ) + USE SIGNAL ;
 END NETS
 END DESIGN
