@@ -2,7 +2,7 @@
 # rxe_top.toml  Sign-off configuration of the top level
 # ---------------------------------------------------------------
 
-include = "signoff/rxe_top.limits.toml"
+include = ["signoff/rxe_top.limits.toml", "flow/rxe_top/ir_sources.toml"]
 design  = "designs/rxe_top.json"
 patience = 4
 
@@ -76,6 +76,12 @@ scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_reset_ctrl.u_core_sync.first", "u_reset_ctrl.u_core_sync.second"]
 reason = "core reset pin, asserted asynchronously and released through rxe_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_result_merge.out_reset_sync.first", "u_result_merge.out_reset_sync.second"]
+reason = "the output stage's own copy of the core reset synchronizer, which forces res_valid low at the east edge"
 
 [[crossing]]
 scheme = "reset"

@@ -7,7 +7,8 @@ module rxe_result_merge
 (
   input  logic                        clk,
   input  logic                        reset,
-  input  logic                        rst_n_async,
+  input  logic                        rst_n,
+  input  logic                        scan_mode,
 
   // Engine record words
   input  logic [ENGINES-1:0]          match_valid,
@@ -335,8 +336,19 @@ module rxe_result_merge
     end
   end
 
-  // res_valid is forced low by the asynchronously asserted reset.
-  assign res_valid = out_valid_q && rst_n_async;
+  // res_valid is forced low by an asynchronously asserted reset of its
+  // own, placed with the output stage at the east edge. The hub's reset
+  // synchronizer is some 390 um away, too far for the port budget.
+  logic out_rst_n;
+
+  rxe_reset_sync out_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (out_rst_n)
+  );
+
+  assign res_valid = out_valid_q && out_rst_n;
   assign res_data  = out_data_q;
   assign res_last  = out_last_q;
 

@@ -268,7 +268,8 @@ module rxe_top
   rxe_result_merge u_result_merge (
     .clk           (clk),
     .reset         (core_reset),
-    .rst_n_async   (core_rst_n_async),
+    .rst_n         (rst_n),
+    .scan_mode     (scan_mode),
     .match_valid   (match_valid),
     .match_last    (match_last),
     .match_data    (match_data),

@@ -1,0 +1,72 @@
+# ---------------------------------------------------------------
+# rxe_top_shift.sdc  rxe_top constraints, scan shift mode
+# ---------------------------------------------------------------
+
+# ===============================================================
+# Clocks
+# ===============================================================
+# The tester drives both clocks in phase during shift. They are timed
+# together, which times the lockup latches between the domains.
+create_clock -name clk  -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports apb_pclk]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ===============================================================
+# Mode
+# ===============================================================
+# scan_en high selects the scan input of every flop and opens every clock
+# gate.
+set_case_analysis 1 [get_ports scan_en]
+# scan_mode high bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports scan_mode]
+
+# ===============================================================
+# Derates
+# ===============================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# fakeram has a typical view only, and its delays carry 10% instead of 5%.
+set typical_only [get_lib_cells {*/fakeram7_256x256 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late  1.10 -cell_delay $typical_only
+
+# ===============================================================
+# Drive and load
+# ===============================================================
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ===============================================================
+# Ports on clk
+# ===============================================================
+# Every port gets 40% of the shift period each way. With the synchronizers
+# bypassed, rst_n is an ordinary input of the tester.
+set core [at_mean_arrival clk]
+
+set core_in [get_ports {in_tdata[*] in_tkeep[*] in_tlast in_tuser[*] in_tvalid res_ready scan_in[*] rst_n}]
+set_input_delay  {*}$core -max 4000 $core_in
+set_input_delay  {*}$core -min 0    $core_in
+
+set core_out [get_ports {in_tready res_data[*] res_last res_valid scan_out[*]}]
+set_output_delay {*}$core -max 4000 $core_out
+set_output_delay {*}$core -min 0    $core_out
+
+# ===============================================================
+# Ports on pclk
+# ===============================================================
+set apb [at_mean_arrival pclk]
+
+set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_presetn}]
+set_input_delay  {*}$apb -max 4000 $apb_in
+set_input_delay  {*}$apb -min 0    $apb_in
+
+set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb -max 4000 $apb_out
+set_output_delay {*}$apb -min 0    $apb_out

@@ -1,0 +1,126 @@
+# ---------------------------------------------------------------
+# ir_sources.tcl  Bump feed points for the sign-off IR analysis
+# ---------------------------------------------------------------
+
+source [file join [file dirname [info script]] top.tcl]
+
+read_db $top_build/2_3_pdn.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set out   $::env(IR_SOURCES)
+
+# ===============================================================
+# Die outline
+# ===============================================================
+set outline {}
+set corners [[$block getDieAreaPolygon] getPoints]
+for {set i 0} {$i < [$corners size]} {incr i} {
+    set point [$corners get $i]
+    lappend outline [expr {double([$point getX]) / $dbu}] [expr {double([$point getY]) / $dbu}]
+}
+set die [$block getDieArea]
+set die_width  [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+
+# Even-odd test against the outline. A pad is kept when its four corners
+# are inside, which on the L outline keeps it clear of the notch.
+proc inside {x y} {
+    global outline
+    set count [expr {[llength $outline] / 2}]
+    set in 0
+    for {set i 0; set j [expr {$count - 1}]} {$i < $count} {set j $i; incr i} {
+        lassign [lrange $outline [expr {2 * $i}] [expr {2 * $i + 1}]] xi yi
+        lassign [lrange $outline [expr {2 * $j}] [expr {2 * $j + 1}]] xj yj
+        if {($yi > $y) != ($yj > $y) &&
+            $x < ($xj - $xi) * ($y - $yi) / ($yj - $yi) + $xi} {
+            set in [expr {!$in}]
+        }
+    }
+    return $in
+}
+
+# ===============================================================
+# Straps
+# ===============================================================
+# Strap centre lines of each rail: M9 by x with its y span, M8 by y.
+proc strap_lines {net layer} {
+    global dbu
+    set lines {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+            if {$layer eq "M9"} {
+                lappend lines [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                    [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+            } else {
+                lappend lines [list [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+                    [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+            }
+        }
+    }
+    return $lines
+}
+
+# ===============================================================
+# Feed points
+# ===============================================================
+# Each bump feeds the grid where an M9 strap of its rail crosses an M8
+# strap of the same rail under its 16 um pad.
+set sources {}
+dict for {net origin} $bump_origins {
+    lassign $origin x0 y0
+    set verticals   [strap_lines $net M9]
+    set horizontals [strap_lines $net M8]
+    set pads 0
+    set points {}
+    for {set x $x0} {$x + $bump_pad / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+        for {set y $y0} {$y + $bump_pad / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+            set low_x  [expr {$x - $bump_pad / 2}]
+            set high_x [expr {$x + $bump_pad / 2}]
+            set low_y  [expr {$y - $bump_pad / 2}]
+            set high_y [expr {$y + $bump_pad / 2}]
+            if {![inside $low_x $low_y] || ![inside $high_x $low_y] ||
+                ![inside $low_x $high_y] || ![inside $high_x $high_y]} continue
+            incr pads
+            set found 0
+            foreach vertical $verticals {
+                lassign $vertical strap_x strap_low strap_high
+                if {$strap_x < $low_x || $strap_x > $high_x} continue
+                foreach horizontal $horizontals {
+                    lassign $horizontal strap_y cross_low cross_high
+                    if {$strap_y < $low_y || $strap_y > $high_y} continue
+                    if {$strap_y < $strap_low || $strap_y > $strap_high} continue
+                    if {$strap_x < $cross_low || $strap_x > $cross_high} continue
+                    lappend points [format {["M9", %.3f, %.3f]} $strap_x $strap_y]
+                    incr found
+                }
+            }
+            if {!$found} {
+                error [format "no $net strap crossing under the pad at %.1f, %.1f um" $x $y]
+            }
+        }
+    }
+    puts [format "%-4s %3d pads, %4d feed points" $net $pads [llength $points]]
+    dict set sources $net $points
+}
+
+# ===============================================================
+# Output
+# ===============================================================
+set file [open $out w]
+puts $file "# ---------------------------------------------------------------"
+puts $file "# ir_sources.toml  Bump feed points of rxe_top for static IR"
+puts $file "# ---------------------------------------------------------------"
+puts $file "# Generated by flow/rxe_top/ir_sources.tcl from the power grid"
+puts $file "# (make ir-sources-top). Do not edit by hand."
+puts $file ""
+puts $file "\[power.sources\]"
+dict for {net points} $sources {
+    puts $file "$net = \["
+    foreach point $points {
+        puts $file "    $point,"
+    }
+    puts $file "\]"
+}
+close $file

@@ -1,0 +1,113 @@
+# ---------------------------------------------------------------
+# rxe_top.mk  Build flow of the top level
+# ---------------------------------------------------------------
+
+TOP         := build/rxe_top
+TOP_THREADS ?= 4
+TOP_JSON    := designs/rxe_top.json
+TOP_FILES   := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON))
+TOP_SDC     := constraints/rxe_top_flow.sdc constraints/rxe_top_func.sdc
+TOP_VIEWS   := $(ENGINE)/views/rxe_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/views/rxe_engine_$(corner).lib)
+TOP_COMMON  := flow/common/kit.tcl flow/common/asap7.mk flow/rxe_top/top.tcl '=$(TOOL_VERSIONS)'
+TOP_RUN     := FLOW_HOME=$(FLOW_HOME) KIT_DONT_USE='$(KIT_DONT_USE)' TOP_BUILD=$(TOP) ENGINE_VIEWS=$(ENGINE)/views \
+               $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
+
+.PHONY: help-top synth-top floorplan-top place-top ir-sources-top check-ir-sources-top clean-top
+
+help-top:
+	@echo "synth-top         synthesize rxe_top with the engines as hardened blocks"
+	@echo "floorplan-top     outline, partitions, SRAMs, pins, taps, scan swap and power grid"
+	@echo "place-top         global and detailed placement with the placed timing report"
+	@echo "ir-sources-top    rewrite flow/rxe_top/ir_sources.toml from the power grid"
+
+synth-top:     $(TOP)/synth.v
+floorplan-top: $(TOP)/2_3_pdn.odb
+place-top:     $(TOP)/3_3_placed.odb $(TOP)/3_3_placed_func.rpt $(TOP)/3_3_placed_shift.rpt check-ir-sources-top
+
+clean-top:
+	rm -rf $(TOP)
+
+# ---------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------
+TOP_ORFS        := $(abspath $(TOP)/orfs)
+TOP_ORFS_RESULT := $(TOP_ORFS)/results/asap7/rxe_top/base
+TOP_ORFS_REPORT := $(TOP_ORFS)/reports/asap7/rxe_top/base
+
+$(TOP)/synth.hash: FORCE
+	@flow/common/input_hash.sh $@ $(TOP_JSON) $(TOP_FILES) flow/rxe_top/config.mk flow/rxe_top/synth_blackbox.tcl \
+	    flow/common/rxe_clock_gate_icg.sv flow/common/cells_adders_asap7.v $(TOP_SDC) $(TOP_COMMON) \
+	    '=$(KIT_DONT_USE)'
+
+$(TOP)/synth.v: $(TOP)/synth.hash
+	rm -rf $(TOP_ORFS)
+	mkdir -p $(TOP)/logs $(TOP)/reports
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/rxe_top/config.mk) WORK_HOME=$(TOP_ORFS) \
+	    NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(KIT_DONT_USE)' $(TOP_ORFS_RESULT)/1_2_yosys.v
+	cp $(TOP_ORFS_REPORT)/synth_stat.txt $(TOP)/reports/synth_stat.txt
+	cp $(TOP_ORFS)/logs/asap7/rxe_top/base/1_2_yosys.log $(TOP)/logs/1_2_yosys.log
+	cp $(TOP_ORFS_RESULT)/1_2_yosys.v $@
+
+# ---------------------------------------------------------------
+# Floorplan, scan swap and power grid
+# ---------------------------------------------------------------
+# The outline follows the size of the engine's abstract. The engine views
+# are hashed as inputs but are not prerequisites, so that the top never
+# starts the engine flow: a missing view stops the stamp.
+$(TOP)/floorplan.hash: $(TOP)/synth.v FORCE
+	@flow/common/input_hash.sh $@ $< $(TOP_VIEWS) flow/rxe_top/floorplan.tcl $(TOP_SDC) $(TOP_COMMON)
+
+$(TOP)/2_1_floorplan.odb: $(TOP)/floorplan.hash
+	$(TOP_RUN) flow/rxe_top/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_1_floorplan.log
+
+$(TOP)/scan_swap.hash: $(TOP)/2_1_floorplan.odb FORCE
+	@flow/common/input_hash.sh $@ $< flow/rxe_top/scan_swap.tcl $(TOP_COMMON)
+
+$(TOP)/2_2_scan_swap.odb: $(TOP)/scan_swap.hash
+	$(TOP_RUN) flow/rxe_top/scan_swap.tcl 2>&1 | tee $(TOP)/logs/2_2_scan_swap.log
+
+$(TOP)/pdn.hash: $(TOP)/2_2_scan_swap.odb FORCE
+	@flow/common/input_hash.sh $@ $< flow/rxe_top/pdn.tcl $(TOP_COMMON)
+
+$(TOP)/2_3_pdn.odb: $(TOP)/pdn.hash
+	$(TOP_RUN) flow/rxe_top/pdn.tcl 2>&1 | tee $(TOP)/logs/2_3_pdn.log
+
+# ---------------------------------------------------------------
+# IR sources for sign-off
+# ---------------------------------------------------------------
+# The committed copy is compared with the one from the current grid, and a
+# stale copy stops place-top.
+$(TOP)/ir_sources.toml: $(TOP)/2_3_pdn.odb flow/rxe_top/ir_sources.tcl
+	IR_SOURCES=$@ $(TOP_RUN) flow/rxe_top/ir_sources.tcl 2>&1 | tee $(TOP)/logs/ir_sources.log
+
+ir-sources-top: $(TOP)/ir_sources.toml
+	cp $< flow/rxe_top/ir_sources.toml
+
+check-ir-sources-top: $(TOP)/ir_sources.toml
+	@cmp -s $< flow/rxe_top/ir_sources.toml || \
+	    { echo "flow/rxe_top/ir_sources.toml differs from the power grid: run make ir-sources-top"; exit 1; }
+
+# ---------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------
+$(TOP)/global_place.hash: $(TOP)/2_3_pdn.odb FORCE
+	@flow/common/input_hash.sh $@ $< flow/rxe_top/global_place.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
+
+$(TOP)/3_1_global_place.odb: $(TOP)/global_place.hash
+	$(TOP_RUN) flow/rxe_top/global_place.tcl 2>&1 | tee $(TOP)/logs/3_1_global_place.log
+
+$(TOP)/scan_stitch.hash: $(TOP)/3_1_global_place.odb FORCE
+	@flow/common/input_hash.sh $@ $< flow/rxe_top/scan_stitch.tcl $(TOP_COMMON)
+
+$(TOP)/3_2_scan_stitch.odb: $(TOP)/scan_stitch.hash
+	$(TOP_RUN) flow/rxe_top/scan_stitch.tcl 2>&1 | tee $(TOP)/logs/3_2_scan_stitch.log
+
+$(TOP)/place.hash: $(TOP)/3_2_scan_stitch.odb FORCE
+	@flow/common/input_hash.sh $@ $< flow/rxe_top/place.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
+
+$(TOP)/3_3_placed.odb: $(TOP)/place.hash
+	$(TOP_RUN) flow/rxe_top/place.tcl 2>&1 | tee $(TOP)/logs/3_3_place.log
+
+# The placed database timed with each sign-off SDC, one session a mode
+$(TOP)/3_3_placed_%.rpt: $(TOP)/3_3_placed.odb constraints/rxe_top_%.sdc flow/rxe_top/timing.tcl
+	MODE=$* $(TOP_RUN) flow/rxe_top/timing.tcl 2>&1 | tee $(TOP)/logs/3_3_timing_$*.log
