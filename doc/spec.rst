@@ -481,8 +481,10 @@ engines as a registered synchronous reset through a register in the hub,
 a spine register for the far engines and the engine pin register.
 
 ``in_tready``, ``res_valid`` and ``apb_pready`` are gated by the
-asynchronously asserted output of the reset synchronizer in their
-domain. They fall with the reset pin, so no port accepts a transfer while
+asynchronously asserted output of a reset synchronizer of their domain.
+``res_valid`` has a second core reset synchronizer of its own, placed
+with the output stage at the east edge, because the hub's synchronizer
+is about 390 um from the results pins. They fall with the reset pin, so no port accepts a transfer while
 the logic behind it is in reset. ``rxe_clock_gate`` ORs its domain reset into the enable,
 because a gated flop with a synchronous reset would otherwise miss a
 reset that arrives while its clock is off. ``scan_mode`` bypasses the
