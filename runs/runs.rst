@@ -1,0 +1,55 @@
+.. ---------------------------------------------------------------
+.. runs.rst  Table of implementation runs
+.. ---------------------------------------------------------------
+
+==========================
+Bukavu-RXE run table
+==========================
+
+1. Runs
+=======
+
+Each row is one run of the committed flow, in order. Slacks are at SS
+for setup and at FF for hold, with 5% OCV, 10% on the typical-only SRAM
+views and 27 ps of setup uncertainty. Before the clock tree the clocks
+are ideal, so those figures leave out skew. Figures that rest on the
+typical-only SRAM views are estimates. The table below gives the stage
+reached and the main figures of each run.
+
+===============  ===========  =============  ========  ===========  ========  ========  =====  ==============
+Run              Level        Stage          WNS ps    TNS ps       Hold ps   Overflow  DRC    Area
+===============  ===========  =============  ========  ===========  ========  ========  =====  ==============
+engine-synth     rxe_engine   synthesis      --        --           --        --        --     10,400 um2 [1]
+engine-place-1   rxe_engine   placed         -1,022    -1,997,662   -9.4      --        --     20,392 um2 [2]
+engine-place-2   rxe_engine   placed         +104      0            -9.1      --        --     20,392 um2 [2]
+engine-route-1   rxe_engine   GDS            +50.5     0            +5.3      0         0      20,392 um2 [2]
+top-place-1      rxe_top      placed         -149.6    -31,900      --        --        --     L, 152,900 um2
+top-place-2      rxe_top      placed         -118.3    -469.9       -10.1     --        --     L, 152,900 um2
+top-place-3      rxe_top      placed         -83.4     -13,982      --        --        --     L, 152,900 um2
+===============  ===========  =============  ========  ===========  ========  ========  =====  ==============
+
+[1] cell and macro area of the synthesized netlist at ``CONTEXTS`` 4.
+[2] core area, 119.88 x 170.10 um, 52.0% starting utilization.
+
+2. Records
+==========
+
+The runs that decided something have a record of their own, listed in
+the table below.
+
+================  ==========================================================
+Record            Decision
+================  ==========================================================
+engine_contexts   ``CONTEXTS`` set to 4 from the first synthesis counts
+engine_place_1    port buffers before global placement, so ``scan_en`` gets
+                  a tree
+engine_route_1    the partition taken to GDS, with hold repaired by BUF
+                  cells only
+top_throughput    the distributor feeds each engine from its oldest packet
+top_place         the output stage held at the east edge, with a reset
+                  synchronizer of its own
+================  ==========================================================
+
+The layout pictures are ``rxe_engine_placed.png`` (engine-place-2),
+``rxe_engine_final.png`` (engine-route-1) and ``rxe_top_placed.png``
+(top-place-3).
