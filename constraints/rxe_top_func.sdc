@@ -67,12 +67,16 @@ set_input_delay  {*}$core -min 0   [get_ports res_ready]
 # ===============================================================
 # Scan, clk
 # ===============================================================
-# The scan ports carry no functional data. They get the shift budget of
-# 40% as a fraction of the core period.
+# The scan ports carry no functional data. Inputs get the shift budget of
+# 40% as a fraction of the core period. scan_out is read only in shift
+# mode, where it has 40% of 10 ns; here it keeps 10% of the core period,
+# so that the chain tails of the far partitions, which come out about
+# 400 um from the south edge after the partition's own clock insertion
+# delay, stay bounded without a false path.
 set scan_in [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$core -max 444 $scan_in
 set_input_delay  {*}$core -min 0   $scan_in
-set_output_delay {*}$core -max 444 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 111 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
 
 # ===============================================================

@@ -36,11 +36,12 @@ module rxe_distributor
   input  logic [ENGINES-1:0][DESCRIPTORS-1:0][3:0]     desc_last_count,
   input  logic [ENGINES-1:0][DW-1:0]                   desc_head,
 
-  output logic                                         pick_valid,
-  output logic [1:0]                                   pick_engine,
-  output logic [DW-1:0]                                pick_index,
-  output logic                                         pick_clear,
-  output logic [8:0]                                   pick_next,
+  // Pick, one cycle late
+  output logic                                         update_valid,
+  output logic [1:0]                                   update_engine,
+  output logic [DW-1:0]                                update_index,
+  output logic                                         update_clear,
+  output logic [8:0]                                   update_next,
 
   // Staging read port
   output logic                                         read_valid,
@@ -66,6 +67,8 @@ module rxe_distributor
   logic [BW-1:0]                     credit_q [ENGINES][CONTEXTS];
   logic [ENGINES-1:0][CONTEXTS-1:0]  credit_up;
   logic [ENGINES-1:0][CONTEXTS-1:0]  credit_down;
+  logic                              pick_valid;
+  logic [1:0]                        pick_engine;
   logic [CW-1:0]                     pick_context;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_credit_engine
@@ -91,8 +94,11 @@ module rxe_distributor
   // Candidate per engine
   // ---------------------------------------------------------------
   // The oldest descriptor with a word to send and a credit for its
-  // context. A candidate is one cycle old when it is used, so an
-  // engine picked in one cycle is skipped in the next.
+  // context. A candidate is one cycle old when it is used, and staging
+  // moves a picked descriptor one cycle after the pick, so an engine
+  // picked in one cycle is skipped in the next two. A candidate built
+  // from a descriptor that had not yet moved could send its last word
+  // twice, or send a clear word for a drained packet.
   function automatic logic [DESCRIPTORS-1:0] oldest(
     input logic [DESCRIPTORS-1:0] request,
     input logic [DW-1:0]          head
@@ -225,13 +231,14 @@ module rxe_distributor
   data_t               data_q;
   logic                stall;
   logic [ENGINES-1:0]  picked_q;
+  logic [ENGINES-1:0]  settling_q;
   logic [1:0]          turn_q;
   logic [ENGINES-1:0]  ready;
   logic                found;
   logic [1:0]          chosen;
 
   assign stall = read_q.valid && !read_q.clear && write_busy[read_q.engine[1]];
-  assign ready = candidate_valid_q & ~picked_q;
+  assign ready = candidate_valid_q & ~picked_q & ~settling_q;
 
   // Round robin from turn_q
   always_comb begin
@@ -248,26 +255,51 @@ module rxe_distributor
   // Load words go first and only reach idle engines, so data picks
   // stop while one waits.
   logic [8:0] chosen_read;
+  logic [8:0] chosen_next;
   logic       chosen_last;
+  logic       pick_clear;
 
   assign chosen_read  = field_read[chosen];
-  assign chosen_last  = field_complete[chosen] && (pick_next == field_end[chosen]);
+  assign chosen_next  = chosen_read + 9'd1;
+  assign chosen_last  = field_complete[chosen] && (chosen_next == field_end[chosen]);
   assign pick_valid   = found && !pause && !load_valid && !(read_q.valid && stall);
   assign pick_engine  = chosen;
-  assign pick_index   = field_index[chosen];
   assign pick_clear   = !field_data[chosen];
   assign pick_context = field_context[chosen];
-  assign pick_next    = chosen_read + 9'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      picked_q <= '0;
-      turn_q   <= 2'd0;
+      picked_q   <= '0;
+      settling_q <= '0;
+      turn_q     <= 2'd0;
     end else begin
-      picked_q <= pick_valid ? (ENGINES'(1) << chosen) : '0;
+      picked_q   <= pick_valid ? (ENGINES'(1) << chosen) : '0;
+      settling_q <= picked_q;
       if (pick_valid) begin
         turn_q <= chosen + 2'd1;
       end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Descriptor update
+  // ---------------------------------------------------------------
+  // The pick reaches the 64 descriptors through a register, which keeps
+  // the candidate fields, the pick and the entry write out of one cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      update_engine <= chosen;
+      update_index  <= field_index[chosen];
+      update_clear  <= pick_clear;
+      update_next   <= chosen_next;
     end
   end
 

@@ -32,12 +32,12 @@ module rxe_staging
   output logic [ENGINES-1:0][DESCRIPTORS-1:0][3:0]     desc_last_count,
   output logic [ENGINES-1:0][DW-1:0]                   desc_head,
 
-  // Distributor picks
-  input  logic                                         pick_valid,
-  input  logic [1:0]                                   pick_engine,
-  input  logic [DW-1:0]                                pick_index,
-  input  logic                                         pick_clear,
-  input  logic [8:0]                                   pick_next,
+  // Distributor picks, one cycle late
+  input  logic                                         update_valid,
+  input  logic [1:0]                                   update_engine,
+  input  logic [DW-1:0]                                update_index,
+  input  logic                                         update_clear,
+  input  logic [8:0]                                   update_next,
 
   // Read port
   input  logic                                         read_valid,
@@ -266,7 +266,10 @@ module rxe_staging
   // ---------------------------------------------------------------
   // Read and end pointers count 16-byte words. The distributor adds one
   // to the read pointer of the packet it picks and hands it back on
-  // pick_next, so the entries hold no incrementer of their own.
+  // update_next in the next cycle, so the entries hold no incrementer
+  // of their own. An entry that is still to be updated is not picked
+  // again, and it cannot retire, because it is not yet drained or
+  // still waits for its clear.
   logic [DESCRIPTORS-1:0]  valid_q    [ENGINES];
   logic [DESCRIPTORS-1:0]  complete_q [ENGINES];
   logic [DESCRIPTORS-1:0]  clear_q    [ENGINES];
@@ -354,11 +357,11 @@ module rxe_staging
           clear_q[e][i]    <= write_q.clear;
           last_q[e][i]     <= write_q.last_count;
         end
-        if (pick_valid && (pick_engine == 2'(e)) && (pick_index == DW'(i))) begin
-          if (pick_clear) begin
+        if (update_valid && (update_engine == 2'(e)) && (update_index == DW'(i))) begin
+          if (update_clear) begin
             clear_q[e][i] <= 1'b0;
           end else begin
-            read_q[e][i] <= pick_next;
+            read_q[e][i] <= update_next;
           end
         end
       end

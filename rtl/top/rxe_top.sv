@@ -120,11 +120,11 @@ module rxe_top
   logic [ENGINES-1:0][DESCRIPTORS-1:0][8:0]     desc_end;
   logic [ENGINES-1:0][DESCRIPTORS-1:0][3:0]     desc_last_count;
   logic [ENGINES-1:0][DW-1:0]                   desc_head;
-  logic                                         pick_valid;
-  logic [1:0]                                   pick_engine;
-  logic [DW-1:0]                                pick_index;
-  logic                                         pick_clear;
-  logic [8:0]                                   pick_next;
+  logic                                         update_valid;
+  logic [1:0]                                   update_engine;
+  logic [DW-1:0]                                update_index;
+  logic                                         update_clear;
+  logic [8:0]                                   update_next;
   logic                                         read_valid;
   logic                                         read_sram;
   logic [7:0]                                   read_address;
@@ -152,11 +152,11 @@ module rxe_top
     .desc_end         (desc_end),
     .desc_last_count  (desc_last_count),
     .desc_head        (desc_head),
-    .pick_valid       (pick_valid),
-    .pick_engine      (pick_engine),
-    .pick_index       (pick_index),
-    .pick_clear       (pick_clear),
-    .pick_next        (pick_next),
+    .update_valid     (update_valid),
+    .update_engine    (update_engine),
+    .update_index     (update_index),
+    .update_clear     (update_clear),
+    .update_next      (update_next),
     .read_valid       (read_valid),
     .read_sram        (read_sram),
     .read_address     (read_address),
@@ -214,11 +214,11 @@ module rxe_top
     .desc_end            (desc_end),
     .desc_last_count     (desc_last_count),
     .desc_head           (desc_head),
-    .pick_valid          (pick_valid),
-    .pick_engine         (pick_engine),
-    .pick_index          (pick_index),
-    .pick_clear          (pick_clear),
-    .pick_next           (pick_next),
+    .update_valid        (update_valid),
+    .update_engine       (update_engine),
+    .update_index        (update_index),
+    .update_clear        (update_clear),
+    .update_next         (update_next),
     .read_valid          (read_valid),
     .read_sram           (read_sram),
     .read_address        (read_address),
