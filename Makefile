@@ -16,7 +16,10 @@ help:
 	@echo "synth-engine      synthesize rxe_engine"
 	@echo "floorplan-engine  outline, macros, pins, taps, scan swap and power grid"
 	@echo "place-engine      global and detailed placement with the placed timing report"
-	@echo "engine-views      abstract LEF and one Liberty view per corner of the placed engine"
+	@echo "cts-engine        clock tree, timing and hold repair"
+	@echo "route-engine      global route, antenna repair and detailed route"
+	@echo "final-engine      fill, final database, netlist, parasitics, GDS and layout image"
+	@echo "engine-views      abstract LEF and one Liberty view per corner of the final engine"
 	@echo "ci-flow           engine through global placement, then the flow checks"
 
 # ===============================================================
@@ -31,11 +34,14 @@ ENGINE_COMMON  := flow/common/kit.tcl flow/common/asap7.mk flow/rxe_engine/engin
 ENGINE_RUN     := FLOW_HOME=$(FLOW_HOME) KIT_DONT_USE='$(KIT_DONT_USE)' ENGINE_BUILD=$(ENGINE) \
                   $(OPENROAD) -exit -no_init -threads $(ENGINE_THREADS)
 
-.PHONY: synth-engine floorplan-engine place-engine engine-views ci-flow clean-engine
+.PHONY: synth-engine floorplan-engine place-engine cts-engine route-engine final-engine engine-views ci-flow clean-engine
 
 synth-engine:     $(ENGINE)/synth.v
 floorplan-engine: $(ENGINE)/2_3_pdn.odb
 place-engine:     $(ENGINE)/3_3_placed.odb
+cts-engine:       $(ENGINE)/4_cts.odb
+route-engine:     $(ENGINE)/5_2_route.odb
+final-engine:     $(ENGINE)/final.gds $(ENGINE)/reports/final.png
 engine-views:     $(ENGINE)/views/rxe_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/views/rxe_engine_$(corner).lib)
 
 clean-engine:
@@ -108,11 +114,65 @@ $(ENGINE)/3_3_placed.odb: $(ENGINE)/place.hash
 	$(ENGINE_RUN) flow/rxe_engine/place.tcl 2>&1 | tee $(ENGINE)/logs/3_3_place.log
 
 # ---------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------
+$(ENGINE)/cts.hash: $(ENGINE)/3_3_placed.odb FORCE
+	@flow/common/input_hash.sh $@ $< flow/rxe_engine/cts.tcl flow/rxe_engine/loop.tcl $(ENGINE_SDC) $(ENGINE_COMMON)
+
+$(ENGINE)/4_cts.odb: $(ENGINE)/cts.hash
+	$(ENGINE_RUN) flow/rxe_engine/cts.tcl 2>&1 | tee $(ENGINE)/logs/4_cts.log
+
+# ---------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------
+# Global route stops the flow on overflow, so detailed routing starts only
+# from a clean global route.
+$(ENGINE)/global_route.hash: $(ENGINE)/4_cts.odb FORCE
+	@flow/common/input_hash.sh $@ $< flow/rxe_engine/global_route.tcl flow/rxe_engine/loop.tcl $(ENGINE_SDC) $(ENGINE_COMMON)
+
+$(ENGINE)/5_1_global_route.odb: $(ENGINE)/global_route.hash
+	$(ENGINE_RUN) flow/rxe_engine/global_route.tcl 2>&1 | tee $(ENGINE)/logs/5_1_global_route.log
+
+$(ENGINE)/route.hash: $(ENGINE)/5_1_global_route.odb FORCE
+	@flow/common/input_hash.sh $@ $< flow/rxe_engine/route.tcl $(ENGINE_COMMON)
+
+$(ENGINE)/5_2_route.odb: $(ENGINE)/route.hash
+	$(ENGINE_RUN) flow/rxe_engine/route.tcl 2>&1 | tee $(ENGINE)/logs/5_2_route.log
+
+# ---------------------------------------------------------------
+# Finish
+# ---------------------------------------------------------------
+$(ENGINE)/finish.hash: $(ENGINE)/5_2_route.odb FORCE
+	@flow/common/input_hash.sh $@ $< flow/rxe_engine/finish.tcl $(ENGINE_SDC) $(ENGINE_COMMON)
+
+$(ENGINE)/final.odb: $(ENGINE)/finish.hash
+	$(ENGINE_RUN) flow/rxe_engine/finish.tcl 2>&1 | tee $(ENGINE)/logs/6_final.log
+
+# The technology file is a run-time copy whose LEF paths count from the
+# build folder, where the DEF is. Read from anywhere else, KLayout drops
+# the vias with only a warning.
+$(ENGINE)/final.gds: $(ENGINE)/final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	    --output $(ENGINE)/klayout.lyt --reference-dir $(ENGINE) \
+	    --lef-files $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	                $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=rxe_engine \
+	    -rd in_def=$(ENGINE)/final.def \
+	    -rd in_files="$(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	    -rd seal_file= -rd layer_map= \
+	    -rd tech_file=$(ENGINE)/klayout.lyt -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ENGINE)/logs/6_gds.log
+
+$(ENGINE)/reports/final.png: $(ENGINE)/final.gds flow/rxe_engine/layout_image.py
+	klayout -zz -rd gds=$< -rd layers=$(KIT_DIR)/KLayout/asap7.lyp -rd image=$@ \
+	    -r flow/rxe_engine/layout_image.py 2>&1 | tee $(ENGINE)/logs/6_image.log
+
+# ---------------------------------------------------------------
 # Views for the top
 # ---------------------------------------------------------------
 # Each corner is written in a session of its own: with several corners
 # loaded, every view gets the slow corner's clock-to-output.
-$(ENGINE)/views.hash: $(ENGINE)/3_3_placed.odb FORCE
+$(ENGINE)/views.hash: $(ENGINE)/final.odb FORCE
 	@flow/common/input_hash.sh $@ $< flow/rxe_engine/views.tcl $(ENGINE_SDC) $(ENGINE_COMMON)
 
 $(ENGINE)/views/rxe_engine.lef: $(ENGINE)/views.hash

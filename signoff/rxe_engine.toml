@@ -57,6 +57,14 @@ name  = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
 # ===============================================================
+# Structure
+# ===============================================================
+[[allow]]
+what   = "constant_output"
+names  = ["stat_credit_context[2]", "stat_credit_context[3]"]
+reason = "the pin is sized for up to 16 contexts; at four contexts its upper two bits are zero"
+
+# ===============================================================
 # Scan
 # ===============================================================
 [[inserted]]
