@@ -13,8 +13,8 @@ ci:
 	rm -rf build/ci
 	mkdir -p build/ci
 	$(CI_STEP) vectors          bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases'
-	$(CI_STEP) function-engine  signoff run signoff/rxe_engine.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out build/ci/signoff-function-engine
-	$(CI_STEP) function-top     signoff run signoff/rxe_top.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out build/ci/signoff-function-top
+	$(CI_STEP) function-engine  signoff run signoff/rxe_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/ci/signoff-function-engine
+	$(CI_STEP) function-top     signoff run signoff/rxe_top.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/ci/signoff-function-top
 	$(CI_STEP) engine-contexts  $(MAKE) engine-contexts
 	$(CI_STEP) xcheck           bash tests/xcheck/run.sh
 	$(CI_STEP) flow-engine      $(MAKE) ci-flow

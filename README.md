@@ -40,8 +40,8 @@ The test command is
     make ci
 
 which `.ci/run` calls. It regenerates the test vectors and compares them
-with the committed ones, runs the sign-off command's lock, design, bench
-and mutant checks at both levels, elaborates and runs the engine bench
+with the committed ones, runs the sign-off command's lock, design, bench,
+coverage and mutant checks at both levels, elaborates and runs the engine bench
 at 4, 12 and 16 contexts, runs the four-state reset check, takes the
 partition through global placement with the flow's own checks, runs the
 sign-off command's early checks on the placed partition and on the
