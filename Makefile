@@ -203,3 +203,4 @@ ci-flow: $(ENGINE)/3_2_scan_stitch.odb
 -include flow/common/ci.mk
 -include checks/checks.mk
 -include tests/tests.mk
+-include flow/common/signoff.mk
