@@ -26,10 +26,12 @@ engine-route-1   rxe_engine   GDS            +50.5     0            +5.3      0 
 top-place-1      rxe_top      placed         -149.6    -31,900      --        --        --     L, 152,900 um2
 top-place-2      rxe_top      placed         -118.3    -469.9       -10.1     --        --     L, 152,900 um2
 top-place-3      rxe_top      placed         -83.4     -13,982      --        --        --     L, 152,900 um2
+top-place-4      rxe_top      placed         +14.9     0            -8.9 [3]  --        --     L, 152,900 um2
 ===============  ===========  =============  ========  ===========  ========  ========  =====  ==============
 
 [1] cell and macro area of the synthesized netlist at ``CONTEXTS`` 4.
 [2] core area, 119.88 x 170.10 um, 52.0% starting utilization.
+[3] the flow's SDC with ``scan_en`` free, before hold repair.
 
 2. Records
 ==========
@@ -52,4 +54,4 @@ top_place         the output stage held at the east edge, with a reset
 
 The layout pictures are ``rxe_engine_placed.png`` (engine-place-2),
 ``rxe_engine_final.png`` (engine-route-1) and ``rxe_top_placed.png``
-(top-place-3).
+(top-place-4).
