@@ -10,19 +10,63 @@ tables are loaded over APB3. The block is implemented on ASAP7 at
 900 MHz as `rxe_top` with four `rxe_engine` partitions and 23 SRAM
 macros.
 
-![rxe_engine placed](runs/rxe_engine_placed.png)
+![rxe_top placed](runs/rxe_top_placed.png)
 
-*`rxe_engine` after detailed placement (run record
-`runs/engine_place_1.rst`): forward banks top left, reverse banks bottom
-left, the loop logic between each pair, history SRAM on the east edge.*
+*`rxe_top` after detailed placement (run top-place-4): the L-shaped die
+with the neighbour's notch at the northeast, `u_engine0` and `u_engine1`
+in the northwest quarter, `u_engine2` and `u_engine3` mirrored in the
+southeast, the hub with the two staging SRAMs in the southwest and the
+output stage at the east end of the spine.*
 
 ## Targets and measured results
 
-STATUS_TABLE
+Figures come from commit `6cbc164` for `rxe_engine` (sign-off run
+recorded in `runs/signoff.csv`) and from commit `0c357c0` for `rxe_top`
+(run top-place-4 of `runs/runs.rst`). The SRAM views are typical-only,
+so timing and power that pass through them are estimates.
+
+| Target | Specification | rxe_engine | rxe_top |
+|---|---|---|---|
+| Setup at SS, 1,111 ps, 5% OCV | no violation | +103 ps, routed, sign-off | +14.9 ps, placed, ideal clocks |
+| Hold at SS and FF | no violation | +22.0 ps SS, +5.3 ps FF | not run (no clock tree yet) |
+| DFA loop, `rd_out` to `addr_in` | one cycle | +319 ps forward, +349 ps reverse | -- |
+| Ingress port budget | 445 ps each way | -- | in the SDC; judged by the early check |
+| Results port budget | 555 ps each way | -- | in the SDC; judged by the early check |
+| APB port budget | 4.5 ns each way | -- | in the SDC; judged by the early check |
+| SLVT share | at most 25% | 0% | 0% (placed) |
+| Static IR drop | 3% per rail (1% + 2%) | 0.42% of 1% | not run |
+| Throughput, match-free | 3,600 MB/s | -- | 3,600 MB/s (bench workload) |
+| Banned cells after the ECO | none | synthesized 0; frozen database has 2,857 FILLERxp5 | synthesized 0 |
+| Cells | about 24,000 and 14,000 | 34,177 synthesized, 37,433 placed | 38,934 synthesized, 39,273 placed |
+| Coverage, lines and branches | 90% each | 100%, 99.0% | 99.2%, 98.3% |
+| Mutants caught | 85% and 70% | 90%, 90% | 86.7%, 85% |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | not run whole |
 
 ## Status
 
-STATUS_TEXT
+`rxe_engine` is signed off: the sign-off command gives SIGNOFF PASS on
+its routed database and GDS, with DRC, LVS, IR drop, power, every timing
+mode and corner, equivalence, crossings, coverage and mutants. `rxe_top`
+is placed with setup met at SS, and its benches, coverage and mutant
+checks pass, but it has no clock tree, routing or GDS yet, so the block
+as a whole is **not signed off**. Every check that needs the routed top
+is listed in `signoff/pending`.
+
+Open items, in `signoff/pending` and the run records:
+
+- the top level's clock tree, routing, fill, GDS and whole sign-off run;
+- flat timing across the hierarchy, which needs the routed top;
+- the late kit update ECO at both levels (banned drives, the 10% and 6%
+  wire capacitance increases), and with it the 2,857 FILLERxp5 cells of
+  the frozen partition;
+- the engine is 41% above its planned cell count at `CONTEXTS` 4, the
+  smallest accepted value (`doc/spec.rst`, section 13);
+- the scan shift simulation (`checks/scan_shift.py`) gave SCAN PASS on
+  placed netlists of both levels from before the last RTL changes, and
+  has not run on the current databases.
+
+RTL freeze has not been declared: the top's back end may still call for
+RTL changes.
 
 ## Tools
 
@@ -56,6 +100,8 @@ Other targets:
 | `make place-engine` | partition through detailed placement (`build/rxe_engine/`)  |
 | `make engine-views` | abstract LEF and Liberty per corner of the partition        |
 | `make place-top`    | top level through detailed placement (`build/rxe_top/`)     |
+| `make final-engine` | partition routed, filled and streamed to GDS                |
+| `make signoff`      | every level rebuilt and judged, with the project checks     |
 | `make checks`       | floorplan, Vt share, banned-cell and scan checks            |
 
 `build/` holds every product and can be a link to a cache folder. Each
