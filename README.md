@@ -37,7 +37,7 @@ so timing and power that pass through them are estimates.
 | Static IR drop | 3% per rail (1% + 2%) | 0.42% of 1% | not run |
 | Throughput, match-free | 3,600 MB/s | -- | 3,600 MB/s (bench workload) |
 | Banned cells after the ECO | none | synthesized 0; frozen database has 2,857 FILLERxp5 | synthesized 0 |
-| Cells | about 24,000 and 14,000 | 34,177 synthesized, 37,433 placed | 38,934 synthesized, 39,273 placed |
+| Cells | about 24,000 and 14,000 | 34,177 synthesized, 37,433 placed | 38,720 synthesized, 39,273 placed |
 | Coverage, lines and branches | 90% each | 100%, 99.0% | 99.2%, 98.3% |
 | Mutants caught | 85% and 70% | 90%, 90% | 86.7%, 85% |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS | not run whole |
