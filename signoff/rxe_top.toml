@@ -27,6 +27,19 @@ name = "shift"
 sdc  = ["constraints/rxe_top_shift.sdc"]
 
 # ===============================================================
+# Scan ports in the functional mode
+# ===============================================================
+# The limits give the scan ports their 40% in the shift mode only. In
+# the functional mode they carry no data: inputs keep 40% of the core
+# period, and scan_out, which comes from the far partitions' chain
+# tails, keeps 10%.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.444]
+output_ns = [0.0, 0.111]
+
+# ===============================================================
 # Hardened partition and macros
 # ===============================================================
 [[macro]]

@@ -62,8 +62,9 @@ Open items, in `signoff/pending` and the run records:
 - the engine is 41% above its planned cell count at `CONTEXTS` 4, the
   smallest accepted value (`doc/spec.rst`, section 13);
 - the scan shift simulation (`checks/scan_shift.py`) gave SCAN PASS on
-  placed netlists of both levels from before the last RTL changes, and
-  has not run on the current databases.
+  the final `rxe_engine` netlist (four chains of 1,449 to 1,451 flops)
+  and on a placed top netlist from before the last RTL changes; it has
+  not run on the current top database.
 
 RTL freeze has not been declared: the top's back end may still call for
 RTL changes.
