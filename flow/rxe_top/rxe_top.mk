@@ -19,6 +19,8 @@ help-top:
 	@echo "floorplan-top     outline, partitions, SRAMs, pins, taps, scan swap and power grid"
 	@echo "place-top         global and detailed placement with the placed timing report"
 	@echo "ir-sources-top    rewrite flow/rxe_top/ir_sources.toml from the power grid"
+	@echo "cts-top           clock trees, SRAM clock buffers, setup and hold repair"
+	@echo "groute-top        global route with setup and hold repair"
 
 synth-top:     $(TOP)/synth.v
 floorplan-top: $(TOP)/2_3_pdn.odb
@@ -111,3 +113,25 @@ $(TOP)/3_3_placed.odb: $(TOP)/place.hash
 # The placed database timed with each sign-off SDC, one session a mode
 $(TOP)/3_3_placed_%.rpt: $(TOP)/3_3_placed.odb constraints/rxe_top_%.sdc flow/rxe_top/timing.tcl
 	MODE=$* $(TOP_RUN) flow/rxe_top/timing.tcl 2>&1 | tee $(TOP)/logs/3_3_timing_$*.log
+
+# ---------------------------------------------------------------
+# Clock tree and global route
+# ---------------------------------------------------------------
+.PHONY: cts-top groute-top
+
+cts-top:    $(TOP)/4_cts.odb
+groute-top: $(TOP)/5_1_global_route.odb
+
+$(TOP)/cts.hash: $(TOP)/3_3_placed.odb FORCE
+	@flow/common/input_hash.sh $@ $< flow/rxe_top/cts.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
+
+$(TOP)/4_cts.odb: $(TOP)/cts.hash
+	$(TOP_RUN) flow/rxe_top/cts.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
+
+# Global route stops the flow on overflow, so detailed routing starts only
+# from a clean global route.
+$(TOP)/global_route.hash: $(TOP)/4_cts.odb FORCE
+	@flow/common/input_hash.sh $@ $< flow/rxe_top/global_route.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
+
+$(TOP)/5_1_global_route.odb: $(TOP)/global_route.hash
+	$(TOP_RUN) flow/rxe_top/global_route.tcl 2>&1 | tee $(TOP)/logs/5_1_global_route.log

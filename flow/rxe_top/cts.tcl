@@ -1,0 +1,237 @@
+# ---------------------------------------------------------------
+# cts.tcl  Top clock trees, timing and hold repair
+# ---------------------------------------------------------------
+
+source [file join [file dirname [info script]] top.tcl]
+
+open_top 3_3_placed.odb {SS FF}
+
+set block   [ord::get_db_block]
+set reports $top_build/reports
+file mkdir $reports
+
+# ===============================================================
+# Clock trees
+# ===============================================================
+# The platform estimates clock wires at 51 ohm/um. The trees are routed on
+# M4 to M7, so M5 is the better estimate.
+set_wire_rc -clock -layer M5
+
+# The builder would put the SRAMs on the macro tree with the partitions,
+# clocked well ahead of the registers that feed them. Their clock pins are
+# taken off the net here and hung on the register tree below. The
+# partitions stay on the macro tree, which the builder balances to the
+# clock tree delay of their Liberty views.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![string match fakeram* [$master getName]]} continue
+    set pin [$inst findITerm clk]
+    lappend sram_clocks $inst [$pin getNet]
+    $pin disconnect
+}
+
+# Both trees (clk and pclk) are LVT.
+set_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
+clock_tree_synthesis \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -sink_clustering_enable \
+    -repair_clock_nets
+unset_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
+set_kit_dont_use
+
+# ===============================================================
+# SRAM clock pins
+# ===============================================================
+# Leaf nets are found from the clk port through tree buffers only, so that
+# no SRAM lands behind a clock gate.
+proc ungated_leaves {block} {
+    set leaves {}
+    set queue [list [[$block findBTerm clk] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL"} continue
+        set driver ""
+        set registers 0
+        foreach pin [$net getITerms] {
+            set inst   [$pin getInst]
+            set master [[$inst getMaster] getName]
+            if {[$pin isOutputSignal]} {
+                set driver $inst
+            } elseif {[string match BUF* $master]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[string match SDFH* $master]} {
+                incr registers
+            }
+        }
+        if {$driver ne "" && $registers} {
+            lappend leaves $net [$driver getLocation]
+        }
+    }
+    return $leaves
+}
+
+proc nearest_leaf {leaves x y} {
+    set best ""
+    set best_distance inf
+    foreach {net location} $leaves {
+        lassign $location leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+proc parent_net {leaf} {
+    foreach pin [$leaf getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [[[$pin getInst] findITerm A] getNet]
+        }
+    }
+}
+
+# Each SRAM gets a leaf buffer of its own beside its clock pin, driven from
+# the parent of the nearest register leaf. A 25 fF pin at the end of a
+# shared leaf wire would arrive about 100 ps after the registers.
+set leaves       [ungated_leaves $block]
+set dbu          [$block getDbUnitsPerMicron]
+set clock_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set offset       [expr {round(2.2 * $dbu)}]
+set index        0
+foreach {inst net} $sram_clocks {
+    lassign [[$inst findITerm clk] getAvgXY] -> pin_x pin_y
+    set parent [parent_net [nearest_leaf $leaves $pin_x $pin_y]]
+
+    set buffer [odb::dbInst_create $block $clock_buffer clkbuf_sram_$index]
+    set leaf   [odb::dbNet_create $block clknet_sram_$index]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf
+    [$inst findITerm clk] connect $leaf
+    incr index
+
+    # Beside the pin, on the side that the pins face
+    set box [$inst getBBox]
+    if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
+        set buffer_x [expr {$pin_x + $offset}]
+    } else {
+        set buffer_x [expr {$pin_x - $offset - [$clock_buffer getWidth]}]
+    }
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "SRAM clock of [$inst getName]: [$buffer getName] on [$parent getName]"
+}
+detailed_placement
+
+# ===============================================================
+# Port budgets
+# ===============================================================
+# With the trees built, the port delays are taken again from the mean
+# clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc constraints/rxe_top_flow.sdc
+estimate_parasitics -placement
+
+report_clock_skew -setup -scenes SS > $reports/4_cts_skew_pre_repair.rpt
+report_clock_skew -hold  -scenes FF >> $reports/4_cts_skew_pre_repair.rpt
+report_worst_slack -max > $reports/4_cts_slack_pre_repair.rpt
+report_worst_slack -min >> $reports/4_cts_slack_pre_repair.rpt
+
+# ===============================================================
+# Timing and hold repair
+# ===============================================================
+# Repairs use RVT cells. Hold buffers are BUF cells only, because the HB
+# delay cells and every sub-x1 drive are kept out by the kit list.
+set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
+
+repair_timing -setup -setup_margin 20
+
+set before [lmap inst [$block getInsts] {$inst getName}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 15
+set known {}
+foreach name $before {
+    dict set known $name 1
+}
+set hold_buffers {}
+foreach inst [$block getInsts] {
+    if {![dict exists $known [$inst getName]]} {
+        dict incr hold_buffers [[$inst getMaster] getName]
+    }
+}
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# ===============================================================
+# Detailed placement
+# ===============================================================
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ===============================================================
+# Reports
+# ===============================================================
+estimate_parasitics -placement
+
+report_checks -path_delay max -scenes SS -group_path_count 10 \
+    -fields {slew capacitance fanout input_pin} > $reports/4_cts_setup_SS.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 \
+    -fields {slew capacitance fanout input_pin} > $reports/4_cts_hold_FF.rpt
+report_checks -path_delay min -scenes SS -group_path_count 10 \
+    -fields {slew capacitance fanout input_pin} > $reports/4_cts_hold_SS.rpt
+report_tns > $reports/4_cts_slack.rpt
+report_wns >> $reports/4_cts_slack.rpt
+report_worst_slack -max >> $reports/4_cts_slack.rpt
+report_worst_slack -min >> $reports/4_cts_slack.rpt
+report_clock_skew -setup -scenes SS > $reports/4_cts_skew.rpt
+report_clock_skew -hold  -scenes FF >> $reports/4_cts_skew.rpt
+report_clock_skew -setup -scenes SS -include_internal_latency >> $reports/4_cts_skew.rpt
+report_clock_skew -hold  -scenes FF -include_internal_latency >> $reports/4_cts_skew.rpt
+
+# Partition clock pins against the top's registers
+foreach engine {u_engine0 u_engine1 u_engine2 u_engine3} {
+    report_checks -path_delay max -scenes SS -to [get_pins $engine/feed_*] \
+        -format full_clock_expanded \
+        -fields {slew capacitance fanout input_pin} > $reports/4_cts_feed_${engine}_SS.rpt
+    report_checks -path_delay min -scenes FF -to [get_pins $engine/feed_*] \
+        -format full_clock_expanded \
+        -fields {slew capacitance fanout input_pin} > $reports/4_cts_feed_${engine}_FF.rpt
+    report_checks -path_delay max -scenes SS -from [get_pins $engine/match_*] \
+        -format full_clock_expanded \
+        -fields {slew capacitance fanout input_pin} > $reports/4_cts_match_${engine}_SS.rpt
+}
+
+report_design_area
+
+# Cells by kind, partitions, SRAMs and taps left out
+set kinds {}
+set cells 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+    incr cells
+    set name [$inst getName]
+    if {[string match clkbuf* $name] || [string match clkload* $name] || [string match delaybuf* $name]} {
+        dict incr kinds "clock tree $master"
+    } elseif {[string match SDFH* $master]} {
+        dict incr kinds "scan flop"
+    }
+    dict incr kinds "Vt [lindex [split $master _] end]"
+}
+set summary [open $reports/4_cts_cells.rpt w]
+puts $summary [format "%-40s %8d" "cells" $cells]
+foreach kind [lsort [dict keys $kinds]] {
+    puts $summary [format "%-40s %8d" $kind [dict get $kinds $kind]]
+}
+dict for {master count} $hold_buffers {
+    puts $summary [format "%-40s %8d" "hold buffer $master" $count]
+}
+close $summary
+
+write_db $top_build/4_cts.odb
