@@ -28,7 +28,7 @@ so timing and power that pass through them are estimates.
 | Target | Specification | rxe_engine | rxe_top |
 |---|---|---|---|
 | Setup at SS, 1,111 ps, 5% OCV | no violation | +103 ps, routed, sign-off | +14.9 ps, placed, ideal clocks |
-| Hold at SS and FF | no violation | +22.0 ps SS, +5.3 ps FF | not run (no clock tree yet) |
+| Hold at SS and FF | no violation | +22.0 ps SS, +5.3 ps FF | +6.9 ps FF at global route (top-cts-1) |
 | DFA loop, `rd_out` to `addr_in` | one cycle | +319 ps forward, +349 ps reverse | -- |
 | Ingress port budget | 445 ps each way | -- | in the SDC; judged by the early check |
 | Results port budget | 555 ps each way | -- | in the SDC; judged by the early check |
@@ -48,13 +48,17 @@ so timing and power that pass through them are estimates.
 its routed database and GDS, with DRC, LVS, IR drop, power, every timing
 mode and corner, equivalence, crossings, coverage and mutants. `rxe_top`
 is placed with setup met at SS, and its benches, coverage and mutant
-checks pass, but it has no clock tree, routing or GDS yet, so the block
-as a whole is **not signed off**. Every check that needs the routed top
+checks pass. It has been taken once through its clock tree and global
+route (run top-cts-1: no overflow, hold met, setup -435 ps with the
+flow's `scan_en` budget), but not detailed-routed, so it has no GDS and
+the block as a whole is **not signed off**. Every check that needs the routed top
 is listed in `signoff/pending`.
 
 Open items, in `signoff/pending` and the run records:
 
-- the top level's clock tree, routing, fill, GDS and whole sign-off run;
+- the top level's setup after the tree (the flow's `scan_en` budget and
+  the 700 ps insertion delay, `runs/top_cts_1.rst`), detailed routing,
+  fill, GDS and whole sign-off run;
 - flat timing across the hierarchy, which needs the routed top;
 - the late kit update ECO at both levels (banned drives, the 10% and 6%
   wire capacitance increases), and with it the 2,857 FILLERxp5 cells of
