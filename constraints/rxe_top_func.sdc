@@ -79,6 +79,12 @@ set_input_delay  {*}$core -min 0   $scan_in
 set_output_delay {*}$core -max 111 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
 
+# Five chains start on pclk registers of the APB corner, so scan_in would
+# fall under the one-cycle crossing bound below and miss it by 200 ps
+# (run top-cts-2). It carries no data in this mode, so it is bounded there
+# like an APB input.
+set_max_delay 4500 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks pclk]
+
 # ===============================================================
 # APB3, pclk
 # ===============================================================

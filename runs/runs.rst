@@ -28,6 +28,7 @@ top-place-2      rxe_top      placed         -118.3    -469.9       -10.1     --
 top-place-3      rxe_top      placed         -83.4     -13,982      --        --        --     L, 152,900 um2
 top-place-4      rxe_top      placed         +14.9     0            -8.9 [3]  --        --     L, 152,900 um2
 top-cts-1        rxe_top      global route   -435.4    -755,000     +6.9      0         --     L, 152,900 um2
+top-cts-2        rxe_top      global route   -211.6    -31,513      +1.0      0         --     L, 152,900 um2
 ===============  ===========  =============  ========  ===========  ========  ========  =====  ==============
 
 [1] cell and macro area of the synthesized netlist at ``CONTEXTS`` 4.
@@ -53,6 +54,8 @@ top_place         the output stage held at the east edge, with a reset
                   synchronizer of its own
 top_cts_1         detailed routing of the top held back: the flow's
                   ``scan_en`` budget and the tree's insertion delay
+top_cts_2         ``scan_in`` to pclk chains bounded like an APB input,
+                  and the ``res_ready`` stem kept out of hold repair
 ================  ==========================================================
 
 The layout pictures are ``rxe_engine_placed.png`` (engine-place-2),

@@ -151,7 +151,9 @@ set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
 repair_timing -setup -setup_margin 20
 
 set before [lmap inst [$block getInsts] {$inst getName}]
+hold_input_stems 1
 repair_timing -hold -hold_margin 10 -max_buffer_percent 15
+hold_input_stems 0
 set known {}
 foreach name $before {
     dict set known $name 1

@@ -42,7 +42,9 @@ report_worst_slack -min >> $reports/5_1_slack_pre_repair.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 20
+hold_input_stems 1
 repair_timing -hold -hold_margin 10 -max_buffer_percent 15
+hold_input_stems 0
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_post_repair.rpt

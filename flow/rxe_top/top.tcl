@@ -62,3 +62,28 @@ proc open_top {odb corners} {
     set_kit_dont_use
     set_routing_layers -signal M2-M7 -clock M4-M7
 }
+
+# res_ready steers the output register and its slots through several
+# levels of logic, and only the credit return is a short path from it.
+# Hold repair put its buffers on the shared stem, which then missed setup
+# (run top-cts-2), so the stem is kept from hold repair and the buffers go
+# on the short branches.
+proc hold_input_stems {keep} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach port {res_ready} {
+        set net [[$block findBTerm $port] getNet]
+        lappend nets [$net getName]
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[[$inst findITerm Y] getNet] getName]
+            }
+        }
+    }
+    if {$keep} {
+        set_dont_touch [get_nets $nets]
+    } else {
+        unset_dont_touch [get_nets $nets]
+    }
+}
