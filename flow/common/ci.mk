@@ -25,6 +25,7 @@ ci:
 	$(CI_STEP) early-top        signoff run signoff/rxe_top.toml --early build/rxe_top/synth.v -j $(CI_THREADS) --out build/ci/signoff-early-top
 	$(CI_STEP) banned-top       $(MAKE) check-banned-top CHECK_TOP_FINAL=build/rxe_top/synth.v
 	$(CI_STEP) check-selftest   $(MAKE) check-selftest
+	$(CI_STEP) flat-selftest    $(MAKE) check-selftest-flat
 	$(MAKE) --no-print-directory ci-summary
 
 ci-summary:

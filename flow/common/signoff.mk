@@ -4,6 +4,8 @@
 
 SIGNOFF_THREADS ?= 8
 
+include flow/common/flat.mk
+
 .PHONY: signoff signoff-engine signoff-top
 
 # The partition first, since the top is judged with its views. Every
@@ -15,11 +17,15 @@ signoff:
 	exit $$status
 
 signoff-engine: final-engine engine-views
-	signoff run signoff/rxe_engine.toml -j $(SIGNOFF_THREADS) --out build/signoff/rxe_engine
-	$(MAKE) checks-engine CHECK_ENGINE_FINAL=build/rxe_engine/final.odb
+	status=0; \
+	signoff run signoff/rxe_engine.toml -j $(SIGNOFF_THREADS) --out build/signoff/rxe_engine || status=1; \
+	$(MAKE) checks-engine CHECK_ENGINE_FINAL=build/rxe_engine/final.odb || status=1; \
+	exit $$status
 
-# The top is placed but not routed yet: its sign-off run reports the
-# missing final database, as signoff/pending lists.
-signoff-top: place-top
-	signoff run signoff/rxe_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/rxe_top
-	$(MAKE) checks-top
+# Flat timing reads both levels' sign-off outputs, so it runs last.
+signoff-top: final-top
+	status=0; \
+	signoff run signoff/rxe_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/rxe_top || status=1; \
+	$(MAKE) checks-top CHECK_TOP_FINAL=build/rxe_top/final.odb CHECK_ENGINE_FINAL=build/rxe_engine/final.odb || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	exit $$status
