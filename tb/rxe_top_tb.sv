@@ -885,6 +885,40 @@ module rxe_top_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Counters at the end of a run
+  // ---------------------------------------------------------------
+  // Every byte counted in bytes is scanned once the pause is clear, so
+  // the two counters of each engine must meet. Snapshots are repeated
+  // until they do, because the last bytes can still be in the engines.
+  localparam int COUNT_BYTES   = 1;
+  localparam int COUNT_SCANNED = 5;
+  localparam int SCAN_SETTLE   = 16;
+
+  task automatic check_scanned();
+    logic [31:0] bytes   [ENGINES];
+    logic [31:0] scanned [ENGINES];
+    bit          agreed;
+
+    apb_expect(1'b0, REG_CTRL, 32'h0, 32'h0, 32'h1, 1'b0);
+    agreed = 1'b0;
+    for (int attempt = 0; attempt < SCAN_SETTLE && !agreed; attempt++) begin
+      apb_expect(1'b1, REG_SNAPSHOT, 32'h1, 32'h0, 32'h0, 1'b0);
+      agreed = 1'b1;
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        apb_expect(1'b0, REG_COUNT + 12'(32 * engine + 4 * COUNT_BYTES), 32'h0, 32'h0, 32'h0, 1'b0);
+        bytes[engine] = apb_read_data;
+        apb_expect(1'b0, REG_COUNT + 12'(32 * engine + 4 * COUNT_SCANNED), 32'h0, 32'h0, 32'h0, 1'b0);
+        scanned[engine] = apb_read_data;
+        if (scanned[engine] != bytes[engine]) agreed = 1'b0;
+      end
+    end
+    for (int engine = 0; engine < ENGINES; engine++)
+      if (scanned[engine] != bytes[engine])
+        fail($sformatf("engine %0d scanned %0d bytes of the %0d counted", engine,
+                       scanned[engine], bytes[engine]));
+  endtask
+
+  // ---------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------
   initial begin
@@ -938,6 +972,7 @@ module rxe_top_tb;
                      segment_number));
     repeat (QUIET_CYCLES) @(posedge clk);
     if (in_record) fail("a record was left unfinished");
+    check_scanned();
     $display("%s: %0d operations, %0d beats, %0d records, %0d segments",
              test_name, stim_line + 1, beats_accepted, records_seen, segment_number + 1);
     $display("FIGURE cycles %0d", clk_cycles);
