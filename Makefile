@@ -199,6 +199,7 @@ ci-flow: $(ENGINE)/3_2_scan_stitch.odb
 # Top level
 # ===============================================================
 -include flow/rxe_top/rxe_top.mk
+-include flow/rxe_top/handoff.mk
 
 -include flow/common/ci.mk
 -include checks/checks.mk

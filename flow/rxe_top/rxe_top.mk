@@ -21,6 +21,10 @@ help-top:
 	@echo "ir-sources-top    rewrite flow/rxe_top/ir_sources.toml from the power grid"
 	@echo "cts-top           clock trees, SRAM clock buffers, setup and hold repair"
 	@echo "groute-top        global route with setup and hold repair"
+	@echo "route-top         antenna repair and detailed route"
+	@echo "eco-top           extraction and the last setup and hold repair on the routed top"
+	@echo "final-top         fill, final database, netlist, parasitics, GDS and picture"
+	@echo "handoff           GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 
 synth-top:     $(TOP)/synth.v
 floorplan-top: $(TOP)/2_3_pdn.odb
@@ -135,3 +139,60 @@ $(TOP)/global_route.hash: $(TOP)/4_cts.odb FORCE
 
 $(TOP)/5_1_global_route.odb: $(TOP)/global_route.hash
 	$(TOP_RUN) flow/rxe_top/global_route.tcl 2>&1 | tee $(TOP)/logs/5_1_global_route.log
+
+# ---------------------------------------------------------------
+# Detailed route, ECO and finish
+# ---------------------------------------------------------------
+.PHONY: route-top eco-top final-top
+
+route-top: $(TOP)/5_2_route.odb
+eco-top:   $(TOP)/5_3_eco.odb
+final-top: $(TOP)/final.gds $(TOP)/reports/final.png
+
+$(TOP)/route.hash: $(TOP)/5_1_global_route.odb FORCE
+	@flow/common/input_hash.sh $@ $< flow/rxe_top/route.tcl $(TOP_VIEWS) $(TOP_COMMON)
+
+$(TOP)/5_2_route.odb: $(TOP)/route.hash
+	$(TOP_RUN) flow/rxe_top/route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log
+
+$(TOP)/eco.hash: $(TOP)/5_2_route.odb FORCE
+	@flow/common/input_hash.sh $@ $< flow/rxe_top/eco.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
+
+$(TOP)/5_3_eco.odb: $(TOP)/eco.hash
+	$(TOP_RUN) flow/rxe_top/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
+
+$(TOP)/finish.hash: $(TOP)/5_3_eco.odb FORCE
+	@flow/common/input_hash.sh $@ $< flow/rxe_top/finish.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
+
+$(TOP)/final.odb: $(TOP)/finish.hash
+	$(TOP_RUN) flow/rxe_top/finish.tcl 2>&1 | tee $(TOP)/logs/6_final.log
+
+# finish.tcl writes these after the database
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
+
+# The engine's GDS is hashed as an input but is not a prerequisite, so
+# that the top never starts the engine flow. The technology file is a
+# run-time copy whose LEF paths count from the DEF's folder, because
+# KLayout drops the vias of a DEF read from elsewhere with only a warning.
+# No fakeram macro has a layout in the kit, so their cells stay empty.
+TOP_GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(KIT_DIR)/lef/fakeram7_256x256.lef $(KIT_DIR)/lef/fakeram7_128x64.lef \
+                $(ENGINE)/views/rxe_engine.lef
+TOP_GDS_IN   := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(ENGINE)/final.gds
+
+$(TOP)/gds.hash: $(TOP)/final.def FORCE
+	@flow/common/input_hash.sh $@ $< $(TOP_GDS_LEFS) $(TOP_GDS_IN) '=$(TOOL_VERSIONS)'
+
+$(TOP)/final.gds: $(TOP)/gds.hash
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	    --output $(TOP)/klayout.lyt --reference-dir $(TOP) --lef-files $(TOP_GDS_LEFS)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rxe_top \
+	    -rd in_def=$(TOP)/final.def -rd in_files="$(TOP_GDS_IN)" \
+	    -rd seal_file= -rd layer_map= \
+	    -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/6_gds.log
+
+$(TOP)/reports/final.png: $(TOP)/final.gds flow/rxe_engine/layout_image.py
+	klayout -zz -rd gds=$< -rd layers=$(KIT_DIR)/KLayout/asap7.lyp -rd image=$@ \
+	    -r flow/rxe_engine/layout_image.py 2>&1 | tee $(TOP)/logs/6_image.log

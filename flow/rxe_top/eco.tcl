@@ -1,0 +1,219 @@
+# ---------------------------------------------------------------
+# eco.tcl  Top timing ECO on the routed database
+# ---------------------------------------------------------------
+
+source [file join [file dirname [info script]] top.tcl]
+
+set ::clock_tree_built 1
+open_top 5_2_route.odb {SS FF}
+
+set block   [ord::get_db_block]
+set reports $top_build/reports
+file mkdir $reports
+
+# ASAP7 has one extraction rule set. It is read back for each corner so
+# that the fast corner is not timed with the slow corner's annotation.
+define_process_corner -ext_model_index 0 X
+
+proc extract_corners {spef} {
+    global kit_dir
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner SS $spef
+    read_spef -corner FF $spef
+}
+
+# Slacks come in the session's time unit, which is ps in this kit.
+proc slack_line {label} {
+    format "%-28s %10.1f %10.1f %10.1f %10.1f" $label \
+        [sta::worst_slack -max] [sta::total_negative_slack -max] \
+        [sta::worst_slack -min] [sta::total_negative_slack -min]
+}
+
+set summary [open $reports/5_3_eco.rpt w]
+puts $summary [format "%-28s %10s %10s %10s %10s" "" "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+
+# ===============================================================
+# Routed timing
+# ===============================================================
+extract_corners $top_build/5_3_eco_routed.spef
+
+report_checks -path_delay max -scenes SS -group_path_count 10 \
+    -fields {slew capacitance fanout input_pin} > $reports/5_3_setup_SS_pre_eco.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 \
+    -fields {slew capacitance fanout input_pin} > $reports/5_3_hold_FF_pre_eco.rpt
+puts $summary [slack_line "routed (ps)"]
+
+set setup_miss [expr {[sta::worst_slack -max] < 0}]
+set hold_miss  [expr {[sta::worst_slack -min] < 0}]
+if {!$setup_miss && !$hold_miss} {
+    puts $summary "\nNo setup or hold miss after routing, so the routed database is written unchanged."
+    close $summary
+    write_db $top_build/5_3_eco.odb
+    exit
+}
+
+# ===============================================================
+# Repair
+# ===============================================================
+# Setup is repaired by resizing alone and hold by BUF cells, both RVT.
+# The HB delay cells and every sub-x1 drive stay out through the kit list.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
+if {$setup_miss} {
+    repair_timing -setup -sequence sizeup -skip_last_gasp
+}
+if {$hold_miss} {
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+}
+set_kit_dont_use
+
+set changed {}
+set added   0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    } else {
+        continue
+    }
+    lappend changed $inst
+}
+set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+if {$removed} {
+    error "the repair removed $removed cells, whose nets this stage cannot find again"
+}
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# ===============================================================
+# Legalization
+# ===============================================================
+# Unchanged cells are locked, so that only new and resized cells move and
+# every other route stays valid.
+set changed_names {}
+foreach inst $changed {
+    dict set changed_names [$inst getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ===============================================================
+# Reroute
+# ===============================================================
+proc signal_nets {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    return [dict values $nets]
+}
+
+proc destroy_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+set rerouted [signal_nets $changed]
+destroy_wires $rerouted
+global_route -end_incremental \
+    -congestion_report_file $reports/5_3_congestion.rpt
+
+# The router can stop with DRT-1231 on pins of nets that the ECO did not
+# touch, when a moved neighbour takes their only access point. Their wires
+# are destroyed as well and the route is run again.
+proc access_failures {block log} {
+    set nets {}
+    set file [open $log]
+    foreach line [split [read $file] \n] {
+        if {![string match *DRT-1231* $line]} continue
+        foreach token [regexp -all -inline {[^\s()',]+/[^\s()',]+} $line] {
+            set slash [string last / $token]
+            set inst  [$block findInst [string range $token 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} continue
+            set pin [$inst findITerm [string range $token [expr {$slash + 1}] end]]
+            if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+                dict set nets [[$pin getNet] getName] [$pin getNet]
+            }
+        }
+    }
+    close $file
+    return [dict values $nets]
+}
+
+set attempts 0
+while 1 {
+    incr attempts
+    set log $reports/5_3_route_$attempts.log
+    set route [list detailed_route -output_drc $reports/5_3_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+    if {![catch {tee -file $log $route} message]} {
+        break
+    }
+    if {$attempts == 3 || ![string match *DRT-1231* $message]} {
+        error $message
+    }
+    set failures [access_failures $block $log]
+    if {![llength $failures]} {
+        error "DRT-1231 names no pin that can be found in the database"
+    }
+    puts "DRT-1231 on [llength $failures] nets, whose wires are destroyed before attempt [expr {$attempts + 1}]"
+    destroy_wires $failures
+    lappend rerouted {*}$failures
+}
+
+check_antennas -report_file $reports/5_3_antennas.rpt
+if {![design_is_routed]} {
+    error "the top has unrouted nets after the ECO"
+}
+
+# ===============================================================
+# Reports
+# ===============================================================
+extract_corners $top_build/5_3_eco.spef
+
+report_checks -path_delay max -scenes SS -group_path_count 10 \
+    -fields {slew capacitance fanout input_pin} > $reports/5_3_setup_SS.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 \
+    -fields {slew capacitance fanout input_pin} > $reports/5_3_hold_FF.rpt
+report_checks -path_delay min -scenes SS -group_path_count 10 \
+    -fields {slew capacitance fanout input_pin} > $reports/5_3_hold_SS.rpt
+
+puts $summary [slack_line "after the ECO (ps)"]
+puts $summary ""
+puts $summary [format "%-28s %10d" "cells resized" $resized]
+puts $summary [format "%-28s %10d" "buffers added" $added]
+puts $summary [format "%-28s %10d" "nets rerouted" [llength $rerouted]]
+puts $summary [format "%-28s %10d" "detailed route runs" $attempts]
+close $summary
+
+report_design_area
+
+write_db $top_build/5_3_eco.odb
