@@ -782,6 +782,20 @@ function was cut or padded to move the count. With four engines the
 block is near 175,000 instances before clock tree and hold repair,
 against the 110,000 planned.
 
+The counts after the first clock tree and hold repair are given below.
+
+===============  ==========  ============  ==============  =====================
+Level            Cells       Hold buffers  Clock tree      Run
+===============  ==========  ============  ==============  =====================
+``rxe_engine``   37,291      2,905         1,535           engine-route-1
+``rxe_top``      47,062      6,222         1,483           top-cts-3
+===============  ==========  ============  ==============  =====================
+
+The engine's hold buffers are 7.8% of its cells, against the 5% estimated
+above, and they move the count further from 24,000, not nearer.
+``CONTEXTS`` therefore stays at 4, the smallest accepted value. The block
+holds about 196,000 instances with four engines.
+
 14. Late kit update and ECO
 ===========================
 
@@ -825,3 +839,16 @@ change needed by the ECO is a patch that the build applies to a copy.
 The ECO has a separate sign-off configuration with the same limits and the
 updated capacitance, and it is complete when both levels sign off with
 no banned instance.
+
+15. RTL freeze
+==============
+
+The RTL is frozen at commit ``0c357c0``, its last change before the
+clock trees and routing of both levels. Those stages called for no RTL
+change. The misses after the top's first trees were removed in the
+constraints and the flow (runs top-cts-2 and top-cts-3), and the
+surviving mutants of the top's mutant run want tests, not design
+changes. A later RTL change needs a reason from a report, a review
+finding or a failing test, and is listed in this section with that
+reason.
+

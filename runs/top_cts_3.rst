@@ -37,3 +37,7 @@ top's registers.
 Setup was within 14 ps (1.3% of the period) and nothing overflowed, so
 detailed routing was started from this run, with the last misses left
 to the ECO stage on the routed database.
+
+The scan shift simulation (``make check-scan-top`` on this run's global
+route database and the final engine netlist) gave SCAN PASS: eight
+chains of 3,725 to 3,731 flops, four of them with one lockup latch.

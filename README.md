@@ -21,57 +21,69 @@ output stage at the east end of the spine.*
 ## Targets and measured results
 
 Figures come from commit `6cbc164` for `rxe_engine` (sign-off run
-recorded in `runs/signoff.csv`) and from commit `0c357c0` for `rxe_top`
-(run top-place-4 of `runs/runs.rst`). The SRAM views are typical-only,
-so timing and power that pass through them are estimates.
+recorded in `runs/signoff.csv`, repeated with SIGNOFF PASS on the same
+database at commit `3eda255`) and from commit `3eda255` for `rxe_top`
+(run top-cts-3 of `runs/runs.rst`). The SRAM views are typical-only, so
+timing and power that pass through them are estimates.
 
 | Target | Specification | rxe_engine | rxe_top |
 |---|---|---|---|
-| Setup at SS, 1,111 ps, 5% OCV | no violation | +103 ps, routed, sign-off | +14.9 ps, placed, ideal clocks |
-| Hold at SS and FF | no violation | +22.0 ps SS, +5.3 ps FF | +6.9 ps FF at global route (top-cts-1) |
+| Setup at SS, 1,111 ps, 5% OCV | no violation | +103 ps, routed, sign-off | +3.6 ps after the tree, -14.0 ps at global route (top-cts-3) |
+| Hold at SS and FF | no violation | +22.0 ps SS, +5.3 ps FF | +4.5 ps at global route (top-cts-3) |
 | DFA loop, `rd_out` to `addr_in` | one cycle | +319 ps forward, +349 ps reverse | -- |
 | Ingress port budget | 445 ps each way | -- | in the SDC; judged by the early check |
 | Results port budget | 555 ps each way | -- | in the SDC; judged by the early check |
 | APB port budget | 4.5 ns each way | -- | in the SDC; judged by the early check |
-| SLVT share | at most 25% | 0% | 0% (placed) |
+| SLVT share | at most 25% | 0% | 0% (global route) |
 | Static IR drop | 3% per rail (1% + 2%) | 0.42% of 1% | not run |
 | Throughput, match-free | 3,600 MB/s | -- | 3,600 MB/s (bench workload) |
 | Banned cells after the ECO | none | synthesized 0; frozen database has 2,857 FILLERxp5 | synthesized 0 |
-| Cells | about 24,000 and 14,000 | 34,177 synthesized, 37,433 placed | 38,720 synthesized, 39,273 placed |
+| Cells | about 24,000 and 14,000 | 34,177 synthesized, 37,291 after the tree | 38,720 synthesized, 47,062 after the tree |
 | Coverage, lines and branches | 90% each | 100%, 99.0% | 99.2%, 98.3% |
 | Mutants caught | 85% and 70% | 90%, 90% | 86.7%, 85% |
+| Flat timing across the hierarchy | no violation | matches the engine's sign-off (engine alone) | not run: no routed top |
+| Scan shift through every chain | every chain | 4 chains pass (final netlist) | 8 chains pass (top-cts-3 database) |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS | not run whole |
 
 ## Status
 
 `rxe_engine` is signed off: the sign-off command gives SIGNOFF PASS on
 its routed database and GDS, with DRC, LVS, IR drop, power, every timing
-mode and corner, equivalence, crossings, coverage and mutants. `rxe_top`
-is placed with setup met at SS, and its benches, coverage and mutant
-checks pass. It has been taken once through its clock tree and global
-route (run top-cts-1: no overflow, hold met, setup -435 ps with the
-flow's `scan_en` budget), but not detailed-routed, so it has no GDS and
-the block as a whole is **not signed off**. Every check that needs the routed top
-is listed in `signoff/pending`.
+mode and corner, equivalence, crossings, coverage and mutants.
+
+`rxe_top` met setup after its clock tree (run top-cts-3) and reached
+global route with no overflow and setup within 14 ps. TOP_ROUTE_STATUS
+It has no GDS yet, so the block as a whole is **not signed off**, and
+every check that needs the routed top is listed in `signoff/pending`.
+
+The RTL is frozen at commit `0c357c0` (design specification, section 15): the
+clock trees and routing of both levels called for no RTL change.
 
 Open items, in `signoff/pending` and the run records:
 
-- the top level's setup after the tree (the flow's `scan_en` budget and
-  the 700 ps insertion delay, `runs/top_cts_1.rst`), detailed routing,
-  fill, GDS and whole sign-off run;
-- flat timing across the hierarchy, which needs the routed top;
+- the top's detailed route, ECO, fill, GDS and whole sign-off run, and
+  with them the flat timing of the block (`make flat-timing`, which has
+  run on the engine alone);
 - the late kit update ECO at both levels (banned drives, the 10% and 6%
   wire capacitance increases), and with it the 2,857 FILLERxp5 cells of
   the frozen partition;
-- the engine is 41% above its planned cell count at `CONTEXTS` 4, the
-  smallest accepted value (`doc/spec.rst`, section 13);
-- the scan shift simulation (`checks/scan_shift.py`) gave SCAN PASS on
-  the final `rxe_engine` netlist (four chains of 1,449 to 1,451 flops)
-  and on a placed top netlist from before the last RTL changes; it has
-  not run on the current top database.
-
-RTL freeze has not been declared: the top's back end may still call for
-RTL changes.
+- the engine is 55% above its planned cell count after its tree at
+  `CONTEXTS` 4, the smallest accepted value, and the block is near
+  196,000 instances against the 110,000 planned (design specification,
+  section 13);
+- the top GDS merge adds the shapes of every standard cell that the
+  engine's GDS also holds a second time on the same place (seen on a
+  trial database); the geometry is equal, and no sign-off run has read
+  such a GDS yet;
+- surviving mutants: the top's scanned-byte step during reset and the
+  first stage of the APB reset synchronizer cannot be seen at the pins
+  under the interface's rules (16-cycle minimum reset, a release latency
+  bounded only from above); the top's `found` = 0 case on engine 0 wants
+  new vectors, and the engine run's five survivors have not been
+  studied;
+- neither SDC limits the slew on clock paths, so no project clock-slew
+  script exists; the kit's Liberty limits and the sign-off command's
+  clock slew bar apply.
 
 ## Tools
 
@@ -95,7 +107,8 @@ at 4, 12 and 16 contexts, runs the four-state reset check, takes the
 partition through global placement with the flow's own checks, runs the
 sign-off command's early checks on the placed partition and on the
 top's synthesized netlist, runs the floorplan, scan and banned-cell
-checks, and shows each project check failing on its bad input. It ends
+checks, and shows each project check (flat timing too) failing on its
+bad input. It ends
 with a line `N passed, N failed`.
 
 Other targets:
@@ -106,6 +119,9 @@ Other targets:
 | `make engine-views` | abstract LEF and Liberty per corner of the partition        |
 | `make place-top`    | top level through detailed placement (`build/rxe_top/`)     |
 | `make final-engine` | partition routed, filled and streamed to GDS                |
+| `make final-top`    | top routed, ECO, filled and streamed to GDS                 |
+| `make handoff`      | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels     |
+| `make flat-timing`  | flat timing of the block from both levels' sign-off outputs |
 | `make signoff`      | every level rebuilt and judged, with the project checks     |
 | `make checks`       | floorplan, Vt share, banned-cell and scan checks            |
 
