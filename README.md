@@ -52,7 +52,8 @@ its routed database and GDS, with DRC, LVS, IR drop, power, every timing
 mode and corner, equivalence, crossings, coverage and mutants.
 
 `rxe_top` met setup after its clock tree (run top-cts-3) and reached
-global route with no overflow and setup within 14 ps. TOP_ROUTE_STATUS
+global route with no overflow and setup within 14 ps. Its first detailed
+route (run top-route-1) was started from that database.
 It has no GDS yet, so the block as a whole is **not signed off**, and
 every check that needs the routed top is listed in `signoff/pending`.
 
