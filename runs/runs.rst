@@ -30,7 +30,7 @@ top-place-4      rxe_top      placed         +14.9     0            -8.9 [3]  --
 top-cts-1        rxe_top      global route   -435.4    -755,000     +6.9      0         --     L, 152,900 um2
 top-cts-2        rxe_top      global route   -211.6    -31,513      +1.0      0         --     L, 152,900 um2
 top-cts-3        rxe_top      global route   -14.0     -333         +4.5      0         --     L, 152,900 um2
-top-route-1      rxe_top      routed         --        --           --        0         0      L, 152,900 um2
+top-route-1      rxe_top      routed         -5.4      -15.4        -9.9      0         0      L, 152,900 um2
 ===============  ===========  =============  ========  ===========  ========  ========  =====  ==============
 
 [1] cell and macro area of the synthesized netlist at ``CONTEXTS`` 4.
@@ -60,7 +60,8 @@ top_cts_2         ``scan_in`` to pclk chains bounded like an APB input,
                   and the ``res_ready`` stem kept out of hold repair
 top_cts_3         detailed routing of the top started, with the last
                   setup misses left to the ECO stage
-top_route_1       the top routed with no violation in seven passes
+top_route_1       the top routed with no violation in seven passes; the
+                  ECO's incremental route stopped as a full reroute
 ================  ==========================================================
 
 The layout pictures are ``rxe_engine_placed.png`` (engine-place-2),

@@ -23,13 +23,14 @@ output stage at the east end of the spine.*
 Figures come from commit `6cbc164` for `rxe_engine` (sign-off run
 recorded in `runs/signoff.csv`, repeated with SIGNOFF PASS on the same
 database at commit `3eda255`) and from commit `3eda255` for `rxe_top`
-(run top-cts-3 of `runs/runs.rst`). The SRAM views are typical-only, so
+(runs top-cts-3 and top-route-1 of `runs/runs.rst`; the route scripts
+landed at commit `fcce533`). The SRAM views are typical-only, so
 timing and power that pass through them are estimates.
 
 | Target | Specification | rxe_engine | rxe_top |
 |---|---|---|---|
-| Setup at SS, 1,111 ps, 5% OCV | no violation | +103 ps, routed, sign-off | +3.6 ps after the tree, -14.0 ps at global route (top-cts-3) |
-| Hold at SS and FF | no violation | +22.0 ps SS, +5.3 ps FF | +4.5 ps at global route (top-cts-3) |
+| Setup at SS, 1,111 ps, 5% OCV | no violation | +103 ps, routed, sign-off | -5.4 ps routed, flow extraction (top-route-1) |
+| Hold at SS and FF | no violation | +22.0 ps SS, +5.3 ps FF | -9.9 ps FF routed, flow extraction (top-route-1) |
 | DFA loop, `rd_out` to `addr_in` | one cycle | +319 ps forward, +349 ps reverse | -- |
 | Ingress port budget | 445 ps each way | -- | in the SDC; judged by the early check |
 | Results port budget | 555 ps each way | -- | in the SDC; judged by the early check |
@@ -53,8 +54,11 @@ mode and corner, equivalence, crossings, coverage and mutants.
 
 `rxe_top` met setup after its clock tree (run top-cts-3) and reached
 global route with no overflow and setup within 14 ps. Its first detailed
-route (run top-route-1) was started from that database.
-It has no GDS yet, so the block as a whole is **not signed off**, and
+route (run top-route-1) ended with no DRC or antenna violation, and
+routed timing missed by 5.4 ps of setup and 9.9 ps of hold. The ECO
+stage repaired both (9 resized cells, 55 hold buffers), but its
+incremental route restarted as a full reroute and was stopped. The top
+has no GDS yet, so the block as a whole is **not signed off**, and
 every check that needs the routed top is listed in `signoff/pending`.
 
 The RTL is frozen at commit `0c357c0` (design specification, section 15): the
@@ -62,7 +66,8 @@ clock trees and routing of both levels called for no RTL change.
 
 Open items, in `signoff/pending` and the run records:
 
-- the top's detailed route, ECO, fill, GDS and whole sign-off run, and
+- the top's ECO (an incremental route that keeps to the changed nets),
+  fill, GDS and whole sign-off run, and
   with them the flat timing of the block (`make flat-timing`, which has
   run on the engine alone);
 - the late kit update ECO at both levels (banned drives, the 10% and 6%
