@@ -339,7 +339,8 @@ It is timed in the two modes below.
 Mode       Setting
 =========  =================================================================
 func       both clocks at their rates, ``scan_en`` and ``scan_mode`` low
-shift      scan shift at 100 MHz on every clock, ``scan_en`` high
+shift      scan shift at 100 MHz on every clock, ``scan_en``, ``scan_mode``,
+           ``rst_n`` and ``apb_presetn`` high
 =========  =================================================================
 
 The corners and their use are shown in the table below. Setup uncertainty
@@ -714,6 +715,11 @@ no latch, because the top tree is balanced to the engine insertion delay
 and shift hold is checked at FF. No chain ends on the first stage of a
 synchronizer, because that flop can be metastable after capture and
 would drive ``scan_out`` directly.
+
+During shift the tester pulses both clocks in phase and holds both
+resets high. The functional crossings from ``pclk`` to ``clk`` capture
+nothing while ``scan_en`` is high, so the shift mode leaves out their hold
+check, and the func mode keeps their bound.
 
 12. Threshold voltage plan
 ==========================
