@@ -224,6 +224,12 @@ def top_dense(rng):
     for length in (5, 100, 301):
         payload = b"k" + pick(rng, length - 5, b"0123456789") + b"=ab;"
         stim.packet(flow(2, 6), payload, split(rng, len(payload), 8, 16))
+
+    # Tagged matches beyond the history on every engine, found clear
+    for engine in range(4):
+        for length in (depth + 1, depth + 40):
+            payload = b"k" + pick(rng, length - 5, b"0123456789") + b"=ab;"
+            stim.packet(flow(engine, 5), payload, split(rng, len(payload), 8, 16))
     return stim, [DENSE, TAGGED]
 
 
