@@ -165,7 +165,7 @@ $(ENGINE)/final.gds: $(ENGINE)/final.odb
 
 $(ENGINE)/reports/final.png: $(ENGINE)/final.gds flow/rxe_engine/layout_image.py
 	klayout -zz -rd gds=$< -rd layers=$(KIT_DIR)/KLayout/asap7.lyp -rd image=$@ \
-	    -r flow/rxe_engine/layout_image.py 2>&1 | tee $(ENGINE)/logs/6_image.log
+	    -rd metals="2 3 4 5 6" -r flow/rxe_engine/layout_image.py 2>&1 | tee $(ENGINE)/logs/6_image.log
 
 # ---------------------------------------------------------------
 # Views for the top

@@ -4,6 +4,9 @@
 
 SIGNOFF_THREADS ?= 8
 
+# SIGNOFF_RECORD=--record writes a whole run's figures to runs/signoff.csv
+SIGNOFF_RECORD  ?=
+
 include flow/common/flat.mk
 
 .PHONY: signoff signoff-engine signoff-top
@@ -18,14 +21,14 @@ signoff:
 
 signoff-engine: final-engine engine-views
 	status=0; \
-	signoff run signoff/rxe_engine.toml -j $(SIGNOFF_THREADS) --out build/signoff/rxe_engine || status=1; \
+	signoff run signoff/rxe_engine.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxe_engine || status=1; \
 	$(MAKE) checks-engine CHECK_ENGINE_FINAL=build/rxe_engine/final.odb || status=1; \
 	exit $$status
 
 # Flat timing reads both levels' sign-off outputs, so it runs last.
 signoff-top: final-top
 	status=0; \
-	signoff run signoff/rxe_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/rxe_top || status=1; \
+	signoff run signoff/rxe_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxe_top || status=1; \
 	$(MAKE) checks-top CHECK_TOP_FINAL=build/rxe_top/final.odb CHECK_ENGINE_FINAL=build/rxe_engine/final.odb || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	exit $$status

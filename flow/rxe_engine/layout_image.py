@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# layout_image.py  Picture of the final engine layout
+# layout_image.py  Picture of a final layout's routing metal
 # ---------------------------------------------------------------
 
 import pya
@@ -11,7 +11,7 @@ view.max_hier()
 view.zoom_fit()
 
 # Routing metal only, since the cell layers would cover the core
-shown = {(20, 0), (30, 0), (40, 0), (50, 0), (60, 0)}
+shown = {(10 * int(metal), 0) for metal in metals.split()}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()

@@ -46,12 +46,7 @@ puts $summary [slack_line "routed (ps)"]
 
 set setup_miss [expr {[sta::worst_slack -max] < 0}]
 set hold_miss  [expr {[sta::worst_slack -min] < 0}]
-if {!$setup_miss && !$hold_miss} {
-    puts $summary "\nNo setup or hold miss after routing, so the routed database is written unchanged."
-    close $summary
-    write_db $top_build/5_3_eco.odb
-    exit
-}
+puts $summary [format "%-28s %10d" "slew violations, routed" [sta::max_slew_violation_count]]
 
 # ===============================================================
 # Repair
@@ -63,13 +58,38 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Same adjustments as at global route, so the new guides follow its plan
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M6 0.25
+set_global_routing_layer_adjustment M7 0.25
 global_route -start_incremental
+
+# scan_mode is held by case analysis in the flow, so neither buffer_ports
+# nor repair_design touched its net, which crosses the die to the three
+# reset synchronizers (1.39 ns slew at SS in run top-route-1). It gets an
+# input buffer and is repaired as an ordinary net.
+unset_case_analysis [get_ports scan_mode]
+set port_box [[lindex [[$block findBTerm scan_mode] getBPins] 0] getBBox]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_mode \
+    -location [list [expr {[$port_box xMin] / 1000.0}] 2.0] \
+    -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+
+# Slews with extracted wires run up to 25% above the global route's
+# estimate on the spine nets, so the margin covers that.
 set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
-if {$setup_miss} {
-    repair_timing -setup -sequence sizeup -skip_last_gasp
+repair_design -slew_margin 25 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
+
+if {$setup_miss || [sta::worst_slack -max] < 5} {
+    repair_timing -setup -setup_margin 5 -sequence sizeup -skip_last_gasp
 }
-if {$hold_miss} {
+if {$hold_miss || [sta::worst_slack -min] < 10} {
+    hold_input_stems 1
     repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+    hold_input_stems 0
 }
 set_kit_dont_use
 
@@ -142,10 +162,20 @@ proc destroy_wires {nets} {
     }
 }
 
+# The new guides cover every net, and the router then lays a second route
+# over each old wire (459,000 violations at 10% of the first pass, run
+# top-route-1). Every signal wire is therefore destroyed and the whole top
+# routed again along the guides.
 set rerouted [signal_nets $changed]
-destroy_wires $rerouted
 global_route -end_incremental \
     -congestion_report_file $reports/5_3_congestion.rpt
+set signal {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        lappend signal $net
+    }
+}
+destroy_wires $signal
 
 # The router can stop with DRT-1231 on pins of nets that the ECO did not
 # touch, when a moved neighbour takes their only access point. Their wires
@@ -207,10 +237,12 @@ report_checks -path_delay min -scenes SS -group_path_count 10 \
     -fields {slew capacitance fanout input_pin} > $reports/5_3_hold_SS.rpt
 
 puts $summary [slack_line "after the ECO (ps)"]
+puts $summary [format "%-28s %10d" "slew violations, after" [sta::max_slew_violation_count]]
 puts $summary ""
 puts $summary [format "%-28s %10d" "cells resized" $resized]
 puts $summary [format "%-28s %10d" "buffers added" $added]
-puts $summary [format "%-28s %10d" "nets rerouted" [llength $rerouted]]
+puts $summary [format "%-28s %10d" "nets on changed cells" [llength $rerouted]]
+puts $summary [format "%-28s %10d" "signal nets routed again" [llength $signal]]
 puts $summary [format "%-28s %10d" "detailed route runs" $attempts]
 close $summary
 

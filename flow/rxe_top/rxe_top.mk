@@ -174,25 +174,31 @@ $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
 # that the top never starts the engine flow. The technology file is a
 # run-time copy whose LEF paths count from the DEF's folder, because
 # KLayout drops the vias of a DEF read from elsewhere with only a warning.
-# No fakeram macro has a layout in the kit, so their cells stay empty.
+# No fakeram macro has a layout in the kit, so their cells stay empty. The
+# engine is streamed as an empty cell and merged afterwards, because
+# def2stream adds a second copy of every kit cell that the engine's GDS
+# also holds.
 TOP_GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(KIT_DIR)/lef/fakeram7_256x256.lef $(KIT_DIR)/lef/fakeram7_128x64.lef \
                 $(ENGINE)/views/rxe_engine.lef
-TOP_GDS_IN   := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(ENGINE)/final.gds
+TOP_GDS_IN   := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(TOP)/gds.hash: $(TOP)/final.def FORCE
-	@flow/common/input_hash.sh $@ $< $(TOP_GDS_LEFS) $(TOP_GDS_IN) '=$(TOOL_VERSIONS)'
+	@flow/common/input_hash.sh $@ $< $(TOP_GDS_LEFS) $(TOP_GDS_IN) $(ENGINE)/final.gds \
+	    flow/rxe_top/merge_gds.py '=$(TOOL_VERSIONS)'
 
 $(TOP)/final.gds: $(TOP)/gds.hash
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
 	    --output $(TOP)/klayout.lyt --reference-dir $(TOP) --lef-files $(TOP_GDS_LEFS)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rxe_top \
+	GDS_ALLOW_EMPTY='fakeram.*|rxe_engine' klayout -zz -rd design_name=rxe_top \
 	    -rd in_def=$(TOP)/final.def -rd in_files="$(TOP_GDS_IN)" \
 	    -rd seal_file= -rd layer_map= \
-	    -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$@ \
+	    -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$(TOP)/final_shell.gds \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/6_gds.log
+	klayout -zz -rd top_gds=$(TOP)/final_shell.gds -rd engine_gds=$(ENGINE)/final.gds \
+	    -rd out_gds=$@ -r flow/rxe_top/merge_gds.py 2>&1 | tee -a $(TOP)/logs/6_gds.log
 
 $(TOP)/reports/final.png: $(TOP)/final.gds flow/rxe_engine/layout_image.py
 	klayout -zz -rd gds=$< -rd layers=$(KIT_DIR)/KLayout/asap7.lyp -rd image=$@ \
-	    -r flow/rxe_engine/layout_image.py 2>&1 | tee $(TOP)/logs/6_image.log
+	    -rd metals="2 3 4 5 6 7" -r flow/rxe_engine/layout_image.py 2>&1 | tee $(TOP)/logs/6_image.log
