@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] top.tcl]
 
 set ::clock_tree_built 1
-open_top 5_3_eco.odb {SS FF}
+open_top 5_4_vt.odb {SS FF}
 
 set block   [ord::get_db_block]
 set reports $top_build/reports

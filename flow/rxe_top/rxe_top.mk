@@ -22,7 +22,7 @@ help-top:
 	@echo "cts-top           clock trees, SRAM clock buffers, setup and hold repair"
 	@echo "groute-top        global route with setup and hold repair"
 	@echo "route-top         antenna repair and detailed route"
-	@echo "eco-top           extraction and the last setup and hold repair on the routed top"
+	@echo "eco-top           extraction, setup and hold repair and reroute, then the threshold swap"
 	@echo "final-top         fill, final database, netlist, parasitics, GDS and picture"
 	@echo "handoff           GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 
@@ -146,7 +146,7 @@ $(TOP)/5_1_global_route.odb: $(TOP)/global_route.hash
 .PHONY: route-top eco-top final-top
 
 route-top: $(TOP)/5_2_route.odb
-eco-top:   $(TOP)/5_3_eco.odb
+eco-top:   $(TOP)/5_4_vt.odb
 final-top: $(TOP)/final.gds $(TOP)/reports/final.png
 
 $(TOP)/route.hash: $(TOP)/5_1_global_route.odb FORCE
@@ -161,7 +161,14 @@ $(TOP)/eco.hash: $(TOP)/5_2_route.odb FORCE
 $(TOP)/5_3_eco.odb: $(TOP)/eco.hash
 	$(TOP_RUN) flow/rxe_top/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
 
-$(TOP)/finish.hash: $(TOP)/5_3_eco.odb FORCE
+# The threshold swap keeps every cell's layout, so it needs no new route.
+$(TOP)/vt.hash: $(TOP)/5_3_eco.odb FORCE
+	@flow/common/input_hash.sh $@ $< flow/rxe_top/eco_vt.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
+
+$(TOP)/5_4_vt.odb: $(TOP)/vt.hash
+	$(TOP_RUN) flow/rxe_top/eco_vt.tcl 2>&1 | tee $(TOP)/logs/5_4_vt.log
+
+$(TOP)/finish.hash: $(TOP)/5_4_vt.odb FORCE
 	@flow/common/input_hash.sh $@ $< flow/rxe_top/finish.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
 
 $(TOP)/final.odb: $(TOP)/finish.hash

@@ -1,0 +1,115 @@
+# ---------------------------------------------------------------
+# eco_vt.tcl  Threshold swap on the routed top for the last misses
+# ---------------------------------------------------------------
+
+source [file join [file dirname [info script]] top.tcl]
+
+set ::clock_tree_built 1
+open_top 5_3_eco.odb {SS FF}
+
+set block   [ord::get_db_block]
+set reports $top_build/reports
+file mkdir $reports
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $top_build/5_4_vt.spef
+read_spef -corner SS $top_build/5_4_vt.spef
+read_spef -corner FF $top_build/5_4_vt.spef
+
+# After swapMaster back and forth, sta::worst_slack can keep a stale figure
+# (-1,603 ps where a fresh session reads +18.9), so the figures come from a
+# new path search.
+proc path_slack {min_max} {
+    set paths [find_timing_paths -path_delay $min_max -group_path_count 1 -sort_by_slack]
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc misses {min_max} {
+    llength [find_timing_paths -path_delay $min_max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+}
+
+proc slack_line {label} {
+    format "%-28s %10.1f %10d %10.1f %10d" $label \
+        [path_slack max] [misses max] [path_slack min] [misses min]
+}
+
+set summary [open $reports/5_4_vt.rpt w]
+puts $summary [format "%-28s %10s %10s %10s %10s" "" "setup WNS" "misses" "hold WNS" "misses"]
+puts $summary [slack_line "routed after the ECO (ps)"]
+
+# ===============================================================
+# Swap
+# ===============================================================
+# The last setup misses after the full reroute are the res_ready port paths
+# and one staging path. RVT cells on them go to SLVT, which has the same
+# layout and pins, so every wire stays as routed. Flops, the clock tree and
+# the hold buffers keep their cells, and a swap that leaves less than 2 ps
+# of hold through the cell is taken back (a first try that swapped every
+# cell on the paths missed hold by 12 ps).
+set db      [ord::get_db]
+set swapped {}
+set tried   {}
+
+proc hold_through {inst} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        set worst [expr {min($worst, [get_property $pin slack_min])}]
+    }
+    return $worst
+}
+
+for {set round 0} {$round < 40 && [path_slack max] < 3} {incr round} {
+    # Paths go stale once a cell is swapped, so their cells are listed first
+    set candidates {}
+    foreach path [find_timing_paths -path_delay max -slack_max 3 -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+        foreach point [get_property $path points] {
+            set inst [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$inst ne ""} {
+                dict set candidates [get_full_name $inst] $inst
+            }
+        }
+    }
+
+    set count 0
+    dict for {name inst} $candidates {
+        set dbinst [sta::sta_to_db_inst $inst]
+        set master [$dbinst getMaster]
+        if {[dict exists $tried $name] || [string match hold* [file tail $name]]} continue
+        dict set tried $name 1
+        if {![string match *_ASAP7_75t_R [$master getName]] || [$master isSequential]} continue
+        set faster [$db findMaster [string range [$master getName] 0 end-1]SL]
+        if {$faster eq "NULL"} continue
+        $dbinst swapMaster $faster
+        if {[hold_through $inst] < 2} {
+            $dbinst swapMaster $master
+            continue
+        }
+        dict set swapped $name [list [$master getName] [$faster getName]]
+        incr count
+    }
+    puts "Round $round: $count cells swapped, setup WNS [path_slack max], hold WNS [path_slack min]"
+    if {!$count} break
+}
+
+puts $summary [slack_line "after the swap (ps)"]
+puts $summary ""
+puts $summary [format "%-28s %10d" "cells swapped to SLVT" [dict size $swapped]]
+close $summary
+
+set list [open $reports/5_4_vt_cells.rpt w]
+dict for {inst masters} $swapped {
+    puts $list [format "%-60s %s -> %s" $inst {*}$masters]
+}
+close $list
+
+report_checks -path_delay max -scenes SS -group_path_count 10 \
+    -fields {slew capacitance fanout input_pin} > $reports/5_4_setup_SS.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 \
+    -fields {slew capacitance fanout input_pin} > $reports/5_4_hold_FF.rpt
+
+if {[path_slack min] < 0} {
+    error "the swap left a hold miss of [path_slack min] ps"
+}
+
+write_db $top_build/5_4_vt.odb
