@@ -44,4 +44,5 @@ if tops != ["rxe_top"]:
     raise SystemExit(f"merge_gds: top cells after the merge are {tops}")
 
 layout.write(out_gds)
-print(f"{out_gds}: rxe_engine {engine.bbox().width() / 1000:.2f} x {engine.bbox().height() / 1000:.2f} um, {layout.cells()} cells")
+box = engine.dbbox()
+print(f"{out_gds}: rxe_engine {box.width():.2f} x {box.height():.2f} um, {layout.cells()} cells")
