@@ -224,6 +224,12 @@ if {![design_is_routed]} {
     error "the top has unrouted nets after the ECO"
 }
 
+# Extraction drops the router's patch shapes from the block, so the
+# database is written first. Written after it, the top lost every
+# min-area patch (27,501 M2 misses in sign-off, run top-eco-2). It takes
+# its name only once the reports are written.
+write_db $top_build/5_3_eco_routed.odb
+
 # ===============================================================
 # Reports
 # ===============================================================
@@ -248,4 +254,4 @@ close $summary
 
 report_design_area
 
-write_db $top_build/5_3_eco.odb
+file rename -force $top_build/5_3_eco_routed.odb $top_build/5_3_eco.odb

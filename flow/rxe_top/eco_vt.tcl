@@ -11,11 +11,11 @@ set block   [ord::get_db_block]
 set reports $top_build/reports
 file mkdir $reports
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $top_build/5_4_vt.spef
-read_spef -corner SS $top_build/5_4_vt.spef
-read_spef -corner FF $top_build/5_4_vt.spef
+# The ECO's extraction is read back, since a new one would drop the
+# router's patch shapes from the database that this stage writes. The
+# swap changes no wire, so it stays valid.
+read_spef -corner SS $top_build/5_3_eco.spef
+read_spef -corner FF $top_build/5_3_eco.spef
 
 # After swapMaster back and forth, sta::worst_slack can keep a stale figure
 # (-1,603 ps where a fresh session reads +18.9), so the figures come from a
