@@ -31,11 +31,14 @@ top-cts-1        rxe_top      global route   -435.4    -755,000     +6.9      0 
 top-cts-2        rxe_top      global route   -211.6    -31,513      +1.0      0         --     L, 152,900 um2
 top-cts-3        rxe_top      global route   -14.0     -333         +4.5      0         --     L, 152,900 um2
 top-route-1      rxe_top      routed         -5.4      -15.4        -9.9      0         0      L, 152,900 um2
+top-eco-2        rxe_top      GDS            +21.1     0            -1.0 [4]  0         0 [5]  L, 152,900 um2
 ===============  ===========  =============  ========  ===========  ========  ========  =====  ==============
 
 [1] cell and macro area of the synthesized netlist at ``CONTEXTS`` 4.
 [2] core area, 119.88 x 170.10 um, 52.0% starting utilization.
 [3] the flow's SDC with ``scan_en`` free, before hold repair.
+[4] sign-off figures, whole run; the flow's extraction gave +18.9 and +0.7 ps.
+[5] the router's count; sign-off finds the router's patches missing (record top-eco-2).
 
 2. Records
 ==========
@@ -62,8 +65,10 @@ top_cts_3         detailed routing of the top started, with the last
                   setup misses left to the ECO stage
 top_route_1       the top routed with no violation in seven passes; the
                   ECO's incremental route stopped as a full reroute
+top_eco_2         shift-mode resets and crossings, the ECO's full reroute,
+                  the SLVT swap, and the top's first whole sign-off run
 ================  ==========================================================
 
 The layout pictures are ``rxe_engine_placed.png`` (engine-place-2),
-``rxe_engine_final.png`` (engine-route-1) and ``rxe_top_placed.png``
-(top-place-4).
+``rxe_engine_final.png`` (engine-route-1), ``rxe_top_placed.png``
+(top-place-4) and ``rxe_top_final.png`` (top-eco-2).
