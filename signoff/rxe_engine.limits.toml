@@ -37,3 +37,10 @@ uncertainty_ns = [0.008, 0.027]
 [power.macro_mw]
 fakeram_256x128 = 4.0
 fakeram_256x64 = 4.0
+
+# Outline at RTL freeze: the core at 52% starting utilization of the
+# synthesized cells and macros (119.88 x 170.10 um) with its margins. The
+# ECO keeps this outline.
+[[goal]]
+figure = "die_area_um2"
+max = 21100

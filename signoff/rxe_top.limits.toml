@@ -85,3 +85,10 @@ fakeram7_128x64 = 2.0
 [[goal]]
 figure = "bench_scan_mbytes_per_s"
 min = 3600
+
+# Outline at RTL freeze: the bounding box of the L-shaped die, set by the
+# four partition outlines at 52% starting utilization, the 12 um channels
+# and the spine. The ECO keeps this outline.
+[[goal]]
+figure = "die_area_um2"
+max = 204000

@@ -68,14 +68,93 @@ set_global_routing_layer_adjustment M7 0.25
 global_route -start_incremental
 
 # scan_mode is held by case analysis in the flow, so neither buffer_ports
-# nor repair_design touched its net, which crosses the die to the three
-# reset synchronizers (1.39 ns slew at SS in run top-route-1). It gets an
-# input buffer and is repaired as an ordinary net.
+# nor repair_design touches its net. It runs from the south edge to the
+# reset synchronizers at the west (20 um away) and at the east output
+# stage (520 um of wire, 1.98 ns slew at SS in run top-eco-2, where one
+# buffer at the port drove it and the repair saw the new net without
+# parasitics). It gets a buffer at the port and a chain of repeaters to
+# each far synchronizer, one for every started 80 um of Manhattan length,
+# each placed on the straight line at the spot of the nearest top cell so
+# that legalization moves it little.
+set repeater_pitch 80.0
+
+proc nearest_top_cell {block x y} {
+    set best {}
+    set best_d 1e12
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        lassign [$inst getLocation] ix iy
+        set d [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$d < $best_d} {
+            set best_d $d
+            set best [list $ix $iy]
+        }
+    }
+    return $best
+}
+
+proc driven_net {inst} {
+    return [[$inst findITerm Y] getNet]
+}
+
+proc driver_of {sta_pin} {
+    set pin [sta::sta_to_db_pin $sta_pin]
+    foreach term [[$pin getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    error "no driver on the net of [get_full_name $sta_pin]"
+}
+
+proc repeater_chain {block port cell pitch} {
+    set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set px [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set py [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    insert_buffer -buffer_cell $cell -net $port \
+        -location [list [expr {$px / 1000.0}] 2.0] \
+        -buffer_name ${port}_buffer -net_name ${port}_buffered
+    # insert_buffer appends a number to the names it is given, so the new
+    # cells are found through their nets
+    set port_net [[$block findBTerm $port] getNet]
+    set stem [driven_net [[lindex [$port_net getITerms] 0] getInst]]
+    set far {}
+    foreach pin [$stem getITerms] {
+        if {![$pin isInputSignal]} continue
+        lassign [[$pin getInst] getLocation] x y
+        if {abs($x - $px) + abs($y - $py) > $pitch * 1000} {
+            dict lappend far [expr {round($x / 20000)}],[expr {round($y / 20000)}] $pin
+        }
+    }
+    set count 0
+    dict for {spot pins} $far {
+        lassign [[[lindex $pins 0] getInst] getLocation] sx sy
+        set hops [expr {int(ceil((abs($sx - $px) + abs($sy - $py)) / ($pitch * 1000)))}]
+        set loads [lmap pin $pins {
+            get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]
+        }]
+        # From the far end back to the port, so that each new buffer
+        # drives the previous one
+        for {set hop [expr {$hops - 1}]} {$hop >= 1} {incr hop -1} {
+            set fx [expr {$px + ($sx - $px) * $hop / double($hops)}]
+            set fy [expr {$py + ($sy - $py) * $hop / double($hops)}]
+            lassign [nearest_top_cell $block $fx $fy] lx ly
+            set name ${port}_repeater_${count}
+            insert_buffer -buffer_cell $cell -load_pins $loads \
+                -location [list [expr {$lx / 1000.0}] [expr {$ly / 1000.0}]] \
+                -buffer_name $name -net_name ${name}_net
+            set repeater [driver_of [lindex $loads 0]]
+            set loads [get_pins [$repeater getName]/A]
+            incr count
+        }
+    }
+    return $count
+}
+
 unset_case_analysis [get_ports scan_mode]
-set port_box [[lindex [[$block findBTerm scan_mode] getBPins] 0] getBBox]
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_mode \
-    -location [list [expr {[$port_box xMin] / 1000.0}] 2.0] \
-    -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+set scan_mode_repeaters [repeater_chain $block scan_mode BUFx4_ASAP7_75t_R $repeater_pitch]
+puts "scan_mode: port buffer and $scan_mode_repeaters repeaters"
 
 # Slews with extracted wires run up to 25% above the global route's
 # estimate on the spine nets, so the margin covers that.
@@ -244,6 +323,13 @@ report_checks -path_delay min -scenes SS -group_path_count 10 \
 
 puts $summary [slack_line "after the ECO (ps)"]
 puts $summary [format "%-28s %10d" "slew violations, after" [sta::max_slew_violation_count]]
+# The flow holds scan_mode by case analysis, which hides its net from the
+# slew check; sign-off times it in the shift mode.
+unset_case_analysis [get_ports scan_mode]
+report_check_types -max_slew -max_capacitance -violators > $reports/5_3_slew_scan_mode_free.rpt
+puts $summary [format "%-28s %10d" "slew violations, scan_mode free" [sta::max_slew_violation_count]]
+set_case_analysis 0 [get_ports scan_mode]
+puts $summary [format "%-28s %10d" "scan_mode repeaters" [expr {$scan_mode_repeaters + 1}]]
 puts $summary ""
 puts $summary [format "%-28s %10d" "cells resized" $resized]
 puts $summary [format "%-28s %10d" "buffers added" $added]

@@ -44,10 +44,14 @@ puts $summary [slack_line "routed after the ECO (ps)"]
 # The last setup misses after the full reroute are the res_ready port paths
 # and one staging path. RVT cells on them go to SLVT, which has the same
 # layout and pins, so every wire stays as routed. Flops, the clock tree and
-# the hold buffers keep their cells, and a swap that leaves less than 2 ps
+# the hold buffers keep their cells, and a swap that leaves less than 5 ps
 # of hold through the cell is taken back (a first try that swapped every
-# cell on the paths missed hold by 12 ps).
+# cell on the paths missed hold by 12 ps). With a 2 ps guard, sign-off
+# found three res_ready hold paths at -1.0 ps at FF (run top-eco-2): the
+# flow's extraction reads hold up to 1.7 ps above sign-off, and the guard
+# leaves three times that.
 set db      [ord::get_db]
+set hold_guard 5.0
 set swapped {}
 set tried   {}
 
@@ -81,7 +85,7 @@ for {set round 0} {$round < 40 && [path_slack max] < 3} {incr round} {
         set faster [$db findMaster [string range [$master getName] 0 end-1]SL]
         if {$faster eq "NULL"} continue
         $dbinst swapMaster $faster
-        if {[hold_through $inst] < 2} {
+        if {[hold_through $inst] < $hold_guard} {
             $dbinst swapMaster $master
             continue
         }
