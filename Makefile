@@ -150,18 +150,24 @@ $(ENGINE)/final.odb: $(ENGINE)/finish.hash
 
 # The technology file is a run-time copy whose LEF paths count from the
 # build folder, where the DEF is. Read from anywhere else, KLayout drops
-# the vias with only a warning.
+# the vias with only a warning. The DEF is streamed from a copy with the
+# short wire ends apart, as for the top (see flow/common/split_wire_ends.py).
+ENGINE_GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+
 $(ENGINE)/final.gds: $(ENGINE)/final.odb
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
-	    --output $(ENGINE)/klayout.lyt --reference-dir $(ENGINE) \
-	    --lef-files $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	                $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+	    --output $(ENGINE)/klayout.lyt --reference-dir $(ENGINE) --lef-files $(ENGINE_GDS_LEFS)
+	$(PYTHON) flow/common/split_wire_ends.py $(ENGINE)/final.def $(ENGINE)/final_stream.def $(ENGINE_GDS_LEFS) \
+	    2>&1 | tee $(ENGINE)/logs/6_gds.log
 	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=rxe_engine \
-	    -rd in_def=$(ENGINE)/final.def \
+	    -rd in_def=$(ENGINE)/final_stream.def \
 	    -rd in_files="$(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	    -rd seal_file= -rd layer_map= \
 	    -rd tech_file=$(ENGINE)/klayout.lyt -rd out_file=$@ \
-	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ENGINE)/logs/6_gds.log
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee -a $(ENGINE)/logs/6_gds.log
+	awk '/Joining path/ { joined = 1; print } END { exit joined }' $(ENGINE)/logs/6_gds.log
 
 $(ENGINE)/reports/final.png: $(ENGINE)/final.gds flow/rxe_engine/layout_image.py
 	klayout -zz -rd gds=$< -rd layers=$(KIT_DIR)/KLayout/asap7.lyp -rd image=$@ \
@@ -205,3 +211,4 @@ ci-flow: $(ENGINE)/3_2_scan_stitch.odb
 -include checks/checks.mk
 -include tests/tests.mk
 -include flow/common/signoff.mk
+-include flow/eco/eco.mk

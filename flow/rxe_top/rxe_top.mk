@@ -185,6 +185,12 @@ $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
 # engine is streamed as an empty cell and merged afterwards, because
 # def2stream adds a second copy of every kit cell that the engine's GDS
 # also holds.
+#
+# KLayout joins a short wire end that has its own extension, such as the
+# router's ( x y 0 ) points, with the segment before it, and the joined
+# path loses the overhang that the database draws at the joint. The DEF
+# is streamed from a copy that holds those ends as separate statements,
+# and a join still reported in the log stops the rule.
 TOP_GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(KIT_DIR)/lef/fakeram7_256x256.lef $(KIT_DIR)/lef/fakeram7_128x64.lef \
@@ -193,16 +199,19 @@ TOP_GDS_IN   := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 
 $(TOP)/gds.hash: $(TOP)/final.def FORCE
 	@flow/common/input_hash.sh $@ $< $(TOP_GDS_LEFS) $(TOP_GDS_IN) $(ENGINE)/final.gds \
-	    flow/rxe_top/merge_gds.py '=$(TOOL_VERSIONS)'
+	    flow/common/split_wire_ends.py flow/rxe_top/merge_gds.py '=$(TOOL_VERSIONS)'
 
 $(TOP)/final.gds: $(TOP)/gds.hash
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
 	    --output $(TOP)/klayout.lyt --reference-dir $(TOP) --lef-files $(TOP_GDS_LEFS)
+	$(PYTHON) flow/common/split_wire_ends.py $(TOP)/final.def $(TOP)/final_stream.def $(TOP_GDS_LEFS) \
+	    2>&1 | tee $(TOP)/logs/6_gds.log
 	GDS_ALLOW_EMPTY='fakeram.*|rxe_engine' klayout -zz -rd design_name=rxe_top \
-	    -rd in_def=$(TOP)/final.def -rd in_files="$(TOP_GDS_IN)" \
+	    -rd in_def=$(TOP)/final_stream.def -rd in_files="$(TOP_GDS_IN)" \
 	    -rd seal_file= -rd layer_map= \
 	    -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$(TOP)/final_shell.gds \
-	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/6_gds.log
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee -a $(TOP)/logs/6_gds.log
+	awk '/Joining path/ { joined = 1; print } END { exit joined }' $(TOP)/logs/6_gds.log
 	klayout -zz -rd top_gds=$(TOP)/final_shell.gds -rd engine_gds=$(ENGINE)/final.gds \
 	    -rd out_gds=$@ -r flow/rxe_top/merge_gds.py 2>&1 | tee -a $(TOP)/logs/6_gds.log
 
