@@ -69,9 +69,9 @@ model = ["rtl/models/fakeram_256x64.sv"]
 # ===============================================================
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_engine*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the top's flops join the eight chains in the placed database, so half the partitions' scan inputs come from top flops there; the RTL carries only the partition chains"
+reason = "the top's flops join the eight chains in the placed database; the RTL carries only the partition chains"
 
 # ===============================================================
 # Structure
