@@ -19,6 +19,9 @@ SUMMARY = re.compile(r"summary (?P<check>setup|hold) " + PATH +
                      r" tns (?P<tns>-?\d+\.\d) failing (?P<failing>\d+)$")
 CROSSING = re.compile(r"crossing (?P<where>\S+) (?P<side>input|output) (?P<check>setup|hold) " + PATH + "$")
 INSIDE = re.compile(r"inside (?P<where>\S+) (?P<check>hold) " + PATH + "$")
+REFERENCE = re.compile(r"reference (?P<clock>\S+) mean (?P<mean>-?\d+\.\d) registers (?P<own>\d+) "
+                       r"of (?P<all>\d+) pin (?P<pin>\S+)$")
+LOOP = re.compile(r"loop (?P<where>\S+) setup " + PATH + r" report (?P<report>\S+)$")
 FOOTER = "end flat_timing"
 
 # SPEF names that do not match the netlist leave those nets unannotated,
@@ -63,9 +66,13 @@ def parse_report(path):
     if numbered[-1][1] != FOOTER:
         raise checklib.CheckError(f"{path}: report truncated, no '{FOOTER}' line")
 
-    result = dict(header.groupdict(), summary={}, crossing={}, inside={})
+    result = dict(header.groupdict(), summary={}, crossing={}, inside={}, reference={}, loop=None)
     for number, line in numbered[1:-1]:
-        if match := SUMMARY.match(line):
+        if match := REFERENCE.match(line):
+            result["reference"][match["clock"]] = match.groupdict()
+        elif match := LOOP.match(line):
+            result["loop"] = match.groupdict()
+        elif match := SUMMARY.match(line):
             result["summary"][match["check"]] = match.groupdict()
         elif match := CROSSING.match(line):
             result["crossing"][(match["where"], match["side"], match["check"])] = match.groupdict()
@@ -78,7 +85,7 @@ def parse_report(path):
 
 def expected_sections(design):
     places = PARTITIONS.get(design, [design])
-    crossing = [(where, side, check) for where in places
+    crossing = [(where, side, check) for where in dict.fromkeys([design] + places)
                 for side in ("input", "output") for check in ("setup", "hold")]
     inside = [(where, "hold") for where in places]
     return crossing, inside
@@ -94,6 +101,16 @@ def judge_path(report, label, entry):
 
 def judge_report(report, result):
     tag = f"{result['design']} {result['corner']} {result['mode']}"
+    places = PARTITIONS.get(result["design"], [])
+    if not result["reference"]:
+        report.fail(f"{tag} reference", "section missing from report")
+    for clock, entry in sorted(result["reference"].items()):
+        inside = [where for where in places if entry["pin"].startswith(where + "/")]
+        report.item(not inside, f"{tag} reference {clock}",
+                    f"mean {float(entry['mean']):.1f} ps over {int(entry['own']):,} of "
+                    f"{int(entry['all']):,} registers, pin {entry['pin']}"
+                    + (f", inside {inside[0]}" if inside else ""))
+
     for check in ("setup", "hold"):
         entry = result["summary"].get(check)
         if entry is None:
@@ -117,6 +134,16 @@ def judge_report(report, result):
             report.fail(label, "section missing from report")
         else:
             judge_path(report, label, result["inside"][key])
+
+    loop = result["loop"]
+    if loop is None:
+        report.fail(f"{tag} DFA loop", "section missing from report")
+    elif loop["none"]:
+        report.fail(f"{tag} DFA loop", f"no constrained path in {loop['where']}")
+    else:
+        report.info(f"{tag} DFA loop",
+                    f"{float(loop['slack']):8.1f} ps  {loop['start']} -> {loop['end']}, "
+                    f"path in {loop['report']}")
 
 
 # ---------------------------------------------------------------
@@ -203,17 +230,18 @@ def run_session(report, args, corner, mode):
 
 def summary_table(results):
     head = (f"{'Design':<11} {'Corner':<6} {'Mode':<6} {'Setup WNS':>10} {'Setup TNS':>10} "
-            f"{'Fail':>5} {'Hold WNS':>9} {'Hold TNS':>9} {'Fail':>5} {'Time':>6}")
+            f"{'Fail':>5} {'Hold WNS':>9} {'Hold TNS':>9} {'Fail':>5} {'Loop':>7} {'Time':>6}")
     rows = [head, "-" * len(head)]
     for result in results:
         cells = []
         for check in ("setup", "hold"):
             entry = result["summary"].get(check, {})
             cells += [entry.get("slack") or "-", entry.get("tns", "-"), entry.get("failing", "-")]
+        loop = (result["loop"] or {}).get("slack") or "-"
         seconds = result.get("seconds")
         rows.append(f"{result['design']:<11} {result['corner']:<6} {result['mode']:<6} "
                     f"{cells[0]:>10} {cells[1]:>10} {cells[2]:>5} {cells[3]:>9} {cells[4]:>9} "
-                    f"{cells[5]:>5} {(f'{seconds:.0f} s' if seconds else '-'):>6}")
+                    f"{cells[5]:>5} {loop:>7} {(f'{seconds:.0f} s' if seconds else '-'):>6}")
     return "\n".join(rows)
 
 

@@ -43,12 +43,18 @@ check-selftest-flat:
 	    'FAIL +error +CheckError: .*report truncated' 'CHECK flat_timing FAIL' -- \
 	    $(FLAT_CHECK) --parse $(FLAT_CASES)/truncated.txt || status=1; \
 	checks/expect_fail.sh $(FLAT_SELF)/unparsed.log \
-	    "FAIL +error +CheckError: .*line 8: unparsed 'crossing rxe_engine output setup slack 233,3" \
+	    "FAIL +error +CheckError: .*line 9: unparsed 'crossing rxe_engine output setup slack 233,3" \
 	    'CHECK flat_timing FAIL' -- \
 	    $(FLAT_CHECK) --parse $(FLAT_CASES)/unparsed.txt || status=1; \
 	checks/expect_fail.sh $(FLAT_SELF)/missing_section.log \
 	    'FAIL +rxe_engine SS func inside rxe_engine hold section missing' 'CHECK flat_timing FAIL' -- \
 	    $(FLAT_CHECK) --parse $(FLAT_CASES)/missing_section.txt || status=1; \
+	checks/expect_fail.sh $(FLAT_SELF)/missing_loop.log \
+	    'FAIL +rxe_engine SS func DFA loop +section missing' 'CHECK flat_timing FAIL' -- \
+	    $(FLAT_CHECK) --parse $(FLAT_CASES)/missing_loop.txt || status=1; \
+	checks/expect_fail.sh $(FLAT_SELF)/reference_in_partition.log \
+	    'FAIL +rxe_top SS func reference clk +mean .*, inside u_engine2' 'CHECK flat_timing FAIL' -- \
+	    $(FLAT_CHECK) --parse $(FLAT_CASES)/reference_in_partition.txt || status=1; \
 	checks/expect_fail.sh $(FLAT_SELF)/missing_report.log \
 	    'FAIL +error +CheckError: missing input .*absent.txt' 'CHECK flat_timing FAIL' -- \
 	    $(FLAT_CHECK) --parse $(FLAT_CASES)/absent.txt || status=1; \
@@ -69,6 +75,18 @@ check-selftest-flat:
 	    'FAIL +rxe_engine SS func session +exit 1: FLAT-ERROR' 'CHECK flat_timing FAIL' -- \
 	    $(FLAT_CHECK) --design rxe_engine --corners SS --modes func \
 	    --engine-out $(FLAT_CASES)/engine_broken --work $(FLAT_SELF)/crash || status=1; \
+	checks/expect_fail.sh $(FLAT_SELF)/local_mean.log \
+	    'FAIL +rxe_engine SS func session +exit 1: FLAT-ERROR the port budget helper has no' \
+	    'CHECK flat_timing FAIL' -- \
+	    $(FLAT_CHECK) --design rxe_engine --corners SS --modes func \
+	    --engine-out $(FLAT_CASES)/engine_small --sdc $(FLAT_CASES)/engine_small/local_mean.sdc \
+	    --work $(FLAT_SELF)/local_mean || status=1; \
+	checks/expect_fail.sh $(FLAT_SELF)/no_tables.log \
+	    'FAIL +rxe_engine SS func session +exit 1: FLAT-ERROR no table SRAM pins in u_forward_pass' \
+	    'CHECK flat_timing FAIL' -- \
+	    $(FLAT_CHECK) --design rxe_engine --corners SS --modes func \
+	    --engine-out $(FLAT_CASES)/engine_small --sdc $(FLAT_CASES)/engine_small/func.sdc \
+	    --work $(FLAT_SELF)/no_tables || status=1; \
 	checks/expect_fail.sh $(FLAT_SELF)/timeout.log \
 	    'FAIL +rxe_engine SS func session +time-out after 1 s' 'CHECK flat_timing FAIL' -- \
 	    $(FLAT_CHECK) --design rxe_engine --corners SS --modes func \
