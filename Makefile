@@ -173,6 +173,11 @@ $(ENGINE)/reports/final.png: $(ENGINE)/final.gds flow/rxe_engine/layout_image.py
 	klayout -zz -rd gds=$< -rd layers=$(KIT_DIR)/KLayout/asap7.lyp -rd image=$@ \
 	    -rd metals="2 3 4 5 6" -r flow/rxe_engine/layout_image.py 2>&1 | tee $(ENGINE)/logs/6_image.log
 
+$(ENGINE)/reports/floorplan.png: $(ENGINE)/final.gds $(ENGINE)/final.def flow/common/floorplan_picture.py
+	klayout -zz -rd gds=$< -rd def=$(ENGINE)/final.def -rd layers=$(KIT_DIR)/KLayout/asap7.lyp \
+	    -rd lefs="$(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram_256x64.lef" -rd metals="2 3 4 5 6" \
+	    -rd image=$@ -r flow/common/floorplan_picture.py 2>&1 | tee $(ENGINE)/logs/6_floorplan.log
+
 # ---------------------------------------------------------------
 # Views for the top
 # ---------------------------------------------------------------

@@ -5,6 +5,14 @@
 #        -rd lefs="A.lef B.lef ..." [-rd width=800]
 import os
 import pya
+import sys
+
+
+# KLayout ends a script with exit status 0 on SystemExit with a message,
+# so a failure prints its message and exits with status 1.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
 
 def_path = def_file = globals()["def"]
 out_path = out
@@ -35,5 +43,5 @@ box = top.dbbox()
 height = max(1, int(width * box.height() / max(box.width(), 1e-9)))
 view.save_image(out_path, width, height)
 if not os.path.exists(out_path):
-    raise SystemExit(f"no picture written to {out_path}")
+    fail(f"no picture written to {out_path}")
 print(f"picture {out_path} {width} x {height}")

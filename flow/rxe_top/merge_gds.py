@@ -3,6 +3,14 @@
 # ---------------------------------------------------------------
 
 import pya
+import sys
+
+
+# KLayout ends a script with exit status 0 on SystemExit with a message,
+# so a failure prints its message and exits with status 1.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
 
 
 def footprint(layout, cell):
@@ -27,7 +35,7 @@ for cell in engine_only.each_cell():
     if own is None or own.is_empty() or cell.name == "rxe_engine":
         continue
     if footprint(layout, own) != footprint(engine_only, cell):
-        raise SystemExit(f"merge_gds: cell {cell.name} differs between the top and the engine")
+        fail(f"merge_gds: cell {cell.name} differs between the top and the engine")
 
 # The engine's GDS holds its own copies of the kit cells. They replace the
 # top's copies, which are the same cells, so that no shape is written twice.
@@ -37,11 +45,11 @@ layout.read(engine_gds, options)
 
 engine = layout.cell("rxe_engine")
 if layout.cell("rxe_top") is None or engine is None or engine.bbox().empty():
-    raise SystemExit("merge_gds: rxe_top or a non-empty rxe_engine is missing")
+    fail("merge_gds: rxe_top or a non-empty rxe_engine is missing")
 
 tops = [cell.name for cell in layout.top_cells()]
 if tops != ["rxe_top"]:
-    raise SystemExit(f"merge_gds: top cells after the merge are {tops}")
+    fail(f"merge_gds: top cells after the merge are {tops}")
 
 layout.write(out_gds)
 box = engine.dbbox()

@@ -218,3 +218,11 @@ $(TOP)/final.gds: $(TOP)/gds.hash
 $(TOP)/reports/final.png: $(TOP)/final.gds flow/rxe_engine/layout_image.py
 	klayout -zz -rd gds=$< -rd layers=$(KIT_DIR)/KLayout/asap7.lyp -rd image=$@ \
 	    -rd metals="2 3 4 5 6 7" -r flow/rxe_engine/layout_image.py 2>&1 | tee $(TOP)/logs/6_image.log
+
+# The engine SRAMs are drawn from the engine cell, and are listed first
+# so that every kind keeps its colour in both pictures.
+$(TOP)/reports/floorplan.png: $(TOP)/final.gds $(TOP)/final.def flow/common/floorplan_picture.py
+	klayout -zz -rd gds=$< -rd def=$(TOP)/final.def -rd layers=$(KIT_DIR)/KLayout/asap7.lyp \
+	    -rd lefs="$(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_256x256 fakeram7_128x64,$(KIT_DIR)/lef/$(sram).lef)" \
+	    -rd partitions=rxe_engine -rd channel_label=spine -rd quarter_label=hub \
+	    -rd metals="2 3 4 5 6 7" -rd image=$@ -r flow/common/floorplan_picture.py 2>&1 | tee $(TOP)/logs/6_floorplan.log
