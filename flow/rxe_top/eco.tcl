@@ -3,9 +3,18 @@
 # ---------------------------------------------------------------
 
 source [file join [file dirname [info script]] top.tcl]
+source [file join [file dirname [info script]] clock_branch.tcl]
 
+# The SDC is read once the wires are extracted. Its port budgets count from
+# the register nearest the mean clock arrival, and chosen without wires
+# that register sat 66 ps from the mean.
 set ::clock_tree_built 1
-open_top 5_2_route.odb {SS FF}
+read_top_libs {SS FF}
+read_db $top_build/5_2_route.odb
+set_kit_parasitics
+set_grid_resistance
+set_kit_dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block   [ord::get_db_block]
 set reports $top_build/reports
@@ -30,13 +39,17 @@ proc slack_line {label} {
         [sta::worst_slack -min] [sta::total_negative_slack -min]
 }
 
+# The summary is flushed line by line, so that it keeps what was reached if
+# the stage stops.
 set summary [open $reports/5_3_eco.rpt w]
+fconfigure $summary -buffering line
 puts $summary [format "%-28s %10s %10s %10s %10s" "" "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
 
 # ===============================================================
 # Routed timing
 # ===============================================================
 extract_corners $top_build/5_3_eco_routed.spef
+read_sdc constraints/rxe_top_flow.sdc
 
 report_checks -path_delay max -scenes SS -group_path_count 10 \
     -fields {slew capacitance fanout input_pin} > $reports/5_3_setup_SS_pre_eco.rpt
@@ -65,7 +78,32 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.25
 set_global_routing_layer_adjustment M7 0.25
-global_route -start_incremental
+
+# ===============================================================
+# Output stage clock branch
+# ===============================================================
+# New nets are estimated from placement and the rest read back from the
+# routed extraction, so that the tap is chosen on routed arrivals.
+proc refresh_parasitics {spef} {
+    estimate_parasitics -placement
+    read_spef -corner SS $spef
+    read_spef -corner FF $spef
+}
+
+set east_x [expr {440 * [$block getDbUnitsPerMicron]}]
+set hold_x [expr {380 * [$block getDbUnitsPerMicron]}]
+set branch_report [open $reports/5_3_clock_branch.rpt w]
+set removed_by_eco [east_clock_branch $block $east_x 90 SS $branch_report \
+    [list refresh_parasitics $top_build/5_3_eco_routed.spef]]
+set surplus [east_hold_buffers $block $east_x $hold_x]
+puts $branch_report "[llength $surplus] hold buffers on the output stage's inputs removed"
+close $branch_report
+if {[llength $surplus]} {
+    remove_buffers {*}[lmap inst $surplus {$inst getName}]
+    incr removed_by_eco [llength $surplus]
+}
+refresh_parasitics $top_build/5_3_eco_routed.spef
+puts $summary [slack_line "clock branch (ps)"]
 
 # scan_mode is held by case analysis in the flow, so neither buffer_ports
 # nor repair_design touches its net. It runs from the south edge to the
@@ -77,22 +115,6 @@ global_route -start_incremental
 # each placed on the straight line at the spot of the nearest top cell so
 # that legalization moves it little.
 set repeater_pitch 80.0
-
-proc nearest_top_cell {block x y} {
-    set best {}
-    set best_d 1e12
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] ne "CORE"} continue
-        lassign [$inst getLocation] ix iy
-        set d [expr {abs($ix - $x) + abs($iy - $y)}]
-        if {$d < $best_d} {
-            set best_d $d
-            set best [list $ix $iy]
-        }
-    }
-    return $best
-}
 
 proc driven_net {inst} {
     return [[$inst findITerm Y] getNet]
@@ -186,7 +208,7 @@ foreach inst [$block getInsts] {
     }
     lappend changed $inst
 }
-set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+set removed [expr {[dict size $before] + $added - $removed_by_eco - [llength [$block getInsts]]}]
 if {$removed} {
     error "the repair removed $removed cells, whose nets this stage cannot find again"
 }
@@ -241,13 +263,12 @@ proc destroy_wires {nets} {
     }
 }
 
-# The new guides cover every net, and the router then lays a second route
-# over each old wire (459,000 violations at 10% of the first pass, run
-# top-route-1). Every signal wire is therefore destroyed and the whole top
-# routed again along the guides.
+# An incremental global route gives new guides to every net, and the
+# router then lays a second route over each old wire (459,000 violations
+# at 10% of the first pass, run top-route-1). It also stops with GRT-0703
+# once buffers are removed. Every signal wire is therefore destroyed and
+# the whole top routed again from a new global route.
 set rerouted [signal_nets $changed]
-global_route -end_incremental \
-    -congestion_report_file $reports/5_3_congestion.rpt
 set signal {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
@@ -255,6 +276,7 @@ foreach net [$block getNets] {
     }
 }
 destroy_wires $signal
+global_route -congestion_iterations 30 -congestion_report_file $reports/5_3_congestion.rpt
 
 # The router can stop with DRT-1231 on pins of nets that the ECO did not
 # touch, when a moved neighbour takes their only access point. Their wires
@@ -312,32 +334,53 @@ write_db $top_build/5_3_eco_routed.odb
 # ===============================================================
 # Reports
 # ===============================================================
-extract_corners $top_build/5_3_eco.spef
+# The stage once stopped here with 'invalid command name "}"' and no trace
+# (run top-eco-3), so any error in the reports prints its full trace.
+if {[catch {
+    extract_corners $top_build/5_3_eco.spef
 
-report_checks -path_delay max -scenes SS -group_path_count 10 \
-    -fields {slew capacitance fanout input_pin} > $reports/5_3_setup_SS.rpt
-report_checks -path_delay min -scenes FF -group_path_count 10 \
-    -fields {slew capacitance fanout input_pin} > $reports/5_3_hold_FF.rpt
-report_checks -path_delay min -scenes SS -group_path_count 10 \
-    -fields {slew capacitance fanout input_pin} > $reports/5_3_hold_SS.rpt
+    report_checks -path_delay max -scenes SS -group_path_count 10 \
+        -fields {slew capacitance fanout input_pin} > $reports/5_3_setup_SS.rpt
+    report_checks -path_delay min -scenes FF -group_path_count 10 \
+        -fields {slew capacitance fanout input_pin} > $reports/5_3_hold_FF.rpt
+    report_checks -path_delay min -scenes SS -group_path_count 10 \
+        -fields {slew capacitance fanout input_pin} > $reports/5_3_hold_SS.rpt
 
-puts $summary [slack_line "after the ECO (ps)"]
-puts $summary [format "%-28s %10d" "slew violations, after" [sta::max_slew_violation_count]]
-# The flow holds scan_mode by case analysis, which hides its net from the
-# slew check; sign-off times it in the shift mode.
-unset_case_analysis [get_ports scan_mode]
-report_check_types -max_slew -max_capacitance -violators > $reports/5_3_slew_scan_mode_free.rpt
-puts $summary [format "%-28s %10d" "slew violations, scan_mode free" [sta::max_slew_violation_count]]
-set_case_analysis 0 [get_ports scan_mode]
-puts $summary [format "%-28s %10d" "scan_mode repeaters" [expr {$scan_mode_repeaters + 1}]]
-puts $summary ""
-puts $summary [format "%-28s %10d" "cells resized" $resized]
-puts $summary [format "%-28s %10d" "buffers added" $added]
-puts $summary [format "%-28s %10d" "nets on changed cells" [llength $rerouted]]
-puts $summary [format "%-28s %10d" "signal nets routed again" [llength $signal]]
-puts $summary [format "%-28s %10d" "detailed route runs" $attempts]
-close $summary
+    puts $summary [slack_line "after the ECO (ps)"]
+    puts $summary [format "%-28s %10d" "slew violations, after" [sta::max_slew_violation_count]]
+    # The flow holds scan_mode by case analysis, which hides its net from the
+    # slew check; sign-off times it in the shift mode.
+    unset_case_analysis [get_ports scan_mode]
+    report_check_types -max_slew -max_capacitance -violators > $reports/5_3_slew_scan_mode_free.rpt
+    puts $summary [format "%-28s %10d" "slew violations, scan_mode free" [sta::max_slew_violation_count]]
+    set_case_analysis 0 [get_ports scan_mode]
+    puts $summary [format "%-28s %10d" "scan_mode repeaters" [expr {$scan_mode_repeaters + 1}]]
 
-report_design_area
+    # Output stage against the mean of all registers, extracted
+    set stage_pins {}
+    foreach leaf [east_leaves $block $east_x] {
+        foreach pin [[[$leaf findITerm Y] getNet] getITerms] {
+            if {[$pin isInputSignal]} {
+                dict set stage_pins [string map {\\ {}} [[$pin getInst] getName]/[[$pin getMTerm] getName]] 1
+            }
+        }
+    }
+    foreach corner {SS FF} {
+        lassign [arrival_means $stage_pins $corner] mean stage low high count
+        puts $summary [format "%-28s %10.1f %10.1f %10.1f %10.1f" "output stage clock $corner" $mean $stage $low $high]
+    }
+    puts $summary ""
+    puts $summary [format "%-28s %10d" "cells resized" $resized]
+    puts $summary [format "%-28s %10d" "buffers added" $added]
+    puts $summary [format "%-28s %10d" "nets on changed cells" [llength $rerouted]]
+    puts $summary [format "%-28s %10d" "signal nets routed again" [llength $signal]]
+    puts $summary [format "%-28s %10d" "detailed route runs" $attempts]
+    close $summary
+
+    report_design_area
+} message]} {
+    puts $::errorInfo
+    error $message
+}
 
 file rename -force $top_build/5_3_eco_routed.odb $top_build/5_3_eco.odb

@@ -156,7 +156,7 @@ $(TOP)/5_2_route.odb: $(TOP)/route.hash
 	$(TOP_RUN) flow/rxe_top/route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log
 
 $(TOP)/eco.hash: $(TOP)/5_2_route.odb FORCE
-	@flow/common/input_hash.sh $@ $< flow/rxe_top/eco.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
+	@flow/common/input_hash.sh $@ $< flow/rxe_top/eco.tcl flow/rxe_top/clock_branch.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.hash
 	$(TOP_RUN) flow/rxe_top/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
