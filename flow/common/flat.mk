@@ -10,7 +10,7 @@ FLAT_MODES      ?= func shift
 FLAT_BUILD      ?= build/flat
 FLAT_TIMEOUT    ?= 1800
 FLAT_CASES      := tests/cases/checks/flat_timing
-FLAT_CHECK      := python3 checks/flat_timing.py
+FLAT_CHECK      := env FLOW_HOME=$(FLOW_HOME) python3 checks/flat_timing.py
 
 .PHONY: flat-timing check-selftest-flat
 
