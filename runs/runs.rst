@@ -32,6 +32,8 @@ top-cts-2        rxe_top      global route   -211.6    -31,513      +1.0      0 
 top-cts-3        rxe_top      global route   -14.0     -333         +4.5      0         --     L, 152,900 um2
 top-route-1      rxe_top      routed         -5.4      -15.4        -9.9      0         0      L, 152,900 um2
 top-eco-2        rxe_top      GDS            +21.1     0            -1.0 [4]  0         0 [5]  L, 152,900 um2
+top-eco-3        rxe_top      routed         -14.1     -57.6        -0.5      0         0      L, 152,900 um2
+top-eco-4        rxe_top      routed         +0.4      0            -84.4     0         0      L, 152,900 um2
 ===============  ===========  =============  ========  ===========  ========  ========  =====  ==============
 
 [1] cell and macro area of the synthesized netlist at ``CONTEXTS`` 4.
@@ -67,8 +69,18 @@ top_route_1       the top routed with no violation in seven passes; the
                   ECO's incremental route stopped as a full reroute
 top_eco_2         shift-mode resets and crossings, the ECO's full reroute,
                   the SLVT swap, and the top's first whole sign-off run
+top_eco_3         router patches kept and ``scan_mode`` repeaters; the
+                  output stage's clock skew left a hold miss, so no GDS
+top_eco_4         a clock branch of its own for the output stage, tapped
+                  100 ps late because its trial nets had no parasitics
 ================  ==========================================================
 
 The layout pictures are ``rxe_engine_placed.png`` (engine-place-2),
-``rxe_engine_final.png`` (engine-route-1), ``rxe_top_placed.png``
-(top-place-4) and ``rxe_top_final.png`` (top-eco-2).
+``rxe_engine_final.png`` and ``rxe_engine_floorplan.png``
+(engine-route-1), ``rxe_top_placed.png`` (top-place-4), and
+``rxe_top_final.png`` and ``rxe_top_floorplan.png`` (top-eco-2).
+
+The sign-off command was run whole on the partition again at commit
+``de05427`` on the database of engine-route-1, with SIGNOFF PASS, and
+its recorded figures were unchanged, the outline goal of 21,100 um2
+included (21,022.6 um2).

@@ -157,6 +157,48 @@ proc take_down_east_branch {block leaves created parents} {
     }
 }
 
+# Wire parasitics of the branch's own nets as pi models and Elmore delays
+# from their Manhattan lengths. The routed extraction that the trials read
+# back has no such nets, and without these they were timed as bare pins,
+# 100 ps early against the routed branch (run top-eco-4). With the M4
+# values of the kit's layer RC the trial still read 48 ps early; the
+# values below read the routed branch of that run (+106 ps at SS) within
+# a few ps. set_pi_model reaches the first scene only, so the FF corner of
+# these nets stays unmodelled until the reroute.
+set branch_wire_r 0.036
+set branch_wire_c 0.240
+
+proc branch_parasitics {block} {
+    global branch_wire_r branch_wire_c
+    foreach net [$block getNets] {
+        if {![string match clknet_east_* [$net getName]]} continue
+        set driver [net_driver $net]
+        lassign [$driver getLocation] driver_x driver_y
+        set loads {}
+        set xs [list $driver_x]
+        set ys [list $driver_y]
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            lassign [[$pin getInst] getLocation] x y
+            lappend loads $pin [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
+            lappend xs $x
+            lappend ys $y
+        }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+        set farthest [tcl::mathfunc::max {*}[dict values $loads]]
+        set total [expr {[dict size $loads] > 1 ? 1.5 * $span : $span}]
+        set capacitance [expr {$branch_wire_c * $total}]
+        set resistance  [expr {$branch_wire_r * $farthest}]
+        set driver_pin [get_pins [$driver getName]/Y]
+        sta::set_pi_model $driver_pin [expr {$capacitance / 2}] $resistance [expr {$capacitance / 2}]
+        dict for {pin length} $loads {
+            set load_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+            sta::set_elmore $driver_pin $load_pin [expr {$branch_wire_r * $length * $branch_wire_c * $length / 2}]
+        }
+    }
+}
+
 # Mean arrival of a list of register clock pins, and of all registers, at
 # one corner, in ps, from the sign-off SDC helper's own measure
 proc arrival_means {pins corner} {
@@ -211,6 +253,7 @@ proc east_clock_branch {block east_x pitch corner report refresh} {
         set tap [lindex $candidates $index]
         set created [build_east_branch $block $leaves $tap $pitch]
         {*}$refresh
+        branch_parasitics $block
         lassign [arrival_means $pins $corner] mean stage low high
         puts $report [format "%-36s %10.1f %10.1f %10.1f %10.1f" [$tap getName] $mean $stage $low $high]
         flush $report
@@ -233,6 +276,7 @@ proc east_clock_branch {block east_x pitch corner report refresh} {
     set created [build_east_branch $block $leaves $best $pitch]
     set removed [remove_idle_clock_buffers $block]
     {*}$refresh
+    branch_parasitics $block
     lassign [arrival_means $pins $corner] mean stage low high
     puts $report [format "%-36s %10.1f %10.1f %10.1f %10.1f" "chosen [$best getName]" $mean $stage $low $high]
     puts $report "[llength $leaves] leaf buffers, [llength $created] branch buffers added, $removed idle clock buffers removed"

@@ -10,29 +10,34 @@ tables are loaded over APB3. The block is implemented on ASAP7 at
 900 MHz as `rxe_top` with four `rxe_engine` partitions and 23 SRAM
 macros.
 
-![rxe_top final](runs/rxe_top_final.png)
+![rxe_top floorplan](runs/rxe_top_floorplan.png)
 
-*`rxe_top` routed and filled (run top-eco-2), M2 to M7 shown: the
-L-shaped die with the neighbour's notch at the northeast, `u_engine0`
-and `u_engine1` in the northwest quarter, `u_engine2` and `u_engine3`
-mirrored in the southeast, the hub with the two staging SRAMs in the
-southwest and the spine between the quarters. The placed view is in
-`runs/rxe_top_placed.png`.*
+*`rxe_top` from its final GDS (run top-eco-2), drawn by
+`flow/common/floorplan_picture.py`: the L-shaped die with the
+neighbour's notch at the northeast, the four `rxe_engine` partitions
+with their bank and history SRAMs, the two staging SRAMs of the hub in
+the southwest, and the spine between the quarters, over the top's
+routing in grey. The routed metal is in `runs/rxe_top_final.png`, the
+placed view in `runs/rxe_top_placed.png`, and the partition in
+`runs/rxe_engine_floorplan.png`.*
 
 ## Targets and measured results
 
-Figures come from commit `6cbc164` for `rxe_engine` (sign-off run
-recorded in `runs/signoff.csv`, repeated with SIGNOFF PASS on the same
-database at commit `3eda255`) and from commit `f70cac7` for `rxe_top`
-(run top-eco-2 of `runs/runs.rst`, its first whole sign-off run,
-recorded in `runs/signoff.csv`). The SRAM views are typical-only, so
-timing and power that pass through them are estimates.
+Figures come from commit `6cbc164` for `rxe_engine` (run
+engine-route-1, sign-off recorded in `runs/signoff.csv`, repeated whole
+with SIGNOFF PASS and the same figures on the same database at commit
+`de05427`) and from commit `f70cac7` for `rxe_top` (run top-eco-2 of
+`runs/runs.rst`, its last whole sign-off run, recorded in
+`runs/signoff.csv`). Flat timing and the scan shift simulation of the
+top were run at commit `217b216` on the sign-off outputs of top-eco-2.
+The SRAM views are typical-only, so timing and power that pass through
+them are estimates.
 
 | Target | Specification | rxe_engine | rxe_top |
 |---|---|---|---|
 | Setup at SS, 1,111 ps, 5% OCV | no violation | +103 ps, routed, sign-off | +21.1 ps routed, sign-off (top-eco-2) |
 | Hold at SS and FF | no violation | +22.0 ps SS, +5.3 ps FF | -1.0 ps FF, 3 `res_ready` paths, sign-off (top-eco-2) |
-| DFA loop, `rd_out` to `addr_in` | one cycle | +319 ps forward, +349 ps reverse | -- |
+| DFA loop, `rd_out` to `addr_in` | one cycle | +319 ps forward, +349 ps reverse | +319.5 ps in `u_engine3`, flat at SS with sign-off derates |
 | Ingress port budget | 445 ps each way | -- | in the SDC; the `sdc` check passes (top-eco-2) |
 | Results port budget | 555 ps each way | -- | in the SDC; the `sdc` check passes (top-eco-2) |
 | APB port budget | 4.5 ns each way | -- | in the SDC; the `sdc` check passes (top-eco-2) |
@@ -43,8 +48,9 @@ timing and power that pass through them are estimates.
 | Cells | about 24,000 and 14,000 | 34,177 synthesized, 37,291 after the tree | 38,720 synthesized, 47,062 after the tree |
 | Coverage, lines and branches | 90% each | 100%, 99.0% | 99.2%, 98.3% |
 | Mutants caught | 85% and 70% | 90%, 90% | 86.7%, 90% |
-| Flat timing across the hierarchy | no violation | matches the engine's sign-off (engine alone) | setup and partition crossings pass; port hold -7.7 ps SS, -21.0 ps FF against an engine-weighted clock mean (see open items) |
-| Scan shift through every chain | every chain | 4 chains pass (final netlist) | 8 chains pass (top-cts-3 database) |
+| Flat timing across the hierarchy | no violation | matches the engine's sign-off (engine alone) | setup, every partition crossing and SS hold pass; hold -1.0 ps at FF on the 3 `res_ready` paths that sign-off also finds |
+| Scan shift through every chain | every chain | 4 chains pass (final netlist) | 8 chains of 3,725 to 3,731 flops pass (top-eco-2 netlist) |
+| Outline | 21,100 and 204,000 um2 | 21,022.6 um2 | 203,793 um2 |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL, 7 checks passed, 8 open (top-eco-2) |
 
 ## Status
@@ -53,49 +59,53 @@ timing and power that pass through them are estimates.
 its routed database and GDS, with DRC, LVS, IR drop, power, every timing
 mode and corner, equivalence, crossings, coverage and mutants.
 
-`rxe_top` has reached GDS from the committed scripts. Its ECO stage
-buffered `scan_mode`, repaired slew, setup and hold on the routed
-database and routed the whole top again with no DRC or antenna
-violation, and a last stage swapped 71 RVT cells to SLVT on the worst
-setup paths without touching a wire (run top-eco-2). Its first whole
-sign-off run gave SIGNOFF FAIL: 13 checks failed only on pending rows that had nothing left to hold, which are now removed, and 8 checks are open. The block as a whole is
-**not signed off**, and every miss is listed in `signoff/pending`.
+`rxe_top` has reached GDS from the committed scripts once (run
+top-eco-2), and its last whole sign-off run gave SIGNOFF FAIL with 8
+checks open. The block as a whole is **not signed off**, and every miss
+is listed in `signoff/pending`. Two ECO runs on the routed top followed
+(top-eco-3 and top-eco-4). Neither reached GDS, so no sign-off run of
+them exists, and the figures above stay those of top-eco-2.
 
-The RTL is frozen at commit `0c357c0` (design specification, section 15): the
-clock trees and routing of both levels called for no RTL change.
+The RTL is frozen at commit `0c357c0` (design specification, section
+15). No design fault has been found since.
+
+What is closed since top-eco-2, in the scripts:
+
+- the ECO writes its routed database before the extraction that drops the
+  router's patch shapes;
+- the GDS of both levels is streamed from a DEF copy with short wire ends
+  apart, so KLayout no longer joins them and drops 10 M2 pieces; the top's
+  last GDS so streamed held every wire of its database;
+- `scan_mode` gets a repeater every 80 um, and the ECO's slew count with
+  it free fell to 2 (top-eco-3);
+- the flat timing check counts the port budgets from the top's own
+  registers, as sign-off does;
+- the synthesis of the top maps register arrays to flops before Yosys
+  reshapes them, and the top's flops follow the partition chains in each
+  scan chain, so that every partition scan input keeps its RTL driver;
+  on a placed trial database of these scripts, `equiv` and `rtl` proved
+  every register, macro input and output. These two changes need a full
+  run of the top, which has started from them in the build cache but
+  has not been routed.
 
 Open items, in `signoff/pending` and the run records:
 
-- top router patches: the ECO wrote its database after extraction, which
-  drops the router's patch shapes, so the routing check counts 27,501
-  Min_Area misses on M2; the scripts now write the database first, but
-  the ECO has not been rerun;
-- top DRC: 10 M2 wires of the database are lost from the GDS, where
-  KLayout's DEF reader joins paths with short-edged end segments, and the
-  deck finds V1 enclosure and M2 and M3 corner spacing markers (37,712
-  V1.M2.EN.2 on a fifth of the die) that the partition does not have,
-  most likely from the same lost patches;
-- top `rtl`: 339 registers' next states differ from the RTL and 1,096
-  have no partner, although the final netlist is proved equal to the
-  synthesized one and passes the bench from random starts; not yet
-  explained;
-- flat timing of the block (`make flat-timing`, run top-eco-2): setup and
-  every partition crossing pass, but port hold misses by 21.0 ps at FF,
-  because its port budgets count from a clock mean that includes the
-  engines' registers, unlike sign-off; the script must take the top's
-  own mean;
-- top port register skew: the east result registers are clocked 90.6 ps
-  after the mean of the top's registers, against 55.5 ps, because the
-  tree reaches them through 230 um of repair-buffered wire; it needs a
-  rebuilt clock tree and route;
-- top hold at FF: -1.0 ps on three `res_ready` paths after the SLVT
-  swap, and 1.98 ns slew on the `scan_mode` net, which the ECO buffered
-  at its pin only;
+- top port register skew (90.6 ps against 55.5 ps, top-eco-2): the output
+  stage on the east edge is clocked 40 to 90 ps after the mean. A branch
+  of its own in the ECO (top-eco-4) came 106 ps late, because its trial
+  nets were timed without parasitics; the trials now model them, but the
+  model still reads about 50 ps early against the routed branch;
+- top hold at FF: -1.0 ps on three `res_ready` paths (top-eco-2); the
+  swap's guard is now 5 ps, not yet through sign-off;
+- top `equiv` and `rtl`, `lvs`, `drc`, `routing`, `electrical`: fixed in
+  the scripts as listed above, not yet through sign-off;
+- the late kit update ECO: the partition's ECO database is built with no
+  FILLERxp5 (3,499 cells moved into one-site gaps, 63 hold buffers, 8,829
+  nets rerouted, setup +38.6 ps and hold +8.6 ps at the new capacitance in
+  the flow); its sign-off and the top's ECO are not done;
 - the hand-off views of the top (`make handoff`) were not rebuilt from
-  this database at the time of writing;
-- the late kit update ECO at both levels (banned drives, the 10% and 6%
-  wire capacitance increases), and with it the 2,857 FILLERxp5 cells of
-  the frozen partition (the top's fill has 3,765 more);
+  a signed-off database; the hand-off SDC files source the sign-off
+  command's port budget helper, which a receiving team does not have;
 - the engine is 55% above its planned cell count after its tree at
   `CONTEXTS` 4, the smallest accepted value, and the block is near
   196,000 instances against the 110,000 planned (design specification,
@@ -129,8 +139,10 @@ partition through global placement with the flow's own checks, runs the
 sign-off command's early checks on the placed partition and on the
 top's synthesized netlist, runs the floorplan, scan and banned-cell
 checks, and shows each project check (flat timing too) failing on its
-bad input. It ends
-with a line `N passed, N failed`.
+bad input. After the vectors, four lanes run side by side (the top's
+function checks, the engine's function checks and self-tests, the
+engine flow, and the top's synthesis), which took 11 minutes on a clean
+clone. It ends with a line `N passed, N failed`.
 
 Other targets:
 
@@ -143,6 +155,7 @@ Other targets:
 | `make final-top`    | top routed, ECO, SLVT swap, filled and streamed to GDS      |
 | `make handoff`      | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels     |
 | `make flat-timing`  | flat timing of the block from both levels' sign-off outputs |
+| `make build/rxe_top/reports/floorplan.png` | floorplan picture of the top from its final GDS |
 | `make signoff`      | every level rebuilt and judged, with the project checks     |
 | `make checks`       | floorplan, Vt share, banned-cell and scan checks            |
 
