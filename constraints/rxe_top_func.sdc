@@ -70,20 +70,17 @@ set_input_delay  {*}$core -min 0   [get_ports res_ready]
 # The scan ports carry no functional data. Inputs get the shift budget of
 # 40% as a fraction of the core period. scan_out is read only in shift
 # mode, where it has 40% of 10 ns; here it keeps 10% of the core period,
-# so that the chain tails of the far partitions, which come out about
-# 400 um from the south edge after the partition's own clock insertion
-# delay, stay bounded without a false path.
+# so that the chain tails stay bounded without a false path.
 set scan_in [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$core -max 444 $scan_in
 set_input_delay  {*}$core -min 0   $scan_in
 set_output_delay {*}$core -max 111 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
 
-# Five chains start on pclk registers of the APB corner, so scan_in would
-# fall under the one-cycle crossing bound below and miss it by 200 ps
-# (run top-cts-2). It carries no data in this mode, so it is bounded there
-# like an APB input.
-set_max_delay 4500 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks pclk]
+# Five chains end on pclk registers of the APB corner, so their scan_out
+# would fall under the one-cycle crossing bound below. It carries no data
+# in this mode, so it is bounded like an APB output instead.
+set_max_delay 4500 -ignore_clock_latency -from [get_clocks pclk] -to [get_ports {scan_out[*]}]
 
 # ===============================================================
 # APB3, pclk

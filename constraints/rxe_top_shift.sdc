@@ -80,7 +80,7 @@ set_output_delay {*}$apb -min 0    $apb_out
 # is open, so the functional crossings from the APB side capture nothing
 # during shift, and the clk tree arrives 0.5 ns after the pclk tree (run
 # top-route-1). Their hold is left out here and their bound is timed in the
-# func mode. The chains cross through lockup latches, which start on pclk
-# and keep both checks.
+# func mode. The chains cross the other way, from clk to pclk through
+# lockup latches on clk, and keep both checks.
 set apb_crossing [get_cells {u_apb_regs/load_kind* u_apb_regs/load_addr* u_apb_regs/load_data* u_apb_regs/ctrl_pause* u_table_load/request_q* u_table_load/request_kind_q*}]
 set_false_path -hold -from $apb_crossing -to [get_clocks clk]

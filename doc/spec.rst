@@ -709,6 +709,12 @@ Level           Chains  Content
                         flops
 ==============  ======  ================================================================
 
+A top chain runs from its ``scan_in`` port through its two engine
+chains and then through its top flops to ``scan_out``. The top flops
+follow the engine chains because every engine scan input must keep the
+driver that it has in the RTL. Within the top flops, those on ``clk``
+come first and those on ``pclk`` end the chain.
+
 A lockup latch is placed wherever a chain passes from one clock domain
 to the other. Joins between engine chains and top flops on ``clk`` need
 no latch, because the top tree is balanced to the engine insertion delay

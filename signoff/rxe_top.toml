@@ -31,7 +31,7 @@ sdc  = ["constraints/rxe_top_shift.sdc"]
 # ===============================================================
 # The limits give the scan ports their 40% in the shift mode only. In
 # the functional mode they carry no data: inputs keep 40% of the core
-# period, and scan_out, which comes from the far partitions' chain
+# period, and scan_out, which comes from the top flops at the chain
 # tails, keeps 10%.
 [[timing.port]]
 name      = ["scan_*"]

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# scan_stitch.tcl  Top flops stitched ahead of the partition chains
+# scan_stitch.tcl  Top flops stitched after the partition chains
 # ---------------------------------------------------------------
 
 source [file join [file dirname [info script]] top.tcl]
@@ -55,15 +55,13 @@ proc clock_domain {inst} {
     error "the clock of [$inst getName] is deeper than 16 cells"
 }
 
-# The input pins that a net drives
-proc loads {net} {
-    set pins {}
+proc driver {net} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend pins $iterm
+        if {[$iterm isOutputSignal]} {
+            return $iterm
         }
     }
-    return $pins
+    return ""
 }
 
 proc output_net {block inst pin_name} {
@@ -76,36 +74,55 @@ proc output_net {block inst pin_name} {
     return $net
 }
 
+# A chain must not end on a synchronizer's first stage, and its last flop
+# must drive no other port, because scan_out takes over its QN net. The
+# last flop that can end the chain is moved to the end.
+proc closing_order {flops chain} {
+    for {set last [expr {[llength $flops] - 1}]} {$last >= 0} {incr last -1} {
+        set inst [lindex $flops $last]
+        set net  [[$inst findITerm QN] getNet]
+        if {![string match */first_stage* [$inst getName]] &&
+            ($net eq "NULL" || ![llength [$net getBTerms]])} {
+            return [concat [lreplace $flops $last $last] [list $inst]]
+        }
+    }
+    error "chain $chain has no flop that can end it"
+}
+
 # ===============================================================
 # Partition chains
 # ===============================================================
-# Each scan_in[k] drives the first partition chain of top chain k, through
-# its port buffer, and the partition chains already run to scan_out[k] in
-# the RTL. The top's flops go between the port and that partition pin.
-set chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
+# Each scan_in[k] runs through two partition chains to scan_out[k], as in
+# the RTL. The top's flops go between the last partition pin and the port,
+# because the equivalence check compares every partition input in the
+# functional mode. Output ports are not buffered yet, so the port sits on
+# the partition pin's net.
+set chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_out\[*\]}]]
 if {!$chains} {
-    error "no scan_in port"
+    error "no scan_out port"
 }
 
-set heads {}
+set tails {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set head ""
-    while {$net ne "NULL" && [llength [loads $net]] == 1} {
-        set pin  [lindex [loads $net] 0]
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set net  [$port getNet]
+    set tail ""
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set pin [driver $net]
+        if {$pin eq ""} break
         set inst [$pin getInst]
         if {[[$inst getMaster] getName] eq "rxe_engine"} {
-            set head $pin
+            set tail $pin
             break
         }
         if {![string match BUF* [[$inst getMaster] getName]]} break
-        set net [[$inst findITerm Y] getNet]
+        set net [[$inst findITerm A] getNet]
     }
-    if {$head eq ""} {
-        error "scan_in\[$chain\] does not lead to exactly one partition scan input"
+    if {$tail eq ""} {
+        error "scan_out\[$chain\] is not driven by a partition scan output"
     }
-    set box [$head getBBox]
-    lappend heads [list [expr {([$box xMin] + [$box xMax]) / 2}] $chain $head]
+    set box [$tail getBBox]
+    lappend tails [list [expr {([$box xMin] + [$box xMax]) / 2}] $chain $port $tail]
 }
 
 # ===============================================================
@@ -122,8 +139,8 @@ if {![llength $flops]} {
 
 # The flops are cut into strips of equal count, west to east, and each
 # strip goes to the chain whose partition pin is next in the same order.
-# Inside a strip the chain snakes through 10 um bands from the south edge,
-# where the scan ports are, towards the spine.
+# Inside a strip the chain snakes through 10 um bands from the north down
+# to the south edge, where the scan ports are.
 set band       [expr {10 * $dbu}]
 set by_x       [lsort -integer -index 0 $flops]
 set strip_size [expr {([llength $by_x] + $chains - 1) / $chains}]
@@ -135,16 +152,16 @@ proc snake_key {flop band} {
 }
 
 set strip 0
-foreach head [lsort -integer -index 0 $heads] {
-    lassign $head x chain pin
+foreach tail [lsort -integer -index 0 $tails] {
+    lassign $tail x chain port pin
     set members [lrange $by_x [expr {$strip * $strip_size}] [expr {($strip + 1) * $strip_size - 1}]]
     set keyed [lmap flop $members {list {*}[snake_key $flop $band] [lindex $flop 2]}]
-    set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+    set order [lreverse [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]]
 
-    # pclk flops lead the chain, and a lockup latch on pclk hands over to
-    # the core clock flops.
-    set apb_flops  {}
+    # Core flops follow the partition chains on clk, and pclk flops close
+    # the chain behind a lockup latch.
     set core_flops {}
+    set apb_flops  {}
     foreach inst $order {
         if {[clock_domain $inst] eq "apb"} {
             lappend apb_flops $inst
@@ -152,7 +169,13 @@ foreach head [lsort -integer -index 0 $heads] {
             lappend core_flops $inst
         }
     }
-    dict set chain_order $chain [list $apb_flops $core_flops $pin]
+
+    if {[llength $apb_flops]} {
+        set apb_flops [closing_order $apb_flops $chain]
+    } else {
+        set core_flops [closing_order $core_flops $chain]
+    }
+    dict set chain_order $chain [list $core_flops $apb_flops $port $pin]
     incr strip
 }
 
@@ -163,19 +186,28 @@ set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set latches 0
 
 dict for {chain parts} $chain_order {
-    lassign $parts apb_flops core_flops head
-    set previous [$head getNet]
-    $head disconnect
+    lassign $parts core_flops apb_flops port pin
+    set previous [$port getNet]
+    $port disconnect
 
-    foreach inst $apb_flops {
+    # The net still carries the port's name after the port leaves it. It is
+    # renamed, so that no net of the written netlist reads as a scan_out bit.
+    if {[$previous getName] eq [$port getName]} {
+        $previous rename "scan_partition_out_$chain"
+    }
+
+    foreach inst $core_flops {
         [$inst findITerm SI] connect $previous
         set previous [output_net $block $inst QN]
     }
 
-    # The latch is open while pclk is low, so the last pclk flop's data
-    # reaches the first core flop half a cycle before its capture edge.
-    if {[llength $apb_flops] && [llength $core_flops]} {
-        set last  [lindex $apb_flops end]
+    # The latch is open while clk is low, so the last core flop's data
+    # reaches the first pclk flop half a cycle after the launching edge.
+    if {[llength $apb_flops]} {
+        if {![llength $core_flops]} {
+            error "chain $chain has no core flop to clock its lockup latch"
+        }
+        set last  [lindex $core_flops end]
         set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
         [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
         [$latch findITerm D] connect $previous
@@ -186,15 +218,16 @@ dict for {chain parts} $chain_order {
         incr latches
     }
 
-    foreach inst $core_flops {
+    foreach inst $apb_flops {
         [$inst findITerm SI] connect $previous
         set previous [output_net $block $inst QN]
     }
-    $head connect $previous
+    $port connect $previous
 
-    set members [concat $apb_flops $core_flops]
-    puts [format "Chain %d: %4d flops (%d on pclk), then %s/%s" $chain [llength $members] \
-        [llength $apb_flops] [[$head getInst] getName] [[$head getMTerm] getName]]
+    set members [concat $core_flops $apb_flops]
+    puts [format "Chain %d: %s/%s, then %4d flops (%d on pclk), last %s" $chain \
+        [[$pin getInst] getName] [[$pin getMTerm] getName] [llength $members] \
+        [llength $apb_flops] [[lindex $members end] getName]]
 }
 puts "Lockup latches: $latches"
 
