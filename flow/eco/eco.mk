@@ -1,0 +1,104 @@
+# ---------------------------------------------------------------
+# eco.mk  Late kit update and the engine ECO
+# ---------------------------------------------------------------
+
+KIT_ECO     := build/kit_eco
+ECO_ENGINE  := build/eco/rxe_engine
+ECO_THREADS ?= 3
+
+.PHONY: kit-eco eco-engine eco-engine-views signoff-engine-eco check-banned-engine-eco
+
+kit-eco:          $(KIT_ECO)/kit_update.rpt
+eco-engine:       $(ECO_ENGINE)/final.gds
+eco-engine-views: $(ECO_ENGINE)/views/rxe_engine.lef $(foreach corner,SS TT FF,$(ECO_ENGINE)/views/rxe_engine_$(corner).lib)
+
+# ===============================================================
+# Kit copies
+# ===============================================================
+# The Liberty files that the flow and sign-off read, by the names in
+# flow/common/kit.tcl
+KIT_LIB_NAMES := $(foreach corner,SS TT FF,$(foreach vt,RVT LVT SLVT, \
+                     asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib.gz \
+                     asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib.gz \
+                     asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib.gz \
+                     asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib.gz \
+                     asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+KIT_ECO_FILES := $(KIT_ECO)/setRC.tcl $(KIT_ECO)/rcx_patterns.rules $(addprefix $(KIT_ECO)/lib/,$(KIT_LIB_NAMES))
+
+$(KIT_ECO)/kit.hash: FORCE
+	@flow/common/input_hash.sh $@ flow/eco/kit_update.py $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules \
+	    $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix $(KIT_DIR)/lib/NLDM/,$(KIT_LIB_NAMES))
+
+$(KIT_ECO)/kit_update.rpt: $(KIT_ECO)/kit.hash
+	$(PYTHON) flow/eco/kit_update.py --kit $(KIT_DIR) --out $(KIT_ECO)
+
+# ===============================================================
+# Engine ECO
+# ===============================================================
+# The frozen engine is read as a plain input, never as a make target, so
+# that no rule here can start a rebuild of it.
+ECO_COMMON := flow/eco/eco.tcl $(ENGINE_SDC) $(ENGINE_COMMON) $(KIT_ECO_FILES)
+ECO_RUN    := FLOW_HOME=$(FLOW_HOME) KIT_DONT_USE='$(KIT_DONT_USE)' ENGINE_BUILD=$(ENGINE) \
+              KIT_ECO=$(KIT_ECO) ECO_BUILD=$(ECO_ENGINE) $(OPENROAD) -exit -no_init -threads $(ECO_THREADS)
+
+$(ECO_ENGINE)/logs:
+	mkdir -p $@
+
+$(ECO_ENGINE)/before.hash: $(KIT_ECO)/kit_update.rpt FORCE | $(ECO_ENGINE)/logs
+	@flow/common/input_hash.sh $@ $(ENGINE)/final.odb $(ENGINE)/final.spef flow/eco/engine_before.tcl $(ECO_COMMON)
+
+$(ECO_ENGINE)/before.spef: $(ECO_ENGINE)/before.hash
+	$(ECO_RUN) flow/eco/engine_before.tcl 2>&1 | tee $(ECO_ENGINE)/logs/before.log
+
+$(ECO_ENGINE)/eco.hash: $(ECO_ENGINE)/before.spef FORCE
+	@flow/common/input_hash.sh $@ $< $(ENGINE)/final.odb flow/eco/engine_eco.tcl flow/rxe_engine/loop.tcl $(ECO_COMMON)
+
+$(ECO_ENGINE)/final.odb: $(ECO_ENGINE)/eco.hash
+	$(ECO_RUN) flow/eco/engine_eco.tcl 2>&1 | tee $(ECO_ENGINE)/logs/eco.log
+
+# Same stream as the frozen engine's GDS, with the technology file's LEF
+# paths counted from the ECO's folder
+$(ECO_ENGINE)/final.gds: $(ECO_ENGINE)/final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	    --output $(ECO_ENGINE)/klayout.lyt --reference-dir $(ECO_ENGINE) \
+	    --lef-files $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	                $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=rxe_engine \
+	    -rd in_def=$(ECO_ENGINE)/final.def \
+	    -rd in_files="$(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	    -rd seal_file= -rd layer_map= \
+	    -rd tech_file=$(ECO_ENGINE)/klayout.lyt -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_ENGINE)/logs/gds.log
+
+# ===============================================================
+# Views for the top
+# ===============================================================
+# One corner to a session, as for the frozen views
+$(ECO_ENGINE)/views.hash: $(ECO_ENGINE)/final.odb FORCE
+	@flow/common/input_hash.sh $@ $< $(ECO_ENGINE)/final.spef flow/eco/engine_views.tcl $(ECO_COMMON)
+
+$(ECO_ENGINE)/views/rxe_engine.lef: $(ECO_ENGINE)/views.hash
+	mkdir -p $(ECO_ENGINE)/views
+	VIEW=lef $(ECO_RUN) flow/eco/engine_views.tcl 2>&1 | tee $(ECO_ENGINE)/logs/views_lef.log
+
+$(ECO_ENGINE)/views/rxe_engine_%.lib: $(ECO_ENGINE)/views.hash
+	mkdir -p $(ECO_ENGINE)/views
+	VIEW=$* $(ECO_RUN) flow/eco/engine_views.tcl 2>&1 | tee $(ECO_ENGINE)/logs/views_$*.log
+
+# ===============================================================
+# Sign-off
+# ===============================================================
+CHECK_ENGINE_ECO ?= $(ECO_ENGINE)
+
+check-banned-engine-eco:
+	@mkdir -p $(CHECK_BUILD)
+	$(call check_logged,$(CHECK_BUILD)/banned_engine_eco_netlist.log, \
+	    $(CHECK_RUN) checks/banned_cells.py $(CHECK_ENGINE_ECO)/final.v)
+	$(call check_logged,$(CHECK_BUILD)/banned_engine_eco_final.log, \
+	    $(CHECK_RUN) checks/banned_cells.py $(CHECK_ENGINE_ECO)/final.odb)
+
+signoff-engine-eco: eco-engine eco-engine-views
+	status=0; \
+	signoff run signoff/rxe_engine_eco.toml -j $(ECO_THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxe_engine_eco || status=1; \
+	$(MAKE) check-banned-engine-eco || status=1; \
+	exit $$status
