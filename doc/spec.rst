@@ -431,9 +431,13 @@ top, which carries the spine wire (section 8.3).
 ===================  =====  ====================================  ======================
 Engine pins          Mode   Input and output delay                Minimum
 ===================  =====  ====================================  ======================
-all except ``clk``   func   667 ps (60% of the period)            0
-all except ``clk``   shift  40% of the shift period               0
+functional pins      func   667 ps (60% of the period)            0
+functional pins      shift  6 ns (60% of the shift period)        0
+``scan_*``           both   40% of the mode's period              0
 ===================  =====  ====================================  ======================
+
+The functional pins carry no data in shift mode and keep the same 60%
+share of the longer period there.
 
 6.4 Clock-domain crossings
 --------------------------
@@ -576,6 +580,12 @@ reverse bank 1      25 um east of reverse bank 0                 west         R0
 history             east core edge                               west         R0
 ==================  ===========================================  ===========  ===========
 
+The built partition is wider than this plan. Its outline is 122.04 x
+172.26 um (21,023 um2, against the goal of at most 21,100 um2), with a
+core of 119.88 x 170.10 um inset 1.08 um from each side (run
+engine-route-1). The extra width came from the scan flops, the clock tree
+and the timing repairs, which the cell estimate above does not hold.
+
 The loop logic of each pass sits in the channel between its two banks.
 The feed input, class map, context store, sequencer and formatter sit
 east of the banks. All engine pins are on the south edge, on M5.
@@ -611,6 +621,26 @@ southeast quarter          ``u_engine2`` at x = 232 um and ``u_engine3`` at x = 
                            MX, with their pins on the north edge facing the spine
 spine                      y = H/2 - 20 um to H/2, across the full width
 =========================  =================================================================
+
+The built top follows the built partition of section 8.1 rather than
+this plan. Its figures (run top-eco-2) are:
+
+================================================  ==============================
+Item                                              Built
+================================================  ==============================
+partition outline                                 122.04 x 172.26 um
+quarter width, two partitions and a channel       259.2 um, so W = 518.4 um,
+                                                  with a 10.152 um channel
+quarter height, one partition and the spine       196.56 um, so H = 393.12 um
+bounding box, W x H                               203,793 um2 (goal at most
+                                                  204,000 um2)
+top area, three quarters of W x H                 152,845 um2
+spine                                             y = 176.31 to 196.56 um
+partition origins                                 ``u_engine0`` (2.160, 197.640),
+                                                  ``u_engine1`` (134.352, 197.640),
+                                                  ``u_engine2`` (261.360, 2.970),
+                                                  ``u_engine3`` (393.552, 2.970)
+================================================  ==============================
 
 The 20 um strip north of ``u_engine0`` and ``u_engine1`` is left to top
 routing and the power grid. The hub quarter is sized by the notch rather

@@ -12,6 +12,19 @@ rxe_engine,setup_slack_ns,0.103259
 rxe_engine,synth_cells,34177
 rxe_engine,timed_endpoints,24628
 rxe_engine,wire_length_um,224817
+rxe_engine_eco,bench_cycles,1808
+rxe_engine_eco,cell_area_um2,5114.08
+rxe_engine_eco,core_area_um2,20391.6
+rxe_engine_eco,die_area_um2,21022.6
+rxe_engine_eco,excepted_endpoints,0
+rxe_engine_eco,exceptions,2
+rxe_engine_eco,hold_slack_ns,0.00855
+rxe_engine_eco,period_ns,1.111
+rxe_engine_eco,power_mw,40.4756
+rxe_engine_eco,setup_slack_ns,0.089695
+rxe_engine_eco,synth_cells,34177
+rxe_engine_eco,timed_endpoints,24628
+rxe_engine_eco,wire_length_um,224804
 rxe_top,bench_cycles,25390
 rxe_top,bench_random_order_mbytes_per_s,3053
 rxe_top,bench_scan_mbytes_per_s,3600
