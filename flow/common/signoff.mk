@@ -11,12 +11,16 @@ include flow/common/flat.mk
 
 .PHONY: signoff signoff-engine signoff-top
 
-# The partition first, since the top is judged with its views. Every
-# step runs, and the target fails if any level or project check fails.
+# The partition first, since the top is judged with its views, and the
+# kit update ECO of both levels in the same order after the frozen build.
+# Every step runs, and the target fails if any level or project check
+# fails.
 signoff:
 	status=0; \
 	$(MAKE) signoff-engine || status=1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-engine-eco || status=1; \
+	$(MAKE) signoff-top-eco || status=1; \
 	exit $$status
 
 signoff-engine: final-engine engine-views

@@ -1,16 +1,20 @@
 # ---------------------------------------------------------------
-# eco.mk  Late kit update and the engine ECO
+# eco.mk  Late kit update and the ECO of both levels
 # ---------------------------------------------------------------
 
 KIT_ECO     := build/kit_eco
 ECO_ENGINE  := build/eco/rxe_engine
+ECO_TOP     := build/eco/rxe_top
 ECO_THREADS ?= 3
 
-.PHONY: kit-eco eco-engine eco-engine-views signoff-engine-eco check-banned-engine-eco
+.PHONY: kit-eco eco-engine eco-engine-views signoff-engine-eco check-banned-engine-eco \
+        eco-kit-top signoff-top-eco check-banned-top-eco
 
+# eco-top is the frozen top's own timing ECO, hence the longer name.
 kit-eco:          $(KIT_ECO)/kit_update.rpt
 eco-engine:       $(ECO_ENGINE)/final.gds
 eco-engine-views: $(ECO_ENGINE)/views/rxe_engine.lef $(foreach corner,SS TT FF,$(ECO_ENGINE)/views/rxe_engine_$(corner).lib)
+eco-kit-top:      $(ECO_TOP)/final.gds
 
 # ===============================================================
 # Kit copies
@@ -56,19 +60,21 @@ $(ECO_ENGINE)/eco.hash: $(ECO_ENGINE)/before.spef FORCE
 $(ECO_ENGINE)/final.odb: $(ECO_ENGINE)/eco.hash
 	$(ECO_RUN) flow/eco/engine_eco.tcl 2>&1 | tee $(ECO_ENGINE)/logs/eco.log
 
-# Same stream as the frozen engine's GDS, with the technology file's LEF
-# paths counted from the ECO's folder
+# Same stream as the frozen engine's GDS: the technology file's LEF paths
+# count from the ECO's folder, and the DEF goes through a copy with the
+# short wire ends apart.
 $(ECO_ENGINE)/final.gds: $(ECO_ENGINE)/final.odb
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
-	    --output $(ECO_ENGINE)/klayout.lyt --reference-dir $(ECO_ENGINE) \
-	    --lef-files $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	                $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+	    --output $(ECO_ENGINE)/klayout.lyt --reference-dir $(ECO_ENGINE) --lef-files $(ENGINE_GDS_LEFS)
+	$(PYTHON) flow/common/split_wire_ends.py $(ECO_ENGINE)/final.def $(ECO_ENGINE)/final_stream.def $(ENGINE_GDS_LEFS) \
+	    2>&1 | tee $(ECO_ENGINE)/logs/gds.log
 	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=rxe_engine \
-	    -rd in_def=$(ECO_ENGINE)/final.def \
+	    -rd in_def=$(ECO_ENGINE)/final_stream.def \
 	    -rd in_files="$(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	    -rd seal_file= -rd layer_map= \
 	    -rd tech_file=$(ECO_ENGINE)/klayout.lyt -rd out_file=$@ \
-	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_ENGINE)/logs/gds.log
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee -a $(ECO_ENGINE)/logs/gds.log
+	awk '/Joining path/ { joined = 1; print } END { exit joined }' $(ECO_ENGINE)/logs/gds.log
 
 # ===============================================================
 # Views for the top
@@ -86,6 +92,61 @@ $(ECO_ENGINE)/views/rxe_engine_%.lib: $(ECO_ENGINE)/views.hash
 	VIEW=$* $(ECO_RUN) flow/eco/engine_views.tcl 2>&1 | tee $(ECO_ENGINE)/logs/views_$*.log
 
 # ===============================================================
+# Top ECO
+# ===============================================================
+# The frozen top is read as a plain input, and the engine ECO's views
+# and GDS are hashed but are not prerequisites, so that no rule here
+# starts the frozen top flow or the engine ECO.
+ECO_TOP_VIEWS  := $(ECO_ENGINE)/views/rxe_engine.lef $(foreach corner,SS TT FF,$(ECO_ENGINE)/views/rxe_engine_$(corner).lib)
+ECO_TOP_COMMON := flow/eco/eco.tcl flow/eco/eco_top.tcl flow/rxe_engine/engine.tcl $(TOP_SDC) $(TOP_COMMON) \
+                  $(KIT_ECO_FILES) $(ECO_TOP_VIEWS)
+ECO_TOP_RUN    := FLOW_HOME=$(FLOW_HOME) KIT_DONT_USE='$(KIT_DONT_USE)' ENGINE_BUILD=$(ENGINE) \
+                  TOP_BUILD=$(TOP) ENGINE_VIEWS=$(ECO_ENGINE)/views KIT_ECO=$(KIT_ECO) ECO_BUILD=$(ECO_TOP) \
+                  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS)
+
+$(ECO_TOP)/logs:
+	mkdir -p $@
+
+$(ECO_TOP)/before.hash: $(KIT_ECO)/kit_update.rpt FORCE | $(ECO_TOP)/logs
+	@flow/common/input_hash.sh $@ $(TOP)/final.odb $(TOP)/final.spef flow/eco/top_before.tcl $(ECO_TOP_COMMON)
+
+$(ECO_TOP)/before.spef: $(ECO_TOP)/before.hash
+	$(ECO_TOP_RUN) flow/eco/top_before.tcl 2>&1 | tee $(ECO_TOP)/logs/before.log
+
+# The stage takes its procs from the engine ECO's script.
+$(ECO_TOP)/eco.hash: $(ECO_TOP)/before.spef FORCE
+	@flow/common/input_hash.sh $@ $< $(TOP)/final.odb flow/eco/top_eco.tcl flow/eco/engine_eco.tcl $(ECO_TOP_COMMON)
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/eco.hash
+	$(ECO_TOP_RUN) flow/eco/top_eco.tcl 2>&1 | tee $(ECO_TOP)/logs/eco.log
+
+# top_eco.tcl writes these after the database
+$(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef: $(ECO_TOP)/final.odb ;
+
+# The frozen top's stream, with the engine ECO's abstract and GDS: the
+# DEF goes through a copy with the short wire ends apart, the engine is
+# streamed as an empty cell and its GDS is merged afterwards.
+ECO_TOP_GDS_LEFS := $(subst $(ENGINE)/views/,$(ECO_ENGINE)/views/,$(TOP_GDS_LEFS))
+
+$(ECO_TOP)/gds.hash: $(ECO_TOP)/final.def FORCE
+	@flow/common/input_hash.sh $@ $< $(ECO_TOP_GDS_LEFS) $(TOP_GDS_IN) $(ECO_ENGINE)/final.gds \
+	    flow/common/split_wire_ends.py flow/rxe_top/merge_gds.py '=$(TOOL_VERSIONS)'
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/gds.hash
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	    --output $(ECO_TOP)/klayout.lyt --reference-dir $(ECO_TOP) --lef-files $(ECO_TOP_GDS_LEFS)
+	$(PYTHON) flow/common/split_wire_ends.py $(ECO_TOP)/final.def $(ECO_TOP)/final_stream.def $(ECO_TOP_GDS_LEFS) \
+	    2>&1 | tee $(ECO_TOP)/logs/gds.log
+	GDS_ALLOW_EMPTY='fakeram.*|rxe_engine' klayout -zz -rd design_name=rxe_top \
+	    -rd in_def=$(ECO_TOP)/final_stream.def -rd in_files="$(TOP_GDS_IN)" \
+	    -rd seal_file= -rd layer_map= \
+	    -rd tech_file=$(ECO_TOP)/klayout.lyt -rd out_file=$(ECO_TOP)/final_shell.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee -a $(ECO_TOP)/logs/gds.log
+	awk '/Joining path/ { joined = 1; print } END { exit joined }' $(ECO_TOP)/logs/gds.log
+	klayout -zz -rd top_gds=$(ECO_TOP)/final_shell.gds -rd engine_gds=$(ECO_ENGINE)/final.gds \
+	    -rd out_gds=$@ -r flow/rxe_top/merge_gds.py 2>&1 | tee -a $(ECO_TOP)/logs/gds.log
+
+# ===============================================================
 # Sign-off
 # ===============================================================
 CHECK_ENGINE_ECO ?= $(ECO_ENGINE)
@@ -101,4 +162,22 @@ signoff-engine-eco: eco-engine eco-engine-views
 	status=0; \
 	signoff run signoff/rxe_engine_eco.toml -j $(ECO_THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxe_engine_eco || status=1; \
 	$(MAKE) check-banned-engine-eco || status=1; \
+	exit $$status
+
+CHECK_TOP_ECO ?= $(ECO_TOP)
+
+check-banned-top-eco:
+	@mkdir -p $(CHECK_BUILD)
+	$(call check_logged,$(CHECK_BUILD)/banned_top_eco_netlist.log, \
+	    $(CHECK_RUN) checks/banned_cells.py $(CHECK_TOP_ECO)/final.v)
+	$(call check_logged,$(CHECK_BUILD)/banned_top_eco_final.log, \
+	    $(CHECK_RUN) checks/banned_cells.py $(CHECK_TOP_ECO)/final.odb)
+
+# Flat timing reads both levels' ECO sign-off outputs, so it runs last.
+signoff-top-eco: eco-kit-top
+	status=0; \
+	signoff run signoff/rxe_top_eco.toml -j $(ECO_THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxe_top_eco || status=1; \
+	$(MAKE) check-banned-top-eco || status=1; \
+	$(MAKE) flat-timing FLAT_TOP_OUT=build/signoff/rxe_top_eco FLAT_ENGINE_OUT=build/signoff/rxe_engine_eco \
+	    FLAT_BUILD=build/flat_eco || status=1; \
 	exit $$status
