@@ -5,17 +5,17 @@
 source [file join [file dirname [info script]] top.tcl]
 
 set ::clock_tree_built 1
-open_top 5_3_eco.odb {SS FF}
+open_top 5_3_hold.odb {SS FF}
 
 set block   [ord::get_db_block]
 set reports $top_build/reports
 file mkdir $reports
 
-# The ECO's extraction is read back, since a new one would drop the
+# The hold stage's extraction is read back, since a new one would drop the
 # router's patch shapes from the database that this stage writes. The
 # swap changes no wire, so it stays valid.
-read_spef -corner SS $top_build/5_3_eco.spef
-read_spef -corner FF $top_build/5_3_eco.spef
+read_spef -corner SS $top_build/5_3_hold.spef
+read_spef -corner FF $top_build/5_3_hold.spef
 
 # After swapMaster back and forth, sta::worst_slack can keep a stale figure
 # (-1,603 ps where a fresh session reads +18.9), so the figures come from a
@@ -97,7 +97,68 @@ for {set round 0} {$round < 40 && [path_slack max] < 3} {incr round} {
 }
 
 puts $summary [slack_line "after the swap (ps)"]
+
+# ===============================================================
+# Slew
+# ===============================================================
+# After the full reroute, 11 pins on long spine and feed nets exceeded the
+# 320 ps slew limit by up to 63 ps (run top-eco-5), beyond the repair's
+# margin against the estimate. Their drivers go to SLVT, which drives
+# harder with the same layout, under the same hold guard. scan_mode is
+# freed for the search, since sign-off times its net in the shift mode.
+proc slew_drivers {reports} {
+    set file $reports/5_4_slew.rpt
+    report_check_types -max_slew -violators > $file
+    set drivers {}
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+        if {![string match *VIOLATED* $line]} continue
+        regexp {^\s*(\S+)} $line -> name
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            error "slew report names a pin that is not found: $name"
+        }
+        if {[get_property $pin direction] ne "output"} {
+            set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        }
+        set inst [get_cells -of_objects $pin]
+        dict set drivers [get_full_name $inst] $inst
+    }
+    close $stream
+    return $drivers
+}
+
+unset_case_analysis [get_ports scan_mode]
+set slew_before [sta::max_slew_violation_count]
+set slew_swapped 0
+for {set round 0} {$round < 3} {incr round} {
+    set count 0
+    dict for {name inst} [slew_drivers $reports] {
+        set dbinst [sta::sta_to_db_inst $inst]
+        set master [$dbinst getMaster]
+        if {[$master isSequential] || [string match *_ASAP7_75t_SL [$master getName]]} continue
+        regsub {_ASAP7_75t_[RL]$} [$master getName] {_ASAP7_75t_SL} faster_name
+        set faster [$db findMaster $faster_name]
+        if {$faster eq "NULL"} continue
+        $dbinst swapMaster $faster
+        if {[hold_through $inst] < $hold_guard} {
+            $dbinst swapMaster $master
+            continue
+        }
+        dict set swapped $name [list [$master getName] [$faster getName]]
+        incr count
+        incr slew_swapped
+    }
+    if {!$count} break
+}
+set slew_after [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports scan_mode]
+
+puts $summary [slack_line "after the slew swap (ps)"]
 puts $summary ""
+puts $summary [format "%-28s %10d" "slew violations, before" $slew_before]
+puts $summary [format "%-28s %10d" "slew violations, after" $slew_after]
+puts $summary [format "%-28s %10d" "drivers swapped for slew" $slew_swapped]
 puts $summary [format "%-28s %10d" "cells swapped to SLVT" [dict size $swapped]]
 close $summary
 

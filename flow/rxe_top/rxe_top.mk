@@ -22,9 +22,11 @@ help-top:
 	@echo "cts-top           clock trees, SRAM clock buffers, setup and hold repair"
 	@echo "groute-top        global route with setup and hold repair"
 	@echo "route-top         antenna repair and detailed route"
-	@echo "eco-top           extraction, setup and hold repair and reroute, then the threshold swap"
+	@echo "eco-top           extraction, repairs and reroute, hold repair on the extraction, threshold swap"
 	@echo "final-top         fill, final database, netlist, parasitics, GDS and picture"
-	@echo "handoff           GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "handoff           hand-off sets of the frozen and the ECO databases of both levels"
+	@echo "handoff-frozen    GDS, netlist, SPEF, SDC, pin order and limits from the frozen databases"
+	@echo "handoff-eco       the same of the late kit update ECO databases"
 
 synth-top:     $(TOP)/synth.v
 floorplan-top: $(TOP)/2_3_pdn.odb
@@ -161,8 +163,16 @@ $(TOP)/eco.hash: $(TOP)/5_2_route.odb FORCE
 $(TOP)/5_3_eco.odb: $(TOP)/eco.hash
 	$(TOP_RUN) flow/rxe_top/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
 
+# Hold is repaired again on the ECO's extraction, with only the changed
+# nets routed again.
+$(TOP)/hold.hash: $(TOP)/5_3_eco.odb FORCE
+	@flow/common/input_hash.sh $@ $< $(TOP)/5_3_eco.spef flow/rxe_top/eco_hold.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
+
+$(TOP)/5_3_hold.odb: $(TOP)/hold.hash
+	$(TOP_RUN) flow/rxe_top/eco_hold.tcl 2>&1 | tee $(TOP)/logs/5_3_hold.log
+
 # The threshold swap keeps every cell's layout, so it needs no new route.
-$(TOP)/vt.hash: $(TOP)/5_3_eco.odb FORCE
+$(TOP)/vt.hash: $(TOP)/5_3_hold.odb FORCE
 	@flow/common/input_hash.sh $@ $< flow/rxe_top/eco_vt.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
 
 $(TOP)/5_4_vt.odb: $(TOP)/vt.hash

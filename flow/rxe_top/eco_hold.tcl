@@ -1,0 +1,219 @@
+# ---------------------------------------------------------------
+# eco_hold.tcl  Hold repair on the extracted top after the ECO
+# ---------------------------------------------------------------
+
+source [file join [file dirname [info script]] top.tcl]
+
+# The ECO's own hold repair times the new clock branch from pi models,
+# which OpenSTA keeps for the first corner only. At FF the branch was then
+# timed as bare pins, and hold into the output stage read +10.0 ps in the
+# session and -74.3 ps once extracted (run top-eco-5). This stage repairs
+# hold again on the ECO's extraction at both corners and routes only the
+# nets that it changes.
+set ::clock_tree_built 1
+read_top_libs {SS FF}
+read_db $top_build/5_3_eco.odb
+set_kit_parasitics
+set_grid_resistance
+set_kit_dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block   [ord::get_db_block]
+set reports $top_build/reports
+file mkdir $reports
+
+define_process_corner -ext_model_index 0 X
+
+proc slack_line {label} {
+    format "%-28s %10.1f %10.1f %10.1f %10.1f" $label \
+        [sta::worst_slack -max] [sta::total_negative_slack -max] \
+        [sta::worst_slack -min] [sta::total_negative_slack -min]
+}
+
+set summary [open $reports/5_3_hold.rpt w]
+fconfigure $summary -buffering line
+puts $summary [format "%-28s %10s %10s %10s %10s" "" "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+
+# ===============================================================
+# Incremental global route
+# ===============================================================
+# Same adjustments as at global route, and the incremental route is
+# opened before any change, so that untouched nets keep their guides.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M6 0.25
+set_global_routing_layer_adjustment M7 0.25
+global_route -start_incremental
+
+# ===============================================================
+# Extracted timing
+# ===============================================================
+read_spef -corner SS $top_build/5_3_eco.spef
+read_spef -corner FF $top_build/5_3_eco.spef
+read_sdc constraints/rxe_top_flow.sdc
+puts $summary [slack_line "after the ECO (ps)"]
+
+report_checks -path_delay min -scenes FF -group_path_count 10 \
+    -fields {slew capacitance fanout input_pin} > $reports/5_3_hold_FF_pre_hold.rpt
+
+# ===============================================================
+# Hold repair
+# ===============================================================
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+hold_input_stems 1
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+hold_input_stems 0
+set_kit_dont_use
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+if {[llength [$block getInsts]] < [dict size $before]} {
+    error "the hold repair removed cells, whose nets this stage cannot find again"
+}
+puts $summary [slack_line "after hold repair (ps)"]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# ===============================================================
+# Legalization
+# ===============================================================
+# Only the new buffers move, so every other route stays valid.
+set changed_names {}
+foreach inst $changed {
+    dict set changed_names [$inst getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ===============================================================
+# Reroute
+# ===============================================================
+proc signal_nets {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    return [dict values $nets]
+}
+
+proc destroy_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+set rerouted [signal_nets $changed]
+destroy_wires $rerouted
+global_route -end_incremental -congestion_report_file $reports/5_3_hold_congestion.rpt
+
+# The router can stop with DRT-1231 on a pin of an untouched net whose
+# only access point a new buffer now covers. Those nets lose their wires
+# as well and the route is run again.
+proc access_failures {block log} {
+    set nets {}
+    set file [open $log]
+    foreach line [split [read $file] \n] {
+        if {![string match *DRT-1231* $line]} continue
+        foreach token [regexp -all -inline {[^\s()',]+/[^\s()',]+} $line] {
+            set slash [string last / $token]
+            set inst  [$block findInst [string range $token 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} continue
+            set pin [$inst findITerm [string range $token [expr {$slash + 1}] end]]
+            if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+                dict set nets [[$pin getNet] getName] [$pin getNet]
+            }
+        }
+    }
+    close $file
+    return [dict values $nets]
+}
+
+set attempts 0
+while 1 {
+    incr attempts
+    set log $reports/5_3_hold_route_$attempts.log
+    set route [list detailed_route -output_drc $reports/5_3_hold_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+    if {![catch {tee -file $log $route} message]} {
+        break
+    }
+    if {$attempts == 3 || ![string match *DRT-1231* $message]} {
+        error $message
+    }
+    set failures [access_failures $block $log]
+    if {![llength $failures]} {
+        error "DRT-1231 names no pin that can be found in the database"
+    }
+    puts "DRT-1231 on [llength $failures] nets, whose wires are destroyed before attempt [expr {$attempts + 1}]"
+    destroy_wires $failures
+    lappend rerouted {*}$failures
+}
+
+if {[check_antennas -report_file $reports/5_3_hold_antennas.rpt]} {
+    error "antenna violations after the hold reroute"
+}
+if {![design_is_routed]} {
+    error "the top has unrouted nets after the hold reroute"
+}
+
+# Written before extraction, which drops the router's patch shapes
+write_db $top_build/5_3_hold_routed.odb
+
+# ===============================================================
+# Reports
+# ===============================================================
+if {[catch {
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $top_build/5_3_hold.spef
+    read_spef -corner SS $top_build/5_3_hold.spef
+    read_spef -corner FF $top_build/5_3_hold.spef
+
+    report_checks -path_delay max -scenes SS -group_path_count 10 \
+        -fields {slew capacitance fanout input_pin} > $reports/5_3_hold_setup_SS.rpt
+    report_checks -path_delay min -scenes FF -group_path_count 10 \
+        -fields {slew capacitance fanout input_pin} > $reports/5_3_hold_hold_FF.rpt
+    report_checks -path_delay min -scenes SS -group_path_count 10 \
+        -fields {slew capacitance fanout input_pin} > $reports/5_3_hold_hold_SS.rpt
+
+    puts $summary [slack_line "extracted (ps)"]
+    puts $summary [format "%-28s %10d" "slew violations" [sta::max_slew_violation_count]]
+    puts $summary ""
+    puts $summary [format "%-28s %10d" "cells added or resized" [llength $changed]]
+    puts $summary [format "%-28s %10d" "nets routed again" [llength $rerouted]]
+    puts $summary [format "%-28s %10d" "detailed route runs" $attempts]
+    close $summary
+} message]} {
+    puts $::errorInfo
+    error $message
+}
+
+file rename -force $top_build/5_3_hold_routed.odb $top_build/5_3_hold.odb
