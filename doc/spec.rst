@@ -455,6 +455,8 @@ load word and address          pclk to clk    held while its request is pending
 counter snapshots              clk to pclk    static between a ``SNAPSHOT`` and
                                               the next, read directly by APB
 ``STATUS`` bits                clk to pclk    two-stage ``rxe_sync``
+scan chain tails               pclk to        no data in the functional mode;
+                               ``scan_out``   read only in shift mode
 =============================  =============  =====================================
 
 The held buses are not cut. They get a datapath-only maximum delay of

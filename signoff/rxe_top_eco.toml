@@ -132,6 +132,13 @@ from   = ["u_apb_regs.ctrl_pause", "u_table_load.acknowledge_q", "u_table_load.i
 reason = "pause, the request and acknowledge toggles and the STATUS bits, each through a two-stage rxe_sync"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_apb_regs.apb_prdata", "u_apb_regs.ready_q", "u_apb_regs.load_data"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "five scan chains end on these pclk flops, whose output reaches scan_out directly; scan_out carries no data in the functional mode, where it is bounded at 4.5 ns from pclk like an APB output, and is read only in the shift mode"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.load_kind", "u_apb_regs.load_addr", "u_apb_regs.load_data", "u_table_load.request_kind_q"]
 reason = "held by the APB side while its request toggle is pending, and taken by the core only when the synchronized toggle differs from the acknowledge"
