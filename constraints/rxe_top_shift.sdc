@@ -56,7 +56,7 @@ set core_in [get_ports {in_tdata[*] in_tkeep[*] in_tlast in_tuser[*] in_tvalid r
 set_input_delay  {*}$core -max 4000 $core_in
 set_input_delay  {*}$core -min 0    $core_in
 
-set core_out [get_ports {in_tready res_data[*] res_last res_valid scan_out[*]}]
+set core_out [get_ports {in_tready res_data[*] res_last res_valid scan_out[0] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core -max 4000 $core_out
 set_output_delay {*}$core -min 0    $core_out
 
@@ -72,6 +72,14 @@ set_input_delay  {*}$apb -min 0    $apb_in
 set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb -max 4000 $apb_out
 set_output_delay {*}$apb -min 0    $apb_out
+
+# Chains 1 to 5 end on pclk flops behind their lockup latches, so their
+# scan outputs are launched by pclk and counted from its tree. Against the
+# clk tree, which arrives about 0.4 ns later at SS, their hold read -0.20 ns
+# (run top-eco-5).
+set apb_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay {*}$apb -max 4000 $apb_scan_out
+set_output_delay {*}$apb -min 0    $apb_scan_out
 
 # ===============================================================
 # Crossings from pclk to clk
