@@ -585,30 +585,35 @@ partition ECO                   run to the routed database by ``make eco-engine`
                                 8,829 nets, with no routing or antenna violation.
 partition ECO timing            at the new capacitance, setup +38.6 ps at SS, hold +26.7 ps at
                                 SS and +8.6 ps at FF, with the flow's extraction
-partition GDS, views, sign-off  not run
-top ECO                         not written and not run. The database of top-eco-2 holds 3,765
-                                ``FILLERxp5``.
+partition GDS, views, sign-off  built; sign-off gives SIGNOFF PASS with no banned instance, setup
+                                +89.7 ps at SS and hold +8.55 ps at FF (recorded as
+                                ``rxe_engine_eco``)
+top ECO                         written (``make eco-kit-top``, ``signoff/rxe_top_eco.toml``) and
+                                not built. Its first run, on the database of top-eco-5, was killed
+                                by the kernel's out-of-memory killer in detailed route. That
+                                database holds 3,803 ``FILLERxp5``.
 ==============================  ===================================================================
 
 The frozen partition held no banned drive other than its fill (run
-engine-route-1), so the partition ECO resized no cell. Neither level is
+engine-route-1), so the partition ECO resized no cell. The top is not
 signed off after the kit update.
 
 11. Sign-off state
 ==================
 
-``rxe_engine`` gives SIGNOFF PASS on the database of run engine-route-1.
-``rxe_top`` gave SIGNOFF FAIL in run top-eco-2, so the block is not
-signed off. The open checks of that run are listed below.
+``rxe_engine`` gives SIGNOFF PASS on the database of run engine-route-1,
+and its ECO database gives SIGNOFF PASS as well. ``rxe_top`` gave
+SIGNOFF FAIL in its last whole run (top-eco-5, 27 checks passed), so the
+block is not signed off. The open checks of that run are listed below.
 
 ==============  ===============================================================
 Check           Open item
 ==============  ===============================================================
-slack           hold at FF -1.0 ps on 3 ``res_ready`` paths
-electrical      1.98 ns slew at SS on the ``scan_mode`` net
-clocks          port register skew 90.6 ps at SS against 55.5 ps
-routing         router patch shapes lost by the ECO stage
-drc, lvs        10 M2 wires missing from the GDS, V1 enclosure markers
-equiv           partition scan inputs rewired by the earlier stitching order
-rtl             339 registers differ from the RTL, cause not found
+slack           shift-mode hold -195.7 ps at SS on 3 ``scan_out`` ports of
+                chains that end on pclk flops, counted from the clk tree
+constrained     hold of ``scan_out[4]`` and ``scan_out[5]`` cut in shift mode
 ==============  ===============================================================
+
+The shift SDC now counts those scan outputs from the pclk tree, and a
+run of the timing checks alone passes ``slack``. The whole run has not
+been repeated.

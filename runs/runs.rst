@@ -34,6 +34,8 @@ top-route-1      rxe_top      routed         -5.4      -15.4        -9.9      0 
 top-eco-2        rxe_top      GDS            +21.1     0            -1.0 [4]  0         0 [5]  L, 152,900 um2
 top-eco-3        rxe_top      routed         -14.1     -57.6        -0.5      0         0      L, 152,900 um2
 top-eco-4        rxe_top      routed         +0.4      0            -84.4     0         0      L, 152,900 um2
+top-route-2      rxe_top      routed         -19.4     -144.5       -28.0     0         0      L, 152,900 um2
+top-eco-5        rxe_top      GDS            +6.8 [6]  0            +6.4 [6]  0         0      L, 152,900 um2
 ===============  ===========  =============  ========  ===========  ========  ========  =====  ==============
 
 [1] cell and macro area of the synthesized netlist at ``CONTEXTS`` 4.
@@ -41,6 +43,7 @@ top-eco-4        rxe_top      routed         +0.4      0            -84.4     0 
 [3] the flow's SDC with ``scan_en`` free, before hold repair.
 [4] sign-off figures, whole run; the flow's extraction gave +18.9 and +0.7 ps.
 [5] the router's count; sign-off finds the router's patches missing (record top-eco-2).
+[6] the flow's extraction after the hold stage and the SLVT swap; sign-off figures are in ``runs/signoff.csv``.
 
 2. Records
 ==========
@@ -73,6 +76,8 @@ top_eco_3         router patches kept and ``scan_mode`` repeaters; the
                   output stage's clock skew left a hold miss, so no GDS
 top_eco_4         a clock branch of its own for the output stage, tapped
                   100 ps late because its trial nets had no parasitics
+top_eco_5         the top rebuilt from synthesis with the new stitch, a
+                  hold stage on the ECO's extraction and the slew swap
 ================  ==========================================================
 
 The layout pictures are ``rxe_engine_placed.png`` (engine-place-2),
