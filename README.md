@@ -12,7 +12,7 @@ macros.
 
 ![rxe_top floorplan](runs/rxe_top_floorplan.png)
 
-*`rxe_top` from its final GDS (run top-eco-2), drawn by
+*`rxe_top` from its final GDS (run top-eco-5), drawn by
 `flow/common/floorplan_picture.py`: the L-shaped die with the
 neighbour's notch at the northeast, the four `rxe_engine` partitions
 with their bank and history SRAMs, the two staging SRAMs of the hub in
@@ -25,87 +25,77 @@ placed view in `runs/rxe_top_placed.png`, and the partition in
 
 Figures come from commit `6cbc164` for `rxe_engine` (run
 engine-route-1, sign-off recorded in `runs/signoff.csv`, repeated whole
-with SIGNOFF PASS and the same figures on the same database at commit
-`de05427`) and from commit `f70cac7` for `rxe_top` (run top-eco-2 of
-`runs/runs.rst`, its last whole sign-off run, recorded in
-`runs/signoff.csv`). Flat timing and the scan shift simulation of the
-top were run at commit `217b216` on the sign-off outputs of top-eco-2.
-The SRAM views are typical-only, so timing and power that pass through
-them are estimates.
+with SIGNOFF PASS and the same figures at commit `de05427`), from
+commit `142017c` for the partition's late kit update ECO (recorded as
+`rxe_engine_eco`), and from commit `23571d0` for `rxe_top` (run
+top-eco-5 of `runs/runs.rst`, whole sign-off run at that commit, SIGNOFF FAIL on two shift-mode items that a later SDC change closes, see Status). The SRAM views
+are typical-only, so timing and power that pass through them are
+estimates.
 
 | Target | Specification | rxe_engine | rxe_top |
 |---|---|---|---|
-| Setup at SS, 1,111 ps, 5% OCV | no violation | +103 ps, routed, sign-off | +21.1 ps routed, sign-off (top-eco-2) |
-| Hold at SS and FF | no violation | +22.0 ps SS, +5.3 ps FF | -1.0 ps FF, 3 `res_ready` paths, sign-off (top-eco-2) |
-| DFA loop, `rd_out` to `addr_in` | one cycle | +319 ps forward, +349 ps reverse | +319.5 ps in `u_engine3`, flat at SS with sign-off derates |
-| Ingress port budget | 445 ps each way | -- | in the SDC; the `sdc` check passes (top-eco-2) |
-| Results port budget | 555 ps each way | -- | in the SDC; the `sdc` check passes (top-eco-2) |
-| APB port budget | 4.5 ns each way | -- | in the SDC; the `sdc` check passes (top-eco-2) |
-| SLVT share | at most 25% | 0% | 0.1% (71 cells), block 0.04% |
-| Static IR drop | 3% per rail (1% + 2%) | 0.42% of 1% | 1.72% VDD, 1.88% VSS of 2% |
+| Setup at SS, 1,111 ps, 5% OCV | no violation | +103 ps, sign-off; ECO +89.7 ps | +8.9 ps, sign-off (top-eco-5) |
+| Hold at SS and FF | no violation | +22.0 ps SS, +5.3 ps FF; ECO +8.55 ps FF | func +25.9 ps SS, +6.4 ps FF; shift -195.7 ps on 3 `scan_out` ports in the whole run, passing after the shift SDC fix (timing checks alone, commit `7a9d702`) |
+| DFA loop, `rd_out` to `addr_in` | one cycle | +319 ps forward, +349 ps reverse | +319.5 ps in `u_engine3`, flat at SS with sign-off derates (top-eco-2) |
+| Port budgets (ingress 445 ps, results 555 ps, APB 4.5 ns, shift 40%) | in the SDC | in the SDC | in the SDC; the `sdc` check passes (top-eco-5) |
+| Port register clock arrival | within 55.5 ps of the mean | passes | `clocks` passes (top-eco-5); output stage +42 ps at SS in the flow |
+| SLVT share | at most 25% | 0% | 51 cells swapped (top-eco-5), well under 1% |
+| Static IR drop | 3% per rail (1% + 2%) | 0.42% of 1% | 1.88% of 2% (top-eco-5) |
 | Throughput, match-free | 3,600 MB/s | -- | 3,600 MB/s (bench workload) |
-| Banned cells after the ECO | none | synthesized 0; frozen database has 2,857 FILLERxp5 | synthesized 0; final database has 3,765 FILLERxp5 |
-| Cells | about 24,000 and 14,000 | 34,177 synthesized, 37,291 after the tree | 38,720 synthesized, 47,062 after the tree |
+| Banned cells after the ECO | none | ECO database: none (SIGNOFF PASS); frozen database has 2,857 FILLERxp5 | top ECO not built; frozen database has FILLERxp5 fill |
+| Cells | about 24,000 and 14,000 | 34,177 synthesized, 37,291 after the tree | 38,713 synthesized, 48,685 nets routed |
 | Coverage, lines and branches | 90% each | 100%, 99.0% | 99.2%, 98.3% |
-| Mutants caught | 85% and 70% | 90%, 90% | 86.7%, 90% |
-| Flat timing across the hierarchy | no violation | matches the engine's sign-off (engine alone) | setup, every partition crossing and SS hold pass; hold -1.0 ps at FF on the 3 `res_ready` paths that sign-off also finds |
-| Scan shift through every chain | every chain | 4 chains pass (final netlist) | 8 chains of 3,725 to 3,731 flops pass (top-eco-2 netlist) |
+| Mutants caught | 85% and 70% | 90%, 90% | passes (top-eco-5) |
+| Flat timing across the hierarchy | no violation | matches the engine's sign-off (engine alone) | fails: SS setup -73.8 ps on `scan_in[6]` into `u_engine3` in the functional mode; FF hold -3.6 ps inside `u_engine3` and -3.0 ps from `u_engine1`, 19 endpoints (top-eco-5) |
+| Scan shift through every chain | every chain | 4 chains pass (frozen and ECO netlists) | 8 chains of 3,725 to 3,731 flops pass (top-eco-2 netlist); on the top-eco-5 netlist the simulation had not finished when these figures were written |
 | Outline | 21,100 and 204,000 um2 | 21,022.6 um2 | 203,793 um2 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL, 7 checks passed, 8 open (top-eco-2) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, frozen and ECO | SIGNOFF FAIL, 27 passed, `slack` and `constrained` failed (top-eco-5); all 8 timing checks pass when run alone after the SDC fix |
 
 ## Status
 
 `rxe_engine` is signed off: the sign-off command gives SIGNOFF PASS on
 its routed database and GDS, with DRC, LVS, IR drop, power, every timing
-mode and corner, equivalence, crossings, coverage and mutants.
+mode and corner, equivalence, crossings, coverage and mutants. Its late
+kit update ECO (no sub-x1 drive, no FILLERxp5, wire capacitance raised)
+also gives SIGNOFF PASS with no banned instance.
 
-`rxe_top` has reached GDS from the committed scripts once (run
-top-eco-2), and its last whole sign-off run gave SIGNOFF FAIL with 8
-checks open. The block as a whole is **not signed off**, and every miss
-is listed in `signoff/pending`. Two ECO runs on the routed top followed
-(top-eco-3 and top-eco-4). Neither reached GDS, so no sign-off run of
-them exists, and the figures above stay those of top-eco-2.
+`rxe_top` was rebuilt from synthesis and taken to GDS from the committed
+scripts (runs top-route-2 and top-eco-5). Its whole sign-off run,
+recorded at commit `23571d0`, passed 27 checks, among them every check
+that the previous run (top-eco-2) had left open: `equiv`, `rtl`, `lvs`,
+`drc`, `routing`, `electrical` and `clocks` (port register skew 47.2 ps
+against 55.5 ps). It failed `slack` and `constrained` on five scan
+outputs in shift mode, whose chains end on pclk flops but were counted
+from the clk tree. The shift SDC now counts them from the pclk tree
+(commit `7a9d702`), and a run of the sign-off command's timing checks
+alone then passes all eight of them, `slack` (39 of 39 items) and
+`constrained` included. The whole run has not been repeated since, so
+the top is **not signed off**, and the `slack` row stays in
+`signoff/pending`.
 
 The RTL is frozen at commit `0c357c0` (design specification, section
 15). No design fault has been found since.
 
-What is closed since top-eco-2, in the scripts:
-
-- the ECO writes its routed database before the extraction that drops the
-  router's patch shapes;
-- the GDS of both levels is streamed from a DEF copy with short wire ends
-  apart, so KLayout no longer joins them and drops 10 M2 pieces; the top's
-  last GDS so streamed held every wire of its database;
-- `scan_mode` gets a repeater every 80 um, and the ECO's slew count with
-  it free fell to 2 (top-eco-3);
-- the flat timing check counts the port budgets from the top's own
-  registers, as sign-off does;
-- the synthesis of the top maps register arrays to flops before Yosys
-  reshapes them, and the top's flops follow the partition chains in each
-  scan chain, so that every partition scan input keeps its RTL driver;
-  on a placed trial database of these scripts, `equiv` and `rtl` proved
-  every register, macro input and output. These two changes need a full
-  run of the top, which has started from them in the build cache but
-  has not been routed.
-
 Open items, in `signoff/pending` and the run records:
 
-- top port register skew (90.6 ps against 55.5 ps, top-eco-2): the output
-  stage on the east edge is clocked 40 to 90 ps after the mean. A branch
-  of its own in the ECO (top-eco-4) came 106 ps late, because its trial
-  nets were timed without parasitics; the trials now model them, but the
-  model still reads about 50 ps early against the routed branch;
-- top hold at FF: -1.0 ps on three `res_ready` paths (top-eco-2); the
-  swap's guard is now 5 ps, not yet through sign-off;
-- top `equiv` and `rtl`, `lvs`, `drc`, `routing`, `electrical`: fixed in
-  the scripts as listed above, not yet through sign-off;
-- the late kit update ECO: the partition's ECO database is built with no
-  FILLERxp5 (3,499 cells moved into one-site gaps, 63 hold buffers, 8,829
-  nets rerouted, setup +38.6 ps and hold +8.6 ps at the new capacitance in
-  the flow); its sign-off and the top's ECO are not done;
-- the hand-off views of the top (`make handoff`) were not rebuilt from
-  a signed-off database; the hand-off SDC files source the sign-off
-  command's port budget helper, which a receiving team does not have;
+- the top's whole sign-off run after the shift SDC fix (`slack`,
+  `constrained`);
+- flat timing of the top (top-eco-5): setup -73.8 ps at SS on
+  `scan_in[6]` into `u_engine3` in the functional mode, where the port
+  keeps 444 ps of its budget, and hold at FF -3.6 ps inside `u_engine3`
+  and -3.0 ps from `u_engine1` into the merge; the partition's own hold
+  margin at FF (5.3 ps) is below the 4 to 6 ps that flat timing takes
+  from it;
+- the output stage's clock branch arrives 42 ps after the register mean at
+  SS in the flow, within the skew limit but 17 ps later than its trials,
+  whose pi models reach the slow corner only; the ECO's hold is therefore
+  repaired again on the extraction by a stage of its own;
+- the late kit update ECO of the top: the stage and its sign-off
+  configuration are written, and its first run was killed by the kernel's
+  out-of-memory killer during detailed routing, so the top ECO, its
+  sign-off, the ECO hand-off set of the top and release 1.0 are not done;
+- the hand-off sets are built and read back for the partition only; the
+  top's sets wait for a signed-off database;
 - the engine is 55% above its planned cell count after its tree at
   `CONTEXTS` 4, the smallest accepted value, and the block is near
   196,000 instances against the 110,000 planned (design specification,
@@ -152,8 +142,9 @@ Other targets:
 | `make engine-views` | abstract LEF and Liberty per corner of the partition        |
 | `make place-top`    | top level through detailed placement (`build/rxe_top/`)     |
 | `make final-engine` | partition routed, filled and streamed to GDS                |
-| `make final-top`    | top routed, ECO, SLVT swap, filled and streamed to GDS      |
-| `make handoff`      | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels     |
+| `make final-top`    | top routed, ECO, hold stage, SLVT swap, filled and streamed to GDS |
+| `make handoff`      | hand-off sets (GDS, netlist, SPEF per corner, SDC per mode, pin order, limits; LEF and Liberty of the partition) of the frozen and ECO builds |
+| `make eco-engine`, `make eco-kit-top` | late kit update ECO of the partition and of the top |
 | `make flat-timing`  | flat timing of the block from both levels' sign-off outputs |
 | `make build/rxe_top/reports/floorplan.png` | floorplan picture of the top from its final GDS |
 | `make signoff`      | every level rebuilt and judged, with the project checks     |
