@@ -113,14 +113,35 @@ $(ECO_TOP)/before.hash: $(KIT_ECO)/kit_update.rpt FORCE | $(ECO_TOP)/logs
 $(ECO_TOP)/before.spef: $(ECO_TOP)/before.hash
 	$(ECO_TOP_RUN) flow/eco/top_before.tcl 2>&1 | tee $(ECO_TOP)/logs/before.log
 
-# The stage takes its procs from the engine ECO's script.
+# The stage takes its procs from the engine ECO's script. It writes
+# final.*, which take the ECO's name here, since two closing stages follow.
 $(ECO_TOP)/eco.hash: $(ECO_TOP)/before.spef FORCE
 	@flow/common/input_hash.sh $@ $< $(TOP)/final.odb flow/eco/top_eco.tcl flow/eco/engine_eco.tcl $(ECO_TOP_COMMON)
 
-$(ECO_TOP)/final.odb: $(ECO_TOP)/eco.hash
+$(ECO_TOP)/eco.odb: $(ECO_TOP)/eco.hash
 	$(ECO_TOP_RUN) flow/eco/top_eco.tcl 2>&1 | tee $(ECO_TOP)/logs/eco.log
+	for ext in def v spef odb; do mv $(ECO_TOP)/final.$$ext $(ECO_TOP)/eco.$$ext; done
 
-# top_eco.tcl writes these after the database
+$(ECO_TOP)/eco.def $(ECO_TOP)/eco.v $(ECO_TOP)/eco.spef: $(ECO_TOP)/eco.odb ;
+
+# Hold repaired again on the ECO's extraction, with only the changed nets
+# routed again
+$(ECO_TOP)/hold.hash: $(ECO_TOP)/eco.odb FORCE
+	@flow/common/input_hash.sh $@ $< $(ECO_TOP)/eco.spef flow/eco/top_eco_hold.tcl flow/eco/engine_eco.tcl $(ECO_TOP_COMMON)
+
+$(ECO_TOP)/hold.odb: $(ECO_TOP)/hold.hash
+	$(ECO_TOP_RUN) flow/eco/top_eco_hold.tcl 2>&1 | tee $(ECO_TOP)/logs/hold.log
+
+$(ECO_TOP)/hold.spef: $(ECO_TOP)/hold.odb ;
+
+# Threshold swap for the last setup and slew misses; it changes no wire
+# and writes the final files.
+$(ECO_TOP)/vt.hash: $(ECO_TOP)/hold.odb FORCE
+	@flow/common/input_hash.sh $@ $< $(ECO_TOP)/hold.spef flow/eco/top_eco_vt.tcl $(ECO_TOP_COMMON)
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/vt.hash
+	$(ECO_TOP_RUN) flow/eco/top_eco_vt.tcl 2>&1 | tee $(ECO_TOP)/logs/vt.log
+
 $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef: $(ECO_TOP)/final.odb ;
 
 # The frozen top's stream, with the engine ECO's abstract and GDS: the

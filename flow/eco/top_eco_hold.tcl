@@ -1,0 +1,259 @@
+# ---------------------------------------------------------------
+# top_eco_hold.tcl  Hold repair on the extracted top after the kit ECO
+# ---------------------------------------------------------------
+
+source [file join [file dirname [info script]] eco_top.tcl]
+source_procs [file join [file dirname [info script]] engine_eco.tcl]
+
+# The ECO's hold repair timed its new nets from estimates, which OpenSTA
+# keeps for the first corner only, and the 5,000 cells that the one-site
+# gaps moved were rerouted after it. The frozen top's own ECO read hold
+# 84 ps lower once extracted than in its session (run top-eco-5). This
+# stage repairs hold again on the ECO's extraction at both corners, with
+# RVT BUF cells, adds one repeater that flat timing asks for, and routes
+# only the nets that it changes.
+set ::clock_tree_built 1
+open_eco_top $eco_build/eco.odb {SS FF}
+foreach corner {SS FF} {
+    read_spef -corner $corner $eco_build/eco.spef
+}
+read_top_sdc
+
+set db      [ord::get_db]
+set block   [ord::get_db_block]
+set reports $eco_build/reports
+file mkdir $reports
+
+set summary [list [slack_header] [slack_lines "after the ECO, extracted" {SS FF}]]
+set counts  [dict create]
+
+report_checks -path_delay min -scenes FF -group_path_count 10 \
+    -fields {slew capacitance fanout input_pin} > $reports/hold_FF_before.rpt
+report_checks -path_delay min -scenes SS -group_path_count 10 \
+    -fields {slew capacitance fanout input_pin} > $reports/hold_SS_before.rpt
+
+proc write_hold_report {path} {
+    global summary counts
+    set file [open $path w]
+    puts $file "Timing at the new capacitance (ps)"
+    puts $file [join $summary \n]
+    puts $file ""
+    foreach key [lsort [dict keys $counts]] {
+        puts $file [format "%-48s %8d" $key [dict get $counts $key]]
+    }
+    close $file
+}
+
+proc one_site_gaps {block} {
+    llength [lsearch -all -exact -index 2 [row_gaps $block] 1]
+}
+
+# Same adjustments as the top's global route, and the incremental route
+# is opened before any change, so that untouched nets keep their guides.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M6 0.25
+set_global_routing_layer_adjustment M7 0.25
+global_route -start_incremental
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# ===============================================================
+# Repeater on the scan_in[6] wire
+# ===============================================================
+# Flat timing of the frozen build read -73.8 ps at SS in the functional
+# mode from scan_in[6] into u_engine3 (run top-eco-5), where the top and
+# its sign-off, reading the partition's timing view, had the path met.
+# The wire from the last repeater at the west hub to u_engine3's
+# scan_in[0] pin runs about 330 um, 175 um of it on M2 and M3, and its
+# slow edge at the pin costs the partition's first buffer more than the
+# view's fixed setup value allows for. One BUFx4 where the route turns
+# east, in the channel north of u_engine2, splits the wire in two halves.
+set engine_pin [[$block findInst u_engine3] findITerm {scan_in[0]}]
+set scan_wire  [$engine_pin getNet]
+if {[llength [$scan_wire getITerms]] != 2} {
+    error "the net to u_engine3/scan_in\[0\] has [llength [$scan_wire getITerms]] pins, not a driver and the pin"
+}
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$scan_wire getName]] \
+    -location {259.4 180.0} -buffer_name eco_scan_in6_repeater -net_name eco_scan_in6_wire
+dict set counts "repeaters added" 1
+
+# ===============================================================
+# Hold repair
+# ===============================================================
+# As in the ECO: RVT BUF cells, only where 40 ps of setup is left, and
+# the res_ready stem held as in the top flow.
+
+set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
+hold_input_stems 1
+repair_timing -hold -hold_margin 10 -setup_margin 40 -max_buffer_percent 5
+hold_input_stems 0
+unset_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
+set_kit_dont_use
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+        if {![string match BUF*_ASAP7_75t_R $master]} {
+            error "repair added $name as $master, which is not an RVT BUF cell"
+        }
+        dict incr counts "buffers added $master"
+        lappend changed $inst
+    } elseif {[dict get $before $name] ne $master} {
+        dict incr counts "cells resized"
+        lappend changed $inst
+    }
+}
+if {[llength [$block getInsts]] < [dict size $before]} {
+    error "the hold repair removed cells, whose nets this stage cannot find again"
+}
+lappend summary [slack_lines "after hold repair" {SS FF}]
+dict set counts "cells added or resized" [llength $changed]
+
+connect_supplies
+
+# ===============================================================
+# Legalization
+# ===============================================================
+# The fill goes, only the new and resized cells move, and the one-site
+# gaps that they leave are closed as in the ECO, by shifting the
+# abutting run with fewer clocked cells by a site.
+foreach inst [$block getInsts] {
+    if {[regexp {^FILLER_\d+$} [$inst getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
+
+set changed_names {}
+foreach inst $changed {
+    dict set changed_names [$inst getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+set clocked {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach pin [$net getITerms] {
+        dict set clocked [[$pin getInst] getName] 1
+    }
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+dict set counts "one-site gaps after legalization" [one_site_gaps $block]
+set shifted {}
+set cells [row_cells $block]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {![dict exists $cells [$box yMin]]} continue
+    set inside {}
+    foreach cell [dict get $cells [$box yMin]] {
+        if {[lindex $cell 0] >= [$box xMin] && [lindex $cell 1] <= [$box xMax]} {
+            lappend inside $cell
+        }
+    }
+    lappend shifted {*}[close_row_gaps $inside [$box xMin] [$box xMax] $site_width]
+}
+set shifted [lsort -unique $shifted]
+dict set counts "cells shifted into one-site gaps" [llength $shifted]
+check_placement -verbose
+set gaps [one_site_gaps $block]
+if {$gaps} {
+    error "legalization left $gaps one-site gaps"
+}
+
+# ===============================================================
+# Reroute
+# ===============================================================
+set rerouted [signal_nets [concat $changed $shifted]]
+destroy_wires $rerouted
+global_route -end_incremental -congestion_report_file $reports/hold_congestion.rpt
+
+# A trial outside make can stop here (ECO_LAST_STEP=global_route).
+if {[info exists ::env(ECO_LAST_STEP)] && $::env(ECO_LAST_STEP) eq "global_route"} {
+    write_hold_report $reports/hold_global_route.rpt
+    exit
+}
+
+route_until_clean $block $reports hold_route
+
+set rounds 0
+while {[check_antennas -report_file $reports/hold_antennas.rpt]} {
+    if {[incr rounds] > 3} {
+        error "antenna violations remain after three repair rounds"
+    }
+    repair_antennas -iterations 5 -ratio_margin 10
+    route_until_clean $block $reports hold_route_antenna_$rounds
+}
+dict set counts "antenna repair rounds" $rounds
+if {![design_is_routed]} {
+    error "the top has unrouted nets after the hold reroute"
+}
+dict set counts "nets rerouted" [llength [lsort -unique [lmap net $rerouted {$net getName}]]]
+
+# ===============================================================
+# Fill
+# ===============================================================
+# As in the ECO: even gaps take FILLER and odd ones one
+# TAPCELL_WITH_FILLER more.
+set filler  [$db findMaster FILLER_ASAP7_75t_R]
+set filler3 [$db findMaster TAPCELL_WITH_FILLER_ASAP7_75t_R]
+set index   0
+foreach gap [row_gaps $block] {
+    lassign $gap row x sites
+    if {$sites == 1} {
+        error "one-site gap left in row [$row getName] at x = $x"
+    }
+    set masters {}
+    if {$sites % 2} {
+        lappend masters $filler3
+        incr sites -3
+    }
+    lappend masters {*}[lrepeat [expr {$sites / 2}] $filler]
+    foreach master $masters {
+        set inst [odb::dbInst_create $block $master FILLER_[incr index]]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [[$row getBBox] yMin]
+        $inst setPlacementStatus PLACED
+        set x [expr {$x + [$master getWidth]}]
+    }
+}
+if {[llength [row_gaps $block]]} {
+    error "[llength [row_gaps $block]] row gaps left after fill"
+}
+connect_supplies
+check_placement -verbose
+
+# Written before extraction, which drops the router's patch shapes. The
+# database takes its name once the reports are written.
+write_db $eco_build/hold_routed.odb
+
+extract_eco $eco_build/hold.spef {SS FF}
+read_top_sdc
+lappend summary [slack_lines "extracted" {SS FF}]
+
+report_checks -path_delay max -scenes SS -group_path_count 10 \
+    -fields {slew capacitance fanout input_pin} > $reports/hold_setup_SS.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 \
+    -fields {slew capacitance fanout input_pin} > $reports/hold_hold_FF.rpt
+report_checks -path_delay min -scenes SS -group_path_count 10 \
+    -fields {slew capacitance fanout input_pin} > $reports/hold_hold_SS.rpt
+
+write_hold_report $reports/hold.rpt
+file rename -force $eco_build/hold_routed.odb $eco_build/hold.odb
