@@ -62,15 +62,13 @@ foreach inst [$block getInsts] {
 step_done "open and read the parasitics"
 
 # Same adjustments as the top's global route, so that the new guides
-# follow its plan. Every later edit is tracked from here.
+# follow its plan.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.25
 set_global_routing_layer_adjustment M7 0.25
-global_route -start_incremental
-step_done "incremental global route start"
 
 # ===============================================================
 # Fill
@@ -249,15 +247,26 @@ step_done "legalization"
 # ===============================================================
 # Reroute
 # ===============================================================
-# Untouched nets keep their wires and their guides, as a net-by-net
-# comparison showed on the database of run top-eco-2. The router is
-# still expected to work through every region of the top, as in the
-# engine ECO.
+# The first run of this stage on the database of top-eco-5 destroyed the
+# wires of the 12,049 touched nets only and kept the rest with their
+# guides. Its detailed route began with 18,465 violations after the
+# first pass and stopped with DRT-1231 in the third pass of two attempts
+# in a row, each time on the scan input of a flop that no edit had moved,
+# whose net the router had ripped up with its neighbours. As in the frozen
+# top's ECO (run top-eco-5, 59 minutes, no violation after the sixth
+# pass), every signal wire is destroyed and the whole top is routed
+# again from a new global route.
 set rerouted [signal_nets $touched]
-destroy_wires $rerouted
-dict set counts "nets with wires destroyed" [llength $rerouted]
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-step_done "incremental global route end"
+set signal {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        lappend signal $net
+    }
+}
+destroy_wires $signal
+dict set counts "nets with wires destroyed" [llength $signal]
+global_route -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt
+step_done "global route"
 
 if {$last_step eq "global_route"} {
     write_db $eco_build/eco_global_route.odb
@@ -282,7 +291,8 @@ dict set counts "antenna repair rounds" $rounds
 if {![design_is_routed]} {
     error "the top has unrouted nets after the ECO"
 }
-dict set counts "nets rerouted" [llength [lsort -unique [lmap net $rerouted {$net getName}]]]
+dict set counts "nets rerouted" [llength $signal]
+dict set counts "nets touched by the edits" [llength [lsort -unique [lmap net $rerouted {$net getName}]]]
 step_done "antennas"
 
 # ===============================================================
