@@ -62,13 +62,17 @@ foreach inst [$block getInsts] {
 step_done "open and read the parasitics"
 
 # Same adjustments as the top's global route, so that the new guides
-# follow its plan.
+# follow its plan. The incremental route is opened before the edits, as
+# the repair needs it: without it, repair_timing -setup stopped with a
+# segmentation fault in RepairSetup::repairEndpoint (top-kit-eco-3).
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.25
 set_global_routing_layer_adjustment M7 0.25
+global_route -start_incremental
+step_done "incremental global route start"
 
 # ===============================================================
 # Fill
@@ -247,7 +251,7 @@ step_done "legalization"
 # ===============================================================
 # Reroute
 # ===============================================================
-# The first run of this stage on the database of top-eco-5 destroyed the
+# Run top-kit-eco-2, on the database of top-eco-5, destroyed the
 # wires of the 12,049 touched nets only and kept the rest with their
 # guides. Its detailed route began with 18,465 violations after the
 # first pass and stopped with DRT-1231 in the third pass of two attempts
@@ -257,6 +261,8 @@ step_done "legalization"
 # pass), every signal wire is destroyed and the whole top is routed
 # again from a new global route.
 set rerouted [signal_nets $touched]
+destroy_wires $rerouted
+global_route -end_incremental
 set signal {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
