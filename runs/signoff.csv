@@ -33,9 +33,9 @@ rxe_top,bench_unbalanced_mbytes_per_s,1315
 rxe_top,cell_area_um2,6233.29
 rxe_top,core_area_um2,201829
 rxe_top,die_area_um2,203793
-rxe_top,excepted_endpoints,557
+rxe_top,excepted_endpoints,555
 rxe_top,exceptions,15
-rxe_top,hold_slack_ns,-0.195702
+rxe_top,hold_slack_ns,0.00643
 rxe_top,max_delays_ns,5.611
 rxe_top,period_ns,1.111
 rxe_top,power_mw,197.793

@@ -252,8 +252,7 @@ step_done "legalization"
 # Reroute
 # ===============================================================
 # Run top-kit-eco-2, on the database of top-eco-5, destroyed the
-# wires of the 12,049 touched nets only and kept the rest with their
-# guides. Its detailed route began with 18,465 violations after the
+# wires of the touched nets only and kept the rest with their guides. Its detailed route began with 18,465 violations after the
 # first pass and stopped with DRT-1231 in the third pass of two attempts
 # in a row, each time on the scan input of a flop that no edit had moved,
 # whose net the router had ripped up with its neighbours. As in the frozen
