@@ -528,13 +528,14 @@ Part                   State
 =====================  ================================================================
 frozen ``rxe_engine``  built from the database of run engine-route-1, with both SDC
                        files read back
-frozen ``rxe_top``     not built, because the top databases are being rebuilt. The SDC
-                       and pin order scripts were run on an earlier final top database
-                       (``build/rxe_top_eco4_old``) with the flow's SPEF, and both SDC
-                       files read back.
+frozen ``rxe_top``     built from the database of run top-eco-5 (``make handoff-frozen``,
+                       parasitics from a sign-off run of its own that passed), with both
+                       SDC files read back in sta on the delivered netlist (1,007 func
+                       and 1,137 shift constraints as on the database)
 eco ``rxe_engine``     built from the partition ECO database (section 10), with both
                        SDC files read back
-eco ``rxe_top``        not built. No top ECO database exists, and the rules stop on it.
+eco ``rxe_top``        not built. No run of the top ECO has finished (section 10), and
+                       the rules stop on the missing database.
 =====================  ================================================================
 
 9. Typical-only SRAM views
@@ -552,9 +553,9 @@ Figure                                        Value                       Run
 ============================================  ==========================  ==========================
 DFA loop slack at SS, forward and reverse     +319.5 ps, +348.7 ps        engine-route-1
 partition worst setup at SS and hold at FF    +103 ps, +5.3 ps            sign-off on engine-route-1
-top worst setup at SS                         +21.1 ps                    top-eco-2
+top worst setup at SS                         +8.9 ps                     sign-off on top-eco-5
 partition power at TT                         40.41 mW                    sign-off on engine-route-1
-block power at TT, each engine at 40.41 mW    197.8 mW                    top-eco-2
+block power at TT, each engine at 40.41 mW    197.8 mW                    sign-off on top-eco-5
 static IR drop                                section 4.3                 section 4.3
 ============================================  ==========================  ==========================
 
@@ -588,9 +589,13 @@ partition ECO timing            at the new capacitance, setup +38.6 ps at SS, ho
 partition GDS, views, sign-off  built; sign-off gives SIGNOFF PASS with no banned instance, setup
                                 +89.7 ps at SS and hold +8.55 ps at FF (recorded as
                                 ``rxe_engine_eco``)
-top ECO                         written (``make eco-kit-top``, ``signoff/rxe_top_eco.toml``) and
-                                not built. Its first run, on the database of top-eco-5, was killed
-                                by the kernel's out-of-memory killer in detailed route. That
+top ECO                         written (``make eco-kit-top``, ``signoff/rxe_top_eco.toml``) with a
+                                hold stage and a threshold swap after it, and not finished. Its
+                                incremental reroute stopped twice with DRT-1231 on flops that no
+                                edit had moved, so the stage now routes every signal wire again,
+                                as the frozen top's ECO does. The hold stage adds a repeater on
+                                the ``scan_in[6]`` wire into ``u_engine3``. The runs are in the
+                                run record of the top's kit ECO (top-kit-eco-1 to 4). The frozen
                                 database holds 3,803 ``FILLERxp5``.
 ==============================  ===================================================================
 

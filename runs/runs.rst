@@ -36,6 +36,10 @@ top-eco-3        rxe_top      routed         -14.1     -57.6        -0.5      0 
 top-eco-4        rxe_top      routed         +0.4      0            -84.4     0         0      L, 152,900 um2
 top-route-2      rxe_top      routed         -19.4     -144.5       -28.0     0         0      L, 152,900 um2
 top-eco-5        rxe_top      GDS            +6.8 [6]  0            +6.4 [6]  0         0      L, 152,900 um2
+top-kit-eco-1    rxe_top      stopped [7]    --        --           --        --        --     L, 152,900 um2
+top-kit-eco-2    rxe_top      stopped [8]    -1.1 [9]  -1.1 [9]     +10 [9]   --        --     L, 152,900 um2
+top-kit-eco-3    rxe_top      stopped [10]   --        --           --        --        --     L, 152,900 um2
+top-kit-eco-4    rxe_top      stopped [11]   --        --           --        --        --     L, 152,900 um2
 ===============  ===========  =============  ========  ===========  ========  ========  =====  ==============
 
 [1] cell and macro area of the synthesized netlist at ``CONTEXTS`` 4.
@@ -44,6 +48,11 @@ top-eco-5        rxe_top      GDS            +6.8 [6]  0            +6.4 [6]  0 
 [4] sign-off figures, whole run; the flow's extraction gave +18.9 and +0.7 ps.
 [5] the router's count; sign-off finds the router's patches missing (record top-eco-2).
 [6] the flow's extraction after the hold stage and the SLVT swap; sign-off figures are in ``runs/signoff.csv``.
+[7] the late kit update ECO; the kernel's out-of-memory killer stopped it in the first detailed pass.
+[8] detailed route stopped twice with DRT-1231 in its third pass, then by hand.
+[9] in the ECO's session after its repair, at the new capacitance, before the reroute.
+[10] segmentation fault in setup repair with no incremental route open.
+[11] stopped by hand at 50% of the first detailed pass (5,044 violations) to free the machine for sign-off.
 
 2. Records
 ==========
@@ -78,6 +87,8 @@ top_eco_4         a clock branch of its own for the output stage, tapped
                   100 ps late because its trial nets had no parasitics
 top_eco_5         the top rebuilt from synthesis with the new stitch, a
                   hold stage on the ECO's extraction and the slew swap
+top_kit_eco       the top's kit update ECO routes every signal wire
+                  again; hold and threshold-swap stages follow it
 ================  ==========================================================
 
 The layout pictures are ``rxe_engine_placed.png`` (engine-place-2),

@@ -25,77 +25,73 @@ placed view in `runs/rxe_top_placed.png`, and the partition in
 
 Figures come from commit `6cbc164` for `rxe_engine` (run
 engine-route-1, sign-off recorded in `runs/signoff.csv`, repeated whole
-with SIGNOFF PASS and the same figures at commit `de05427`), from
-commit `142017c` for the partition's late kit update ECO (recorded as
-`rxe_engine_eco`), and from commit `23571d0` for `rxe_top` (run
-top-eco-5 of `runs/runs.rst`, whole sign-off run at that commit, SIGNOFF FAIL on two shift-mode items that a later SDC change closes, see Status). The SRAM views
-are typical-only, so timing and power that pass through them are
-estimates.
+with SIGNOFF PASS and the same figures at commit `de05427`, and again
+with `--release` at commit `087e619`), from commit `142017c` for the
+partition's late kit update ECO (recorded as `rxe_engine_eco`), and from
+commit `@TOPCOMMIT@` for `rxe_top` (run top-eco-5 of `runs/runs.rst`,
+whole sign-off run recorded at that commit). The SRAM views are
+typical-only, so timing and power that pass through them are estimates.
+The top's late kit update ECO has not reached sign-off, so this table is
+that of the frozen build.
 
 | Target | Specification | rxe_engine | rxe_top |
 |---|---|---|---|
 | Setup at SS, 1,111 ps, 5% OCV | no violation | +103 ps, sign-off; ECO +89.7 ps | +8.9 ps, sign-off (top-eco-5) |
-| Hold at SS and FF | no violation | +22.0 ps SS, +5.3 ps FF; ECO +8.55 ps FF | func +25.9 ps SS, +6.4 ps FF; shift -195.7 ps on 3 `scan_out` ports in the whole run, passing after the shift SDC fix (timing checks alone, commit `7a9d702`) |
-| DFA loop, `rd_out` to `addr_in` | one cycle | +319 ps forward, +349 ps reverse | +319.5 ps in `u_engine3`, flat at SS with sign-off derates (top-eco-2) |
+| Hold at SS and FF | no violation | +22.0 ps SS, +5.3 ps FF; ECO +8.55 ps FF | +25.9 ps SS, +6.4 ps FF, both modes (top-eco-5) |
+| DFA loop, `rd_out` to `addr_in` | one cycle | +319 ps forward, +349 ps reverse | +319.5 ps in `u_engine3`, flat at SS with sign-off derates (top-eco-5) |
 | Port budgets (ingress 445 ps, results 555 ps, APB 4.5 ns, shift 40%) | in the SDC | in the SDC | in the SDC; the `sdc` check passes (top-eco-5) |
-| Port register clock arrival | within 55.5 ps of the mean | passes | `clocks` passes (top-eco-5); output stage +42 ps at SS in the flow |
+| Port register clock arrival | within 55.5 ps of the mean | passes | 47.2 ps at SS, `clocks` passes (top-eco-5) |
 | SLVT share | at most 25% | 0% | 51 cells swapped (top-eco-5), well under 1% |
 | Static IR drop | 3% per rail (1% + 2%) | 0.42% of 1% | 1.88% of 2% (top-eco-5) |
 | Throughput, match-free | 3,600 MB/s | -- | 3,600 MB/s (bench workload) |
-| Banned cells after the ECO | none | ECO database: none (SIGNOFF PASS); frozen database has 2,857 FILLERxp5 | top ECO not built; frozen database has FILLERxp5 fill |
-| Cells | about 24,000 and 14,000 | 34,177 synthesized, 37,291 after the tree | 38,713 synthesized, 48,685 nets routed |
+| Banned cells after the ECO | none | ECO database: none (SIGNOFF PASS); frozen database has 2,857 FILLERxp5 | top ECO not finished; frozen database has 3,803 FILLERxp5 |
+| Cells | about 24,000 and 14,000 | 34,177 synthesized, 37,291 after the tree | 38,421 synthesized, 48,685 nets routed |
 | Coverage, lines and branches | 90% each | 100%, 99.0% | 99.2%, 98.3% |
 | Mutants caught | 85% and 70% | 90%, 90% | passes (top-eco-5) |
 | Flat timing across the hierarchy | no violation | matches the engine's sign-off (engine alone) | fails: SS setup -73.8 ps on `scan_in[6]` into `u_engine3` in the functional mode; FF hold -3.6 ps inside `u_engine3` and -3.0 ps from `u_engine1`, 19 endpoints (top-eco-5) |
-| Scan shift through every chain | every chain | 4 chains pass (frozen and ECO netlists) | 8 chains of 3,725 to 3,731 flops pass (top-eco-2 netlist); on the top-eco-5 netlist the simulation had not finished when these figures were written |
+| Scan shift through every chain | every chain | 4 chains pass (frozen and ECO netlists) | 8 chains of 3,723 to 3,731 flops pass (top-eco-5 netlist) |
 | Outline | 21,100 and 204,000 um2 | 21,022.6 um2 | 203,793 um2 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, frozen and ECO | SIGNOFF FAIL, 27 passed, `slack` and `constrained` failed (top-eco-5); all 8 timing checks pass when run alone after the SDC fix |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, frozen (also with `--release`) and ECO | @TOPVERDICT@ |
 
 ## Status
 
 `rxe_engine` is signed off: the sign-off command gives SIGNOFF PASS on
 its routed database and GDS, with DRC, LVS, IR drop, power, every timing
-mode and corner, equivalence, crossings, coverage and mutants. Its late
-kit update ECO (no sub-x1 drive, no FILLERxp5, wire capacitance raised)
-also gives SIGNOFF PASS with no banned instance.
+mode and corner, equivalence, crossings, coverage and mutants, and again
+with the release bars (`--release`). Its late kit update ECO (no sub-x1
+drive, no FILLERxp5, wire capacitance raised) also gives SIGNOFF PASS
+with no banned instance.
 
-`rxe_top` was rebuilt from synthesis and taken to GDS from the committed
-scripts (runs top-route-2 and top-eco-5). Its whole sign-off run,
-recorded at commit `23571d0`, passed 27 checks, among them every check
-that the previous run (top-eco-2) had left open: `equiv`, `rtl`, `lvs`,
-`drc`, `routing`, `electrical` and `clocks` (port register skew 47.2 ps
-against 55.5 ps). It failed `slack` and `constrained` on five scan
-outputs in shift mode, whose chains end on pclk flops but were counted
-from the clk tree. The shift SDC now counts them from the pclk tree
-(commit `7a9d702`), and a run of the sign-off command's timing checks
-alone then passes all eight of them, `slack` (39 of 39 items) and
-`constrained` included. The whole run has not been repeated since, so
-the top is **not signed off**, and the `slack` row stays in
-`signoff/pending`.
+@TOPSTATUS@
 
 The RTL is frozen at commit `0c357c0` (design specification, section
 15). No design fault has been found since.
 
 Open items, in `signoff/pending` and the run records:
 
-- the top's whole sign-off run after the shift SDC fix (`slack`,
-  `constrained`);
-- flat timing of the top (top-eco-5): setup -73.8 ps at SS on
-  `scan_in[6]` into `u_engine3` in the functional mode, where the port
-  keeps 444 ps of its budget, and hold at FF -3.6 ps inside `u_engine3`
-  and -3.0 ps from `u_engine1` into the merge; the partition's own hold
-  margin at FF (5.3 ps) is below the 4 to 6 ps that flat timing takes
-  from it;
-- the output stage's clock branch arrives 42 ps after the register mean at
-  SS in the flow, within the skew limit but 17 ps later than its trials,
-  whose pi models reach the slow corner only; the ECO's hold is therefore
-  repaired again on the extraction by a stage of its own;
-- the late kit update ECO of the top: the stage and its sign-off
-  configuration are written, and its first run was killed by the kernel's
-  out-of-memory killer during detailed routing, so the top ECO, its
-  sign-off, the ECO hand-off set of the top and release 1.0 are not done;
-- the hand-off sets are built and read back for the partition only; the
-  top's sets wait for a signed-off database;
+- flat timing of the frozen top (top-eco-5): setup -73.8 ps at SS on
+  `scan_in[6]` into `u_engine3` in the functional mode, and hold at FF
+  -3.6 ps inside `u_engine3` and -3.0 ps from `u_engine1` into the merge.
+  The setup miss comes from a 330 um wire, 175 um of it on M2 and M3,
+  between the last repeater at the west hub and the partition's
+  `scan_in[0]` pin: its slow edge costs the partition's first buffer more
+  than the partition's timing view allows for, so the top's own timing
+  and its sign-off read the path as met. The hold misses come from the
+  partition's own hold margin at FF (5.3 ps), below the 4 to 6 ps that
+  flat timing takes from it. The top ECO adds a repeater on that wire;
+  the frozen top stays as signed off;
+- the late kit update ECO of the top (`runs/top_kit_eco.rst`): its
+  incremental reroute stopped twice on DRT-1231, and the stage now
+  routes every signal wire again, as the frozen top's ECO does. That
+  run, the hold and threshold-swap stages after it, its sign-off, flat
+  timing and scan shift on its netlist, the top's ECO hand-off set and
+  release 1.0 are not done;
+- the hand-off sets: the frozen set of both levels is built and read
+  back (`make handoff-frozen`), the ECO set of the partition too; the
+  top's ECO set waits for the top's ECO database;
+- one `make signoff` from a clean checkout with `build/` empty has not
+  been run: the full rebuild of both levels takes longer than a working
+  session, so each level was built and judged stage by stage;
 - the engine is 55% above its planned cell count after its tree at
   `CONTEXTS` 4, the smallest accepted value, and the block is near
   196,000 instances against the 110,000 planned (design specification,
