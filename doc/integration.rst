@@ -607,18 +607,11 @@ signed off after the kit update.
 ==================
 
 ``rxe_engine`` gives SIGNOFF PASS on the database of run engine-route-1,
-and its ECO database gives SIGNOFF PASS as well. ``rxe_top`` gave
-SIGNOFF FAIL in its last whole run (top-eco-5, 27 checks passed), so the
-block is not signed off. The open checks of that run are listed below.
-
-==============  ===============================================================
-Check           Open item
-==============  ===============================================================
-slack           shift-mode hold -195.7 ps at SS on 3 ``scan_out`` ports of
-                chains that end on pclk flops, counted from the clk tree
-constrained     hold of ``scan_out[4]`` and ``scan_out[5]`` cut in shift mode
-==============  ===============================================================
-
-The shift SDC now counts those scan outputs from the pclk tree, and a
-run of the timing checks alone passes ``slack``. The whole run has not
-been repeated.
+and again with the release bars (``--release``); its ECO database gives
+SIGNOFF PASS, with and without the release bars. ``rxe_top`` gives
+SIGNOFF PASS on the database of run top-eco-5 (whole run recorded at
+commit ``087e619``, 29 checks passed). The frozen build is therefore
+signed off by the sign-off command. It is not the release: the frozen
+top holds 3,803 ``FILLERxp5`` that the kit update bans, flat timing
+across the hierarchy fails on three paths (run record of top-eco-5,
+section Sign-off), and the top's ECO has not finished.

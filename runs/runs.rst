@@ -94,9 +94,16 @@ top_kit_eco       the top's kit update ECO routes every signal wire
 The layout pictures are ``rxe_engine_placed.png`` (engine-place-2),
 ``rxe_engine_final.png`` and ``rxe_engine_floorplan.png``
 (engine-route-1), ``rxe_top_placed.png`` (top-place-4), and
-``rxe_top_final.png`` and ``rxe_top_floorplan.png`` (top-eco-2).
+``rxe_top_final.png`` and ``rxe_top_floorplan.png`` (top-eco-5).
 
 The sign-off command was run whole on the partition again at commit
 ``de05427`` on the database of engine-route-1, with SIGNOFF PASS, and
 its recorded figures were unchanged, the outline goal of 21,100 um2
 included (21,022.6 um2).
+
+The top's whole sign-off run on the database of top-eco-5 was repeated
+after the shift SDC fix and gave SIGNOFF PASS at commit ``087e619``
+(record top_eco_5). The sign-off command was also run with the release
+bars (``--release``, folders of their own) on ``rxe_engine`` and
+``rxe_engine_eco``, at commits ``48418d7`` and ``087e619``, with SIGNOFF
+PASS on both.

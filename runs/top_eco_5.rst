@@ -135,4 +135,42 @@ database, which the kit update ECO is to remove.
 
 The scan shift simulation of the top on this netlist was started after
 sign-off, because the failing banned-cell check stopped ``make
-checks-top`` before it, and it had not finished when this record was written.
+checks-top`` before it, and it had not finished when this part of the
+record was written.
+
+Sign-off after the shift SDC fix
+================================
+
+The whole run was started three times more on the same database
+(``make signoff-top SIGNOFF_RECORD=--record``):
+
+- at commit ``06342eb``, 7 jobs, with the top's kit ECO routing beside
+  it: 28 checks passed, ``slack`` (39 of 39 items) and ``constrained``
+  (19 of 19) among them, with func setup +8.9 ps at SS and hold +6.4 ps
+  at FF in both modes. ``routing`` ended with an error, because the
+  kernel's out-of-memory killer stopped the OpenROAD of one routing tile
+  (12.7 GB). Run alone in a folder of its own (``--only routing``,
+  2 jobs), ``routing`` passed 6 of 6 items;
+- at commit ``c9b187d``, 3 jobs, again beside the kit ECO: the
+  out-of-memory killer stopped the sign-off command itself after
+  ``power``;
+- at commit ``087e619``, 11 jobs, alone but for the partition ECO's
+  release run and the top's hand-off extraction: **SIGNOFF PASS**, 29
+  checks passed in 90 minutes, recorded in ``runs/signoff.csv``:
+
+  .. code-block:: text
+
+     PASS  routing      6 of 6 items passed, 5367 s
+     PASS  slack        39 of 39 items passed, 3885 s
+     PASS  constrained  19 of 19 items passed, 4494 s
+     PASS  clocks       16 of 16 items passed, 4494 s
+     SIGNOFF PASS rxe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make signoff-top`` now runs every project check with ``make -k``, so
+that the expected banned-cell failure no longer stops the scan
+simulation. The scan shift simulation of this netlist (``make
+check-scan-top``, with the netlist now written without fill, tap and
+decap cells: 197,902 leaf instances in place of 2.9 million) passed all
+8 chains of 3,723 to 3,731 flops in 7,479 shift cycles. Its first start
+was stopped by the out-of-memory killer. The frozen hand-off set of the
+top was built from this database (``make handoff-frozen``).

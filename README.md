@@ -26,9 +26,9 @@ placed view in `runs/rxe_top_placed.png`, and the partition in
 Figures come from commit `6cbc164` for `rxe_engine` (run
 engine-route-1, sign-off recorded in `runs/signoff.csv`, repeated whole
 with SIGNOFF PASS and the same figures at commit `de05427`, and again
-with `--release` at commit `087e619`), from commit `142017c` for the
+with `--release` at commit `48418d7`), from commit `142017c` for the
 partition's late kit update ECO (recorded as `rxe_engine_eco`), and from
-commit `@TOPCOMMIT@` for `rxe_top` (run top-eco-5 of `runs/runs.rst`,
+commit `087e619` for `rxe_top` (run top-eco-5 of `runs/runs.rst`,
 whole sign-off run recorded at that commit). The SRAM views are
 typical-only, so timing and power that pass through them are estimates.
 The top's late kit update ECO has not reached sign-off, so this table is
@@ -51,7 +51,7 @@ that of the frozen build.
 | Flat timing across the hierarchy | no violation | matches the engine's sign-off (engine alone) | fails: SS setup -73.8 ps on `scan_in[6]` into `u_engine3` in the functional mode; FF hold -3.6 ps inside `u_engine3` and -3.0 ps from `u_engine1`, 19 endpoints (top-eco-5) |
 | Scan shift through every chain | every chain | 4 chains pass (frozen and ECO netlists) | 8 chains of 3,723 to 3,731 flops pass (top-eco-5 netlist) |
 | Outline | 21,100 and 204,000 um2 | 21,022.6 um2 | 203,793 um2 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, frozen (also with `--release`) and ECO | @TOPVERDICT@ |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, frozen and ECO, both also with `--release` | SIGNOFF PASS, 29 passed (top-eco-5, whole run at commit `087e619`) |
 
 ## Status
 
@@ -60,9 +60,22 @@ its routed database and GDS, with DRC, LVS, IR drop, power, every timing
 mode and corner, equivalence, crossings, coverage and mutants, and again
 with the release bars (`--release`). Its late kit update ECO (no sub-x1
 drive, no FILLERxp5, wire capacitance raised) also gives SIGNOFF PASS
-with no banned instance.
+with no banned instance, with and without the release bars.
 
-@TOPSTATUS@
+`rxe_top` is signed off on its frozen build: the whole sign-off run on
+the database of run top-eco-5, recorded at commit `087e619`, gives
+SIGNOFF PASS with 29 checks passed, among them `equiv`, `rtl`, `lvs`,
+`drc`, `routing`, `electrical`, `clocks` (port register skew 47.2 ps
+against 55.5 ps), `slack` (setup +8.9 ps at SS, hold +6.4 ps at FF in
+both modes) and `constrained`. The scan shift simulation passes all 8
+chains of its netlist, and the floorplan and scan structure checks
+pass. Two earlier starts of that run, with the top's kit ECO routing
+beside them, were stopped by the kernel's out-of-memory killer (record
+top-eco-5). The frozen database still holds 3,803 `FILLERxp5`, which the
+late kit update bans, and flat timing across the hierarchy fails (open
+items below), so the block is signed off by the sign-off command for the
+frozen kit but not after the kit update, and release 1.0 is not
+declared.
 
 The RTL is frozen at commit `0c357c0` (design specification, section
 15). No design fault has been found since.
@@ -127,8 +140,8 @@ top's synthesized netlist, runs the floorplan, scan and banned-cell
 checks, and shows each project check (flat timing too) failing on its
 bad input. After the vectors, four lanes run side by side (the top's
 function checks, the engine's function checks and self-tests, the
-engine flow, and the top's synthesis), which took 11 minutes on a clean
-clone. It ends with a line `N passed, N failed`.
+engine flow, and the top's synthesis), which took 13 minutes on a clean
+clone at commit `d33df44`, beside a sign-off run. It ends with a line `N passed, N failed`.
 
 Other targets:
 
