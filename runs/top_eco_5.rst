@@ -173,4 +173,7 @@ check-scan-top``, with the netlist now written without fill, tap and
 decap cells: 197,902 leaf instances in place of 2.9 million) passed all
 8 chains of 3,723 to 3,731 flops in 7,479 shift cycles. Its first start
 was stopped by the out-of-memory killer. The frozen hand-off set of the
-top was built from this database (``make handoff-frozen``).
+top was built from this database (``make handoff-frozen``). Flat timing
+on the outputs of the passing run (``make flat-timing``) gave the same
+12 failing items as above, with the DFA loop of ``u_engine3`` at +319.5
+ps.
