@@ -5,7 +5,9 @@
 KIT_ECO     := build/kit_eco
 ECO_ENGINE  := build/eco/rxe_engine
 ECO_TOP     := build/eco/rxe_top
-ECO_THREADS ?= 3
+# Thread counts as in the runs that made each level's ECO database
+ECO_THREADS     ?= 3
+ECO_TOP_THREADS ?= 8
 
 .PHONY: kit-eco eco-engine eco-engine-views signoff-engine-eco check-banned-engine-eco \
         eco-kit-top signoff-top-eco check-banned-top-eco
@@ -102,7 +104,7 @@ ECO_TOP_COMMON := flow/eco/eco.tcl flow/eco/eco_top.tcl flow/rxe_engine/engine.t
                   $(KIT_ECO_FILES) $(ECO_TOP_VIEWS)
 ECO_TOP_RUN    := FLOW_HOME=$(FLOW_HOME) KIT_DONT_USE='$(KIT_DONT_USE)' ENGINE_BUILD=$(ENGINE) \
                   TOP_BUILD=$(TOP) ENGINE_VIEWS=$(ECO_ENGINE)/views KIT_ECO=$(KIT_ECO) ECO_BUILD=$(ECO_TOP) \
-                  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS)
+                  $(OPENROAD) -exit -no_init -threads $(ECO_TOP_THREADS)
 
 $(ECO_TOP)/logs:
 	mkdir -p $@
@@ -181,7 +183,7 @@ check-banned-engine-eco:
 
 signoff-engine-eco: eco-engine eco-engine-views
 	status=0; \
-	signoff run signoff/rxe_engine_eco.toml -j $(ECO_THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxe_engine_eco || status=1; \
+	signoff run signoff/rxe_engine_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxe_engine_eco || status=1; \
 	$(MAKE) check-banned-engine-eco || status=1; \
 	exit $$status
 
@@ -197,7 +199,7 @@ check-banned-top-eco:
 # Flat timing reads both levels' ECO sign-off outputs, so it runs last.
 signoff-top-eco: eco-kit-top
 	status=0; \
-	signoff run signoff/rxe_top_eco.toml -j $(ECO_THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxe_top_eco || status=1; \
+	signoff run signoff/rxe_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxe_top_eco || status=1; \
 	$(MAKE) check-banned-top-eco || status=1; \
 	$(MAKE) flat-timing FLAT_TOP_OUT=build/signoff/rxe_top_eco FLAT_ENGINE_OUT=build/signoff/rxe_engine_eco \
 	    FLAT_BUILD=build/flat_eco || status=1; \

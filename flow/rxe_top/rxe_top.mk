@@ -3,14 +3,20 @@
 # ---------------------------------------------------------------
 
 TOP         := build/rxe_top
-TOP_THREADS ?= 4
+# Thread counts are pinned for each stage to those of the runs that made
+# the signed-off database, so that a rebuild repeats them exactly.
+TOP_THREADS       ?= 3
+TOP_ROUTE_THREADS ?= 8
+TOP_ECO_THREADS   ?= 10
+TOP_FINAL_THREADS ?= 12
 TOP_JSON    := designs/rxe_top.json
 TOP_FILES   := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON))
 TOP_SDC     := constraints/rxe_top_flow.sdc constraints/rxe_top_func.sdc
 TOP_VIEWS   := $(ENGINE)/views/rxe_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/views/rxe_engine_$(corner).lib)
 TOP_COMMON  := flow/common/kit.tcl flow/common/asap7.mk flow/rxe_top/top.tcl '=$(TOOL_VERSIONS)'
-TOP_RUN     := FLOW_HOME=$(FLOW_HOME) KIT_DONT_USE='$(KIT_DONT_USE)' TOP_BUILD=$(TOP) ENGINE_VIEWS=$(ENGINE)/views \
-               $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
+TOP_RUN_AT  := FLOW_HOME=$(FLOW_HOME) KIT_DONT_USE='$(KIT_DONT_USE)' TOP_BUILD=$(TOP) ENGINE_VIEWS=$(ENGINE)/views \
+               $(OPENROAD) -exit -no_init -threads
+TOP_RUN     := $(TOP_RUN_AT) $(TOP_THREADS)
 
 .PHONY: help-top synth-top floorplan-top place-top ir-sources-top check-ir-sources-top clean-top
 
@@ -155,13 +161,13 @@ $(TOP)/route.hash: $(TOP)/5_1_global_route.odb FORCE
 	@flow/common/input_hash.sh $@ $< flow/rxe_top/route.tcl $(TOP_VIEWS) $(TOP_COMMON)
 
 $(TOP)/5_2_route.odb: $(TOP)/route.hash
-	$(TOP_RUN) flow/rxe_top/route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log
+	$(TOP_RUN_AT) $(TOP_ROUTE_THREADS) flow/rxe_top/route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log
 
 $(TOP)/eco.hash: $(TOP)/5_2_route.odb FORCE
 	@flow/common/input_hash.sh $@ $< flow/rxe_top/eco.tcl flow/rxe_top/clock_branch.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.hash
-	$(TOP_RUN) flow/rxe_top/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
+	$(TOP_RUN_AT) $(TOP_ECO_THREADS) flow/rxe_top/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
 
 # Hold is repaired again on the ECO's extraction, with only the changed
 # nets routed again.
@@ -169,20 +175,20 @@ $(TOP)/hold.hash: $(TOP)/5_3_eco.odb FORCE
 	@flow/common/input_hash.sh $@ $< $(TOP)/5_3_eco.spef flow/rxe_top/eco_hold.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
 
 $(TOP)/5_3_hold.odb: $(TOP)/hold.hash
-	$(TOP_RUN) flow/rxe_top/eco_hold.tcl 2>&1 | tee $(TOP)/logs/5_3_hold.log
+	$(TOP_RUN_AT) $(TOP_ECO_THREADS) flow/rxe_top/eco_hold.tcl 2>&1 | tee $(TOP)/logs/5_3_hold.log
 
 # The threshold swap keeps every cell's layout, so it needs no new route.
 $(TOP)/vt.hash: $(TOP)/5_3_hold.odb FORCE
 	@flow/common/input_hash.sh $@ $< flow/rxe_top/eco_vt.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
 
 $(TOP)/5_4_vt.odb: $(TOP)/vt.hash
-	$(TOP_RUN) flow/rxe_top/eco_vt.tcl 2>&1 | tee $(TOP)/logs/5_4_vt.log
+	$(TOP_RUN_AT) $(TOP_ECO_THREADS) flow/rxe_top/eco_vt.tcl 2>&1 | tee $(TOP)/logs/5_4_vt.log
 
 $(TOP)/finish.hash: $(TOP)/5_4_vt.odb FORCE
 	@flow/common/input_hash.sh $@ $< flow/rxe_top/finish.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
 
 $(TOP)/final.odb: $(TOP)/finish.hash
-	$(TOP_RUN) flow/rxe_top/finish.tcl 2>&1 | tee $(TOP)/logs/6_final.log
+	$(TOP_RUN_AT) $(TOP_FINAL_THREADS) flow/rxe_top/finish.tcl 2>&1 | tee $(TOP)/logs/6_final.log
 
 # finish.tcl writes these after the database
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
