@@ -84,6 +84,76 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$scan_wire getName]
 dict set counts "repeaters added" 1
 
 # ===============================================================
+# Slew
+# ===============================================================
+# The threshold swap after this stage keeps each cell's layout, so a
+# driver that is SLVT already cannot help a pin over the 320 ps limit
+# there. In run top-kit-eco-5 one such pin was left: place10171/A at
+# 321.2 ps at SS, 176 um from its BUFx3 driver. Here, where cells can
+# still move and their nets are routed again, each buffer or inverter
+# that drives a pin over the limit takes the next drive of its own
+# family and threshold, ahead of the hold repair, which then sees the
+# faster edge.
+proc slew_violators {} {
+    global reports
+    set path $reports/hold_slew.rpt
+    report_check_types -max_slew -violators > $path
+    set stream [open $path]
+    set lines [split [read $stream] \n]
+    close $stream
+    set pins {}
+    foreach line $lines {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                error "slew report names a pin that is not found: $name"
+            }
+            lappend pins $pin
+        } elseif {[string match *VIOLATED* $line]} {
+            error "slew report line not read: $line"
+        }
+    }
+    return $pins
+}
+
+proc next_drive {master_name} {
+    global db
+    if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master_name -> family drive f vt]} {
+        return ""
+    }
+    set best ""
+    set best_drive 0
+    foreach lib [$db getLibs] {
+        foreach master [$lib getMasters] {
+            if {![regexp "^${family}x(\\d+)(f?)_ASAP7_75t_${vt}\$" [$master getName] -> other]} continue
+            if {$other <= $drive} continue
+            if {$best eq "" || $other < $best_drive} {
+                set best $master
+                set best_drive $other
+            }
+        }
+    }
+    return $best
+}
+
+set slew_before [llength [slew_violators]]
+set slew_sized {}
+foreach pin [slew_violators] {
+    if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[dict exists $slew_sized [$inst getName]]} continue
+    set bigger [next_drive [[$inst getMaster] getName]]
+    if {$bigger eq ""} continue
+    dict set slew_sized [$inst getName] [[$inst getMaster] getName]
+    $inst swapMaster $bigger
+}
+dict set counts "slew violations before sizing" $slew_before
+dict set counts "drivers sized up for slew" [dict size $slew_sized]
+dict set counts "slew violations after sizing" [llength [slew_violators]]
+
+# ===============================================================
 # Hold repair
 # ===============================================================
 # As in the ECO: RVT BUF cells, only where 40 ps of setup is left, and
