@@ -150,13 +150,117 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set slew_after [sta::max_slew_violation_count]
 set_case_analysis 0 [get_ports scan_mode]
-
 puts $summary [slack_line "after the slew swap (ps)"]
+
+# ===============================================================
+# Port register clock arrival
+# ===============================================================
+# Sign-off holds each register on a port path within 5% of the period
+# (55.5 ps) of the mean clock arrival of all registers, measured as the
+# sign-off helper that the SDC sources does (midway between early and
+# late). On top-kit-eco-6 it read 57.5 ps at SS and 56.5 ps at TT, the
+# output stage's slot registers late; this session's measure read the
+# same 57.5 ps there. The leaf clock buffers of every port register more
+# than 50 ps late at SS take SLVT, with the same layout, under the hold
+# guard on the registers that they clock, and the stage stops if one is
+# still more than 53 ps off. Tried on that run's database: 27 leaves,
+# 57.5 to 51.3 ps at SS and 56.5 to 52.2 ps at TT; the earliest port
+# register stays at -30 ps.
+if {[info commands ::clock_arrival::measure] eq ""} {
+    source /opt/signoff/sdc.tcl
+}
+set port_skew_bound 50.0
+set port_skew_stop  53.0
+
+proc port_registers {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[regexp {^(clk|pclk|scan_|rst_n|apb_presetn)} [get_full_name $port]]} continue
+        lappend inputs $port
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {[regexp {^scan_} [get_full_name $port]]} continue
+        lappend outputs $port
+    }
+    set registers {}
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+        dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    return $registers
+}
+
+# {register offset_ps} of each port register at the corner, earliest first
+proc port_offsets {registers corner} {
+    lassign [::clock_arrival::measure clk] name pins means
+    if {![dict exists $means $corner]} {
+        error "no mean clock arrival of clk at $corner"
+    }
+    set mean [dict get $means $corner]
+    set rows {}
+    dict for {pin corners} $pins {
+        set inst [get_full_name [get_cells -of_objects [sta::get_full_name $pin]]]
+        if {![dict exists $registers $inst]} continue
+        lappend rows [list $inst [expr {([dict get $corners $corner] - $mean) * 1e12}]]
+    }
+    if {![llength $rows]} {
+        error "no port register of clk found"
+    }
+    return [lsort -real -index 1 $rows]
+}
+
+set registers [port_registers]
+set offsets   [port_offsets $registers SS]
+set port_skew_before [lindex $offsets end 1]
+set leaves {}
+foreach row $offsets {
+    if {[lindex $row 1] <= $port_skew_bound} continue
+    set net    [get_nets -of_objects [get_pins [lindex $row 0]/CLK]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    dict set leaves [get_full_name [get_cells -of_objects $driver]] 1
+}
+set leaves_swapped 0
+foreach leaf [dict keys $leaves] {
+    set inst   [get_cells $leaf]
+    set dbinst [sta::sta_to_db_inst $inst]
+    set master [$dbinst getMaster]
+    if {![regsub {_ASAP7_75t_[RL]$} [$master getName] {_ASAP7_75t_SL} faster_name]} continue
+    set faster [$db findMaster $faster_name]
+    if {$faster eq "NULL"} continue
+    $dbinst swapMaster $faster
+    set worst_hold 1e9
+    foreach sink [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/Y]] -filter "direction == input"] {
+        set worst_hold [expr {min($worst_hold, [hold_through [get_cells -of_objects $sink]])}]
+    }
+    if {$worst_hold < $hold_guard} {
+        $dbinst swapMaster $master
+        continue
+    }
+    dict set swapped $leaf [list [$master getName] [$faster getName]]
+    incr leaves_swapped
+}
+set offsets [port_offsets $registers SS]
+set port_skew_after [lindex $offsets end 1]
+if {$port_skew_after > $port_skew_stop} {
+    error "port register [lindex $offsets end 0] is still [format %.1f $port_skew_after] ps after the mean clock arrival at SS"
+}
+if {[lindex $offsets 0 1] < -$port_skew_stop} {
+    error "port register [lindex $offsets 0 0] is [format %.1f [lindex $offsets 0 1]] ps before the mean clock arrival at SS"
+}
+
+puts $summary [slack_line "after the clock leaves (ps)"]
 puts $summary ""
 puts $summary [format "%-28s %10d" "slew violations, before" $slew_before]
 puts $summary [format "%-28s %10d" "slew violations, after" $slew_after]
 puts $summary [format "%-28s %10d" "drivers swapped for slew" $slew_swapped]
 puts $summary [format "%-28s %10d" "cells swapped to SLVT" [dict size $swapped]]
+puts $summary [format "%-28s %10d" "clock leaves to SLVT" $leaves_swapped]
+puts $summary [format "%-28s %10.1f" "port skew late, before (ps)" $port_skew_before]
+puts $summary [format "%-28s %10.1f" "port skew late, after (ps)" $port_skew_after]
+puts $summary [format "%-28s %10.1f" "port skew early (ps)" [lindex $offsets 0 1]]
 close $summary
 
 set list [open $reports/vt_cells.rpt w]
