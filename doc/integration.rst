@@ -534,8 +534,8 @@ frozen ``rxe_top``     built from the database of run top-eco-5 (``make handoff-
                        and 1,137 shift constraints as on the database)
 eco ``rxe_engine``     built from the partition ECO database (section 10), with both
                        SDC files read back
-eco ``rxe_top``        not built. No run of the top ECO has finished (section 10), and
-                       the rules stop on the missing database.
+eco ``rxe_top``        not built. The top ECO's database exists (run top-kit-eco-7,
+                       section 10) but has no passing sign-off run yet.
 =====================  ================================================================
 
 9. Typical-only SRAM views
@@ -573,30 +573,43 @@ are. The ECO rules keep the outlines, the partition pins and their
 order, the ports and the logic, so sections 1 to 3 stand. It changes the layouts,
 the netlists, the SPEF files and the partition timing views.
 
-The ECO build is in progress. Its parts stand as shown below.
+The ECO build's parts stand as shown below.
 
 ==============================  ===================================================================
 Part                            State
 ==============================  ===================================================================
 kit copies (``make kit-eco``)   built, with 486 banned cell entries taken out of the Liberty copies,
                                 and the capacitance raised in the extraction rules and RC settings
-partition ECO                   run to the routed database by ``make eco-engine``, which is not
-(``build/eco/rxe_engine``)      yet in the run table. It removed 2,857 ``FILLERxp5``, moved 3,499
-                                cells into one-site gaps, added 63 BUFx2 for hold and rerouted
-                                8,829 nets, with no routing or antenna violation.
+partition ECO                   ``make eco-engine``: removed 2,857 ``FILLERxp5``, moved 3,499 cells
+(``build/eco/rxe_engine``)      into one-site gaps, added 63 BUFx2 for hold and rerouted 8,829
+                                nets, with no routing or antenna violation
 partition ECO timing            at the new capacitance, setup +38.6 ps at SS, hold +26.7 ps at
                                 SS and +8.6 ps at FF, with the flow's extraction
 partition GDS, views, sign-off  built; sign-off gives SIGNOFF PASS with no banned instance, setup
                                 +89.7 ps at SS and hold +8.55 ps at FF (recorded as
                                 ``rxe_engine_eco``)
-top ECO                         written (``make eco-kit-top``, ``signoff/rxe_top_eco.toml``) with a
-                                hold stage and a threshold swap after it, and not finished. Its
-                                incremental reroute stopped twice with DRT-1231 on flops that no
-                                edit had moved, so the stage now routes every signal wire again,
-                                as the frozen top's ECO does. The hold stage adds a repeater on
-                                the ``scan_in[6]`` wire into ``u_engine3``. The runs are in the
-                                run record of the top's kit ECO (top-kit-eco-1 to 4). The frozen
-                                database holds 3,803 ``FILLERxp5``.
+top ECO (``make eco-kit-top``)  three stages on the frozen top of run top-eco-5 (run record of
+                                the top's kit ECO, top-kit-eco-5 to 7). The ECO stage removes
+                                the 3,803 ``FILLERxp5``, closes their gaps by shifting 5,457
+                                cells a site, adds 19 BUFx2 for hold and routes every signal wire
+                                again from a new global route. The hold stage sizes up 21
+                                drivers of slew misses, adds a BUFx4 repeater on the
+                                ``scan_in[6]`` wire into ``u_engine3`` and 71 BUFx2 for hold,
+                                and reroutes the 180 nets that it changes. The threshold stage
+                                moves 9 cells on setup paths and the 27 leaf clock buffers of
+                                the output stage's port registers to SLVT. No routing or antenna
+                                violation; no banned instance in the netlist or the database.
+top ECO timing                  the flow's extraction at the new capacitance: setup +3.3 ps at
+                                SS, hold +7.2 ps at FF (top-kit-eco-7)
+top ECO sign-off                top-kit-eco-6 (before the leaf clock swap): SIGNOFF FAIL, 29
+                                checks passed, ``clocks`` failed with the port registers 57.5 ps
+                                after the mean clock arrival at SS against 55.5 ps. The leaf
+                                swap of top-kit-eco-7 takes that to 51.3 ps in the flow; its
+                                sign-off run is in the run record.
+flat timing, scan shift         on the ECO outputs of top-kit-eco-6: setup passes, hold at FF
+                                fails by 2.5 ps inside ``u_engine3`` and 1.5 ps from
+                                ``u_engine1`` into the merge; the scan shift simulation passes
+                                all 8 chains of the ECO netlists
 ==============================  ===================================================================
 
 The frozen partition held no banned drive other than its fill (run
@@ -612,6 +625,7 @@ SIGNOFF PASS, with and without the release bars. ``rxe_top`` gives
 SIGNOFF PASS on the database of run top-eco-5 (whole run recorded at
 commit ``087e619``, 29 checks passed). The frozen build is therefore
 signed off by the sign-off command. It is not the release: the frozen
-top holds 3,803 ``FILLERxp5`` that the kit update bans, flat timing
-across the hierarchy fails on three paths (run record of top-eco-5,
-section Sign-off), and the top's ECO has not finished.
+top holds 3,803 ``FILLERxp5`` that the kit update bans, and flat timing
+across the hierarchy fails on both builds (run records of top-eco-5 and
+of the top's kit ECO). The top ECO's sign-off failed on port register
+clock arrival on top-kit-eco-6 (section 10).

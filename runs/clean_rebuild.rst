@@ -47,4 +47,28 @@ Top
 
 Started at commit ``474df9e`` in the same clone (only make's thread
 counts changed, which no stage hashes), with ``make groute-top``: the
-top's stages to global route, on three threads.
+top's stages to global route, on three threads, from 18:59 to 19:59.
+
+- Synthesis, floorplan, scan swap, power grid and placement give the
+  same design as the frozen build: the DEF written from each placed
+  database is identical.
+- The clock tree stage does not repeat exactly. Its database differs
+  from the frozen one only in the orientation of two clock delay
+  buffers (N against FN). A third run of the stage from the same placed
+  database, in a folder of its own, differed from both in the
+  orientation of four cells (one delay buffer, three hold buffers), and
+  in nothing else. The stage ends with ``detailed_placement`` and
+  ``optimize_mirroring``, and only orientations move, which points to the
+  mirroring step; the stage's script was not changed for it.
+- Global route repeats: run again on the clean clone's tree, in a folder
+  of its own, it gave the same DEF and log. From the other tree it
+  differs slightly from the frozen build: 535,540 um of wire against
+  535,483, 343 setup endpoints to repair against 349, and after repair
+  -32.8 ps setup and -18.4 ps hold against -32.6 and -20.9.
+
+So a rebuild of the top from a clean checkout gives a database close to
+the signed-off one but not the same, and has to be judged on its own.
+Its detailed route, ECO stages and sign-off were not run: a top detailed
+route needs about 25 GB and the sign-off runs of the kit ECO had the
+machine. The clean clone keeps its stages, and a later ``make signoff``
+in it resumes at the top's detailed route.

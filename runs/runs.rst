@@ -40,6 +40,11 @@ top-kit-eco-1    rxe_top      stopped [7]    --        --           --        --
 top-kit-eco-2    rxe_top      stopped [8]    -1.1 [9]  -1.1 [9]     +10 [9]   --        --     L, 152,900 um2
 top-kit-eco-3    rxe_top      stopped [10]   --        --           --        --        --     L, 152,900 um2
 top-kit-eco-4    rxe_top      stopped [11]   --        --           --        --        --     L, 152,900 um2
+top-kit-eco-5    rxe_top      GDS [12]       +3.3      0            +6.2      0         0      L, 152,900 um2
+top-kit-eco-6    rxe_top      GDS [16]       +3.3 [17] 0            +6.3 [17] 0         0      L, 152,900 um2
+top-kit-eco-7    rxe_top      GDS            +3.3 [13] 0            +7.2 [13] 0         0      L, 152,900 um2
+clean-engine     rxe_engine   GDS [14]       +50.5     0            +5.3      0         0      20,392 um2 [2]
+clean-top        rxe_top      global route   -32.8     -425         -18.4     0         --     L, 152,900 um2 [15]
 ===============  ===========  =============  ========  ===========  ========  ========  =====  ==============
 
 [1] cell and macro area of the synthesized netlist at ``CONTEXTS`` 4.
@@ -53,6 +58,12 @@ top-kit-eco-4    rxe_top      stopped [11]   --        --           --        --
 [9] in the ECO's session after its repair, at the new capacitance, before the reroute.
 [10] segmentation fault in setup repair with no incremental route open.
 [11] stopped by hand at 50% of the first detailed pass (5,044 violations) to free the machine for sign-off.
+[12] sign-off's electrical check alone read one pin over the slew limit (0.3212 ns), so no whole run; the hold stage was changed.
+[13] the flow's extraction after the hold stage and the SLVT swap.
+[14] rebuilt from a clean clone with ``build/`` empty: the same outputs as engine-route-1 (record clean_rebuild).
+[15] the same clean clone, stopped after global route; the frozen build read -32.6, -421 and -20.9 there (record clean_rebuild).
+[16] whole sign-off run: SIGNOFF FAIL on ``clocks`` alone (port register clock arrival 57.5 ps at SS against 55.5).
+[17] sign-off figures of that run.
 
 2. Records
 ==========
@@ -88,7 +99,11 @@ top_eco_4         a clock branch of its own for the output stage, tapped
 top_eco_5         the top rebuilt from synthesis with the new stitch, a
                   hold stage on the ECO's extraction and the slew swap
 top_kit_eco       the top's kit update ECO routes every signal wire
-                  again; hold and threshold-swap stages follow it
+                  again; hold and threshold-swap stages follow it, and
+                  the hold stage sizes up the drivers of slew misses
+clean_rebuild     a clean clone rebuilds the partition with the same
+                  outputs; the top's clock tree stage repeats all but
+                  a few cell orientations
 ================  ==========================================================
 
 The layout pictures are ``rxe_engine_placed.png`` (engine-place-2),

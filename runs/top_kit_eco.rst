@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------
 
 ===========================================================
-Run record: rxe_top late kit update ECO, top-kit-eco-1 to 4
+Run record: rxe_top late kit update ECO, top-kit-eco-1 to 7
 ===========================================================
 
 Start
@@ -81,12 +81,121 @@ and the drivers of pins over the slew limit to SLVT, under a 5 ps hold
 guard, and writes the final files. Tried: setup at SS from -1.1 to +3.1
 ps with 20 cells, and 12 slew pins to 0 with 12 more, hold +5.2 ps.
 
+top-kit-eco-5
+=============
+
+The three stages ran alone on 8 threads (``make eco-kit-top``, commit
+``10b6383``), from 17:31 to 19:40, with the partition's clean rebuild
+on the other cores.
+
+- ECO stage: the 3,803 ``FILLERxp5`` removed and their gaps closed by
+  shifting 5,457 cells a site (418 of them clocked), one cell resized
+  for setup, 19 BUFx2 for hold, then the wires of all 48,704 signal nets
+  destroyed and routed again. Global route took 292 s; detailed route
+  61 minutes (12,794, 1,760, 1,223, 15, 1, 1 and 0 violations, 26.0 GB
+  peak), with no antenna violation. Extracted at the new capacitance:
+  setup +3.4 ps at SS, hold -3.9 ps at FF on 78 endpoints.
+- Hold stage: the ``scan_in[6]`` repeater and 71 BUFx2 for hold, 138
+  nets routed again with no violation. Extracted: setup -2.8 ps at SS,
+  hold +7.3 ps at FF.
+- Threshold swap: 30 cells to SLVT (10 for setup, 20 drivers for slew):
+  setup +3.3 ps, hold +6.2 ps, and 21 slew violations down to 1.
+- GDS written.
+
+The one pin left over the slew limit was ``place10171/A``, 321.2 ps at
+SS, at the end of a 176 um wire from a BUFx3 that the swap had already
+made SLVT. The sign-off command's electrical check alone (``--only
+electrical``, folder of its own) read the same pin at 0.3212 ns against
+0.32 and failed, so the whole run was not started. The hold stage now
+gives each buffer or inverter that drives a pin over the limit the next
+drive of its family and threshold before its hold repair (commit
+``ca44cb4``); tried to global route on this run's ECO database, it sized
+21 drivers and left no slew violation, and hold at FF stayed at +10.0 ps
+after repair.
+
+top-kit-eco-6
+=============
+
+The hold stage again, from the ECO database of top-kit-eco-5, with the
+slew sizing (commit ``ca44cb4``), then the threshold swap and the GDS
+(20:04 to 21:02, 8 threads).
+
+- Hold stage: 21 drivers over the slew limit sized up a drive (21 slew
+  violations to 0), the ``scan_in[6]`` repeater (BUFx4) and 71 BUFx2 for
+  hold. Hold at FF went from -3.9 to +10.0 ps in the session. 93 cells
+  moved at most 2 um, with no one-site gap left, and 180 nets were routed
+  again in 41 minutes (577, 108, 97, 1, 1 and 0 violations, 29.2 GB
+  peak), with no antenna violation. Extracted: setup -2.4 ps at SS on 2
+  endpoints, hold +7.2 ps at FF.
+- Threshold swap: 9 cells to SLVT on the last setup paths, none needed
+  for slew. Setup +3.3 ps at SS, hold +6.1 ps at FF, no slew violation.
+- GDS written, with the partition ECO's GDS merged.
+
+Sign-off of top-kit-eco-6
+-------------------------
+
+The whole sign-off run (``make signoff-top-eco SIGNOFF_RECORD=--record
+SIGNOFF_THREADS=12``, commit ``ca44cb4``, 21:16 to 22:40) gave SIGNOFF
+FAIL with 29 checks passed and one failed, ``clocks``:
+
+- port register clock arrival of ``clk`` in the functional mode: 57.5 ps
+  after the mean at SS (25 of 426 port registers over) and 56.5 ps at TT
+  (17 over), against 55.5 ps (5% of the period); 54.3 ps at FF passes.
+  The late registers are the output stage's slot registers
+  (``u_result_merge/slot_*``) on three leaf clock buffers. On the frozen
+  top the same register read 47.1 ps; the reroute of the clock nets at
+  the raised capacitance moved it 18 ps later against 8 ps for the mean.
+- Passed, among the others: ``slack`` (setup +3.3 ps at SS; hold +26.0
+  ps at SS and +6.3 ps at FF in both modes), ``electrical`` (worst slew
+  0.316 ns at SS against 0.32), ``frozen`` (outline, pins, pin order,
+  ports and logic unchanged), ``routing``, ``drc``, ``lvs``, ``equiv``,
+  ``ir`` (1.89% against 2%), ``power`` (198.2 mW).
+- The project's banned-cell check passes on the ECO netlist and
+  database (no banned instance).
+
+The figures were written to ``runs/signoff.csv`` by that run (rows
+``rxe_top_eco``).
+
+Flat timing on the outputs of that run (``make flat-timing`` as
+``signoff-top-eco`` calls it, ECO sign-off outputs of both levels):
+
+- setup passes at SS in both modes. The ``scan_in[6]`` path into
+  ``u_engine3``, -73.8 ps on the frozen build, reads +27.8 ps with the
+  hold stage's repeater;
+- hold at FF fails on 19 endpoints, -21.2 ps in all: -2.5 ps inside
+  ``u_engine3`` (``u_class_map/map[251][1]`` to ``u_forward_pass/f3_end``
+  SI; the partition ECO's own sign-off read +8.55 ps at FF, and the same
+  path in ``u_engine0`` reads +0.6 ps flat), and -1.5 ps from
+  ``u_engine1``'s ``match_data[10]`` to ``u_result_merge``;
+- the DFA loop of ``u_engine3`` has +302.1 ps at SS.
+
+The scan shift simulation on the ECO netlists of both levels (``make
+check-scan-top`` with the ECO databases, 198,245 leaf instances) passes
+all 8 chains (3,723 to 3,731 flops, 7,479 shift cycles).
+
+top-kit-eco-7
+=============
+
+The threshold swap again, from the hold stage's database of
+top-kit-eco-6 (commit ``e5b76ba``, 22:44 to 23:01): the leaf clock
+buffers of the port registers more than 50 ps after the mean clock
+arrival at SS take SLVT, measured with the sign-off helper that the SDC
+sources, which read the same 57.5 ps as sign-off on that database.
+
+- 27 leaf clock buffers from LVT to SLVT, 9 cells as before for setup:
+  the latest port register from +57.5 to +51.3 ps at SS, the earliest at
+  -30.2 ps; setup +3.3 ps at SS, hold +7.2 ps at FF (the flow's
+  extraction), no slew violation.
+- GDS written.
+
+Its whole sign-off run was started at 22:53 (``make signoff-top-eco
+SIGNOFF_RECORD=--record SIGNOFF_THREADS=13``).
+
 State
 =====
 
-No run of the top ECO has finished. A top detailed route takes about 25
-GB, and the top's sign-off run about 10 GB for its own process and 13
-GB more for a routing tile, against 47 GB on this machine: the two do
-not fit side by side, and the frozen top's whole sign-off run was given
-the machine first. The ECO's figures, its sign-off, flat timing and scan
-shift on its netlist, and the top's ECO hand-off set are open.
+The top ECO's database is that of top-kit-eco-7, with no banned
+instance. Its sign-off run is in section top-kit-eco-7. Flat timing on
+the ECO outputs fails on hold at FF by 2.5 ps (section Sign-off of
+top-kit-eco-6). The top's ECO hand-off set and the release runs
+(``--release``) of ``rxe_top`` and ``rxe_top_eco`` were not run.

@@ -23,88 +23,110 @@ placed view in `runs/rxe_top_placed.png`, and the partition in
 
 ## Targets and measured results
 
+Two builds stand: the frozen build, on the kit as installed, and the
+late kit update ECO build (no sub-x1 drive, no `FILLERxp5`, wire
+capacitance raised by 10% on M1 to M3 and 6% on M4 to M7). The SRAM
+views are typical-only, so timing and power that pass through them are
+estimates.
+
+### Frozen build
+
 Figures come from commit `6cbc164` for `rxe_engine` (run
 engine-route-1, sign-off recorded in `runs/signoff.csv`, repeated whole
 with SIGNOFF PASS and the same figures at commit `de05427`, and again
-with `--release` at commit `48418d7`), from commit `142017c` for the
-partition's late kit update ECO (recorded as `rxe_engine_eco`), and from
-commit `087e619` for `rxe_top` (run top-eco-5 of `runs/runs.rst`,
-whole sign-off run recorded at that commit). The SRAM views are
-typical-only, so timing and power that pass through them are estimates.
-The top's late kit update ECO has not reached sign-off, so this table is
-that of the frozen build.
+with `--release` at commit `48418d7`) and from commit `087e619` for
+`rxe_top` (run top-eco-5 of `runs/runs.rst`, whole sign-off run recorded
+at that commit).
 
 | Target | Specification | rxe_engine | rxe_top |
 |---|---|---|---|
-| Setup at SS, 1,111 ps, 5% OCV | no violation | +103 ps, sign-off; ECO +89.7 ps | +8.9 ps, sign-off (top-eco-5) |
-| Hold at SS and FF | no violation | +22.0 ps SS, +5.3 ps FF; ECO +8.55 ps FF | +25.9 ps SS, +6.4 ps FF, both modes (top-eco-5) |
+| Setup at SS, 1,111 ps, 5% OCV | no violation | +103 ps, sign-off | +8.9 ps, sign-off (top-eco-5) |
+| Hold at SS and FF | no violation | +22.0 ps SS, +5.3 ps FF | +25.9 ps SS, +6.4 ps FF, both modes (top-eco-5) |
 | DFA loop, `rd_out` to `addr_in` | one cycle | +319 ps forward, +349 ps reverse | +319.5 ps in `u_engine3`, flat at SS with sign-off derates (top-eco-5) |
 | Port budgets (ingress 445 ps, results 555 ps, APB 4.5 ns, shift 40%) | in the SDC | in the SDC | in the SDC; the `sdc` check passes (top-eco-5) |
 | Port register clock arrival | within 55.5 ps of the mean | passes | 47.2 ps at SS, `clocks` passes (top-eco-5) |
 | SLVT share | at most 25% | 0% | 51 cells swapped (top-eco-5), well under 1% |
 | Static IR drop | 3% per rail (1% + 2%) | 0.42% of 1% | 1.88% of 2% (top-eco-5) |
 | Throughput, match-free | 3,600 MB/s | -- | 3,600 MB/s (bench workload) |
-| Banned cells after the ECO | none | ECO database: none (SIGNOFF PASS); frozen database has 2,857 FILLERxp5 | top ECO not finished; frozen database has 3,803 FILLERxp5 |
+| Banned cells | none after the kit update | 2,857 FILLERxp5 (banned by the update) | 3,803 FILLERxp5 (banned by the update) |
 | Cells | about 24,000 and 14,000 | 34,177 synthesized, 37,291 after the tree | 38,421 synthesized, 48,685 nets routed |
 | Coverage, lines and branches | 90% each | 100%, 99.0% | 99.2%, 98.3% |
 | Mutants caught | 85% and 70% | 90%, 90% | passes (top-eco-5) |
 | Flat timing across the hierarchy | no violation | matches the engine's sign-off (engine alone) | fails: SS setup -73.8 ps on `scan_in[6]` into `u_engine3` in the functional mode; FF hold -3.6 ps inside `u_engine3` and -3.0 ps from `u_engine1`, 19 endpoints (top-eco-5) |
-| Scan shift through every chain | every chain | 4 chains pass (frozen and ECO netlists) | 8 chains of 3,723 to 3,731 flops pass (top-eco-5 netlist) |
+| Scan shift through every chain | every chain | 4 chains pass | 8 chains of 3,723 to 3,731 flops pass (top-eco-5 netlist) |
 | Outline | 21,100 and 204,000 um2 | 21,022.6 um2 | 203,793 um2 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, frozen and ECO, both also with `--release` | SIGNOFF PASS, 29 passed (top-eco-5, whole run at commit `087e619`) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, 29 passed (top-eco-5, whole run at commit `087e619`) |
+
+### Kit update ECO build
+
+Figures come from commit `142017c` for the partition ECO (recorded as
+`rxe_engine_eco`, repeated with `--release` at commit `087e619`) and
+from commit `ca44cb4` for the top ECO (run top-kit-eco-6, whole sign-off
+run recorded as `rxe_top_eco`, and flat timing and scan shift on its
+outputs; record `runs/top_kit_eco.rst`). Run top-kit-eco-7 (commit
+`e5b76ba`) changes only the threshold of 27 leaf clock buffers; its
+sign-off is in the same record.
+
+| Target | Specification | rxe_engine ECO | rxe_top ECO |
+|---|---|---|---|
+| Setup at SS, 1,111 ps, 5% OCV | no violation | +89.7 ps | +3.3 ps |
+| Hold at SS and FF | no violation | +8.55 ps FF | +26.0 ps SS, +6.3 ps FF, both modes |
+| Port register clock arrival | within 55.5 ps of the mean | passes | fails: 57.5 ps at SS, 56.5 ps at TT (top-kit-eco-6); 51.3 ps at SS in the flow after the leaf swap (top-kit-eco-7) |
+| Slew | 320 ps | passes | 316 ps worst at SS |
+| Static IR drop | 3% per rail (1% + 2%) | passes | 1.89% of 2% |
+| Banned cells | none | none (netlist and database) | none (netlist and database) |
+| Frozen outline, pins, pin order, ports, logic | unchanged | unchanged | unchanged |
+| Flat timing across the hierarchy | no violation | -- | fails: FF hold -2.5 ps inside `u_engine3` and -1.5 ps from `u_engine1`, 19 endpoints; setup passes (`scan_in[6]` +27.8 ps) |
+| Scan shift through every chain | every chain | 4 chains pass | 8 chains pass |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF FAIL, 29 passed, `clocks` failed (top-kit-eco-6) |
 
 ## Status
 
 `rxe_engine` is signed off: the sign-off command gives SIGNOFF PASS on
 its routed database and GDS, with DRC, LVS, IR drop, power, every timing
 mode and corner, equivalence, crossings, coverage and mutants, and again
-with the release bars (`--release`). Its late kit update ECO (no sub-x1
-drive, no FILLERxp5, wire capacitance raised) also gives SIGNOFF PASS
-with no banned instance, with and without the release bars.
+with the release bars (`--release`). Its late kit update ECO also gives
+SIGNOFF PASS with no banned instance, with and without the release bars.
+Rebuilt from a clean clone with `build/` empty, the partition's outputs
+were the same as those signed off, and its sign-off gave SIGNOFF PASS
+(`runs/clean_rebuild.rst`).
 
 `rxe_top` is signed off on its frozen build: the whole sign-off run on
 the database of run top-eco-5, recorded at commit `087e619`, gives
-SIGNOFF PASS with 29 checks passed, among them `equiv`, `rtl`, `lvs`,
-`drc`, `routing`, `electrical`, `clocks` (port register skew 47.2 ps
-against 55.5 ps), `slack` (setup +8.9 ps at SS, hold +6.4 ps at FF in
-both modes) and `constrained`. The scan shift simulation passes all 8
-chains of its netlist, and the floorplan and scan structure checks
-pass. Two earlier starts of that run, with the top's kit ECO routing
-beside them, were stopped by the kernel's out-of-memory killer (record
-top-eco-5). The frozen database still holds 3,803 `FILLERxp5`, which the
-late kit update bans, and flat timing across the hierarchy fails (open
-items below), so the block is signed off by the sign-off command for the
-frozen kit but not after the kit update, and release 1.0 is not
-declared.
+SIGNOFF PASS with 29 checks passed. The frozen database still holds
+3,803 `FILLERxp5`, which the late kit update bans.
+
+The top's late kit update ECO has reached GDS with no banned instance.
+Its whole sign-off run (top-kit-eco-6) failed one check, `clocks`: the
+output stage's port registers arrive 57.5 ps after the mean clock
+arrival at SS, against 55.5 ps. Run top-kit-eco-7 moves their 27 leaf
+clock buffers to SLVT; its sign-off run is recorded in
+`runs/top_kit_eco.rst`. Flat timing across the hierarchy fails on hold
+at FF in both builds. The block is therefore not signed off after the
+kit update, and release 1.0 is not declared.
 
 The RTL is frozen at commit `0c357c0` (design specification, section
 15). No design fault has been found since.
 
 Open items, in `signoff/pending` and the run records:
 
-- flat timing of the frozen top (top-eco-5): setup -73.8 ps at SS on
-  `scan_in[6]` into `u_engine3` in the functional mode, and hold at FF
-  -3.6 ps inside `u_engine3` and -3.0 ps from `u_engine1` into the merge.
-  The setup miss comes from a 330 um wire, 175 um of it on M2 and M3,
-  between the last repeater at the west hub and the partition's
-  `scan_in[0]` pin: its slow edge costs the partition's first buffer more
-  than the partition's timing view allows for, so the top's own timing
-  and its sign-off read the path as met. The hold misses come from the
-  partition's own hold margin at FF (5.3 ps), below the 4 to 6 ps that
-  flat timing takes from it. The top ECO adds a repeater on that wire;
-  the frozen top stays as signed off;
-- the late kit update ECO of the top (`runs/top_kit_eco.rst`): its
-  incremental reroute stopped twice on DRT-1231, and the stage now
-  routes every signal wire again, as the frozen top's ECO does. That
-  run, the hold and threshold-swap stages after it, its sign-off, flat
-  timing and scan shift on its netlist, the top's ECO hand-off set and
-  release 1.0 are not done;
-- the hand-off sets: the frozen set of both levels is built and read
-  back (`make handoff-frozen`), the ECO set of the partition too; the
-  top's ECO set waits for the top's ECO database;
+- the top ECO's sign-off: SIGNOFF FAIL on top-kit-eco-6 (port register
+  clock arrival); top-kit-eco-7's run is in its record;
+- flat timing. Frozen build (top-eco-5): setup -73.8 ps at SS on
+  `scan_in[6]` into `u_engine3`, from a 330 um wire whose slow edge the
+  partition's timing view does not model, and hold at FF -3.6 ps inside
+  `u_engine3` and -3.0 ps from `u_engine1`. ECO build (top-kit-eco-6):
+  the ECO's repeater takes the `scan_in[6]` path to +27.8 ps, and hold at
+  FF fails by -2.5 ps inside `u_engine3`, where the partition ECO alone
+  reads +8.55 ps, and -1.5 ps from `u_engine1` into the merge;
+- the release runs (`--release`) of `rxe_top` and `rxe_top_eco`, and the
+  top's ECO hand-off set (`make handoff-eco`), have not been run;
 - one `make signoff` from a clean checkout with `build/` empty has not
-  been run: the full rebuild of both levels takes longer than a working
-  session, so each level was built and judged stage by stage;
+  been run whole. A clean clone rebuilt the partition with the same
+  outputs and the top to global route; the top's clock tree stage does
+  not repeat exactly (up to four cells take the other orientation), so a
+  rebuilt top is close to the signed-off one but has to be judged on its
+  own (`runs/clean_rebuild.rst`);
 - the engine is 55% above its planned cell count after its tree at
   `CONTEXTS` 4, the smallest accepted value, and the block is near
   196,000 instances against the 110,000 planned (design specification,
@@ -160,7 +182,11 @@ Other targets:
 | `make checks`       | floorplan, Vt share, banned-cell and scan checks            |
 
 `build/` holds every product and can be a link to a cache folder. Each
-stage is redone when the content of its inputs changes.
+stage is redone when the content of its inputs changes. Thread counts
+are pinned per stage (`TOP_THREADS`, `TOP_ROUTE_THREADS`,
+`TOP_ECO_THREADS`, `TOP_FINAL_THREADS`, `ENGINE_THREADS`, `ECO_THREADS`,
+`ECO_TOP_THREADS`) to those of the runs that made the recorded
+databases.
 
 ## Layout of the repository
 
