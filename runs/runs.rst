@@ -109,7 +109,9 @@ clean_rebuild     a clean clone rebuilds the partition with the same
 The layout pictures are ``rxe_engine_placed.png`` (engine-place-2),
 ``rxe_engine_final.png`` and ``rxe_engine_floorplan.png``
 (engine-route-1), ``rxe_top_placed.png`` (top-place-4), and
-``rxe_top_final.png`` and ``rxe_top_floorplan.png`` (top-eco-5).
+``rxe_top_final.png`` and ``rxe_top_floorplan.png`` (top-eco-5), and
+``rxe_top_eco_floorplan.png`` (top-kit-eco-7, the same floorplan from the
+ECO's GDS, ``make build/eco/rxe_top/reports/floorplan.png``).
 
 The sign-off command was run whole on the partition again at commit
 ``de05427`` on the database of engine-route-1, with SIGNOFF PASS, and

@@ -204,3 +204,13 @@ signoff-top-eco: eco-kit-top
 	$(MAKE) flat-timing FLAT_TOP_OUT=build/signoff/rxe_top_eco FLAT_ENGINE_OUT=build/signoff/rxe_engine_eco \
 	    FLAT_BUILD=build/flat_eco || status=1; \
 	exit $$status
+
+# ===============================================================
+# Picture
+# ===============================================================
+# The frozen top's floorplan picture, drawn from the ECO's GDS and DEF
+$(ECO_TOP)/reports/floorplan.png: $(ECO_TOP)/final.gds $(ECO_TOP)/final.def flow/common/floorplan_picture.py
+	klayout -zz -rd gds=$< -rd def=$(ECO_TOP)/final.def -rd layers=$(KIT_DIR)/KLayout/asap7.lyp \
+	    -rd lefs="$(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_256x256 fakeram7_128x64,$(KIT_DIR)/lef/$(sram).lef)" \
+	    -rd partitions=rxe_engine -rd channel_label=spine -rd quarter_label=hub \
+	    -rd metals="2 3 4 5 6 7" -rd image=$@ -r flow/common/floorplan_picture.py 2>&1 | tee $(ECO_TOP)/logs/floorplan.log
