@@ -534,8 +534,8 @@ frozen ``rxe_top``     built from the database of run top-eco-5 (``make handoff-
                        and 1,137 shift constraints as on the database)
 eco ``rxe_engine``     built from the partition ECO database (section 10), with both
                        SDC files read back
-eco ``rxe_top``        not built. The top ECO's database exists (run top-kit-eco-7,
-                       section 10) but has no passing sign-off run yet.
+eco ``rxe_top``        not built. The top ECO's database (run top-kit-eco-7, section
+                       10) gives SIGNOFF PASS; ``make handoff-eco`` was not run on it.
 =====================  ================================================================
 
 9. Typical-only SRAM views
@@ -601,11 +601,10 @@ top ECO (``make eco-kit-top``)  three stages on the frozen top of run top-eco-5 
                                 violation; no banned instance in the netlist or the database.
 top ECO timing                  the flow's extraction at the new capacitance: setup +3.3 ps at
                                 SS, hold +7.2 ps at FF (top-kit-eco-7)
-top ECO sign-off                top-kit-eco-6 (before the leaf clock swap): SIGNOFF FAIL, 29
-                                checks passed, ``clocks`` failed with the port registers 57.5 ps
-                                after the mean clock arrival at SS against 55.5 ps. The leaf
-                                swap of top-kit-eco-7 takes that to 51.3 ps in the flow; its
-                                sign-off run is in the run record.
+top ECO sign-off                top-kit-eco-7: SIGNOFF PASS, 30 checks passed, setup +3.3 ps at
+                                SS, hold +7.2 ps at FF, port registers within 52.3 ps of the
+                                mean clock arrival. Before the leaf clock swap (top-kit-eco-6)
+                                ``clocks`` failed at 57.5 ps against 55.5 ps.
 flat timing, scan shift         on the ECO outputs of top-kit-eco-6: setup passes, hold at FF
                                 fails by 2.5 ps inside ``u_engine3`` and 1.5 ps from
                                 ``u_engine1`` into the merge; the scan shift simulation passes
@@ -613,8 +612,8 @@ flat timing, scan shift         on the ECO outputs of top-kit-eco-6: setup passe
 ==============================  ===================================================================
 
 The frozen partition held no banned drive other than its fill (run
-engine-route-1), so the partition ECO resized no cell. The top is not
-signed off after the kit update.
+engine-route-1), so the partition ECO resized no cell. Both levels'
+ECO databases give SIGNOFF PASS.
 
 11. Sign-off state
 ==================
@@ -627,5 +626,6 @@ commit ``087e619``, 29 checks passed). The frozen build is therefore
 signed off by the sign-off command. It is not the release: the frozen
 top holds 3,803 ``FILLERxp5`` that the kit update bans, and flat timing
 across the hierarchy fails on both builds (run records of top-eco-5 and
-of the top's kit ECO). The top ECO's sign-off failed on port register
-clock arrival on top-kit-eco-6 (section 10).
+of the top's kit ECO). Both levels' ECO databases give SIGNOFF PASS
+(section 10); the release runs of the top and the top's ECO hand-off
+set are not done.

@@ -42,7 +42,7 @@ top-kit-eco-3    rxe_top      stopped [10]   --        --           --        --
 top-kit-eco-4    rxe_top      stopped [11]   --        --           --        --        --     L, 152,900 um2
 top-kit-eco-5    rxe_top      GDS [12]       +3.3      0            +6.2      0         0      L, 152,900 um2
 top-kit-eco-6    rxe_top      GDS [16]       +3.3 [17] 0            +6.3 [17] 0         0      L, 152,900 um2
-top-kit-eco-7    rxe_top      GDS            +3.3 [13] 0            +7.2 [13] 0         0      L, 152,900 um2
+top-kit-eco-7    rxe_top      GDS [18]       +3.3 [17] 0            +7.2 [17] 0         0      L, 152,900 um2
 clean-engine     rxe_engine   GDS [14]       +50.5     0            +5.3      0         0      20,392 um2 [2]
 clean-top        rxe_top      global route   -32.8     -425         -18.4     0         --     L, 152,900 um2 [15]
 ===============  ===========  =============  ========  ===========  ========  ========  =====  ==============
@@ -59,11 +59,11 @@ clean-top        rxe_top      global route   -32.8     -425         -18.4     0 
 [10] segmentation fault in setup repair with no incremental route open.
 [11] stopped by hand at 50% of the first detailed pass (5,044 violations) to free the machine for sign-off.
 [12] sign-off's electrical check alone read one pin over the slew limit (0.3212 ns), so no whole run; the hold stage was changed.
-[13] the flow's extraction after the hold stage and the SLVT swap.
 [14] rebuilt from a clean clone with ``build/`` empty: the same outputs as engine-route-1 (record clean_rebuild).
 [15] the same clean clone, stopped after global route; the frozen build read -32.6, -421 and -20.9 there (record clean_rebuild).
 [16] whole sign-off run: SIGNOFF FAIL on ``clocks`` alone (port register clock arrival 57.5 ps at SS against 55.5).
 [17] sign-off figures of that run.
+[18] whole sign-off run: SIGNOFF PASS, 30 checks passed, no banned instance.
 
 2. Records
 ==========

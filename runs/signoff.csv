@@ -53,10 +53,10 @@ rxe_top_eco,core_area_um2,201829
 rxe_top_eco,die_area_um2,203793
 rxe_top_eco,excepted_endpoints,555
 rxe_top_eco,exceptions,15
-rxe_top_eco,hold_slack_ns,0.006265
+rxe_top_eco,hold_slack_ns,0.007224
 rxe_top_eco,max_delays_ns,5.611
 rxe_top_eco,period_ns,1.111
-rxe_top_eco,power_mw,198.175
+rxe_top_eco,power_mw,198.223
 rxe_top_eco,setup_slack_ns,0.003317
 rxe_top_eco,synth_cells,38421
 rxe_top_eco,timed_endpoints,29220

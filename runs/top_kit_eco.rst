@@ -188,14 +188,34 @@ sources, which read the same 57.5 ps as sign-off on that database.
   extraction), no slew violation.
 - GDS written.
 
-Its whole sign-off run was started at 22:53 (``make signoff-top-eco
-SIGNOFF_RECORD=--record SIGNOFF_THREADS=13``).
+Its whole sign-off run (``make signoff-top-eco SIGNOFF_RECORD=--record
+SIGNOFF_THREADS=13``, commit ``e5b76ba``, 22:53 to 00:20) gave SIGNOFF
+PASS with 30 checks passed, recorded in ``runs/signoff.csv`` as
+``rxe_top_eco``:
+
+- ``clocks``: port register clock arrival of ``clk`` 51.3 ps at SS, 52.3
+  ps at TT and 51.8 ps at FF after the mean, against 55.5 ps;
+- ``slack``: setup +3.3 ps at SS; hold +26.0 ps at SS and +7.2 ps at FF,
+  in both modes (the FF path from ``u_engine1``'s ``match_data[10]`` to
+  the merge);
+- ``electrical`` (worst slew 0.316 ns at SS), ``ir`` (1.89% against 2%),
+  ``power`` (198.2 mW), ``frozen`` (outline, pins, pin order, ports and
+  logic unchanged), ``routing``, ``drc``, ``lvs``, ``equiv``, ``rtl``,
+  ``crossings`` and the function checks pass;
+- the project's banned-cell check passes on the ECO netlist and
+  database.
+
+Flat timing on the outputs of this run gives the same items as on
+top-kit-eco-6: setup passes (+3.3 ps at SS), hold at FF fails on 19
+endpoints, -21.2 ps in all, -2.5 ps inside ``u_engine3`` and -1.5 ps from
+``u_engine1`` into the merge; the DFA loop has +302.1 ps at SS. The scan
+shift simulation was not run again on this netlist.
 
 State
 =====
 
-The top ECO's database is that of top-kit-eco-7, with no banned
-instance. Its sign-off run is in section top-kit-eco-7. Flat timing on
-the ECO outputs fails on hold at FF by 2.5 ps (section Sign-off of
-top-kit-eco-6). The top's ECO hand-off set and the release runs
-(``--release``) of ``rxe_top`` and ``rxe_top_eco`` were not run.
+The top ECO's database is that of top-kit-eco-7: SIGNOFF PASS with no
+banned instance. Flat timing on the ECO outputs fails on hold at FF
+(sections Sign-off of top-kit-eco-6 and top-kit-eco-7).
+The top's ECO hand-off set and the release runs (``--release``) of
+``rxe_top`` and ``rxe_top_eco`` were not run.

@@ -61,24 +61,24 @@ at that commit).
 
 Figures come from commit `142017c` for the partition ECO (recorded as
 `rxe_engine_eco`, repeated with `--release` at commit `087e619`) and
-from commit `ca44cb4` for the top ECO (run top-kit-eco-6, whole sign-off
-run recorded as `rxe_top_eco`, and flat timing and scan shift on its
-outputs; record `runs/top_kit_eco.rst`). Run top-kit-eco-7 (commit
-`e5b76ba`) changes only the threshold of 27 leaf clock buffers; its
-sign-off is in the same record.
+from commit `e5b76ba` for the top ECO (run top-kit-eco-7, whole sign-off
+run recorded as `rxe_top_eco`, and flat timing on its outputs; record
+`runs/top_kit_eco.rst`). The scan shift figure is that of run
+top-kit-eco-6 (commit `ca44cb4`), whose netlist differs from
+top-kit-eco-7's only in the threshold of 27 leaf clock buffers.
 
 | Target | Specification | rxe_engine ECO | rxe_top ECO |
 |---|---|---|---|
 | Setup at SS, 1,111 ps, 5% OCV | no violation | +89.7 ps | +3.3 ps |
-| Hold at SS and FF | no violation | +8.55 ps FF | +26.0 ps SS, +6.3 ps FF, both modes |
-| Port register clock arrival | within 55.5 ps of the mean | passes | fails: 57.5 ps at SS, 56.5 ps at TT (top-kit-eco-6); 51.3 ps at SS in the flow after the leaf swap (top-kit-eco-7) |
+| Hold at SS and FF | no violation | +8.55 ps FF | +26.0 ps SS, +7.2 ps FF, both modes |
+| Port register clock arrival | within 55.5 ps of the mean | passes | 51.3 ps SS, 52.3 ps TT, 51.8 ps FF (57.5 ps at SS before the leaf swap, top-kit-eco-6) |
 | Slew | 320 ps | passes | 316 ps worst at SS |
 | Static IR drop | 3% per rail (1% + 2%) | passes | 1.89% of 2% |
 | Banned cells | none | none (netlist and database) | none (netlist and database) |
 | Frozen outline, pins, pin order, ports, logic | unchanged | unchanged | unchanged |
-| Flat timing across the hierarchy | no violation | -- | fails: FF hold -2.5 ps inside `u_engine3` and -1.5 ps from `u_engine1`, 19 endpoints; setup passes (`scan_in[6]` +27.8 ps) |
-| Scan shift through every chain | every chain | 4 chains pass | 8 chains pass |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF FAIL, 29 passed, `clocks` failed (top-kit-eco-6) |
+| Flat timing across the hierarchy | no violation | -- | fails: FF hold -2.5 ps inside `u_engine3` and -1.5 ps from `u_engine1`, 19 endpoints; setup passes (`scan_in[6]` +27.8 ps on top-kit-eco-6) |
+| Scan shift through every chain | every chain | 4 chains pass | 8 chains pass (top-kit-eco-6) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, 30 passed (top-kit-eco-7, commit `e5b76ba`); `--release` not run |
 
 ## Status
 
@@ -96,22 +96,23 @@ the database of run top-eco-5, recorded at commit `087e619`, gives
 SIGNOFF PASS with 29 checks passed. The frozen database still holds
 3,803 `FILLERxp5`, which the late kit update bans.
 
-The top's late kit update ECO has reached GDS with no banned instance.
-Its whole sign-off run (top-kit-eco-6) failed one check, `clocks`: the
-output stage's port registers arrive 57.5 ps after the mean clock
-arrival at SS, against 55.5 ps. Run top-kit-eco-7 moves their 27 leaf
-clock buffers to SLVT; its sign-off run is recorded in
-`runs/top_kit_eco.rst`. Flat timing across the hierarchy fails on hold
-at FF in both builds. The block is therefore not signed off after the
-kit update, and release 1.0 is not declared.
+The top's late kit update ECO is signed off too: the whole sign-off run
+on the database of run top-kit-eco-7, recorded at commit `e5b76ba`,
+gives SIGNOFF PASS with 30 checks passed and no banned instance in the
+netlist or the database. Its first whole run (top-kit-eco-6) had failed
+on `clocks` alone, the output stage's port registers 57.5 ps after the
+mean clock arrival at SS against 55.5 ps; top-kit-eco-7 moves their 27
+leaf clock buffers to SLVT. So the ECO build gives SIGNOFF PASS at both
+levels. Release 1.0 is not declared: flat timing across the hierarchy
+fails on hold at FF in both builds, the release runs (`--release`) of
+both top configurations and the top's ECO hand-off set have not been
+run, and `make signoff` has not been run whole from a clean checkout.
 
 The RTL is frozen at commit `0c357c0` (design specification, section
 15). No design fault has been found since.
 
 Open items, in `signoff/pending` and the run records:
 
-- the top ECO's sign-off: SIGNOFF FAIL on top-kit-eco-6 (port register
-  clock arrival); top-kit-eco-7's run is in its record;
 - flat timing. Frozen build (top-eco-5): setup -73.8 ps at SS on
   `scan_in[6]` into `u_engine3`, from a 330 um wire whose slow edge the
   partition's timing view does not model, and hold at FF -3.6 ps inside
