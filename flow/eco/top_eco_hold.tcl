@@ -84,6 +84,66 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$scan_wire getName]
 dict set counts "repeaters added" 1
 
 # ===============================================================
+# Clock repeaters at the far partitions' clock pins
+# ===============================================================
+# Flat timing of the ECO build (runs top-kit-eco-6 and 7) read 13 hold
+# misses at FF inside u_engine3, down to -2.5 ps, on a path that the
+# partition's own sign-off reads at +8.8 ps. The top's clock wires to the
+# far partitions, u_engine0 and u_engine3, reach the partition's first
+# two clock buffers with 190 to 290 ps of slew at FF in the flat run,
+# against 30 ps when the partition is timed alone with its clk port
+# driven by a BUFx4; the slow edge made the capture branch of that path
+# 31 ps later than its launch branch, against 3 ps in the partition
+# alone. The near partitions' pins see 26 to 45 ps. A BUFx12f next to
+# each partition clock pin with more than 60 ps of slew at either corner
+# drives the pin with the edge that the partition was built for.
+set clock_repeaters [dict create]
+set dbu [$block getDbUnitsPerMicron]
+foreach engine {u_engine0 u_engine1 u_engine2 u_engine3} {
+    set inst  [$block findInst $engine]
+    set iterm [$inst findITerm clk]
+    set slew  [expr {max([get_property [get_pins $engine/clk] slew_max_rise], \
+                         [get_property [get_pins $engine/clk] slew_max_fall])}]
+    set slew_ps [expr {[sta::time_ui_sta $slew] * 1e12}]
+    puts "clock pin $engine/clk: [format %.1f $slew_ps] ps of slew"
+    dict set counts "clock pin slew $engine (ps)" [expr {round($slew_ps)}]
+    if {$slew_ps <= 60} continue
+    # Two microns outside the partition edge that holds the pin
+    set pin_box  [$iterm getBBox]
+    set part_box [$inst getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set gap [expr {2 * $dbu}]
+    set sides [list \
+        [expr {abs($x - [$part_box xMin])}] west \
+        [expr {abs($x - [$part_box xMax])}] east \
+        [expr {abs($y - [$part_box yMin])}] south \
+        [expr {abs($y - [$part_box yMax])}] north]
+    set side [lindex [lsort -real -stride 2 -index 0 $sides] 1]
+    switch $side {
+        west  { set x [expr {[$part_box xMin] - $gap}] }
+        east  { set x [expr {[$part_box xMax] + $gap}] }
+        south { set y [expr {[$part_box yMin] - $gap}] }
+        north { set y [expr {[$part_box yMax] + $gap}] }
+    }
+    set clock_net [$iterm getNet]
+    set name      eco_${engine}_clk_repeater
+    set repeater  [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
+    set new_net   [odb::dbNet_create $block eco_${engine}_clk]
+    $new_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $new_net
+    [$repeater findITerm A] connect $clock_net
+    [$repeater findITerm Y] connect $new_net
+    $repeater setOrient R0
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    dict set clock_repeaters $name $engine
+    puts "clock repeater $name on the $side side of $engine at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
+}
+dict set counts "clock repeaters added" [dict size $clock_repeaters]
+
+# ===============================================================
 # Slew
 # ===============================================================
 # The threshold swap after this stage keeps each cell's layout, so a
@@ -160,9 +220,21 @@ dict set counts "slew violations after sizing" [llength [slew_violators]]
 # the res_ready stem held as in the top flow.
 
 set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
+#
+# The partition's timing view gives its clock-to-output arcs the delays
+# of the partition timed alone. Flat timing of top-kit-eco-7 read the
+# path from u_engine1's clk pin to its match_data[10] pin at 180 ps at
+# FF, where the view gives 191 ps, and six merge registers fed from
+# u_engine1 missed hold by up to 1.5 ps where the top read +7.2 ps. For
+# the hold repair alone the partitions' arcs take an early derate of
+# 0.88 in place of 0.95, 14 ps on a 200 ps arc, so that the repair sees
+# those paths no later than flat timing does; sign-off keeps the SDC's.
+set partition_cells [get_cells {u_engine0 u_engine1 u_engine2 u_engine3}]
+set_timing_derate -early 0.88 -cell_delay $partition_cells
 hold_input_stems 1
 repair_timing -hold -hold_margin 10 -setup_margin 40 -max_buffer_percent 5
 hold_input_stems 0
+set_timing_derate -early 0.95 -cell_delay $partition_cells
 unset_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
 set_kit_dont_use
 
@@ -171,6 +243,10 @@ foreach inst [$block getInsts] {
     set name   [$inst getName]
     set master [[$inst getMaster] getName]
     if {![dict exists $before $name]} {
+        if {[dict exists $clock_repeaters $name]} {
+            lappend changed $inst
+            continue
+        }
         if {![string match BUF*_ASAP7_75t_R $master]} {
             error "repair added $name as $master, which is not an RVT BUF cell"
         }
