@@ -254,6 +254,16 @@ insertion delay of each partition, taken from its timing view. Each
 partition builds its own tree from its ``clk`` pin. ``apb_pclk`` drives a
 small tree in the APB corner of the hub.
 
+The partition is timed alone with its ``clk`` port driven by a BUFx4 and
+no input slew, which gives its first two clock buffers 38 to 47 ps of
+slew at FF. Its internal hold margin rests on that edge: driven through
+the top's 260 ps edge, ``u_engine3`` missed hold inside by 2.5 ps in flat
+timing (record of the top's kit ECO, section Flat hold: causes). In the
+ECO build the top drives the ``clk`` pins of ``u_engine0`` and
+``u_engine3`` from a BUFx12f two microns from the pin; the frozen build
+does not. An integrator who places ``rxe_engine`` elsewhere should drive
+its ``clk`` pin with an edge under 60 ps from a buffer next to the pin.
+
 Signals between the clocks cross through two-stage ``rxe_sync`` cells or
 as buses held under a synchronized request. The held buses get a
 datapath-only bound of 1,111 ps in both directions and no hold check
@@ -534,8 +544,10 @@ frozen ``rxe_top``     built from the database of run top-eco-5 (``make handoff-
                        and 1,137 shift constraints as on the database)
 eco ``rxe_engine``     built from the partition ECO database (section 10), with both
                        SDC files read back
-eco ``rxe_top``        not built. The top ECO's database (run top-kit-eco-7, section
-                       10) gives SIGNOFF PASS; ``make handoff-eco`` was not run on it.
+eco ``rxe_top``        built from the database of run top-kit-eco-9 (``make handoff-eco``,
+                       parasitics from a sign-off run of its own that passed), with both
+                       SDC files read back in sta on the delivered netlist (1,007 func
+                       and 1,137 shift constraints as on the database)
 =====================  ================================================================
 
 9. Typical-only SRAM views
@@ -589,26 +601,28 @@ partition GDS, views, sign-off  built; sign-off gives SIGNOFF PASS with no banne
                                 +89.7 ps at SS and hold +8.55 ps at FF (recorded as
                                 ``rxe_engine_eco``)
 top ECO (``make eco-kit-top``)  three stages on the frozen top of run top-eco-5 (run record of
-                                the top's kit ECO, top-kit-eco-5 to 7). The ECO stage removes
+                                the top's kit ECO, top-kit-eco-5 to 9). The ECO stage removes
                                 the 3,803 ``FILLERxp5``, closes their gaps by shifting 5,457
                                 cells a site, adds 19 BUFx2 for hold and routes every signal wire
                                 again from a new global route. The hold stage sizes up 21
                                 drivers of slew misses, adds a BUFx4 repeater on the
-                                ``scan_in[6]`` wire into ``u_engine3`` and 71 BUFx2 for hold,
-                                and reroutes the 180 nets that it changes. The threshold stage
-                                moves 9 cells on setup paths and the 27 leaf clock buffers of
-                                the output stage's port registers to SLVT. No routing or antenna
-                                violation; no banned instance in the netlist or the database.
+                                ``scan_in[6]`` wire into ``u_engine3``, a BUFx12f clock repeater
+                                next to the ``clk`` pins of ``u_engine0`` and ``u_engine3`` and
+                                120 BUFx2 for hold, and reroutes the 274 nets that it changes.
+                                The threshold stage moves 36 cells on setup paths and the 31
+                                leaf clock buffers of late port registers to SLVT. No routing
+                                or antenna violation; no banned instance in the netlist or the
+                                database.
 top ECO timing                  the flow's extraction at the new capacitance: setup +3.3 ps at
-                                SS, hold +7.2 ps at FF (top-kit-eco-7)
-top ECO sign-off                top-kit-eco-7: SIGNOFF PASS, 30 checks passed, setup +3.3 ps at
-                                SS, hold +7.2 ps at FF, port registers within 52.3 ps of the
-                                mean clock arrival. Before the leaf clock swap (top-kit-eco-6)
-                                ``clocks`` failed at 57.5 ps against 55.5 ps.
-flat timing, scan shift         on the ECO outputs of top-kit-eco-6: setup passes, hold at FF
-                                fails by 2.5 ps inside ``u_engine3`` and 1.5 ps from
-                                ``u_engine1`` into the merge; the scan shift simulation passes
-                                all 8 chains of the ECO netlists
+                                SS, hold +7.1 ps at FF (top-kit-eco-9)
+top ECO sign-off                top-kit-eco-9: SIGNOFF PASS, 30 checks passed, setup +3.3 ps at
+                                SS, hold +7.1 ps at FF, port registers within 53.5 ps of the
+                                mean clock arrival. Earlier runs: ``clocks`` failed at 57.5 ps
+                                against 55.5 ps before the leaf clock swap (top-kit-eco-6).
+flat timing, scan shift         on the ECO outputs of top-kit-eco-9: setup and hold pass in both
+                                modes at SS and FF, +8.6 ps of hold at FF inside each partition;
+                                the scan shift simulation passes all 8 chains of the ECO
+                                netlists
 ==============================  ===================================================================
 
 The frozen partition held no banned drive other than its fill (run
@@ -625,7 +639,11 @@ SIGNOFF PASS on the database of run top-eco-5 (whole run recorded at
 commit ``087e619``, 29 checks passed). The frozen build is therefore
 signed off by the sign-off command. It is not the release: the frozen
 top holds 3,803 ``FILLERxp5`` that the kit update bans, and flat timing
-across the hierarchy fails on both builds (run records of top-eco-5 and
-of the top's kit ECO). Both levels' ECO databases give SIGNOFF PASS
-(section 10); the release runs of the top and the top's ECO hand-off
-set are not done.
+across its hierarchy fails (run record of top-eco-5). The frozen top
+also gives SIGNOFF PASS with the release bars (commit ``bd4e2c1``).
+Both levels' ECO databases give SIGNOFF PASS (section 10), flat timing
+across the ECO build's hierarchy passes, and the ECO hand-off set of
+both levels is built. Every sign-off configuration of both builds gives
+SIGNOFF PASS with the release bars (``rxe_top_eco`` on run top-kit-eco-9
+at commit ``40a3c7a``). Release 1.0 waits for one ``make signoff`` from a
+clean checkout.

@@ -43,6 +43,8 @@ top-kit-eco-4    rxe_top      stopped [11]   --        --           --        --
 top-kit-eco-5    rxe_top      GDS [12]       +3.3      0            +6.2      0         0      L, 152,900 um2
 top-kit-eco-6    rxe_top      GDS [16]       +3.3 [17] 0            +6.3 [17] 0         0      L, 152,900 um2
 top-kit-eco-7    rxe_top      GDS [18]       +3.3 [17] 0            +7.2 [17] 0         0      L, 152,900 um2
+top-kit-eco-8    rxe_top      stopped [19]   --        --           --        --        --     L, 152,900 um2
+top-kit-eco-9    rxe_top      GDS [20]       +3.3 [17] 0            +7.1 [17] 0         0      L, 152,900 um2
 clean-engine     rxe_engine   GDS [14]       +50.5     0            +5.3      0         0      20,392 um2 [2]
 clean-top        rxe_top      global route   -32.8     -425         -18.4     0         --     L, 152,900 um2 [15]
 ===============  ===========  =============  ========  ===========  ========  ========  =====  ==============
@@ -64,6 +66,8 @@ clean-top        rxe_top      global route   -32.8     -425         -18.4     0 
 [16] whole sign-off run: SIGNOFF FAIL on ``clocks`` alone (port register clock arrival 57.5 ps at SS against 55.5).
 [17] sign-off figures of that run.
 [18] whole sign-off run: SIGNOFF PASS, 30 checks passed, no banned instance.
+[19] the hold stage with clock repeaters at the far partitions' clock pins; the kernel's out-of-memory killer stopped it in detailed routing beside a release run.
+[20] whole sign-off run: SIGNOFF PASS, 30 checks passed, no banned instance; flat timing on its outputs passes.
 
 2. Records
 ==========
@@ -99,8 +103,10 @@ top_eco_4         a clock branch of its own for the output stage, tapped
 top_eco_5         the top rebuilt from synthesis with the new stitch, a
                   hold stage on the ECO's extraction and the slew swap
 top_kit_eco       the top's kit update ECO routes every signal wire
-                  again; hold and threshold-swap stages follow it, and
-                  the hold stage sizes up the drivers of slew misses
+                  again; hold and threshold-swap stages follow it, the
+                  hold stage sizes up the drivers of slew misses, and it
+                  drives the far partitions' clock pins from a repeater
+                  for the flat hold misses
 clean_rebuild     a clean clone rebuilds the partition with the same
                   outputs; the top's clock tree stage repeats all but
                   a few cell orientations
@@ -110,7 +116,7 @@ The layout pictures are ``rxe_engine_placed.png`` (engine-place-2),
 ``rxe_engine_final.png`` and ``rxe_engine_floorplan.png``
 (engine-route-1), ``rxe_top_placed.png`` (top-place-4), and
 ``rxe_top_final.png`` and ``rxe_top_floorplan.png`` (top-eco-5), and
-``rxe_top_eco_floorplan.png`` (top-kit-eco-7, the same floorplan from the
+``rxe_top_eco_floorplan.png`` (top-kit-eco-9, the same floorplan from the
 ECO's GDS, ``make build/eco/rxe_top/reports/floorplan.png``).
 
 The sign-off command was run whole on the partition again at commit
@@ -123,4 +129,8 @@ after the shift SDC fix and gave SIGNOFF PASS at commit ``087e619``
 (record top_eco_5). The sign-off command was also run with the release
 bars (``--release``, folders of their own) on ``rxe_engine`` and
 ``rxe_engine_eco``, at commits ``48418d7`` and ``087e619``, with SIGNOFF
-PASS on both.
+PASS on both, and on ``rxe_top`` (the database of top-eco-5) at commit
+``bd4e2c1``, with SIGNOFF PASS, 30 checks passed and its recorded
+figures matched, and on ``rxe_top_eco`` (the database of top-kit-eco-9)
+at commit ``40a3c7a``, with SIGNOFF PASS and 31 checks passed (record
+top_kit_eco, section Release runs).

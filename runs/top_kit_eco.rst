@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------
 
 ===========================================================
-Run record: rxe_top late kit update ECO, top-kit-eco-1 to 7
+Run record: rxe_top late kit update ECO, top-kit-eco-1 to 9
 ===========================================================
 
 Start
@@ -211,11 +211,165 @@ endpoints, -21.2 ps in all, -2.5 ps inside ``u_engine3`` and -1.5 ps from
 ``u_engine1`` into the merge; the DFA loop has +302.1 ps at SS. The scan
 shift simulation was not run again on this netlist.
 
+Flat hold: causes
+=================
+
+The flat hold misses of top-kit-eco-7 were read path by path in a flat
+session of its own, built as ``flow/common/flat_timing.tcl`` builds it
+(sign-off outputs of top-kit-eco-7 and of the partition ECO, FF, the
+functional mode), with the clock paths expanded, and in the same session
+on the partition alone. The 19 failing endpoints fall into two groups.
+
+- 13 inside ``u_engine3``, down to -2.5 ps (``u_class_map/map[251][1]``
+  to ``u_forward_pass/f3_end`` SI). The partition's ``clk`` pin feeds
+  two first clock buffers, ``clkbuf_0_clk`` (launch side) and
+  ``delaybuf_2_clk`` (capture side). Alone, with its ``clk`` port driven
+  by a BUFx4, their inputs see 47 and 38 ps of slew and the capture
+  branch reaches its register 15.8 ps after the launch branch: +8.76 ps.
+  In the top, the clock wire from the repair buffer ``wire10743``
+  (BUFx24) reaches them with 284 and 277 ps of slew at FF, 85 and 92 ps
+  of wire delay after the buffer, and the capture branch reaches its
+  register 51.5 ps after the launch branch, 27.1 ps after the clock
+  reconvergence credit of 24.4 ps: -2.47 ps. The first buffers of
+  ``u_engine0`` see 185 to 201 ps (its worst inside path +0.6 ps), those
+  of ``u_engine1`` and ``u_engine2`` 28 to 45 ps (+8.6 ps).
+- 6 into ``u_result_merge/receive_data_q[1][*]`` from ``u_engine1``'s
+  ``match_data`` pins, down to -1.5 ps. The top's sign-off times the
+  partition by its view: the arc from ``u_engine1/clk`` to
+  ``match_data[10]`` is 191.0 ps at FF with the SDC's early derate of
+  0.95, and the path has +7.2 ps. Flat, the same stretch, from the
+  partition's first clock buffer to its output buffer, is 178.8 ps, so
+  the view's clock-to-output arc is about 11 ps later than the netlist
+  it stands for, and hold reads that much better.
+
+The first cause is the top's: the far partitions' clock pins get an edge
+much slower than the one their own sign-off assumed. The second is a
+limit of the partition's timing view, which the top's hold repair has to
+allow for. Both are fixed in the top's hold stage (commit ``40a3c7a``):
+
+- a BUFx12f, two microns outside the partition edge next to the pin,
+  drives each partition ``clk`` pin whose slew in the session is over
+  60 ps at SS or FF (``u_engine0`` 168 ps, ``u_engine3`` 261 ps;
+  ``u_engine1`` and ``u_engine2`` 23 and 24 ps take none);
+- during hold repair alone, the partition instances' arcs take an early
+  derate of 0.88 instead of the SDC's 0.95, 14 ps on a 200 ps arc; the
+  derate is set back before the stage's timing summaries, and sign-off
+  reads the SDC unchanged.
+
+A trial of the changed stage to global route (3 threads, outside make,
+``ECO_LAST_STEP=global_route``) placed the two repeaters and found hold
+at FF 10.0 ps after repair, setup at SS unchanged at +3.4 ps.
+
+top-kit-eco-8
+=============
+
+The changed hold stage from the ECO database of top-kit-eco-5 (``make
+eco-kit-top``, commit ``40a3c7a`` before its message was worded, 01:13,
+8 threads), beside the release run of the frozen top. The kernel's
+out-of-memory killer stopped it 20 minutes into detailed routing (25.7
+GB), while the release run had six timing sessions open. No output was
+kept; the stage was run again once the release run had left its timing
+checks.
+
+top-kit-eco-9
+=============
+
+The same stage again (``make eco-kit-top``, commit ``40a3c7a``, 02:04 to
+02:57, 8 threads), then the threshold swap and the GDS.
+
+- Hold stage: 21 drivers over the slew limit sized up a drive, the
+  ``scan_in[6]`` repeater, the two clock repeaters at ``u_engine0`` and
+  ``u_engine3`` and 120 BUFx2 for hold (71 in top-kit-eco-6). Hold at FF
+  went from -3.9 to +10.0 ps in the session with the partitions derated.
+  274 nets were routed again (787, 103, 97, 1, 1 and 0 violations, 26.1
+  GB peak), with no antenna violation. Extracted: setup -1.3 ps at SS on
+  one endpoint, hold +7.1 ps at FF.
+- Threshold swap: 36 cells to SLVT on setup paths and the 31 leaf clock
+  buffers of port registers more than 50 ps late: setup +3.3 ps at SS,
+  hold +7.1 ps at FF, the latest port register from 58.9 to 52.7 ps
+  after the mean at SS, no slew violation.
+- GDS written, with the partition ECO's GDS merged.
+
+Flat timing on the flow's own outputs of this run (``final.v`` and the
+flow's extraction for both corners, with the partition ECO's sign-off
+outputs; ``checks/flat_timing.py`` outside make, 03:00 to 03:15), done
+to judge the run before sign-off: the same check on the outputs of
+top-kit-eco-7 reads the same 19 misses as on sign-off's extraction. On
+top-kit-eco-9 it reads no hold miss: +7.1 ps at FF in both modes, +26.0
+ps at SS; inside each partition +8.6 ps at FF (+26.8 ps at SS); from
+``u_engine1`` into the merge +12.1 ps; the DFA loop of ``u_engine3``
++302.1 ps at SS.
+
+Sign-off of top-kit-eco-9
+-------------------------
+
+The whole sign-off run (``make signoff-top-eco SIGNOFF_RECORD=--record
+SIGNOFF_THREADS=13``, commit ``40a3c7a``, 02:57 to 04:10) gave SIGNOFF
+PASS with 30 checks passed, recorded in ``runs/signoff.csv`` as
+``rxe_top_eco`` in place of top-kit-eco-7's figures:
+
+- ``slack``: setup +3.3 ps at SS; hold +26.0 ps at SS, +15.4 ps at TT
+  and +7.1 ps at FF, in both modes (the FF path from
+  ``u_table_load/load_data[52]`` to ``u_staging/context_q[2][19]`` SI, a
+  top path, no longer a partition output);
+- ``clocks``: port register clock arrival of ``clk`` 52.7 ps at SS, 53.5
+  ps at TT and 52.9 ps at FF after the mean, against 55.5 ps;
+- ``electrical`` (worst slew 0.316 ns at SS), ``ir`` (1.89% against
+  2%), ``power`` (198.3 mW), ``frozen`` (outline, pins, pin order, ports
+  and logic unchanged), ``routing``, ``drc``, ``lvs``, ``equiv``, ``rtl``,
+  ``crossings`` and the function checks pass;
+- the project's banned-cell check passes on the ECO netlist and
+  database (no instance of a banned master).
+
+Flat timing on the outputs of that run (``make flat-timing`` as
+``signoff-top-eco`` calls it, ECO sign-off outputs of both levels)
+gives CHECK flat_timing PASS in both modes at SS and FF, no failing
+endpoint:
+
+- setup +3.3 ps at SS; the ``scan_in[6]`` path into ``u_engine3`` +29.3
+  ps;
+- hold +26.0 ps at SS and +7.1 ps at FF, the same top path as sign-off;
+  inside each partition +8.6 ps at FF, the partition ECO's own figure,
+  where ``u_engine3`` read -2.5 ps and ``u_engine0`` +0.6 ps before;
+  from ``u_engine1`` into the merge +12.1 ps, -1.5 ps before;
+- the DFA loop of ``u_engine3`` +302.1 ps at SS.
+
+The scan shift simulation on the netlists of this run (``make
+check-scan-top`` on the ECO databases of both levels, 198,296 leaf
+instances) passes all 8 chains (3,723 to 3,731 flops, 7,479 shift
+cycles).
+
+Release runs
+------------
+
+``signoff run --release``, each in a folder of its own, with 12 or 13
+threads:
+
+- ``rxe_top`` on the frozen database of top-eco-5 (commit ``bd4e2c1``,
+  00:56 to 02:15): SIGNOFF PASS, 30 checks passed, and its figures
+  matched those recorded (``record``, 20 items).
+- ``rxe_top_eco`` on top-kit-eco-7 (commit ``bd4e2c1``, 00:48): stopped
+  by hand after 8 minutes, since the hold stage was to change the ECO
+  database.
+- ``rxe_top_eco`` on top-kit-eco-9 (commit ``40a3c7a``, 04:10 to
+  05:30, after the record run): SIGNOFF PASS, 31 checks passed, and its
+  figures matched those just recorded (``record``, 20 items).
+
+Hand-off set
+------------
+
+``make handoff-eco HANDOFF_THREADS=3`` (03:03 to 03:44, beside the
+sign-off run) built the ECO set of both levels from the database of
+top-kit-eco-9: the top's SPEF per corner from a parasitics run of its
+own (PASS), both SDC files written on the database and read back in sta
+on the delivered netlist (1,007 func and 1,137 shift constraints, as on
+the database), the pin order (325 pins) and the manifest of 22 files.
+
 State
 =====
 
-The top ECO's database is that of top-kit-eco-7: SIGNOFF PASS with no
-banned instance. Flat timing on the ECO outputs fails on hold at FF
-(sections Sign-off of top-kit-eco-6 and top-kit-eco-7).
-The top's ECO hand-off set and the release runs (``--release``) of
-``rxe_top`` and ``rxe_top_eco`` were not run.
+The top ECO's database is that of top-kit-eco-9: SIGNOFF PASS with no
+banned instance, recorded as ``rxe_top_eco``, and flat timing on its
+outputs passes. The ECO hand-off set is built, and both top
+configurations give SIGNOFF PASS with the release bars. Not done: one
+``make signoff`` from a clean checkout.

@@ -55,30 +55,28 @@ at that commit).
 | Flat timing across the hierarchy | no violation | matches the engine's sign-off (engine alone) | fails: SS setup -73.8 ps on `scan_in[6]` into `u_engine3` in the functional mode; FF hold -3.6 ps inside `u_engine3` and -3.0 ps from `u_engine1`, 19 endpoints (top-eco-5) |
 | Scan shift through every chain | every chain | 4 chains pass | 8 chains of 3,723 to 3,731 flops pass (top-eco-5 netlist) |
 | Outline | 21,100 and 204,000 um2 | 21,022.6 um2 | 203,793 um2 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, 29 passed (top-eco-5, whole run at commit `087e619`) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, 29 passed (top-eco-5, whole run at commit `087e619`); with `--release` SIGNOFF PASS, 30 passed (commit `bd4e2c1`) |
 
 ### Kit update ECO build
 
 Figures come from commit `142017c` for the partition ECO (recorded as
 `rxe_engine_eco`, repeated with `--release` at commit `087e619`) and
-from commit `e5b76ba` for the top ECO (run top-kit-eco-7, whole sign-off
-run recorded as `rxe_top_eco`, and flat timing on its outputs; record
-`runs/top_kit_eco.rst`). The scan shift figure is that of run
-top-kit-eco-6 (commit `ca44cb4`), whose netlist differs from
-top-kit-eco-7's only in the threshold of 27 leaf clock buffers.
+from commit `40a3c7a` for the top ECO (run top-kit-eco-9, whole sign-off
+run recorded as `rxe_top_eco`, flat timing on its outputs and the scan
+shift simulation of its netlist; record `runs/top_kit_eco.rst`).
 
 | Target | Specification | rxe_engine ECO | rxe_top ECO |
 |---|---|---|---|
 | Setup at SS, 1,111 ps, 5% OCV | no violation | +89.7 ps | +3.3 ps |
-| Hold at SS and FF | no violation | +8.55 ps FF | +26.0 ps SS, +7.2 ps FF, both modes |
-| Port register clock arrival | within 55.5 ps of the mean | passes | 51.3 ps SS, 52.3 ps TT, 51.8 ps FF (57.5 ps at SS before the leaf swap, top-kit-eco-6) |
+| Hold at SS and FF | no violation | +8.55 ps FF | +26.0 ps SS, +7.1 ps FF, both modes |
+| Port register clock arrival | within 55.5 ps of the mean | passes | 52.7 ps SS, 53.5 ps TT, 52.9 ps FF |
 | Slew | 320 ps | passes | 316 ps worst at SS |
 | Static IR drop | 3% per rail (1% + 2%) | passes | 1.89% of 2% |
 | Banned cells | none | none (netlist and database) | none (netlist and database) |
 | Frozen outline, pins, pin order, ports, logic | unchanged | unchanged | unchanged |
-| Flat timing across the hierarchy | no violation | -- | fails: FF hold -2.5 ps inside `u_engine3` and -1.5 ps from `u_engine1`, 19 endpoints; setup passes (`scan_in[6]` +27.8 ps on top-kit-eco-6) |
-| Scan shift through every chain | every chain | 4 chains pass | 8 chains pass (top-kit-eco-6) |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, 30 passed (top-kit-eco-7, commit `e5b76ba`); `--release` not run |
+| Flat timing across the hierarchy | no violation | -- | passes: setup +3.3 ps SS, hold +7.1 ps FF, +8.6 ps inside each partition, both modes (-2.5 ps inside `u_engine3` on top-kit-eco-7, before the clock repeaters) |
+| Scan shift through every chain | every chain | 4 chains pass | 8 chains of 3,723 to 3,731 flops pass (top-kit-eco-9 netlists) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, 30 passed (top-kit-eco-9, commit `40a3c7a`); with `--release` SIGNOFF PASS, 31 passed (commit `40a3c7a`) |
 
 ## Status
 
@@ -93,35 +91,41 @@ were the same as those signed off, and its sign-off gave SIGNOFF PASS
 
 `rxe_top` is signed off on its frozen build: the whole sign-off run on
 the database of run top-eco-5, recorded at commit `087e619`, gives
-SIGNOFF PASS with 29 checks passed. The frozen database still holds
-3,803 `FILLERxp5`, which the late kit update bans.
+SIGNOFF PASS with 29 checks passed, and its release run (`--release`)
+at commit `bd4e2c1` gives SIGNOFF PASS with 30 checks passed. The
+frozen database still holds 3,803 `FILLERxp5`, which the late kit update
+bans, and flat timing across its hierarchy fails (setup at SS and hold
+at FF).
 
 The top's late kit update ECO is signed off too: the whole sign-off run
-on the database of run top-kit-eco-7, recorded at commit `e5b76ba`,
+on the database of run top-kit-eco-9, recorded at commit `40a3c7a`,
 gives SIGNOFF PASS with 30 checks passed and no banned instance in the
-netlist or the database. Its first whole run (top-kit-eco-6) had failed
-on `clocks` alone, the output stage's port registers 57.5 ps after the
-mean clock arrival at SS against 55.5 ps; top-kit-eco-7 moves their 27
-leaf clock buffers to SLVT. So the ECO build gives SIGNOFF PASS at both
-levels. Release 1.0 is not declared: flat timing across the hierarchy
-fails on hold at FF in both builds, the release runs (`--release`) of
-both top configurations and the top's ECO hand-off set have not been
-run, and `make signoff` has not been run whole from a clean checkout.
+netlist or the database, and flat timing across the hierarchy passes in
+both modes at SS and FF. Flat timing had found hold misses at FF inside
+`u_engine3` and from `u_engine1` into the merge; they came from the slow
+clock edge that the top's long wires gave the far partitions' clock
+pins, and from the partition's timing view, whose clock-to-output arcs
+read about 11 ps late. The top's hold stage now drives those two clock
+pins from a repeater next to the pin and derates the partitions' arcs
+during its hold repair (`runs/top_kit_eco.rst`, section Flat hold:
+causes). The ECO hand-off set of both levels is built (`make
+handoff-eco`). The top ECO's release run (`--release`) on the same
+database gives SIGNOFF PASS with 31 checks passed, so every sign-off
+configuration of both builds now passes with the release bars.
+
+Release 1.0 is not declared: `make signoff` has not been run whole from
+a clean checkout with `build/` empty, which the release asks for.
 
 The RTL is frozen at commit `0c357c0` (design specification, section
 15). No design fault has been found since.
 
 Open items, in `signoff/pending` and the run records:
 
-- flat timing. Frozen build (top-eco-5): setup -73.8 ps at SS on
+- flat timing of the frozen build (top-eco-5): setup -73.8 ps at SS on
   `scan_in[6]` into `u_engine3`, from a 330 um wire whose slow edge the
   partition's timing view does not model, and hold at FF -3.6 ps inside
-  `u_engine3` and -3.0 ps from `u_engine1`. ECO build (top-kit-eco-6):
-  the ECO's repeater takes the `scan_in[6]` path to +27.8 ps, and hold at
-  FF fails by -2.5 ps inside `u_engine3`, where the partition ECO alone
-  reads +8.55 ps, and -1.5 ps from `u_engine1` into the merge;
-- the release runs (`--release`) of `rxe_top` and `rxe_top_eco`, and the
-  top's ECO hand-off set (`make handoff-eco`), have not been run;
+  `u_engine3` and -3.0 ps from `u_engine1`. The frozen database stays as
+  signed off; the ECO build, which replaces it, passes;
 - one `make signoff` from a clean checkout with `build/` empty has not
   been run whole. A clean clone rebuilt the partition with the same
   outputs and the top to global route; the top's clock tree stage does
