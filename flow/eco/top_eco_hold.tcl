@@ -74,14 +74,20 @@ foreach inst [$block getInsts] {
 # slow edge at the pin costs the partition's first buffer more than the
 # view's fixed setup value allows for. One BUFx4 where the route turns
 # east, in the channel north of u_engine2, splits the wire in two halves.
-set engine_pin [[$block findInst u_engine3] findITerm {scan_in[0]}]
-set scan_wire  [$engine_pin getNet]
-if {[llength [$scan_wire getITerms]] != 2} {
-    error "the net to u_engine3/scan_in\[0\] has [llength [$scan_wire getITerms]] pins, not a driver and the pin"
+# The frozen top's own hold stage now adds the same repeater, and a
+# frozen database built with it keeps it.
+if {[$block findInst eco_scan_in6_repeater] ne "NULL"} {
+    dict set counts "repeaters added" 0
+} else {
+    set engine_pin [[$block findInst u_engine3] findITerm {scan_in[0]}]
+    set scan_wire  [$engine_pin getNet]
+    if {[llength [$scan_wire getITerms]] != 2} {
+        error "the net to u_engine3/scan_in\[0\] has [llength [$scan_wire getITerms]] pins, not a driver and the pin"
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$scan_wire getName]] \
+        -location {259.4 180.0} -buffer_name eco_scan_in6_repeater -net_name eco_scan_in6_wire
+    dict set counts "repeaters added" 1
 }
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$scan_wire getName]] \
-    -location {259.4 180.0} -buffer_name eco_scan_in6_repeater -net_name eco_scan_in6_wire
-dict set counts "repeaters added" 1
 
 # ===============================================================
 # Clock repeaters at the far partitions' clock pins
@@ -127,9 +133,15 @@ foreach engine {u_engine0 u_engine1 u_engine2 u_engine3} {
         north { set y [expr {[$part_box yMax] + $gap}] }
     }
     set clock_net [$iterm getNet]
+    # The frozen top's hold stage names its own repeaters the same way.
     set name      eco_${engine}_clk_repeater
+    set net_name  eco_${engine}_clk
+    if {[$block findInst $name] ne "NULL"} {
+        set name     kit_$name
+        set net_name kit_$net_name
+    }
     set repeater  [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
-    set new_net   [odb::dbNet_create $block eco_${engine}_clk]
+    set new_net   [odb::dbNet_create $block $net_name]
     $new_net setSigType CLOCK
     $iterm disconnect
     $iterm connect $new_net

@@ -9,7 +9,9 @@ source [file join [file dirname [info script]] top.tcl]
 # timed as bare pins, and hold into the output stage read +10.0 ps in the
 # session and -74.3 ps once extracted (run top-eco-5). This stage repairs
 # hold again on the ECO's extraction at both corners and routes only the
-# nets that it changes.
+# nets that it changes. Ahead of the repair it adds the repeaters that
+# flat timing across the hierarchy asks for: one on the scan_in[6] wire
+# into u_engine3, and one at each partition clock pin with a slow edge.
 set ::clock_tree_built 1
 read_top_libs {SS FF}
 read_db $top_build/5_3_eco.odb
@@ -18,6 +20,7 @@ set_grid_resistance
 set_kit_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+set db      [ord::get_db]
 set block   [ord::get_db_block]
 set reports $top_build/reports
 file mkdir $reports
@@ -58,17 +61,110 @@ puts $summary [slack_line "after the ECO (ps)"]
 report_checks -path_delay min -scenes FF -group_path_count 10 \
     -fields {slew capacitance fanout input_pin} > $reports/5_3_hold_FF_pre_hold.rpt
 
-# ===============================================================
-# Hold repair
-# ===============================================================
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# ===============================================================
+# Repeater on the scan_in[6] wire
+# ===============================================================
+# Flat timing of run top-eco-5 read -73.8 ps at SS in the functional mode
+# from scan_in[6] into u_engine3, where the top and its sign-off, reading
+# the partition's timing view, had the path met. The wire from the last
+# repeater at the west hub to u_engine3's scan_in[0] pin runs about 330
+# um, 175 um of it on M2 and M3, and its slow edge at the pin costs the
+# partition's first buffer more than the view's fixed setup value allows
+# for. One BUFx4 where the route turns east, in the channel north of
+# u_engine2, splits the wire in two halves (as in the kit ECO, run
+# top-kit-eco-9: +29.3 ps on that path in flat timing).
+set engine_pin [[$block findInst u_engine3] findITerm {scan_in[0]}]
+set scan_wire  [$engine_pin getNet]
+if {[llength [$scan_wire getITerms]] != 2} {
+    error "the net to u_engine3/scan_in\[0\] has [llength [$scan_wire getITerms]] pins, not a driver and the pin"
+}
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$scan_wire getName]] \
+    -location {259.4 180.0} -buffer_name eco_scan_in6_repeater -net_name eco_scan_in6_wire
+puts $summary [format "%-28s %10d" "scan_in\[6\] repeater" 1]
+
+# ===============================================================
+# Clock repeaters at the far partitions' clock pins
+# ===============================================================
+# Flat timing of run top-eco-5 read hold misses at FF inside u_engine3
+# (-3.6 ps) on paths that the partition's own sign-off reads as met. In
+# the flat run the top's clock wires to the far partitions, u_engine0 and
+# u_engine3, reach the partition's first two clock buffers with 190 to
+# 290 ps of slew at FF, against 30 to 50 ps when the partition is timed
+# alone with its clk port driven by a BUFx4; the slow edge made the
+# capture branch of such a path 31 ps later than its launch branch,
+# against 3 ps in the partition alone (read on run top-kit-eco-7, whose
+# top clock tree is the frozen one). A BUFx12f next to each partition
+# clock pin with more than 60 ps of slew at either corner drives the pin
+# with the edge that the partition was built for.
+set clock_repeaters [dict create]
+set dbu [$block getDbUnitsPerMicron]
+foreach engine {u_engine0 u_engine1 u_engine2 u_engine3} {
+    set inst  [$block findInst $engine]
+    set iterm [$inst findITerm clk]
+    set slew  [expr {max([get_property [get_pins $engine/clk] slew_max_rise], \
+                         [get_property [get_pins $engine/clk] slew_max_fall])}]
+    set slew_ps [expr {[sta::time_ui_sta $slew] * 1e12}]
+    puts $summary [format "%-28s %10.1f" "$engine/clk slew (ps)" $slew_ps]
+    if {$slew_ps <= 60} continue
+    # Two microns outside the partition edge that holds the pin
+    set pin_box  [$iterm getBBox]
+    set part_box [$inst getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set gap [expr {2 * $dbu}]
+    set sides [list \
+        [expr {abs($x - [$part_box xMin])}] west \
+        [expr {abs($x - [$part_box xMax])}] east \
+        [expr {abs($y - [$part_box yMin])}] south \
+        [expr {abs($y - [$part_box yMax])}] north]
+    set side [lindex [lsort -real -stride 2 -index 0 $sides] 1]
+    switch $side {
+        west  { set x [expr {[$part_box xMin] - $gap}] }
+        east  { set x [expr {[$part_box xMax] + $gap}] }
+        south { set y [expr {[$part_box yMin] - $gap}] }
+        north { set y [expr {[$part_box yMax] + $gap}] }
+    }
+    set clock_net [$iterm getNet]
+    set name      eco_${engine}_clk_repeater
+    set repeater  [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
+    set new_net   [odb::dbNet_create $block eco_${engine}_clk]
+    $new_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $new_net
+    [$repeater findITerm A] connect $clock_net
+    [$repeater findITerm Y] connect $new_net
+    $repeater setOrient R0
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    dict set clock_repeaters $name $engine
+    puts "clock repeater $name on the $side side of $engine at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
+}
+puts $summary [format "%-28s %10d" "clock repeaters added" [dict size $clock_repeaters]]
+puts $summary [slack_line "after the repeaters (ps)"]
+
+# ===============================================================
+# Hold repair
+# ===============================================================
+# The partition's timing view gives its clock-to-output arcs the delays
+# of the partition timed alone. Flat timing read the path from
+# u_engine1's clk pin to its match_data[10] pin at 180 ps at FF, where
+# the view gives 191 ps, and merge registers fed from u_engine1 missed
+# hold by up to 3.0 ps (run top-eco-5) where the top read them as met.
+# For the hold repair alone the partitions' arcs take an early derate of
+# 0.88 in place of the SDC's 0.95, 14 ps on a 200 ps arc, so that the
+# repair sees those paths no later than flat timing does; sign-off keeps
+# the SDC's derates.
+set partition_cells [get_cells {u_engine0 u_engine1 u_engine2 u_engine3}]
+set_timing_derate -early 0.88 -cell_delay $partition_cells
 hold_input_stems 1
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 hold_input_stems 0
+set_timing_derate -early 0.95 -cell_delay $partition_cells
 set_kit_dont_use
 
 set changed {}
