@@ -260,8 +260,9 @@ slew at FF. Its internal hold margin rests on that edge: driven through
 the top's 260 ps edge, ``u_engine3`` missed hold inside by 2.5 ps in flat
 timing (record of the top's kit ECO, section Flat hold: causes). In the
 ECO build the top drives the ``clk`` pins of ``u_engine0`` and
-``u_engine3`` from a BUFx12f two microns from the pin; the frozen build
-does not. An integrator who places ``rxe_engine`` elsewhere should drive
+``u_engine3`` from a BUFx12f two microns from the pin. The frozen
+database of run top-eco-5 does not; the frozen top that ``make`` builds
+since commit ``e3b4f83`` does (run clean-top). An integrator who places ``rxe_engine`` elsewhere should drive
 its ``clk`` pin with an edge under 60 ps from a buffer next to the pin.
 
 Signals between the clocks cross through two-stage ``rxe_sync`` cells or
@@ -641,6 +642,11 @@ signed off by the sign-off command. It is not the release: the frozen
 top holds 3,803 ``FILLERxp5`` that the kit update bans, and flat timing
 across its hierarchy fails (run record of top-eco-5). The frozen top
 also gives SIGNOFF PASS with the release bars (commit ``bd4e2c1``).
+Since commit ``e3b4f83`` the frozen top's hold stage adds the flat
+timing fixes of the ECO build, so ``make`` builds a frozen top that
+differs from top-eco-5; rebuilt in a clean clone (run clean-top), it
+passes flat timing on the flow's final files and has not been through
+the sign-off command yet (run record of the clean rebuild).
 Both levels' ECO databases give SIGNOFF PASS (section 10), flat timing
 across the ECO build's hierarchy passes, and the ECO hand-off set of
 both levels is built. Every sign-off configuration of both builds gives

@@ -68,7 +68,91 @@ top's stages to global route, on three threads, from 18:59 to 19:59.
 
 So a rebuild of the top from a clean checkout gives a database close to
 the signed-off one but not the same, and has to be judged on its own.
-Its detailed route, ECO stages and sign-off were not run: a top detailed
-route needs about 25 GB and the sign-off runs of the kit ECO had the
-machine. The clean clone keeps its stages, and a later ``make signoff``
-in it resumes at the top's detailed route.
+Its detailed route, ECO stages and sign-off were not run that day: a top
+detailed route needs about 25 GB and the sign-off runs of the kit ECO
+had the machine. The clean clone keeps its stages, and a later ``make
+signoff`` in it resumes at the top's detailed route.
+
+Partition ECO
+=============
+
+The same clone at commit ``99a9000``, on 2026-12-26, ``make kit-eco
+eco-engine eco-engine-views`` (3 threads, as pinned), beside the top's
+detailed route: the kit copies, the partition ECO and its views in 1
+hour 39 minutes (05:52 to 07:31). The final netlist, the final DEF, the
+abstract LEF and the three Liberty views are identical byte for byte to
+those of the working build, whose sign-off was recorded as
+``rxe_engine_eco``.
+
+Top, detailed route to GDS
+==========================
+
+``make final-top`` in the same clone, from the stages of 2026-12-25,
+with the thread counts pinned in the makefile:
+
+- detailed route, 05:52 to 06:53 (8 threads): 0 violations, 22.6 GB
+  peak. The flow's extraction read setup -15.9 ps at SS and hold -28.8
+  ps at FF, where the frozen build (top-route-2) read -19.4 and -28.0.
+- ECO stage, to 08:00 (10 threads): 288 cells resized, 388 buffers
+  added, 390 hold buffers whose cones ended on the stage removed, and
+  every signal net (48,480) routed again in 49 minutes with no
+  violation, 26.1 GB peak. Extracted: setup -0.4 ps, hold -86.6 ps, on
+  the same ``res_ready`` paths as in top-eco-5.
+- hold stage, to 08:40 (10 threads), with the change of commit
+  ``e3b4f83`` (section Frozen hold stage below), pulled into the clone
+  while the ECO stage ran: one BUFx4 on the ``scan_in[6]`` wire, a
+  BUFx12f at ``u_engine0/clk`` (161.7 ps of slew) and at
+  ``u_engine3/clk`` (240.0 ps), the clock pins of ``u_engine1`` and
+  ``u_engine2`` left as they are (21.9 and 23.4 ps), and 67 hold
+  buffers, hold from -86.6 to +10.0 ps in the session. 624 nets routed
+  again in 30 minutes (680, 127, 117 and 0 violations, 24.7 GB peak).
+  Extracted: setup -14.8 ps at SS, hold +4.0 ps at FF, 9 slew
+  violations.
+- threshold swap, to 08:43: 89 cells to SLVT for setup and 9 drivers for
+  slew; setup +7.7 ps at SS, hold +3.8 ps at FF, no slew violation.
+- fill, final files and GDS, to 08:52.
+
+Flat timing, run on the flow's own final netlist and extraction (the
+same check, ``make flat-timing`` with its inputs pointed at those files,
+which on top-kit-eco-9 gave the same figures as on sign-off's
+extraction) with the clean clone's partition sign-off outputs: CHECK
+flat_timing PASS in both modes at SS and FF. Setup +7.7 ps at SS, hold
++4.8 ps at FF (``res_ready`` into the merge), +5.5 ps inside each
+partition at FF, +11.7 ps from ``u_engine1`` into the merge; the DFA loop
+of ``u_engine3`` +319.5 ps at SS. The misses that flat timing found on
+top-eco-5 (``scan_in[6]`` setup -73.8 ps, hold -3.6 and -3.0 ps) are
+gone. The sign-off command has not yet been run on this database.
+
+Frozen hold stage
+=================
+
+Flat timing of the frozen build (top-eco-5) failed on three causes that
+were read path by path on the kit ECO build and fixed in its hold stage
+(record top_kit_eco, section Flat hold: causes). The frozen top's own
+hold stage (``flow/rxe_top/eco_hold.tcl``) now does the same ahead of
+its hold repair: the ``scan_in[6]`` repeater, a BUFx12f at each
+partition clock pin with more than 60 ps of slew, and an early derate of
+0.88 on the partitions during the repair only (commit ``e3b4f83``). The
+kit ECO's hold stage keeps a repeater that the frozen database already
+has. So ``make`` no longer rebuilds the database of top-eco-5: the
+frozen top that it builds is the one above.
+
+The change was tried first on top-eco-5's ECO database, in a folder of
+its own (run top-eco-6, 4 threads): two clock repeaters (117.7 and
+279.0 ps of slew), 214 hold buffers, hold +10.0 ps in the session. The
+kernel's out-of-memory killer stopped that trial in the first pass of
+its detailed route (17.6 GB), beside the clean clone's detailed route
+and partition ECO; it had been started with a higher out-of-memory
+score so that it, not the clean clone's runs, would be stopped.
+
+Memory of a top sign-off run
+============================
+
+A whole sign-off run of ``rxe_top_eco`` on the working build (the
+database of top-kit-eco-9) at ``-j 5``, beside the clean clone's hold
+stage, reached 22.4 GB in its first 35 minutes (18.9 GB in the command's
+own process while it traced the layout for LVS) and was then stopped; it
+gave no verdict. With a top detailed route at 23 to 29 GB, two top
+sign-off runs, or a top sign-off run and a top route, do not fit in the
+machine's 47 GB together. The top's sign-off runs of ``make signoff``
+stay one after another.

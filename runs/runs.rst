@@ -46,7 +46,9 @@ top-kit-eco-7    rxe_top      GDS [18]       +3.3 [17] 0            +7.2 [17] 0 
 top-kit-eco-8    rxe_top      stopped [19]   --        --           --        --        --     L, 152,900 um2
 top-kit-eco-9    rxe_top      GDS [20]       +3.3 [17] 0            +7.1 [17] 0         0      L, 152,900 um2
 clean-engine     rxe_engine   GDS [14]       +50.5     0            +5.3      0         0      20,392 um2 [2]
-clean-top        rxe_top      global route   -32.8     -425         -18.4     0         --     L, 152,900 um2 [15]
+clean-top        rxe_top      GDS [15]       +7.7 [21] 0            +3.8 [21] 0         0      L, 152,900 um2
+top-eco-6        rxe_top      stopped [22]   --        --           +10 [9]   --        --     L, 152,900 um2
+clean-engine-eco rxe_engine   GDS [23]       --        --           --        0         0      20,392 um2 [2]
 ===============  ===========  =============  ========  ===========  ========  ========  =====  ==============
 
 [1] cell and macro area of the synthesized netlist at ``CONTEXTS`` 4.
@@ -62,12 +64,15 @@ clean-top        rxe_top      global route   -32.8     -425         -18.4     0 
 [11] stopped by hand at 50% of the first detailed pass (5,044 violations) to free the machine for sign-off.
 [12] sign-off's electrical check alone read one pin over the slew limit (0.3212 ns), so no whole run; the hold stage was changed.
 [14] rebuilt from a clean clone with ``build/`` empty: the same outputs as engine-route-1 (record clean_rebuild).
-[15] the same clean clone, stopped after global route; the frozen build read -32.6, -421 and -20.9 there (record clean_rebuild).
+[15] the same clean clone, to global route on 2026-12-25 (-32.8 ps, -425 ps, hold -18.4 ps; the frozen build read -32.6, -421 and -20.9 there) and to GDS on 2026-12-26 with the hold stage of commit ``e3b4f83`` (record clean_rebuild).
 [16] whole sign-off run: SIGNOFF FAIL on ``clocks`` alone (port register clock arrival 57.5 ps at SS against 55.5).
 [17] sign-off figures of that run.
 [18] whole sign-off run: SIGNOFF PASS, 30 checks passed, no banned instance.
 [19] the hold stage with clock repeaters at the far partitions' clock pins; the kernel's out-of-memory killer stopped it in detailed routing beside a release run.
 [20] whole sign-off run: SIGNOFF PASS, 30 checks passed, no banned instance; flat timing on its outputs passes.
+[21] the flow's extraction after the threshold swap; flat timing on the flow's final files passes in both modes; no sign-off run yet.
+[22] the frozen hold stage with the flat timing fixes, tried on top-eco-5's ECO database; the kernel's out-of-memory killer stopped it in detailed routing, as it was set up to be stopped first.
+[23] the partition ECO rebuilt in the clean clone: netlist, DEF, LEF and Liberty views identical to those recorded as ``rxe_engine_eco``.
 
 2. Records
 ==========
@@ -107,9 +112,12 @@ top_kit_eco       the top's kit update ECO routes every signal wire
                   hold stage sizes up the drivers of slew misses, and it
                   drives the far partitions' clock pins from a repeater
                   for the flat hold misses
-clean_rebuild     a clean clone rebuilds the partition with the same
-                  outputs; the top's clock tree stage repeats all but
-                  a few cell orientations
+clean_rebuild     a clean clone rebuilds the partition and its ECO with
+                  the same outputs; the top's clock tree stage repeats
+                  all but a few cell orientations; the frozen top's hold
+                  stage takes the ECO's flat timing fixes, and the
+                  rebuilt top passes flat timing; top sign-off runs go
+                  one after another for memory
 ================  ==========================================================
 
 The layout pictures are ``rxe_engine_placed.png`` (engine-place-2),

@@ -52,7 +52,7 @@ at that commit).
 | Cells | about 24,000 and 14,000 | 34,177 synthesized, 37,291 after the tree | 38,421 synthesized, 48,685 nets routed |
 | Coverage, lines and branches | 90% each | 100%, 99.0% | 99.2%, 98.3% |
 | Mutants caught | 85% and 70% | 90%, 90% | passes (top-eco-5) |
-| Flat timing across the hierarchy | no violation | matches the engine's sign-off (engine alone) | fails: SS setup -73.8 ps on `scan_in[6]` into `u_engine3` in the functional mode; FF hold -3.6 ps inside `u_engine3` and -3.0 ps from `u_engine1`, 19 endpoints (top-eco-5) |
+| Flat timing across the hierarchy | no violation | matches the engine's sign-off (engine alone) | fails: SS setup -73.8 ps on `scan_in[6]` into `u_engine3` in the functional mode; FF hold -3.6 ps inside `u_engine3` and -3.0 ps from `u_engine1`, 19 endpoints (top-eco-5). Passes on the frozen top rebuilt with the hold stage of commit `e3b4f83` (run clean-top, the flow's final files): setup +7.7 ps SS, hold +4.8 ps FF |
 | Scan shift through every chain | every chain | 4 chains pass | 8 chains of 3,723 to 3,731 flops pass (top-eco-5 netlist) |
 | Outline | 21,100 and 204,000 um2 | 21,022.6 um2 | 203,793 um2 |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, 29 passed (top-eco-5, whole run at commit `087e619`); with `--release` SIGNOFF PASS, 30 passed (commit `bd4e2c1`) |
@@ -97,6 +97,15 @@ frozen database still holds 3,803 `FILLERxp5`, which the late kit update
 bans, and flat timing across its hierarchy fails (setup at SS and hold
 at FF).
 
+Since commit `e3b4f83` the frozen top's hold stage carries the fixes
+that closed flat timing on the ECO build (a repeater on the `scan_in[6]`
+wire, clock repeaters at the far partitions' clock pins, and a derate on
+the partitions during hold repair), so `make` builds a frozen top that
+differs from top-eco-5. Rebuilt so in a clean clone (run clean-top), it
+met setup (+7.7 ps at SS) and hold (+3.8 ps at FF) on the flow's
+extraction, and flat timing on the flow's final files passed in both
+modes. The sign-off command has not been run on it yet.
+
 The top's late kit update ECO is signed off too: the whole sign-off run
 on the database of run top-kit-eco-9, recorded at commit `40a3c7a`,
 gives SIGNOFF PASS with 30 checks passed and no banned instance in the
@@ -124,14 +133,18 @@ Open items, in `signoff/pending` and the run records:
 - flat timing of the frozen build (top-eco-5): setup -73.8 ps at SS on
   `scan_in[6]` into `u_engine3`, from a 330 um wire whose slow edge the
   partition's timing view does not model, and hold at FF -3.6 ps inside
-  `u_engine3` and -3.0 ps from `u_engine1`. The frozen database stays as
-  signed off; the ECO build, which replaces it, passes;
+  `u_engine3` and -3.0 ps from `u_engine1`. The frozen top that `make`
+  now builds passes it on the flow's files; on its sign-off outputs it
+  has not run yet;
 - one `make signoff` from a clean checkout with `build/` empty has not
-  been run whole. A clean clone rebuilt the partition with the same
-  outputs and the top to global route; the top's clock tree stage does
-  not repeat exactly (up to four cells take the other orientation), so a
-  rebuilt top is close to the signed-off one but has to be judged on its
-  own (`runs/clean_rebuild.rst`);
+  been run whole. A clean clone has rebuilt the partition and its ECO
+  with the same outputs as those signed off, and the frozen top to GDS
+  (run clean-top); the top's kit ECO was started on it. The top's clock
+  tree stage does not repeat exactly (up to four cells take the other
+  orientation), so a rebuilt top has to be judged on its own. Its sign-off
+  runs take about four hours, the two top runs one after another, since
+  two of them do not fit in the machine's memory together
+  (`runs/clean_rebuild.rst`);
 - the engine is 55% above its planned cell count after its tree at
   `CONTEXTS` 4, the smallest accepted value, and the block is near
   196,000 instances against the 110,000 planned (design specification,
