@@ -243,6 +243,62 @@ foreach leaf [dict keys $leaves] {
     incr leaves_swapped
 }
 set offsets [port_offsets $registers SS]
+
+# The frozen top's threshold swap now takes the same leaves to SLVT, and
+# the east branch's own buffers after them where the leaves are not
+# enough, so on a frozen database built with it most leaves here are SLVT
+# already. If the latest port register is still late, the east branch's
+# buffers follow here too, from the leaf of the latest register back to
+# the tap, under the same hold guard on every register below each.
+proc clocked_registers {leaf} {
+    set registers {}
+    set queue [list $leaf]
+    while {[llength $queue]} {
+        set queue [lassign $queue cell]
+        foreach sink [get_pins -of_objects [get_nets -of_objects [get_pins $cell/Y]] -filter "direction == input"] {
+            set load   [get_cells -of_objects $sink]
+            set master [[sta::sta_to_db_inst $load] getMaster]
+            if {[$master isSequential] || [$master isBlock]} {
+                lappend registers $load
+            } elseif {[string match */A [get_full_name $sink]] && [string match BUF* [$master getName]]} {
+                lappend queue [get_full_name $load]
+            }
+        }
+    }
+    return $registers
+}
+
+proc clock_driver {pin} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+        return ""
+    }
+    return [get_full_name [get_cells -of_objects $driver]]
+}
+
+set cell [clock_driver [get_pins [lindex $offsets end 0]/CLK]]
+while {[lindex $offsets end 1] > $port_skew_bound && $cell ne ""} {
+    set cell [clock_driver [get_pins $cell/A]]
+    if {![string match clkbuf_east_* $cell]} break
+    set dbinst [sta::sta_to_db_inst [get_cells $cell]]
+    set master [$dbinst getMaster]
+    if {![regsub {_ASAP7_75t_[RL]$} [$master getName] {_ASAP7_75t_SL} faster_name]} continue
+    set faster [$db findMaster $faster_name]
+    if {$faster eq "NULL"} continue
+    $dbinst swapMaster $faster
+    set worst_hold 1e9
+    foreach register [clocked_registers $cell] {
+        set worst_hold [expr {min($worst_hold, [hold_through $register])}]
+    }
+    if {$worst_hold < $hold_guard} {
+        $dbinst swapMaster $master
+        break
+    }
+    dict set swapped $cell [list [$master getName] [$faster getName]]
+    incr leaves_swapped
+    set offsets [port_offsets $registers SS]
+}
+
 set port_skew_after [lindex $offsets end 1]
 if {$port_skew_after > $port_skew_stop} {
     error "port register [lindex $offsets end 0] is still [format %.1f $port_skew_after] ps after the mean clock arrival at SS"
@@ -257,7 +313,7 @@ puts $summary [format "%-28s %10d" "slew violations, before" $slew_before]
 puts $summary [format "%-28s %10d" "slew violations, after" $slew_after]
 puts $summary [format "%-28s %10d" "drivers swapped for slew" $slew_swapped]
 puts $summary [format "%-28s %10d" "cells swapped to SLVT" [dict size $swapped]]
-puts $summary [format "%-28s %10d" "clock leaves to SLVT" $leaves_swapped]
+puts $summary [format "%-28s %10d" "clock buffers to SLVT" $leaves_swapped]
 puts $summary [format "%-28s %10.1f" "port skew late, before (ps)" $port_skew_before]
 puts $summary [format "%-28s %10.1f" "port skew late, after (ps)" $port_skew_after]
 puts $summary [format "%-28s %10.1f" "port skew early (ps)" [lindex $offsets 0 1]]
