@@ -62,38 +62,44 @@ proc hold_through {inst} {
     return $worst
 }
 
-for {set round 0} {$round < 40 && [path_slack max] < 3} {incr round} {
-    # Paths go stale once a cell is swapped, so their cells are listed first
-    set candidates {}
-    foreach path [find_timing_paths -path_delay max -slack_max 3 -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
-        foreach point [get_property $path points] {
-            set inst [get_cells -quiet -of_objects [get_property $point pin]]
-            if {$inst ne ""} {
-                dict set candidates [get_full_name $inst] $inst
+# Run again after the port register clock step below, whose earlier
+# capture clock takes setup from the res_ready paths.
+proc setup_swap {} {
+    global db hold_guard swapped tried
+    for {set round 0} {$round < 40 && [path_slack max] < 3} {incr round} {
+        # Paths go stale once a cell is swapped, so their cells are listed first
+        set candidates {}
+        foreach path [find_timing_paths -path_delay max -slack_max 3 -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+            foreach point [get_property $path points] {
+                set inst [get_cells -quiet -of_objects [get_property $point pin]]
+                if {$inst ne ""} {
+                    dict set candidates [get_full_name $inst] $inst
+                }
             }
         }
-    }
 
-    set count 0
-    dict for {name inst} $candidates {
-        set dbinst [sta::sta_to_db_inst $inst]
-        set master [$dbinst getMaster]
-        if {[dict exists $tried $name] || [string match hold* [file tail $name]]} continue
-        dict set tried $name 1
-        if {![string match *_ASAP7_75t_R [$master getName]] || [$master isSequential]} continue
-        set faster [$db findMaster [string range [$master getName] 0 end-1]SL]
-        if {$faster eq "NULL"} continue
-        $dbinst swapMaster $faster
-        if {[hold_through $inst] < $hold_guard} {
-            $dbinst swapMaster $master
-            continue
+        set count 0
+        dict for {name inst} $candidates {
+            set dbinst [sta::sta_to_db_inst $inst]
+            set master [$dbinst getMaster]
+            if {[dict exists $tried $name] || [string match hold* [file tail $name]]} continue
+            dict set tried $name 1
+            if {![string match *_ASAP7_75t_R [$master getName]] || [$master isSequential]} continue
+            set faster [$db findMaster [string range [$master getName] 0 end-1]SL]
+            if {$faster eq "NULL"} continue
+            $dbinst swapMaster $faster
+            if {[hold_through $inst] < $hold_guard} {
+                $dbinst swapMaster $master
+                continue
+            }
+            dict set swapped $name [list [$master getName] [$faster getName]]
+            incr count
         }
-        dict set swapped $name [list [$master getName] [$faster getName]]
-        incr count
+        puts "Round $round: $count cells swapped, setup WNS [path_slack max], hold WNS [path_slack min]"
+        if {!$count} break
     }
-    puts "Round $round: $count cells swapped, setup WNS [path_slack max], hold WNS [path_slack min]"
-    if {!$count} break
 }
+setup_swap
 
 puts $summary [slack_line "after the swap (ps)"]
 
@@ -161,7 +167,7 @@ puts $summary [slack_line "after the slew swap (ps)"]
 # late). On top-kit-eco-6 it read 57.5 ps at SS and 56.5 ps at TT, the
 # output stage's slot registers late; this session's measure read the
 # same 57.5 ps there. The leaf clock buffers of every port register more
-# than 50 ps late at SS take SLVT, with the same layout, under the hold
+# than 50 ps late at SS or FF take SLVT, with the same layout, under the hold
 # guard on the registers that they clock, and the stage stops if one is
 # still more than 53 ps off. Tried on that run's database: 27 leaves,
 # 57.5 to 51.3 ps at SS and 56.5 to 52.2 ps at TT; the earliest port
@@ -193,18 +199,24 @@ proc port_registers {} {
     return $registers
 }
 
-# {register offset_ps} of each port register at the corner, earliest first
-proc port_offsets {registers corner} {
+# {register late_ps early_ps} of each port register: its latest and its
+# earliest offset from the mean over the corners given, by the latest
+# first. The clean rebuild of the frozen top read 49.4 ps at SS and 54.4
+# ps at FF on the same register, so the swap judges both corners.
+proc port_offsets {registers corners} {
     lassign [::clock_arrival::measure clk] name pins means
-    if {![dict exists $means $corner]} {
-        error "no mean clock arrival of clk at $corner"
-    }
-    set mean [dict get $means $corner]
     set rows {}
-    dict for {pin corners} $pins {
+    dict for {pin arrivals} $pins {
         set inst [get_full_name [get_cells -of_objects [sta::get_full_name $pin]]]
         if {![dict exists $registers $inst]} continue
-        lappend rows [list $inst [expr {([dict get $corners $corner] - $mean) * 1e12}]]
+        set offsets {}
+        foreach corner $corners {
+            if {![dict exists $means $corner] || ![dict exists $arrivals $corner]} {
+                error "no clock arrival of clk at $corner"
+            }
+            lappend offsets [expr {([dict get $arrivals $corner] - [dict get $means $corner]) * 1e12}]
+        }
+        lappend rows [list $inst [tcl::mathfunc::max {*}$offsets] [tcl::mathfunc::min {*}$offsets]]
     }
     if {![llength $rows]} {
         error "no port register of clk found"
@@ -212,8 +224,12 @@ proc port_offsets {registers corner} {
     return [lsort -real -index 1 $rows]
 }
 
+proc earliest_offset {offsets} {
+    tcl::mathfunc::min {*}[lmap row $offsets {lindex $row 2}]
+}
+
 set registers [port_registers]
-set offsets   [port_offsets $registers SS]
+set offsets   [port_offsets $registers {SS FF}]
 set port_skew_before [lindex $offsets end 1]
 set leaves {}
 foreach row $offsets {
@@ -242,7 +258,7 @@ foreach leaf [dict keys $leaves] {
     dict set swapped $leaf [list [$master getName] [$faster getName]]
     incr leaves_swapped
 }
-set offsets [port_offsets $registers SS]
+set offsets [port_offsets $registers {SS FF}]
 
 # The frozen top's threshold swap now takes the same leaves to SLVT, and
 # the east branch's own buffers after them where the leaves are not
@@ -296,18 +312,20 @@ while {[lindex $offsets end 1] > $port_skew_bound && $cell ne ""} {
     }
     dict set swapped $cell [list [$master getName] [$faster getName]]
     incr leaves_swapped
-    set offsets [port_offsets $registers SS]
+    set offsets [port_offsets $registers {SS FF}]
 }
 
 set port_skew_after [lindex $offsets end 1]
 if {$port_skew_after > $port_skew_stop} {
-    error "port register [lindex $offsets end 0] is still [format %.1f $port_skew_after] ps after the mean clock arrival at SS"
+    error "port register [lindex $offsets end 0] is still [format %.1f $port_skew_after] ps after the mean clock arrival at SS or FF"
 }
-if {[lindex $offsets 0 1] < -$port_skew_stop} {
-    error "port register [lindex $offsets 0 0] is [format %.1f [lindex $offsets 0 1]] ps before the mean clock arrival at SS"
+if {[earliest_offset $offsets] < -$port_skew_stop} {
+    error "a port register is [format %.1f [earliest_offset $offsets]] ps before the mean clock arrival at SS or FF"
 }
 
-puts $summary [slack_line "after the clock leaves (ps)"]
+puts $summary [slack_line "after the clock buffers (ps)"]
+setup_swap
+puts $summary [slack_line "after the setup swap again (ps)"]
 puts $summary ""
 puts $summary [format "%-28s %10d" "slew violations, before" $slew_before]
 puts $summary [format "%-28s %10d" "slew violations, after" $slew_after]
@@ -316,7 +334,7 @@ puts $summary [format "%-28s %10d" "cells swapped to SLVT" [dict size $swapped]]
 puts $summary [format "%-28s %10d" "clock buffers to SLVT" $leaves_swapped]
 puts $summary [format "%-28s %10.1f" "port skew late, before (ps)" $port_skew_before]
 puts $summary [format "%-28s %10.1f" "port skew late, after (ps)" $port_skew_after]
-puts $summary [format "%-28s %10.1f" "port skew early (ps)" [lindex $offsets 0 1]]
+puts $summary [format "%-28s %10.1f" "port skew early (ps)" [earliest_offset $offsets]]
 close $summary
 
 set list [open $reports/vt_cells.rpt w]
