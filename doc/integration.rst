@@ -644,9 +644,12 @@ across its hierarchy fails (run record of top-eco-5). The frozen top
 also gives SIGNOFF PASS with the release bars (commit ``bd4e2c1``).
 Since commit ``e3b4f83`` the frozen top's hold stage adds the flat
 timing fixes of the ECO build, so ``make`` builds a frozen top that
-differs from top-eco-5; rebuilt in a clean clone (run clean-top), it
-passes flat timing on the flow's final files and has not been through
-the sign-off command yet (run record of the clean rebuild).
+differs from top-eco-5; its threshold swap also takes the output
+stage's late clock leaves and branch buffers to SLVT (commit
+``f3727aa``). Rebuilt in a clean clone (run clean-top), it passes flat
+timing on the flow's final files and the sign-off command's timing
+checks alone, and has not been through a whole sign-off run yet (run
+record of the clean rebuild).
 Both levels' ECO databases give SIGNOFF PASS (section 10), flat timing
 across the ECO build's hierarchy passes, and the ECO hand-off set of
 both levels is built. Every sign-off configuration of both builds gives

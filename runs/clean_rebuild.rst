@@ -111,6 +111,13 @@ with the thread counts pinned in the makefile:
 - threshold swap, to 08:43: 89 cells to SLVT for setup and 9 drivers for
   slew; setup +7.7 ps at SS, hold +3.8 ps at FF, no slew violation.
 - fill, final files and GDS, to 08:52.
+- the threshold swap again with the port register clock step of commit
+  ``f3727aa`` (section Port register clock arrival below), then fill,
+  final files and GDS, 09:47 to 09:55: 25 leaf clock buffers and the
+  east branch's hub to SLVT, the latest port register from 62.7 to 49.4
+  ps after the mean at SS; setup -26.7 ps after that step and +7.7 ps
+  after the setup swap (118 cells to SLVT in all, 9 of them drivers for
+  slew), hold +6.0 ps at FF, no slew violation.
 
 Flat timing, run on the flow's own final netlist and extraction (the
 same check, ``make flat-timing`` with its inputs pointed at those files,
@@ -121,7 +128,53 @@ flat_timing PASS in both modes at SS and FF. Setup +7.7 ps at SS, hold
 partition at FF, +11.7 ps from ``u_engine1`` into the merge; the DFA loop
 of ``u_engine3`` +319.5 ps at SS. The misses that flat timing found on
 top-eco-5 (``scan_in[6]`` setup -73.8 ps, hold -3.6 and -3.0 ps) are
-gone. The sign-off command has not yet been run on this database.
+gone. After the second threshold swap the same check passed again:
+setup +7.7 ps at SS, hold +5.5 ps at FF (inside each partition), +6.7
+ps on ``res_ready`` into the merge.
+
+Port register clock arrival
+===========================
+
+The sign-off command's timing checks alone (``--only timing``, a folder
+of their own, 4 jobs) on the first GDS of the rebuilt frozen top passed
+``parasitics``, ``electrical``, ``slack`` (setup +7.7 ps at SS, hold
++4.8 ps at FF), ``corners``, ``constrained``, ``exceptions`` and ``sdc``,
+and failed ``clocks``:
+
+.. code-block:: text
+
+   FAIL  clocks       13 of 16 items passed, 1846 s
+         fail port_skew/func/SS/clk: 0.062666 ns (at most 0.05555),
+         u_result_merge/slot_data_q[1][57]$_DFFE_PP_/CLK at 0.6499, mean 0.5873;
+         178 of 426 port registers over
+         (TT 0.061467 ns, FF 0.059393 ns)
+
+The output stage's clock branch, built by the ECO stage, chose the same
+tap (``clknet_1_1_1_clk_regs``) with the same trial figures as in
+top-eco-5 (stage mean 25.6 ps after the mean of all registers). After
+the full reroute the stage mean read 57 ps after the mean, against 42
+ps in top-eco-5: the branch's trunk (three BUFx16f repeaters and a
+BUFx24 hub over about 200 um, 42 to 55 ps a stage) routes differently
+from one build to the next, and the trial does not see its routed
+wires. The frozen threshold swap now starts with the port registers
+(commit ``f3727aa``): the leaf buffers of the port registers more than
+50 ps late at SS take SLVT, then the branch's own buffers from the hub
+back to the tap while the latest is still late, each under the 5 ps
+hold guard on the registers below it, and the stage stops above 53 ps.
+The kit ECO's threshold swap already took the leaves; it now climbs the
+branch the same way, judges SS and FF together, and runs its setup swap
+again after the clock step (commits ``d102d3f`` and ``da11182``; tried on
+top-kit-eco-9's hold database: 31 leaves, the hub and one trunk
+repeater, the latest port register from 58.9 to 48.4 ps over SS and FF,
+setup -2.1 ps after the clock step and +3.3 ps after the second setup
+swap, hold +7.1 ps at FF).
+
+The same timing checks on the second GDS passed all eight (SIGNOFF
+PARTIAL, 8 passed): setup +7.7 ps at SS, hold +6.7 ps at FF, +26.4 ps
+at SS, and ``clocks`` with the latest port register at 49.4 ps at SS,
+52.8 ps at TT and 54.4 ps at FF against 55.5 ps. The swap judged SS
+only, and the FF figure is 1.1 ps inside the bar; a whole sign-off run
+has not been made on this database.
 
 Frozen hold stage
 =================

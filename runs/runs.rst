@@ -46,7 +46,7 @@ top-kit-eco-7    rxe_top      GDS [18]       +3.3 [17] 0            +7.2 [17] 0 
 top-kit-eco-8    rxe_top      stopped [19]   --        --           --        --        --     L, 152,900 um2
 top-kit-eco-9    rxe_top      GDS [20]       +3.3 [17] 0            +7.1 [17] 0         0      L, 152,900 um2
 clean-engine     rxe_engine   GDS [14]       +50.5     0            +5.3      0         0      20,392 um2 [2]
-clean-top        rxe_top      GDS [15]       +7.7 [21] 0            +3.8 [21] 0         0      L, 152,900 um2
+clean-top        rxe_top      GDS [15]       +7.7 [21] 0            +6.7 [21] 0         0      L, 152,900 um2
 top-eco-6        rxe_top      stopped [22]   --        --           +10 [9]   --        --     L, 152,900 um2
 clean-engine-eco rxe_engine   GDS [23]       --        --           --        0         0      20,392 um2 [2]
 ===============  ===========  =============  ========  ===========  ========  ========  =====  ==============
@@ -70,7 +70,7 @@ clean-engine-eco rxe_engine   GDS [23]       --        --           --        0 
 [18] whole sign-off run: SIGNOFF PASS, 30 checks passed, no banned instance.
 [19] the hold stage with clock repeaters at the far partitions' clock pins; the kernel's out-of-memory killer stopped it in detailed routing beside a release run.
 [20] whole sign-off run: SIGNOFF PASS, 30 checks passed, no banned instance; flat timing on its outputs passes.
-[21] the flow's extraction after the threshold swap; flat timing on the flow's final files passes in both modes; no sign-off run yet.
+[21] the sign-off command's timing checks alone (``--only timing``) on the GDS with the port register clock step of commit ``f3727aa``: all 8 pass, port register clock arrival 54.4 ps at FF against 55.5; flat timing on the flow's final files passes in both modes; no whole sign-off run yet. The first GDS, without that step, failed ``clocks`` at 62.7 ps.
 [22] the frozen hold stage with the flat timing fixes, tried on top-eco-5's ECO database; the kernel's out-of-memory killer stopped it in detailed routing, as it was set up to be stopped first.
 [23] the partition ECO rebuilt in the clean clone: netlist, DEF, LEF and Liberty views identical to those recorded as ``rxe_engine_eco``.
 

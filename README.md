@@ -52,7 +52,7 @@ at that commit).
 | Cells | about 24,000 and 14,000 | 34,177 synthesized, 37,291 after the tree | 38,421 synthesized, 48,685 nets routed |
 | Coverage, lines and branches | 90% each | 100%, 99.0% | 99.2%, 98.3% |
 | Mutants caught | 85% and 70% | 90%, 90% | passes (top-eco-5) |
-| Flat timing across the hierarchy | no violation | matches the engine's sign-off (engine alone) | fails: SS setup -73.8 ps on `scan_in[6]` into `u_engine3` in the functional mode; FF hold -3.6 ps inside `u_engine3` and -3.0 ps from `u_engine1`, 19 endpoints (top-eco-5). Passes on the frozen top rebuilt with the hold stage of commit `e3b4f83` (run clean-top, the flow's final files): setup +7.7 ps SS, hold +4.8 ps FF |
+| Flat timing across the hierarchy | no violation | matches the engine's sign-off (engine alone) | fails: SS setup -73.8 ps on `scan_in[6]` into `u_engine3` in the functional mode; FF hold -3.6 ps inside `u_engine3` and -3.0 ps from `u_engine1`, 19 endpoints (top-eco-5). Passes on the frozen top rebuilt with the hold stage of commit `e3b4f83` and the threshold swap of `f3727aa` (run clean-top, the flow's final files): setup +7.7 ps SS, hold +5.5 ps FF |
 | Scan shift through every chain | every chain | 4 chains pass | 8 chains of 3,723 to 3,731 flops pass (top-eco-5 netlist) |
 | Outline | 21,100 and 204,000 um2 | 21,022.6 um2 | 203,793 um2 |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, 29 passed (top-eco-5, whole run at commit `087e619`); with `--release` SIGNOFF PASS, 30 passed (commit `bd4e2c1`) |
@@ -101,10 +101,16 @@ Since commit `e3b4f83` the frozen top's hold stage carries the fixes
 that closed flat timing on the ECO build (a repeater on the `scan_in[6]`
 wire, clock repeaters at the far partitions' clock pins, and a derate on
 the partitions during hold repair), so `make` builds a frozen top that
-differs from top-eco-5. Rebuilt so in a clean clone (run clean-top), it
-met setup (+7.7 ps at SS) and hold (+3.8 ps at FF) on the flow's
-extraction, and flat timing on the flow's final files passed in both
-modes. The sign-off command has not been run on it yet.
+differs from top-eco-5. Rebuilt so in a clean clone (run clean-top),
+flat timing on the flow's final files passed in both modes. The sign-off
+command's timing checks alone (`--only timing`) then failed `clocks`:
+the output stage's clock branch came out later than in top-eco-5, and a
+port register arrived 62.7 ps after the mean against 55.5. The frozen
+threshold swap now takes the leaf clock buffers of late port registers,
+and the branch's own buffers after them, to SLVT (commit `f3727aa`); on
+the rebuilt GDS the eight timing checks pass, with setup +7.7 ps at SS,
+hold +6.7 ps at FF and the latest port register at 54.4 ps at FF. A
+whole sign-off run has not been made on it.
 
 The top's late kit update ECO is signed off too: the whole sign-off run
 on the database of run top-kit-eco-9, recorded at commit `40a3c7a`,
@@ -139,7 +145,7 @@ Open items, in `signoff/pending` and the run records:
 - one `make signoff` from a clean checkout with `build/` empty has not
   been run whole. A clean clone has rebuilt the partition and its ECO
   with the same outputs as those signed off, and the frozen top to GDS
-  (run clean-top); the top's kit ECO was started on it. The top's clock
+  (run clean-top), and started the top's kit ECO on it. The top's clock
   tree stage does not repeat exactly (up to four cells take the other
   orientation), so a rebuilt top has to be judged on its own. Its sign-off
   runs take about four hours, the two top runs one after another, since
