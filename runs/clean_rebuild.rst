@@ -209,3 +209,35 @@ gave no verdict. With a top detailed route at 23 to 29 GB, two top
 sign-off runs, or a top sign-off run and a top route, do not fit in the
 machine's 47 GB together. The top's sign-off runs of ``make signoff``
 stay one after another.
+
+Top kit ECO and state
+=====================
+
+``make eco-kit-top`` in the same clone started at 09:56 on the second
+GDS of the frozen top (a first start at 08:52 on the first GDS was
+stopped when that GDS was to change):
+
+- the frozen top read at the new capacitance, to 09:58;
+- ECO stage, to 11:09 (8 threads): the 3,813 ``FILLERxp5`` removed, 5,467
+  cells shifted into their one-site gaps (416 of them on a clock net),
+  3 cells resized, 16 BUFx2 for hold, and all 48,837 signal nets routed
+  again. At the new capacitance: setup -8.4 ps at SS and hold +4.6 ps at
+  FF after the ECO;
+- hold stage, from 11:11: the partitions' clock pins see 22.5 to 27.0 ps
+  of slew, so no clock repeater is added (the frozen top has them), the
+  ``scan_in[6]`` repeater is kept, and 22 BUFx2 take hold from +4.6 to
+  +10.0 ps in the session. Its detailed route was running when this
+  record was written.
+
+A whole sign-off run of the rebuilt frozen top (``-j 6``, a folder of its
+own, no record) was started at 10:55 beside the kit ECO, for an early
+verdict ahead of ``make signoff``. When this record was written the
+checks that had finished had passed: design, bench, coverage, size,
+structure, equiv, gatesim, rtl, placement, mutants and lvs. The rest,
+drc and the timing and power checks among them, had not finished. A
+session's end stops every run, so this one gives no verdict.
+
+The clone keeps every stage. ``make signoff`` in it resumes at the kit
+ECO's hold stage, then runs the four sign-off configurations one after
+another with the project checks and flat timing of both builds.
+

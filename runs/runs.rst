@@ -16,40 +16,41 @@ are ideal, so those figures leave out skew. Figures that rest on the
 typical-only SRAM views are estimates. The table below gives the stage
 reached and the main figures of each run.
 
-===============  ===========  =============  ========  ===========  ========  ========  =====  ==============
-Run              Level        Stage          WNS ps    TNS ps       Hold ps   Overflow  DRC    Area
-===============  ===========  =============  ========  ===========  ========  ========  =====  ==============
-engine-synth     rxe_engine   synthesis      --        --           --        --        --     10,400 um2 [1]
-engine-place-1   rxe_engine   placed         -1,022    -1,997,662   -9.4      --        --     20,392 um2 [2]
-engine-place-2   rxe_engine   placed         +104      0            -9.1      --        --     20,392 um2 [2]
-engine-route-1   rxe_engine   GDS            +50.5     0            +5.3      0         0      20,392 um2 [2]
-top-place-1      rxe_top      placed         -149.6    -31,900      --        --        --     L, 152,900 um2
-top-place-2      rxe_top      placed         -118.3    -469.9       -10.1     --        --     L, 152,900 um2
-top-place-3      rxe_top      placed         -83.4     -13,982      --        --        --     L, 152,900 um2
-top-place-4      rxe_top      placed         +14.9     0            -8.9 [3]  --        --     L, 152,900 um2
-top-cts-1        rxe_top      global route   -435.4    -755,000     +6.9      0         --     L, 152,900 um2
-top-cts-2        rxe_top      global route   -211.6    -31,513      +1.0      0         --     L, 152,900 um2
-top-cts-3        rxe_top      global route   -14.0     -333         +4.5      0         --     L, 152,900 um2
-top-route-1      rxe_top      routed         -5.4      -15.4        -9.9      0         0      L, 152,900 um2
-top-eco-2        rxe_top      GDS            +21.1     0            -1.0 [4]  0         0 [5]  L, 152,900 um2
-top-eco-3        rxe_top      routed         -14.1     -57.6        -0.5      0         0      L, 152,900 um2
-top-eco-4        rxe_top      routed         +0.4      0            -84.4     0         0      L, 152,900 um2
-top-route-2      rxe_top      routed         -19.4     -144.5       -28.0     0         0      L, 152,900 um2
-top-eco-5        rxe_top      GDS            +6.8 [6]  0            +6.4 [6]  0         0      L, 152,900 um2
-top-kit-eco-1    rxe_top      stopped [7]    --        --           --        --        --     L, 152,900 um2
-top-kit-eco-2    rxe_top      stopped [8]    -1.1 [9]  -1.1 [9]     +10 [9]   --        --     L, 152,900 um2
-top-kit-eco-3    rxe_top      stopped [10]   --        --           --        --        --     L, 152,900 um2
-top-kit-eco-4    rxe_top      stopped [11]   --        --           --        --        --     L, 152,900 um2
-top-kit-eco-5    rxe_top      GDS [12]       +3.3      0            +6.2      0         0      L, 152,900 um2
-top-kit-eco-6    rxe_top      GDS [16]       +3.3 [17] 0            +6.3 [17] 0         0      L, 152,900 um2
-top-kit-eco-7    rxe_top      GDS [18]       +3.3 [17] 0            +7.2 [17] 0         0      L, 152,900 um2
-top-kit-eco-8    rxe_top      stopped [19]   --        --           --        --        --     L, 152,900 um2
-top-kit-eco-9    rxe_top      GDS [20]       +3.3 [17] 0            +7.1 [17] 0         0      L, 152,900 um2
-clean-engine     rxe_engine   GDS [14]       +50.5     0            +5.3      0         0      20,392 um2 [2]
-clean-top        rxe_top      GDS [15]       +7.7 [21] 0            +6.7 [21] 0         0      L, 152,900 um2
-top-eco-6        rxe_top      stopped [22]   --        --           +10 [9]   --        --     L, 152,900 um2
-clean-engine-eco rxe_engine   GDS [23]       --        --           --        0         0      20,392 um2 [2]
-===============  ===========  =============  ========  ===========  ========  ========  =====  ==============
+================  ==========  ============  =========  ==========  =========  ========  =====  ==============
+Run               Level       Stage         WNS ps     TNS ps      Hold ps    Overflow  DRC    Area
+================  ==========  ============  =========  ==========  =========  ========  =====  ==============
+engine-synth      rxe_engine  synthesis     --         --          --         --        --     10,400 um2 [1]
+engine-place-1    rxe_engine  placed        -1,022     -1,997,662  -9.4       --        --     20,392 um2 [2]
+engine-place-2    rxe_engine  placed        +104       0           -9.1       --        --     20,392 um2 [2]
+engine-route-1    rxe_engine  GDS           +50.5      0           +5.3       0         0      20,392 um2 [2]
+top-place-1       rxe_top     placed        -149.6     -31,900     --         --        --     L, 152,900 um2
+top-place-2       rxe_top     placed        -118.3     -469.9      -10.1      --        --     L, 152,900 um2
+top-place-3       rxe_top     placed        -83.4      -13,982     --         --        --     L, 152,900 um2
+top-place-4       rxe_top     placed        +14.9      0           -8.9 [3]   --        --     L, 152,900 um2
+top-cts-1         rxe_top     global route  -435.4     -755,000    +6.9       0         --     L, 152,900 um2
+top-cts-2         rxe_top     global route  -211.6     -31,513     +1.0       0         --     L, 152,900 um2
+top-cts-3         rxe_top     global route  -14.0      -333        +4.5       0         --     L, 152,900 um2
+top-route-1       rxe_top     routed        -5.4       -15.4       -9.9       0         0      L, 152,900 um2
+top-eco-2         rxe_top     GDS           +21.1      0           -1.0 [4]   0         0 [5]  L, 152,900 um2
+top-eco-3         rxe_top     routed        -14.1      -57.6       -0.5       0         0      L, 152,900 um2
+top-eco-4         rxe_top     routed        +0.4       0           -84.4      0         0      L, 152,900 um2
+top-route-2       rxe_top     routed        -19.4      -144.5      -28.0      0         0      L, 152,900 um2
+top-eco-5         rxe_top     GDS           +6.8 [6]   0           +6.4 [6]   0         0      L, 152,900 um2
+top-kit-eco-1     rxe_top     stopped [7]   --         --          --         --        --     L, 152,900 um2
+top-kit-eco-2     rxe_top     stopped [8]   -1.1 [9]   -1.1 [9]    +10 [9]    --        --     L, 152,900 um2
+top-kit-eco-3     rxe_top     stopped [10]  --         --          --         --        --     L, 152,900 um2
+top-kit-eco-4     rxe_top     stopped [11]  --         --          --         --        --     L, 152,900 um2
+top-kit-eco-5     rxe_top     GDS [12]      +3.3       0           +6.2       0         0      L, 152,900 um2
+top-kit-eco-6     rxe_top     GDS [16]      +3.3 [17]  0           +6.3 [17]  0         0      L, 152,900 um2
+top-kit-eco-7     rxe_top     GDS [18]      +3.3 [17]  0           +7.2 [17]  0         0      L, 152,900 um2
+top-kit-eco-8     rxe_top     stopped [19]  --         --          --         --        --     L, 152,900 um2
+top-kit-eco-9     rxe_top     GDS [20]      +3.3 [17]  0           +7.1 [17]  0         0      L, 152,900 um2
+clean-engine      rxe_engine  GDS [14]      +50.5      0           +5.3       0         0      20,392 um2 [2]
+clean-top         rxe_top     GDS [15]      +7.7 [21]  0           +6.7 [21]  0         0      L, 152,900 um2
+top-eco-6         rxe_top     stopped [22]  --         --          +10 [9]    --        --     L, 152,900 um2
+clean-engine-eco  rxe_engine  GDS [23]      --         --          --         0         0      20,392 um2 [2]
+clean-top-eco     rxe_top     routed [24]   -8.4 [9]   -27.0 [9]   +4.6 [9]   --        0      L, 152,900 um2
+================  ==========  ============  =========  ==========  =========  ========  =====  ==============
 
 [1] cell and macro area of the synthesized netlist at ``CONTEXTS`` 4.
 [2] core area, 119.88 x 170.10 um, 52.0% starting utilization.
@@ -73,6 +74,7 @@ clean-engine-eco rxe_engine   GDS [23]       --        --           --        0 
 [21] the sign-off command's timing checks alone (``--only timing``) on the GDS with the port register clock step of commit ``f3727aa``: all 8 pass, port register clock arrival 54.4 ps at FF against 55.5; flat timing on the flow's final files passes in both modes; no whole sign-off run yet. The first GDS, without that step, failed ``clocks`` at 62.7 ps.
 [22] the frozen hold stage with the flat timing fixes, tried on top-eco-5's ECO database; the kernel's out-of-memory killer stopped it in detailed routing, as it was set up to be stopped first.
 [23] the partition ECO rebuilt in the clean clone: netlist, DEF, LEF and Liberty views identical to those recorded as ``rxe_engine_eco``.
+[24] the top's kit ECO in the clean clone on the rebuilt frozen top: the ECO stage's full reroute ended with no violation; its hold stage was running at the session's end (record clean_rebuild).
 
 2. Records
 ==========
