@@ -30,19 +30,19 @@ rxe_top,bench_random_order_mbytes_per_s,3053
 rxe_top,bench_scan_mbytes_per_s,3600
 rxe_top,bench_short_packet_mbytes_per_s,3600
 rxe_top,bench_unbalanced_mbytes_per_s,1315
-rxe_top,cell_area_um2,6233.29
+rxe_top,cell_area_um2,6241.93
 rxe_top,core_area_um2,201829
 rxe_top,die_area_um2,203793
 rxe_top,excepted_endpoints,555
 rxe_top,exceptions,15
-rxe_top,hold_slack_ns,0.00643
+rxe_top,hold_slack_ns,0.006667
 rxe_top,max_delays_ns,5.611
 rxe_top,period_ns,1.111
-rxe_top,power_mw,197.793
-rxe_top,setup_slack_ns,0.008881
+rxe_top,power_mw,197.871
+rxe_top,setup_slack_ns,0.007742
 rxe_top,synth_cells,38421
 rxe_top,timed_endpoints,29220
-rxe_top,wire_length_um,455458
+rxe_top,wire_length_um,455692
 rxe_top_eco,bench_cycles,25390
 rxe_top_eco,bench_random_order_mbytes_per_s,3053
 rxe_top_eco,bench_scan_mbytes_per_s,3600
