@@ -34,5 +34,6 @@ signoff-top: final-top
 	status=0; \
 	signoff run signoff/rxe_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxe_top || status=1; \
 	$(MAKE) -k checks-top CHECK_TOP_FINAL=build/rxe_top/final.odb CHECK_ENGINE_FINAL=build/rxe_engine/final.odb || status=1; \
+	$(MAKE) check-vt CHECK_TOP_FINAL=build/rxe_top/final.odb CHECK_ENGINE_FINAL=build/rxe_engine/final.odb || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	exit $$status

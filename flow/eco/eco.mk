@@ -185,6 +185,7 @@ signoff-engine-eco: eco-engine eco-engine-views
 	status=0; \
 	signoff run signoff/rxe_engine_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxe_engine_eco || status=1; \
 	$(MAKE) check-banned-engine-eco || status=1; \
+	$(MAKE) check-scan-engine CHECK_ENGINE_FINAL=$(ECO_ENGINE)/final.odb CHECK_BUILD=$(CHECK_BUILD)/eco || status=1; \
 	exit $$status
 
 CHECK_TOP_ECO ?= $(ECO_TOP)
@@ -196,11 +197,17 @@ check-banned-top-eco:
 	$(call check_logged,$(CHECK_BUILD)/banned_top_eco_final.log, \
 	    $(CHECK_RUN) checks/banned_cells.py $(CHECK_TOP_ECO)/final.odb)
 
-# Flat timing reads both levels' ECO sign-off outputs, so it runs last.
+# The Vt share and the scan shift simulation of the ECO databases write
+# to a folder of their own. Flat timing reads both levels' ECO sign-off
+# outputs, so it runs last.
 signoff-top-eco: eco-kit-top
 	status=0; \
 	signoff run signoff/rxe_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxe_top_eco || status=1; \
 	$(MAKE) check-banned-top-eco || status=1; \
+	$(MAKE) check-vt CHECK_TOP_FINAL=$(ECO_TOP)/final.odb CHECK_ENGINE_FINAL=$(ECO_ENGINE)/final.odb \
+	    CHECK_BUILD=$(CHECK_BUILD)/eco || status=1; \
+	$(MAKE) check-scan-top CHECK_TOP_FINAL=$(ECO_TOP)/final.odb CHECK_ENGINE_FINAL=$(ECO_ENGINE)/final.odb \
+	    CHECK_BUILD=$(CHECK_BUILD)/eco || status=1; \
 	$(MAKE) flat-timing FLAT_TOP_OUT=build/signoff/rxe_top_eco FLAT_ENGINE_OUT=build/signoff/rxe_engine_eco \
 	    FLAT_BUILD=build/flat_eco || status=1; \
 	exit $$status
