@@ -48,16 +48,16 @@ rxe_top_eco,bench_random_order_mbytes_per_s,3053
 rxe_top_eco,bench_scan_mbytes_per_s,3600
 rxe_top_eco,bench_short_packet_mbytes_per_s,3600
 rxe_top_eco,bench_unbalanced_mbytes_per_s,1315
-rxe_top_eco,cell_area_um2,6244.37
+rxe_top_eco,cell_area_um2,6245.14
 rxe_top_eco,core_area_um2,201829
 rxe_top_eco,die_area_um2,203793
 rxe_top_eco,excepted_endpoints,555
 rxe_top_eco,exceptions,15
-rxe_top_eco,hold_slack_ns,0.007138
+rxe_top_eco,hold_slack_ns,0.007967
 rxe_top_eco,max_delays_ns,5.611
 rxe_top_eco,period_ns,1.111
-rxe_top_eco,power_mw,198.252
-rxe_top_eco,setup_slack_ns,0.003348
+rxe_top_eco,power_mw,198.242
+rxe_top_eco,setup_slack_ns,0.003547
 rxe_top_eco,synth_cells,38421
 rxe_top_eco,timed_endpoints,29220
-rxe_top_eco,wire_length_um,455509
+rxe_top_eco,wire_length_um,455764
