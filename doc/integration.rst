@@ -537,18 +537,21 @@ The state of each part of the two sets is given below.
 =====================  ================================================================
 Part                   State
 =====================  ================================================================
-frozen ``rxe_engine``  built from the database of run engine-route-1, with both SDC
-                       files read back
-frozen ``rxe_top``     built from the database of run top-eco-5 (``make handoff-frozen``,
-                       parasitics from a sign-off run of its own that passed), with both
-                       SDC files read back in sta on the delivered netlist (1,007 func
-                       and 1,137 shift constraints as on the database)
-eco ``rxe_engine``     built from the partition ECO database (section 10), with both
-                       SDC files read back
-eco ``rxe_top``        built from the database of run top-kit-eco-9 (``make handoff-eco``,
-                       parasitics from a sign-off run of its own that passed), with both
-                       SDC files read back in sta on the delivered netlist (1,007 func
-                       and 1,137 shift constraints as on the database)
+frozen ``rxe_engine``  built by ``make handoff`` in the clean clone of the whole ``make
+                       signoff`` run (run clean-engine, the same outputs as
+                       engine-route-1), with both SDC files read back (720 constraints
+                       each)
+frozen ``rxe_top``     built by ``make handoff`` in the same clone from the database of run
+                       clean-top, parasitics from a sign-off run of its own that passed,
+                       with both SDC files read back in sta on the delivered netlist
+                       (1,007 func and 1,137 shift constraints as on the database)
+eco ``rxe_engine``     built by ``make handoff`` in the same clone from the partition ECO
+                       database (section 10), with both SDC files read back (720
+                       constraints each)
+eco ``rxe_top``        built by ``make handoff`` in the same clone from the database of run
+                       clean-top-eco, parasitics from a sign-off run of its own that passed,
+                       with both SDC files read back in sta on the delivered netlist
+                       (1,007 func and 1,137 shift constraints as on the database)
 =====================  ================================================================
 
 9. Typical-only SRAM views
@@ -566,9 +569,9 @@ Figure                                        Value                       Run
 ============================================  ==========================  ==========================
 DFA loop slack at SS, forward and reverse     +319.5 ps, +348.7 ps        engine-route-1
 partition worst setup at SS and hold at FF    +103 ps, +5.3 ps            sign-off on engine-route-1
-top worst setup at SS                         +8.9 ps                     sign-off on top-eco-5
+top worst setup at SS                         +7.7 ps                     sign-off on clean-top
 partition power at TT                         40.41 mW                    sign-off on engine-route-1
-block power at TT, each engine at 40.41 mW    197.8 mW                    sign-off on top-eco-5
+block power at TT, each engine at 40.41 mW    197.9 mW                    sign-off on clean-top
 static IR drop                                section 4.3                 section 4.3
 ============================================  ==========================  ==========================
 
@@ -601,26 +604,31 @@ partition ECO timing            at the new capacitance, setup +38.6 ps at SS, ho
 partition GDS, views, sign-off  built; sign-off gives SIGNOFF PASS with no banned instance, setup
                                 +89.7 ps at SS and hold +8.55 ps at FF (recorded as
                                 ``rxe_engine_eco``)
-top ECO (``make eco-kit-top``)  three stages on the frozen top of run top-eco-5 (run record of
-                                the top's kit ECO, top-kit-eco-5 to 9). The ECO stage removes
-                                the 3,803 ``FILLERxp5``, closes their gaps by shifting 5,457
-                                cells a site, adds 19 BUFx2 for hold and routes every signal wire
-                                again from a new global route. The hold stage sizes up 21
-                                drivers of slew misses, adds a BUFx4 repeater on the
-                                ``scan_in[6]`` wire into ``u_engine3``, a BUFx12f clock repeater
-                                next to the ``clk`` pins of ``u_engine0`` and ``u_engine3`` and
-                                120 BUFx2 for hold, and reroutes the 274 nets that it changes.
-                                The threshold stage moves 36 cells on setup paths and the 31
-                                leaf clock buffers of late port registers to SLVT. No routing
-                                or antenna violation; no banned instance in the netlist or the
-                                database.
-top ECO timing                  the flow's extraction at the new capacitance: setup +3.3 ps at
-                                SS, hold +7.1 ps at FF (top-kit-eco-9)
-top ECO sign-off                top-kit-eco-9: SIGNOFF PASS, 30 checks passed, setup +3.3 ps at
-                                SS, hold +7.1 ps at FF, port registers within 53.5 ps of the
-                                mean clock arrival. Earlier runs: ``clocks`` failed at 57.5 ps
-                                against 55.5 ps before the leaf clock swap (top-kit-eco-6).
-flat timing, scan shift         on the ECO outputs of top-kit-eco-9: setup and hold pass in both
+top ECO (``make eco-kit-top``)  three stages on the frozen top of run clean-top, made by the
+                                whole ``make signoff`` run in a clean clone (run clean-top-eco;
+                                the same stages on top-eco-5 were runs top-kit-eco-5 to 9). The
+                                ECO stage removes the 3,813 ``FILLERxp5``, closes their gaps by
+                                shifting 5,467 cells a site, resizes 3 cells, adds 16 BUFx2 for
+                                hold and routes all 48,837 signal nets again from a new global
+                                route. The hold stage sizes up 17 drivers of slew misses, adds
+                                22 BUFx2 for hold and a second BUFx4 on the ``scan_in[6]`` wire
+                                beside the frozen top's (its test for that repeater looks for
+                                the name without the suffix that buffer insertion appends), and
+                                reroutes the 79 nets that it changes; the frozen top already
+                                drives the far partitions' ``clk`` pins from clock repeaters, so
+                                none is added. The threshold stage moves 66 cells on setup paths
+                                to SLVT; the latest port register is 40.4 ps after the mean, so
+                                no clock buffer is swapped. No routing or antenna violation; no
+                                banned instance in the netlist or the database.
+top ECO timing                  the flow's extraction at the new capacitance: setup +3.5 ps at
+                                SS, hold +8.0 ps at FF (clean-top-eco)
+top ECO sign-off                clean-top-eco: SIGNOFF PASS, 29 checks passed, setup +3.5 ps at
+                                SS, hold +8.0 ps at FF, port registers within 40.4 ps of the
+                                mean clock arrival (recorded at commit ``0c0cb7d``). The same
+                                stages on top-eco-5 gave SIGNOFF PASS on top-kit-eco-9; before
+                                the leaf clock swap ``clocks`` failed there at 57.5 ps against
+                                55.5 ps (top-kit-eco-6).
+flat timing, scan shift         on the ECO outputs of clean-top-eco: setup and hold pass in both
                                 modes at SS and FF, +8.6 ps of hold at FF inside each partition;
                                 the scan shift simulation passes all 8 chains of the ECO
                                 netlists
@@ -628,31 +636,37 @@ flat timing, scan shift         on the ECO outputs of top-kit-eco-9: setup and h
 
 The frozen partition held no banned drive other than its fill (run
 engine-route-1), so the partition ECO resized no cell. Both levels'
-ECO databases give SIGNOFF PASS.
+ECO databases give SIGNOFF PASS (section 11).
 
 11. Sign-off state
 ==================
 
-``rxe_engine`` gives SIGNOFF PASS on the database of run engine-route-1,
-and again with the release bars (``--release``); its ECO database gives
-SIGNOFF PASS, with and without the release bars. ``rxe_top`` gives
-SIGNOFF PASS on the database of run top-eco-5 (whole run recorded at
-commit ``087e619``, 29 checks passed). The frozen build is therefore
-signed off by the sign-off command. It is not the release: the frozen
-top holds 3,803 ``FILLERxp5`` that the kit update bans, and flat timing
-across its hierarchy fails (run record of top-eco-5). The frozen top
-also gives SIGNOFF PASS with the release bars (commit ``bd4e2c1``).
-Since commit ``e3b4f83`` the frozen top's hold stage adds the flat
-timing fixes of the ECO build, so ``make`` builds a frozen top that
-differs from top-eco-5; its threshold swap also takes the output
-stage's late clock leaves and branch buffers to SLVT (commit
-``f3727aa``). Rebuilt in a clean clone (run clean-top), it passes flat
-timing on the flow's final files and the sign-off command's timing
-checks alone, and has not been through a whole sign-off run yet (run
-record of the clean rebuild).
-Both levels' ECO databases give SIGNOFF PASS (section 10), flat timing
-across the ECO build's hierarchy passes, and the ECO hand-off set of
-both levels is built. Every sign-off configuration of both builds gives
-SIGNOFF PASS with the release bars (``rxe_top_eco`` on run top-kit-eco-9
-at commit ``40a3c7a``). Release 1.0 waits for one ``make signoff`` from a
-clean checkout.
+One ``make signoff`` run in a clean clone of the repository, with
+``build/`` linked to a folder that was empty when the clone's rebuild
+began, built and judged both levels of both builds (run record of the
+clean rebuild, section Whole make signoff):
+
+- ``rxe_engine``: SIGNOFF PASS (run clean-engine, the same outputs as
+  engine-route-1), also with the release bars (``--release``);
+- ``rxe_top``: SIGNOFF PASS on the database of run clean-top (recorded
+  at commit ``6450e0d``), its release run running when this was
+  written; flat timing across its
+  hierarchy passes in both modes at SS and FF, and the scan shift
+  simulation passes all 8 chains;
+- ``rxe_engine_eco``: SIGNOFF PASS with no banned instance, also with the
+  release bars;
+- ``rxe_top_eco``: SIGNOFF PASS with no banned instance on the database
+  of run clean-top-eco (recorded at commit ``0c0cb7d``); its release run (``--release``) on
+  this database has not been made whole (it gave SIGNOFF PASS with the
+  release bars on the earlier database of run top-kit-eco-9);
+  flat timing across the ECO build's hierarchy passes in both modes at
+  SS and FF, and the scan shift simulation passes all 8 chains.
+
+The frozen databases hold ``FILLERxp5`` fill (2,857 in the partition,
+3,813 in the top), which the kit update bans; the ECO databases hold
+none. Earlier sign-off runs of the frozen top (run top-eco-5, commit
+``087e619``) and the top ECO (run top-kit-eco-9, commit ``40a3c7a``)
+also gave SIGNOFF PASS; ``make`` no longer builds those databases.
+
+Release 1.0 is not declared: it waits for the release runs of
+``rxe_top`` and ``rxe_top_eco`` on these databases.

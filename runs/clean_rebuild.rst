@@ -241,3 +241,135 @@ The clone keeps every stage. ``make signoff`` in it resumes at the kit
 ECO's hold stage, then runs the four sign-off configurations one after
 another with the project checks and flat timing of both builds.
 
+Whole make signoff
+==================
+
+``make signoff SIGNOFF_RECORD=--record SIGNOFF_THREADS=12`` in the same
+clone, started at 11:55 on 2026-12-26 at commit ``f9113c6`` (the commits
+after ``da11182`` change only records and notes). ``make eco-kit-top``
+was started beside it, with a higher out-of-memory score, to finish the
+top's kit ECO (hold stage, threshold swap, fill and GDS) while the
+partition's sign-off ran; it ended at 13:14, before ``make signoff``
+reached the ECO. Commit ``d85930e``, pulled into the clone at 13:48
+while the frozen top's project checks ran, added the Vt share check
+(both builds) and the scan shift simulation of the ECO databases to the
+ECO's sign-off targets; the frozen build's Vt share check was run by
+hand in the clone (``make check-vt`` on the frozen databases).
+
+Each step, with what it printed (times of 2026-12-26):
+
+- ``rxe_engine``, 11:55 to 12:06: SIGNOFF PASS, 27 checks passed
+  (``lock``, ``frozen``, ``antenna``, ``rebuilt``, ``levels``,
+  ``faults`` and ``record`` not applicable), recorded; the 13 figures
+  written equal those committed from engine-route-1, so the record file
+  did not change. Its project checks, to 12:08: floorplan, scan
+  structure, the synthesized netlist's banned cells and the scan shift
+  simulation (4 chains) pass; the final database's banned-cell check
+  fails on its 2,857 ``FILLERxp5``, a listed miss
+  (``banned_cells_engine_final``).
+- ``rxe_top``, 12:08 to 13:44 (beside the kit ECO's detailed route until
+  13:14): SIGNOFF PASS, 28 checks passed, recorded (commit ``6450e0d``):
+  setup +7.7 ps at SS, hold +6.7 ps at FF and +26.4 ps at SS, the latest
+  port register 49.4 ps after the mean at SS, 52.8 ps at TT and 54.4 ps
+  at FF, IR drop 1.88% of 2%, power 197.9 mW, DRC and LVS clean, 0 of
+  48,823 nets open. Report excerpts in ``runs/rxe_top_signoff_excerpts.txt``.
+- its project checks, 13:44 to 14:12: floorplan and scan structure pass
+  (8 chains, 16 partition chains, 5 lockup latches); the synthesized
+  netlist has no banned cell; the final database's banned-cell check
+  fails on its 3,813 ``FILLERxp5``, a listed miss
+  (``banned_cells_top_final``); the scan shift simulation of the final
+  netlists passes all 8 chains (3,723 to 3,731 flops, 7,479 shift
+  cycles, 27 minutes).
+- the Vt share check by hand at 13:47: SLVT 118 of 48,283 cells of the
+  top (0.2%), none in the partition, 0.1% of the block (at most 25%).
+- flat timing on both levels' sign-off outputs, 14:12 to 14:25: CHECK
+  flat_timing PASS in both modes at SS and FF, setup +7.7 ps at SS, hold
+  +5.5 ps at FF (inside each partition) and +25.0 ps at SS, the DFA loop
+  of ``u_engine3`` +319.5 ps at SS.
+- ``rxe_engine_eco``, 14:25 to 14:38: SIGNOFF PASS, 28 checks passed
+  (``frozen`` among them: outline, pins, pin order, ports and logic
+  unchanged), recorded with figures equal to those committed; no banned
+  instance in its netlist or database, and the scan shift simulation of
+  its database passes all 4 chains.
+- ``rxe_top_eco``, 14:41 to 16:19, on the kit ECO that ``make
+  eco-kit-top`` had finished: SIGNOFF PASS, 29 checks passed, recorded
+  (commit ``0c0cb7d``): setup +3.5 ps at SS, hold +8.0 ps at FF and
+  +25.5 ps at SS, the latest port register 36.0 ps after the mean at SS,
+  39.3 ps at TT and 40.4 ps at FF, slew 319.1 ps worst against 320, IR
+  drop 1.89% of 2%, power 198.2 mW, ``frozen`` passes. No banned
+  instance in its netlist or database; Vt share 184 of 48,322 cells of
+  the top (0.4%), 0.1% of the block.
+- its project checks, 16:19 to 17:04: the scan shift simulation of the
+  ECO netlists of both levels passes all 8 chains (3,723 to 3,731
+  flops); flat timing on both levels' ECO sign-off outputs: CHECK
+  flat_timing PASS in both modes at SS and FF, setup +3.5 ps at SS, hold
+  +8.0 ps at FF (+8.6 ps inside each partition) and +25.5 ps at SS, the
+  DFA loop of ``u_engine3`` +302.1 ps at SS. Report excerpts in
+  ``runs/rxe_top_eco_signoff_excerpts.txt``.
+
+``make signoff`` ended at 17:04 with exit status 1. Every sign-off run
+gave SIGNOFF PASS, and every project check passed but the banned-cell
+check of the two frozen databases, on their ``FILLERxp5`` fill, which
+``signoff/pending`` lists (``banned_cells_engine_final``,
+``banned_cells_top_final``).
+
+The kit ECO's stages in the clean clone, from its reports
+(``build/eco/rxe_top/reports``): the ECO stage removed the 3,813
+``FILLERxp5``, shifted 5,467 cells into their one-site gaps (416 on a
+clock net), resized 3 cells, added 16 BUFx2 and routed all 48,837
+signal nets again (60.7 minutes of detailed route); the hold stage (11:55
+to 12:54) sized up 17 drivers for slew, added 22 BUFx2 for hold and one
+BUFx4 on the ``scan_in[6]`` wire, found 22.5 to 27.0 ps at the
+partitions' clock pins and so added no clock repeater, and routed its 79
+nets again with no violation (45 minutes of detailed route, 26.9 GB
+peak); the threshold
+swap moved 66 cells to SLVT for setup (-8.9 to +3.5 ps at SS, hold +8.0
+ps at FF) and, with the latest port register 40.4 ps after the mean,
+swapped no clock buffer.
+
+The frozen top's hold stage had placed its ``scan_in[6]`` repeater as
+``eco_scan_in6_repeater19815``: buffer insertion appends a number to the
+name that it is given. The kit ECO's hold stage looks for the name
+without the number, does not find it, and adds a second BUFx4 beside the
+first (``eco_scan_in6_repeater20217``). Timing, flat timing and the scan
+shift simulation pass with both; the stage was left as it is, since a
+change would rebuild the kit ECO.
+
+Release runs
+============
+
+``signoff run CONFIG --release`` in the same clone, each with a folder of
+its own under ``build/release/`` and a higher out-of-memory score than
+``make signoff``'s runs, after the record of the same configuration:
+
+- ``rxe_engine``, 13:11 to 13:22 (4 jobs), at commit ``f9113c6``, whose
+  record of the partition equals the one written: SIGNOFF PASS, 28
+  checks passed (``record`` compared and passed).
+- ``rxe_engine_eco``, 13:22 to 13:44 (4 jobs), at commit ``f9113c6``,
+  against the partition ECO's record of commit ``142017c``, whose
+  database the clean clone rebuilt with identical views: SIGNOFF PASS,
+  29 checks passed.
+- ``rxe_top``, first start 13:47 (8 jobs) after its record, beside the
+  ECO's sign-off run and, from 15:05, ``make handoff``: the kernel's
+  out-of-memory killer stopped it at about 15:08 (the kernel log's time)
+  in its last check (``routing``), when every other check had passed; it
+  gave no verdict.
+- ``rxe_top_eco``, first start 15:18 (8 jobs), before its record was
+  written: stopped by the out-of-memory killer at about 15:57, in
+  ``lvs``, beside the ECO's sign-off run and the second ``rxe_top``
+  release run.
+- ``rxe_top``, second start 15:50 (6 jobs), at a tree that differs from
+  commit ``0c0cb7d`` only in records, notes and the recipes of the ECO's
+  check targets: running when this record was written.
+- ``rxe_top_eco``, second start 16:16 (8 jobs): stopped by hand at 17:04
+  after 48 minutes, since it could not end before this state was
+  committed; the 16 checks that had finished passed (``frozen``,
+  ``lvs``, ``power`` and ``grid`` among them). The release run of this
+  configuration on this database is still to be made.
+
+Two top sign-off runs beside each other, with a third top run (a
+sign-off run or the hand-off's extraction), went past the machine's 47 GB
+twice. The release
+runs had been given a higher out-of-memory score than ``make signoff``,
+so the killer took them and not the recorded runs.
+

@@ -49,7 +49,7 @@ clean-engine      rxe_engine  GDS [14]      +50.5      0           +5.3       0 
 clean-top         rxe_top     GDS [15]      +7.7 [21]  0           +6.7 [21]  0         0      L, 152,900 um2
 top-eco-6         rxe_top     stopped [22]  --         --          +10 [9]    --        --     L, 152,900 um2
 clean-engine-eco  rxe_engine  GDS [23]      --         --          --         0         0      20,392 um2 [2]
-clean-top-eco     rxe_top     routed [24]   -8.4 [9]   -27.0 [9]   +4.6 [9]   --        0      L, 152,900 um2
+clean-top-eco     rxe_top     GDS [24]      +3.5 [17]  0           +8.0 [17]  0         0      L, 152,900 um2
 ================  ==========  ============  =========  ==========  =========  ========  =====  ==============
 
 [1] cell and macro area of the synthesized netlist at ``CONTEXTS`` 4.
@@ -71,10 +71,10 @@ clean-top-eco     rxe_top     routed [24]   -8.4 [9]   -27.0 [9]   +4.6 [9]   --
 [18] whole sign-off run: SIGNOFF PASS, 30 checks passed, no banned instance.
 [19] the hold stage with clock repeaters at the far partitions' clock pins; the kernel's out-of-memory killer stopped it in detailed routing beside a release run.
 [20] whole sign-off run: SIGNOFF PASS, 30 checks passed, no banned instance; flat timing on its outputs passes.
-[21] the sign-off command's timing checks alone (``--only timing``) on the GDS with the port register clock step of commit ``f3727aa``: all 8 pass, port register clock arrival 54.4 ps at FF against 55.5; flat timing on the flow's final files passes in both modes; no whole sign-off run yet. The first GDS, without that step, failed ``clocks`` at 62.7 ps.
+[21] sign-off figures of the whole sign-off run that ``make signoff`` made on it in the clean clone: SIGNOFF PASS, 28 checks passed, recorded at commit ``6450e0d``; flat timing on its sign-off outputs passes in both modes (setup +7.7 ps SS, hold +5.5 ps FF). The GDS before the port register clock step of commit ``f3727aa`` failed ``clocks`` at 62.7 ps in the timing checks alone (record clean_rebuild).
 [22] the frozen hold stage with the flat timing fixes, tried on top-eco-5's ECO database; the kernel's out-of-memory killer stopped it in detailed routing, as it was set up to be stopped first.
 [23] the partition ECO rebuilt in the clean clone: netlist, DEF, LEF and Liberty views identical to those recorded as ``rxe_engine_eco``.
-[24] the top's kit ECO in the clean clone on the rebuilt frozen top: the ECO stage's full reroute ended with no violation; its hold stage was running at the session's end (record clean_rebuild).
+[24] the top's kit ECO rebuilt by the clean clone's ``make signoff`` on the clean-top database: 3,813 ``FILLERxp5`` removed, 5,467 cells shifted, 48,837 nets routed again (setup -8.4 ps and hold +4.6 ps at the new capacitance before the hold stage); whole sign-off run: SIGNOFF PASS, 29 checks passed, no banned instance, recorded at commit ``0c0cb7d`` (record clean_rebuild).
 
 2. Records
 ==========
@@ -118,16 +118,20 @@ clean_rebuild     a clean clone rebuilds the partition and its ECO with
                   the same outputs; the top's clock tree stage repeats
                   all but a few cell orientations; the frozen top's hold
                   stage takes the ECO's flat timing fixes, and the
-                  rebuilt top passes flat timing; top sign-off runs go
-                  one after another for memory
+                  rebuilt top passes flat timing; one ``make signoff``
+                  signs off both levels of both builds, with the project
+                  checks and flat timing; top sign-off runs go one
+                  after another for memory
 ================  ==========================================================
 
 The layout pictures are ``rxe_engine_placed.png`` (engine-place-2),
 ``rxe_engine_final.png`` and ``rxe_engine_floorplan.png``
 (engine-route-1), ``rxe_top_placed.png`` (top-place-4), and
-``rxe_top_final.png`` and ``rxe_top_floorplan.png`` (top-eco-5), and
-``rxe_top_eco_floorplan.png`` (top-kit-eco-9, the same floorplan from the
-ECO's GDS, ``make build/eco/rxe_top/reports/floorplan.png``).
+``rxe_top_final.png`` and ``rxe_top_floorplan.png`` (clean-top, drawn with
+the commands of ``make build/rxe_top/reports/final.png`` and
+``make build/rxe_top/reports/floorplan.png`` in the clean clone), and
+``rxe_top_eco_floorplan.png`` (clean-top-eco, the same floorplan from the
+ECO's GDS, the command of ``make build/eco/rxe_top/reports/floorplan.png``).
 
 The sign-off command was run whole on the partition again at commit
 ``de05427`` on the database of engine-route-1, with SIGNOFF PASS, and

@@ -12,13 +12,14 @@ macros.
 
 ![rxe_top floorplan](runs/rxe_top_floorplan.png)
 
-*`rxe_top` from its final GDS (run top-eco-5), drawn by
-`flow/common/floorplan_picture.py`: the L-shaped die with the
-neighbour's notch at the northeast, the four `rxe_engine` partitions
-with their bank and history SRAMs, the two staging SRAMs of the hub in
-the southwest, and the spine between the quarters, over the top's
-routing in grey. The routed metal is in `runs/rxe_top_final.png`, the
-placed view in `runs/rxe_top_placed.png`, and the partition in
+*`rxe_top` from its final GDS (run clean-top, the frozen top rebuilt
+from a clean checkout), drawn by `flow/common/floorplan_picture.py`: the
+L-shaped die with the neighbour's notch at the northeast, the four
+`rxe_engine` partitions with their bank and history SRAMs, the two
+staging SRAMs of the hub in the southwest, and the spine between the
+quarters, over the top's routing in grey. The routed metal of the same
+GDS is in `runs/rxe_top_final.png`, the placed view in
+`runs/rxe_top_placed.png` (top-place-4), and the partition in
 `runs/rxe_engine_floorplan.png`.*
 
 ## Targets and measured results
@@ -29,128 +30,141 @@ capacitance raised by 10% on M1 to M3 and 6% on M4 to M7). The SRAM
 views are typical-only, so timing and power that pass through them are
 estimates.
 
-### Frozen build
+Every figure below comes from one `make signoff` run in a clean clone
+of the repository with `build/` linked to a folder that was empty when
+the clone's rebuild began (`runs/clean_rebuild.rst`, section Whole make
+signoff), recorded with `--record` in `runs/signoff.csv`. The frozen
+build's records are at commit `6450e0d`: `rxe_engine` (run
+clean-engine, whose outputs equal those of engine-route-1 and whose
+figures equal its record) and `rxe_top` (run clean-top). Report
+excerpts of the top are in `runs/rxe_top_signoff_excerpts.txt`.
 
-Figures come from commit `6cbc164` for `rxe_engine` (run
-engine-route-1, sign-off recorded in `runs/signoff.csv`, repeated whole
-with SIGNOFF PASS and the same figures at commit `de05427`, and again
-with `--release` at commit `48418d7`) and from commit `087e619` for
-`rxe_top` (run top-eco-5 of `runs/runs.rst`, whole sign-off run recorded
-at that commit).
+### Frozen build
 
 | Target | Specification | rxe_engine | rxe_top |
 |---|---|---|---|
-| Setup at SS, 1,111 ps, 5% OCV | no violation | +103 ps, sign-off | +8.9 ps, sign-off (top-eco-5) |
-| Hold at SS and FF | no violation | +22.0 ps SS, +5.3 ps FF | +25.9 ps SS, +6.4 ps FF, both modes (top-eco-5) |
-| DFA loop, `rd_out` to `addr_in` | one cycle | +319 ps forward, +349 ps reverse | +319.5 ps in `u_engine3`, flat at SS with sign-off derates (top-eco-5) |
-| Port budgets (ingress 445 ps, results 555 ps, APB 4.5 ns, shift 40%) | in the SDC | in the SDC | in the SDC; the `sdc` check passes (top-eco-5) |
-| Port register clock arrival | within 55.5 ps of the mean | passes | 47.2 ps at SS, `clocks` passes (top-eco-5) |
-| SLVT share | at most 25% | 0% | 51 cells swapped (top-eco-5), well under 1% |
-| Static IR drop | 3% per rail (1% + 2%) | 0.42% of 1% | 1.88% of 2% (top-eco-5) |
+| Setup at SS, 1,111 ps, 5% OCV | no violation | +103 ps | +7.7 ps (`u_staging` to `u_distributor`) |
+| Hold at SS and FF | no violation | +22.0 ps SS, +5.3 ps FF | +26.4 ps SS, +6.7 ps FF (`res_ready` into the merge), both modes |
+| DFA loop, `rd_out` to `addr_in` | one cycle | +319 ps forward, +349 ps reverse | +319.5 ps in `u_engine3`, flat at SS with sign-off derates |
+| Port budgets (ingress 445 ps, results 555 ps, APB 4.5 ns, shift 40%) | in the SDC | in the SDC | in the SDC; the `sdc` check passes |
+| Port register clock arrival | within 55.5 ps of the mean | 11.7 ps at SS | 49.4 ps SS, 52.8 ps TT, 54.4 ps FF |
+| SLVT share | at most 25% | 0% | 0.2% (118 of 48,283 cells), 0.1% of the block |
+| Static IR drop | 3% per rail (1% + 2%) | 0.42% of 1% | 1.88% of 2% (VSS), 1.72% (VDD) |
 | Throughput, match-free | 3,600 MB/s | -- | 3,600 MB/s (bench workload) |
-| Banned cells | none after the kit update | 2,857 FILLERxp5 (banned by the update) | 3,803 FILLERxp5 (banned by the update) |
-| Cells | about 24,000 and 14,000 | 34,177 synthesized, 37,291 after the tree | 38,421 synthesized, 48,685 nets routed |
+| Banned cells | none after the kit update | 2,857 FILLERxp5 (banned by the update) | 3,813 FILLERxp5 (banned by the update) |
+| Cells | about 24,000 and 14,000 | 34,177 synthesized, 37,433 in the final database | 38,421 synthesized, 48,283 in the final database, 48,821 signal nets routed |
 | Coverage, lines and branches | 90% each | 100%, 99.0% | 99.2%, 98.3% |
-| Mutants caught | 85% and 70% | 90%, 90% | passes (top-eco-5) |
-| Flat timing across the hierarchy | no violation | matches the engine's sign-off (engine alone) | fails: SS setup -73.8 ps on `scan_in[6]` into `u_engine3` in the functional mode; FF hold -3.6 ps inside `u_engine3` and -3.0 ps from `u_engine1`, 19 endpoints (top-eco-5). Passes on the frozen top rebuilt with the hold stage of commit `e3b4f83` and the threshold swap of `f3727aa` (run clean-top, the flow's final files): setup +7.7 ps SS, hold +5.5 ps FF |
-| Scan shift through every chain | every chain | 4 chains pass | 8 chains of 3,723 to 3,731 flops pass (top-eco-5 netlist) |
+| Mutants caught | 85% and 70% | 90%, 90% | 86.7% (26 of 30), 90% of control |
+| Flat timing across the hierarchy | no violation | matches the engine's sign-off (engine alone) | passes in both modes: setup +7.7 ps SS, hold +5.5 ps FF (inside each partition) |
+| Scan shift through every chain | every chain | 4 chains pass | 8 chains of 3,723 to 3,731 flops pass |
 | Outline | 21,100 and 204,000 um2 | 21,022.6 um2 | 203,793 um2 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, 29 passed (top-eco-5, whole run at commit `087e619`); with `--release` SIGNOFF PASS, 30 passed (commit `bd4e2c1`) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 27 passed; with `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed; with `--release`: running at this commit (first start stopped by the out-of-memory killer in its last check, every other check passed) |
 
 ### Kit update ECO build
 
-Figures come from commit `142017c` for the partition ECO (recorded as
-`rxe_engine_eco`, repeated with `--release` at commit `087e619`) and
-from commit `40a3c7a` for the top ECO (run top-kit-eco-9, whole sign-off
-run recorded as `rxe_top_eco`, flat timing on its outputs and the scan
-shift simulation of its netlist; record `runs/top_kit_eco.rst`).
+The partition ECO (run clean-engine-eco, whose views equal those
+recorded as `rxe_engine_eco` at commit `142017c`, and whose figures
+the run recorded again unchanged) and the top ECO (run clean-top-eco,
+recorded at commit `0c0cb7d`) come from the same `make signoff` run.
+Report excerpts of the top ECO are in
+`runs/rxe_top_eco_signoff_excerpts.txt`.
 
 | Target | Specification | rxe_engine ECO | rxe_top ECO |
 |---|---|---|---|
-| Setup at SS, 1,111 ps, 5% OCV | no violation | +89.7 ps | +3.3 ps |
-| Hold at SS and FF | no violation | +8.55 ps FF | +26.0 ps SS, +7.1 ps FF, both modes |
-| Port register clock arrival | within 55.5 ps of the mean | passes | 52.7 ps SS, 53.5 ps TT, 52.9 ps FF |
-| Slew | 320 ps | passes | 316 ps worst at SS |
-| Static IR drop | 3% per rail (1% + 2%) | passes | 1.89% of 2% |
+| Setup at SS, 1,111 ps, 5% OCV | no violation | +89.7 ps | +3.5 ps (`u_staging` to `u_distributor`) |
+| Hold at SS and FF | no violation | +26.7 ps SS, +8.55 ps FF | +25.5 ps SS, +8.0 ps FF, both modes |
+| Port register clock arrival | within 55.5 ps of the mean | 12.2 ps at SS | 36.0 ps SS, 39.3 ps TT, 40.4 ps FF |
+| Slew | 320 ps | 298.6 ps worst at SS | 319.1 ps worst at SS |
+| Static IR drop | 3% per rail (1% + 2%) | 0.43% of 1% | 1.89% of 2% (VSS), 1.72% (VDD) |
+| SLVT share | at most 25% | 0% | 0.4% (184 of 48,322 cells), 0.1% of the block |
 | Banned cells | none | none (netlist and database) | none (netlist and database) |
-| Frozen outline, pins, pin order, ports, logic | unchanged | unchanged | unchanged |
-| Flat timing across the hierarchy | no violation | -- | passes: setup +3.3 ps SS, hold +7.1 ps FF, +8.6 ps inside each partition, both modes (-2.5 ps inside `u_engine3` on top-kit-eco-7, before the clock repeaters) |
-| Scan shift through every chain | every chain | 4 chains pass | 8 chains of 3,723 to 3,731 flops pass (top-kit-eco-9 netlists) |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, 30 passed (top-kit-eco-9, commit `40a3c7a`); with `--release` SIGNOFF PASS, 31 passed (commit `40a3c7a`) |
+| Frozen outline, pins, pin order, ports, logic | unchanged | unchanged (`frozen` check) | unchanged (`frozen` check) |
+| Flat timing across the hierarchy | no violation | -- | passes in both modes: setup +3.5 ps SS, hold +8.0 ps FF (+8.6 ps inside each partition); DFA loop +302.1 ps in `u_engine3` |
+| Scan shift through every chain | every chain | 4 chains pass | 8 chains of 3,723 to 3,731 flops pass (ECO netlists of both levels) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 passed; with `--release` SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed; with `--release` not run whole on this database (SIGNOFF PASS, 31 passed, on top-kit-eco-9) |
 
 ## Status
+
+Release 1.0 is not declared. One `make signoff` run in a clean clone
+signed off both levels of both builds (four SIGNOFF PASS verdicts,
+records at commits `6450e0d` and `0c0cb7d`), and the release runs
+(`--release`) of `rxe_engine` and `rxe_engine_eco` on the same
+databases give SIGNOFF PASS; that of `rxe_top` was running when this
+state was committed. The release run of `rxe_top_eco` on
+the clean clone's ECO database has not been made whole: its first start
+was stopped by the out-of-memory killer beside the other top runs, and
+its second start was stopped after 48 minutes, with every check that
+had finished passed, since it could not end before this state was
+committed. That configuration gave SIGNOFF PASS with the release bars on
+the earlier ECO database of run top-kit-eco-9 (commit `40a3c7a`).
 
 `rxe_engine` is signed off: the sign-off command gives SIGNOFF PASS on
 its routed database and GDS, with DRC, LVS, IR drop, power, every timing
 mode and corner, equivalence, crossings, coverage and mutants, and again
 with the release bars (`--release`). Its late kit update ECO also gives
 SIGNOFF PASS with no banned instance, with and without the release bars.
-Rebuilt from a clean clone with `build/` empty, the partition's outputs
-were the same as those signed off, and its sign-off gave SIGNOFF PASS
-(`runs/clean_rebuild.rst`).
 
-`rxe_top` is signed off on its frozen build: the whole sign-off run on
-the database of run top-eco-5, recorded at commit `087e619`, gives
-SIGNOFF PASS with 29 checks passed, and its release run (`--release`)
-at commit `bd4e2c1` gives SIGNOFF PASS with 30 checks passed. The
-frozen database still holds 3,803 `FILLERxp5`, which the late kit update
-bans, and flat timing across its hierarchy fails (setup at SS and hold
-at FF).
+`rxe_top` is signed off on the frozen database that `make` builds (run
+clean-top): SIGNOFF PASS with 28 checks passed in `make signoff`,
+and its release run (`--release`) was running when this state was
+committed (its first start passed every check but the last before the
+out-of-memory killer stopped it). Flat timing across its hierarchy
+passes in both modes at SS and FF, and the scan shift simulation passes all 8 chains. Its
+database holds 3,813 `FILLERxp5`, which the late kit update bans; the
+ECO build removes them.
 
-Since commit `e3b4f83` the frozen top's hold stage carries the fixes
-that closed flat timing on the ECO build (a repeater on the `scan_in[6]`
-wire, clock repeaters at the far partitions' clock pins, and a derate on
-the partitions during hold repair), so `make` builds a frozen top that
-differs from top-eco-5. Rebuilt so in a clean clone (run clean-top),
-flat timing on the flow's final files passed in both modes. The sign-off
-command's timing checks alone (`--only timing`) then failed `clocks`:
-the output stage's clock branch came out later than in top-eco-5, and a
-port register arrived 62.7 ps after the mean against 55.5. The frozen
-threshold swap now takes the leaf clock buffers of late port registers,
-and the branch's own buffers after them, to SLVT (commit `f3727aa`); on
-the rebuilt GDS the eight timing checks pass, with setup +7.7 ps at SS,
-hold +6.7 ps at FF and the latest port register at 54.4 ps at FF. A
-whole sign-off run has not been made on it.
+The top's late kit update ECO is signed off too: on the database of run
+clean-top-eco, which `make signoff` builds on clean-top, the sign-off
+command gives SIGNOFF PASS with 29 checks passed, `frozen` among them
+(outline, pins, pin order, ports and logic unchanged), and the project's
+checks find no banned instance in its netlist or database. Flat timing
+across the ECO build's hierarchy passes in both modes at SS and FF, and
+the scan shift simulation of the ECO netlists passes all 8 chains.
+`make handoff` in the same clone (the frozen set beside the ECO's
+sign-off run, the ECO set by `make handoff-eco` after a first start was
+stopped to free memory) built the hand-off sets of both builds from these
+databases (22 files each: GDS,
+netlist, SPEF per corner and SDC per mode of both levels, the pin order,
+the limits files, and the partition's LEF and Liberty per corner), with
+every SDC file read back on its delivered netlist
+(`doc/integration.rst`, section 8).
 
-The top's late kit update ECO is signed off too: the whole sign-off run
-on the database of run top-kit-eco-9, recorded at commit `40a3c7a`,
-gives SIGNOFF PASS with 30 checks passed and no banned instance in the
-netlist or the database, and flat timing across the hierarchy passes in
-both modes at SS and FF. Flat timing had found hold misses at FF inside
-`u_engine3` and from `u_engine1` into the merge; they came from the slow
-clock edge that the top's long wires gave the far partitions' clock
-pins, and from the partition's timing view, whose clock-to-output arcs
-read about 11 ps late. The top's hold stage now drives those two clock
-pins from a repeater next to the pin and derates the partitions' arcs
-during its hold repair (`runs/top_kit_eco.rst`, section Flat hold:
-causes). The ECO hand-off set of both levels is built (`make
-handoff-eco`). The top ECO's release run (`--release`) on the same
-database gives SIGNOFF PASS with 31 checks passed, so every sign-off
-configuration of both builds now passes with the release bars.
-
-Release 1.0 is not declared: `make signoff` has not been run whole from
-a clean checkout with `build/` empty, which the release asks for.
+Earlier sign-off runs stand in the records: the frozen top of run
+top-eco-5 (SIGNOFF PASS at commit `087e619`, but flat timing failed on
+it) and the top ECO of run top-kit-eco-9 (SIGNOFF PASS at commit
+`40a3c7a`). Since commit `e3b4f83` the frozen top's hold stage carries
+the fixes that closed flat timing (a repeater on the `scan_in[6]` wire,
+clock repeaters at the far partitions' clock pins, and a derate on the
+partitions during hold repair), and since commit `f3727aa` its
+threshold swap takes the late clock leaves of the output stage to SLVT,
+so `make` builds neither of those databases again (`runs/runs.rst`,
+`runs/clean_rebuild.rst`).
 
 The RTL is frozen at commit `0c357c0` (design specification, section
 15). No design fault has been found since.
 
 Open items, in `signoff/pending` and the run records:
 
-- flat timing of the frozen build (top-eco-5): setup -73.8 ps at SS on
-  `scan_in[6]` into `u_engine3`, from a 330 um wire whose slow edge the
-  partition's timing view does not model, and hold at FF -3.6 ps inside
-  `u_engine3` and -3.0 ps from `u_engine1`. The frozen top that `make`
-  now builds passes it on the flow's files; on its sign-off outputs it
-  has not run yet;
-- one `make signoff` from a clean checkout with `build/` empty has not
-  been run whole. A clean clone has rebuilt the partition and its ECO
-  with the same outputs as those signed off, and the frozen top to GDS
-  (run clean-top), and started the top's kit ECO on it. The top's clock
-  tree stage does not repeat exactly (up to four cells take the other
-  orientation), so a rebuilt top has to be judged on its own. Its sign-off
-  runs take about four hours, the two top runs one after another, since
-  two of them do not fit in the machine's memory together
-  (`runs/clean_rebuild.rst`);
+- the release runs (`--release`) of `rxe_top` and `rxe_top_eco` on the
+  clean clone's databases, which release 1.0 waits for (section Status
+  above, `runs/clean_rebuild.rst`, section Release runs);
+- the frozen databases hold `FILLERxp5` fill cells (2,857 in the
+  partition, 3,813 in the top), which the late kit update bans; the
+  banned-cell check fails on them, as listed in `signoff/pending`, and
+  the ECO databases have none;
+- the top's kit ECO adds a second BUFx4 on the `scan_in[6]` wire beside
+  the one that the frozen hold stage placed, since its test for that
+  repeater looks for the name without the suffix that buffer insertion
+  appends; timing, flat timing and the scan shift simulation pass with
+  both, and the stage was left as it is so as not to rebuild the ECO;
+- the frozen threshold swap judges port register clock arrival at SS
+  only; the latest port register reads 54.4 ps at FF, 1.1 ps inside the
+  55.5 ps bar (run clean-top);
+- the top's clock tree stage does not repeat exactly (up to four cells
+  take the other orientation), so a rebuilt top has to be judged on its
+  own; two top sign-off runs do not fit in the machine's memory beside
+  each other and a top route, and one release run was stopped by the
+  out-of-memory killer and run again (`runs/clean_rebuild.rst`);
 - the engine is 55% above its planned cell count after its tree at
   `CONTEXTS` 4, the smallest accepted value, and the block is near
   196,000 instances against the 110,000 planned (design specification,
@@ -186,8 +200,8 @@ top's synthesized netlist, runs the floorplan, scan and banned-cell
 checks, and shows each project check (flat timing too) failing on its
 bad input. After the vectors, four lanes run side by side (the top's
 function checks, the engine's function checks and self-tests, the
-engine flow, and the top's synthesis), which took 13 minutes on a clean
-clone at commit `d33df44`, beside a sign-off run. It ends with a line `N passed, N failed`.
+engine flow, and the top's synthesis), which took 12 minutes on a clean
+clone at commit `3ff8259`, beside two top sign-off runs. It ends with a line `N passed, N failed`.
 
 Other targets:
 
@@ -202,7 +216,7 @@ Other targets:
 | `make eco-engine`, `make eco-kit-top` | late kit update ECO of the partition and of the top |
 | `make flat-timing`  | flat timing of the block from both levels' sign-off outputs |
 | `make build/rxe_top/reports/floorplan.png` | floorplan picture of the top from its final GDS |
-| `make signoff`      | every level rebuilt and judged, with the project checks     |
+| `make signoff`      | every level of both builds rebuilt and judged, with the project checks (floorplan, banned cells, Vt share, scan shift, flat timing) |
 | `make checks`       | floorplan, Vt share, banned-cell and scan checks            |
 
 `build/` holds every product and can be a link to a cache folder. Each
