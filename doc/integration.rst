@@ -649,8 +649,7 @@ clean rebuild, section Whole make signoff):
 - ``rxe_engine``: SIGNOFF PASS (run clean-engine, the same outputs as
   engine-route-1), also with the release bars (``--release``);
 - ``rxe_top``: SIGNOFF PASS on the database of run clean-top (recorded
-  at commit ``6450e0d``), its release run running when this was
-  written; flat timing across its
+  at commit ``6450e0d``), also with the release bars; flat timing across its
   hierarchy passes in both modes at SS and FF, and the scan shift
   simulation passes all 8 chains;
 - ``rxe_engine_eco``: SIGNOFF PASS with no banned instance, also with the
@@ -668,5 +667,5 @@ none. Earlier sign-off runs of the frozen top (run top-eco-5, commit
 ``087e619``) and the top ECO (run top-kit-eco-9, commit ``40a3c7a``)
 also gave SIGNOFF PASS; ``make`` no longer builds those databases.
 
-Release 1.0 is not declared: it waits for the release runs of
-``rxe_top`` and ``rxe_top_eco`` on these databases.
+Release 1.0 is not declared: it waits for the release run of
+``rxe_top_eco`` on the database of run clean-top-eco.

@@ -360,7 +360,8 @@ its own under ``build/release/`` and a higher out-of-memory score than
   release run.
 - ``rxe_top``, second start 15:50 (6 jobs), at a tree that differs from
   commit ``0c0cb7d`` only in records, notes and the recipes of the ECO's
-  check targets: running when this record was written.
+  check targets: SIGNOFF PASS, 29 checks passed (``record`` compared
+  and passed), ended at 17:19.
 - ``rxe_top_eco``, second start 16:16 (8 jobs): stopped by hand at 17:04
   after 48 minutes, since it could not end before this state was
   committed; the 16 checks that had finished passed (``frozen``,

@@ -58,7 +58,7 @@ excerpts of the top are in `runs/rxe_top_signoff_excerpts.txt`.
 | Flat timing across the hierarchy | no violation | matches the engine's sign-off (engine alone) | passes in both modes: setup +7.7 ps SS, hold +5.5 ps FF (inside each partition) |
 | Scan shift through every chain | every chain | 4 chains pass | 8 chains of 3,723 to 3,731 flops pass |
 | Outline | 21,100 and 204,000 um2 | 21,022.6 um2 | 203,793 um2 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 27 passed; with `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed; with `--release`: running at this commit (first start stopped by the out-of-memory killer in its last check, every other check passed) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 27 passed; with `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed; with `--release` SIGNOFF PASS, 29 passed |
 
 ### Kit update ECO build
 
@@ -88,9 +88,8 @@ Report excerpts of the top ECO are in
 Release 1.0 is not declared. One `make signoff` run in a clean clone
 signed off both levels of both builds (four SIGNOFF PASS verdicts,
 records at commits `6450e0d` and `0c0cb7d`), and the release runs
-(`--release`) of `rxe_engine` and `rxe_engine_eco` on the same
-databases give SIGNOFF PASS; that of `rxe_top` was running when this
-state was committed. The release run of `rxe_top_eco` on
+(`--release`) of `rxe_engine`, `rxe_engine_eco` and `rxe_top` on the
+same databases give SIGNOFF PASS. The release run of `rxe_top_eco` on
 the clean clone's ECO database has not been made whole: its first start
 was stopped by the out-of-memory killer beside the other top runs, and
 its second start was stopped after 48 minutes, with every check that
@@ -106,9 +105,8 @@ SIGNOFF PASS with no banned instance, with and without the release bars.
 
 `rxe_top` is signed off on the frozen database that `make` builds (run
 clean-top): SIGNOFF PASS with 28 checks passed in `make signoff`,
-and its release run (`--release`) was running when this state was
-committed (its first start passed every check but the last before the
-out-of-memory killer stopped it). Flat timing across its hierarchy
+and SIGNOFF PASS with the release bars (`--release`, 29 checks
+passed). Flat timing across its hierarchy
 passes in both modes at SS and FF, and the scan shift simulation passes all 8 chains. Its
 database holds 3,813 `FILLERxp5`, which the late kit update bans; the
 ECO build removes them.
@@ -145,9 +143,9 @@ The RTL is frozen at commit `0c357c0` (design specification, section
 
 Open items, in `signoff/pending` and the run records:
 
-- the release runs (`--release`) of `rxe_top` and `rxe_top_eco` on the
-  clean clone's databases, which release 1.0 waits for (section Status
-  above, `runs/clean_rebuild.rst`, section Release runs);
+- the release run (`--release`) of `rxe_top_eco` on the clean clone's
+  ECO database, which release 1.0 waits for (section Status above,
+  `runs/clean_rebuild.rst`, section Release runs);
 - the frozen databases hold `FILLERxp5` fill cells (2,857 in the
   partition, 3,813 in the top), which the late kit update bans; the
   banned-cell check fails on them, as listed in `signoff/pending`, and
@@ -163,8 +161,8 @@ Open items, in `signoff/pending` and the run records:
 - the top's clock tree stage does not repeat exactly (up to four cells
   take the other orientation), so a rebuilt top has to be judged on its
   own; two top sign-off runs do not fit in the machine's memory beside
-  each other and a top route, and one release run was stopped by the
-  out-of-memory killer and run again (`runs/clean_rebuild.rst`);
+  each other and a third top run, and the out-of-memory killer stopped
+  both top release runs once (`runs/clean_rebuild.rst`);
 - the engine is 55% above its planned cell count after its tree at
   `CONTEXTS` 4, the smallest accepted value, and the block is near
   196,000 instances against the 110,000 planned (design specification,
