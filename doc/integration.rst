@@ -655,9 +655,8 @@ clean rebuild, section Whole make signoff):
 - ``rxe_engine_eco``: SIGNOFF PASS with no banned instance, also with the
   release bars;
 - ``rxe_top_eco``: SIGNOFF PASS with no banned instance on the database
-  of run clean-top-eco (recorded at commit ``0c0cb7d``); its release run (``--release``) on
-  this database has not been made whole (it gave SIGNOFF PASS with the
-  release bars on the earlier database of run top-kit-eco-9);
+  of run clean-top-eco (recorded at commit ``0c0cb7d``), also with the
+  release bars (30 checks passed, at commit ``d96ca2d``);
   flat timing across the ECO build's hierarchy passes in both modes at
   SS and FF, and the scan shift simulation passes all 8 chains.
 
@@ -667,5 +666,7 @@ none. Earlier sign-off runs of the frozen top (run top-eco-5, commit
 ``087e619``) and the top ECO (run top-kit-eco-9, commit ``40a3c7a``)
 also gave SIGNOFF PASS; ``make`` no longer builds those databases.
 
-Release 1.0 is not declared: it waits for the release run of
-``rxe_top_eco`` on the database of run clean-top-eco.
+Release 1.0 is declared on these databases: each of the four sign-off
+configurations gives SIGNOFF PASS with the release bars, with its
+recorded figures compared and passed. The hand-off sets of section 8
+come from the same databases.

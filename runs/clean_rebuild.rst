@@ -365,8 +365,14 @@ its own under ``build/release/`` and a higher out-of-memory score than
 - ``rxe_top_eco``, second start 16:16 (8 jobs): stopped by hand at 17:04
   after 48 minutes, since it could not end before this state was
   committed; the 16 checks that had finished passed (``frozen``,
-  ``lvs``, ``power`` and ``grid`` among them). The release run of this
-  configuration on this database is still to be made.
+  ``lvs``, ``power`` and ``grid`` among them).
+- ``rxe_top_eco``, third start on 2026-12-26 at 17:43 (12 jobs), alone
+  on the machine, at commit ``d96ca2d``, whose tree differs from
+  ``f9113c6`` only in records, notes, the report excerpt generator and
+  the recipes of project checks: SIGNOFF PASS, 30 checks passed
+  (``record`` compared and passed; ``lock``, ``antenna``, ``rebuilt``
+  and ``faults`` not applicable), ended at 18:55. Setup +3.5 ps, hold
+  +8.0 ps and power 198.24 mW, as recorded.
 
 Two top sign-off runs beside each other, with a third top run (a
 sign-off run or the hand-off's extraction), went past the machine's 47 GB

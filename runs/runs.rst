@@ -74,7 +74,7 @@ clean-top-eco     rxe_top     GDS [24]      +3.5 [17]  0           +8.0 [17]  0 
 [21] sign-off figures of the whole sign-off run that ``make signoff`` made on it in the clean clone: SIGNOFF PASS, 28 checks passed, recorded at commit ``6450e0d``, and SIGNOFF PASS with ``--release``; flat timing on its sign-off outputs passes in both modes (setup +7.7 ps SS, hold +5.5 ps FF). The GDS before the port register clock step of commit ``f3727aa`` failed ``clocks`` at 62.7 ps in the timing checks alone (record clean_rebuild).
 [22] the frozen hold stage with the flat timing fixes, tried on top-eco-5's ECO database; the kernel's out-of-memory killer stopped it in detailed routing, as it was set up to be stopped first.
 [23] the partition ECO rebuilt in the clean clone: netlist, DEF, LEF and Liberty views identical to those recorded as ``rxe_engine_eco``.
-[24] the top's kit ECO rebuilt by the clean clone's ``make signoff`` on the clean-top database: 3,813 ``FILLERxp5`` removed, 5,467 cells shifted, 48,837 nets routed again (setup -8.4 ps and hold +4.6 ps at the new capacitance before the hold stage); whole sign-off run: SIGNOFF PASS, 29 checks passed, no banned instance, recorded at commit ``0c0cb7d`` (record clean_rebuild).
+[24] the top's kit ECO rebuilt by the clean clone's ``make signoff`` on the clean-top database: 3,813 ``FILLERxp5`` removed, 5,467 cells shifted, 48,837 nets routed again (setup -8.4 ps and hold +4.6 ps at the new capacitance before the hold stage); whole sign-off run: SIGNOFF PASS, 29 checks passed, no banned instance, recorded at commit ``0c0cb7d``, and SIGNOFF PASS with ``--release`` (30 checks passed, record compared and passed; record clean_rebuild).
 
 2. Records
 ==========

@@ -81,21 +81,34 @@ Report excerpts of the top ECO are in
 | Frozen outline, pins, pin order, ports, logic | unchanged | unchanged (`frozen` check) | unchanged (`frozen` check) |
 | Flat timing across the hierarchy | no violation | -- | passes in both modes: setup +3.5 ps SS, hold +8.0 ps FF (+8.6 ps inside each partition); DFA loop +302.1 ps in `u_engine3` |
 | Scan shift through every chain | every chain | 4 chains pass | 8 chains of 3,723 to 3,731 flops pass (ECO netlists of both levels) |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 passed; with `--release` SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed; with `--release` not run whole on this database (SIGNOFF PASS, 31 passed, on top-kit-eco-9) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 passed; with `--release` SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed; with `--release` SIGNOFF PASS, 30 passed (record compared and passed) |
 
 ## Status
 
-Release 1.0 is not declared. One `make signoff` run in a clean clone
-signed off both levels of both builds (four SIGNOFF PASS verdicts,
-records at commits `6450e0d` and `0c0cb7d`), and the release runs
-(`--release`) of `rxe_engine`, `rxe_engine_eco` and `rxe_top` on the
-same databases give SIGNOFF PASS. The release run of `rxe_top_eco` on
-the clean clone's ECO database has not been made whole: its first start
-was stopped by the out-of-memory killer beside the other top runs, and
-its second start was stopped after 48 minutes, with every check that
-had finished passed, since it could not end before this state was
-committed. That configuration gave SIGNOFF PASS with the release bars on
-the earlier ECO database of run top-kit-eco-9 (commit `40a3c7a`).
+Release 1.0 is declared at the commit that carries this README. Its
+RTL, constraints, flow and ECO scripts are those of commit `f9113c6`,
+at which one `make signoff` run in a clean clone (`build/` linked to a
+folder that was empty when the clone's rebuild began) built and signed
+off both levels of both builds: four SIGNOFF PASS verdicts, records at
+commits `6450e0d` (`rxe_top`) and `0c0cb7d` (`rxe_top_eco`), the
+partition's records unchanged. The commits since then change only
+records, notes, the report excerpt generator and the recipes of
+project checks that `make signoff` runs (the Vt share check and the ECO
+build's scan shift simulation, commit `d85930e`). The release runs
+(`signoff run CONFIG --release`, each in a folder of its own) on the
+same databases all give SIGNOFF PASS with the recorded figures compared
+and passed: `rxe_engine` (28 checks passed) and `rxe_engine_eco` (29)
+at commit `f9113c6`, `rxe_top` (29) at a tree that differs from commit
+`0c0cb7d` only in records and notes, and `rxe_top_eco` (30) at commit `d96ca2d`
+(`runs/clean_rebuild.rst`, section Release runs). The release runs ran
+in the clean clone, which has no locked copy of the limits beside it, so
+their `lock` check was not applicable; the limits files in `signoff/`
+are the locked ones, unchanged.
+
+Release 1.0 is signed off at both levels of both builds. What stays
+open is listed at the end of this section: chiefly the frozen
+databases' `FILLERxp5` fill, which the kit update bans and the ECO
+build removes.
 
 `rxe_engine` is signed off: the sign-off command gives SIGNOFF PASS on
 its routed database and GDS, with DRC, LVS, IR drop, power, every timing
@@ -114,7 +127,8 @@ ECO build removes them.
 The top's late kit update ECO is signed off too: on the database of run
 clean-top-eco, which `make signoff` builds on clean-top, the sign-off
 command gives SIGNOFF PASS with 29 checks passed, `frozen` among them
-(outline, pins, pin order, ports and logic unchanged), and the project's
+(outline, pins, pin order, ports and logic unchanged), and SIGNOFF PASS
+with the release bars (`--release`, 30 checks passed), and the project's
 checks find no banned instance in its netlist or database. Flat timing
 across the ECO build's hierarchy passes in both modes at SS and FF, and
 the scan shift simulation of the ECO netlists passes all 8 chains.
@@ -143,9 +157,6 @@ The RTL is frozen at commit `0c357c0` (design specification, section
 
 Open items, in `signoff/pending` and the run records:
 
-- the release run (`--release`) of `rxe_top_eco` on the clean clone's
-  ECO database, which release 1.0 waits for (section Status above,
-  `runs/clean_rebuild.rst`, section Release runs);
 - the frozen databases hold `FILLERxp5` fill cells (2,857 in the
   partition, 3,813 in the top), which the late kit update bans; the
   banned-cell check fails on them, as listed in `signoff/pending`, and
