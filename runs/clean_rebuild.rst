@@ -374,6 +374,14 @@ its own under ``build/release/`` and a higher out-of-memory score than
   and ``faults`` not applicable), ended at 18:55. Setup +3.5 ps, hold
   +8.0 ps and power 198.24 mW, as recorded.
 
+None of the release runs could compare the lock, since the clean clone
+has no locked copy beside it. ``signoff run CONFIG --only lock``, each
+with a folder of its own, at commit ``3cdb095`` in a checkout that has
+the locked copy beside it: ``lock`` passes on all four configurations
+(``rxe_engine`` and ``rxe_top`` 2 of 2 items, ``rxe_engine_eco`` and
+``rxe_top_eco`` 1 of 1), so the limits files are the locked ones,
+unchanged.
+
 Two top sign-off runs beside each other, with a third top run (a
 sign-off run or the hand-off's extraction), went past the machine's 47 GB
 twice. The release

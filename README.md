@@ -102,8 +102,11 @@ at commit `f9113c6`, `rxe_top` (29) at a tree that differs from commit
 `0c0cb7d` only in records and notes, and `rxe_top_eco` (30) at commit `d96ca2d`
 (`runs/clean_rebuild.rst`, section Release runs). The release runs ran
 in the clean clone, which has no locked copy of the limits beside it, so
-their `lock` check was not applicable; the limits files in `signoff/`
-are the locked ones, unchanged.
+their `lock` check was not applicable. The sign-off command's `lock`
+check alone (`signoff run CONFIG --only lock`), run at commit `3cdb095`
+in a checkout that has the locked copy beside it, passes on all four
+configurations: the limits files in `signoff/` are the locked ones,
+unchanged.
 
 Release 1.0 is signed off at both levels of both builds. What stays
 open is listed at the end of this section: chiefly the frozen
