@@ -151,4 +151,26 @@ check-selftest:
 	    'FAIL +chain 0 +19 bits out after 3 flops, 19 wrong' 'PASS +chain 1' 'SCAN FAIL' -- \
 	    $(CHECK_RUN) checks/scan_shift.py $(CHECK_CASES)/scan_shift/gate_tied.v \
 	    --work $(CHECK_SELF)/scan_shift || status=1; \
+	$(CHECK_EXPECT) $(CHECK_SELF)/hold_loop_unmet.log \
+	    'pass 3: extracted hold 6.90 ps, target met 0' 'hold 6.90 ps is under the target after 3 passes' -- \
+	    env FAKE_HOLDS='-2.40 4.00 6.90' $(HOLD_LOOP_CASE) || status=1; \
+	$(CHECK_EXPECT) $(CHECK_SELF)/hold_loop_no_status.log \
+	    'pass 1 wrote no status file' -- \
+	    env FAKE_HOLDS='8.00' FAKE_STATUS=none $(HOLD_LOOP_CASE) || status=1; \
+	$(CHECK_EXPECT) $(CHECK_SELF)/hold_loop_unread.log \
+	    'no met line read' -- \
+	    env FAKE_HOLDS='8.00' FAKE_STATUS=nomet $(HOLD_LOOP_CASE) || status=1; \
+	if env FAKE_HOLDS='-2.40 7.20 9.00' $(HOLD_LOOP_CASE) > $(CHECK_SELF)/hold_loop_met.log 2>&1 \
+	    && grep -qx 'database of pass 2' $(CHECK_SELF)/hold_loop/hold.odb \
+	    && grep -qx 'met 1' $(CHECK_SELF)/hold_loop/hold.status \
+	    && ! grep -q 'pass 3' $(CHECK_SELF)/hold_loop_met.log; then \
+	    echo "SELFTEST hold_loop_met PASS (pass 2 taken)"; \
+	else \
+	    echo "SELFTEST hold_loop_met FAIL"; status=1; \
+	fi; \
 	exit $$status
+
+# The hold loop driven by a stand-in pass, each case in a fresh folder
+HOLD_LOOP_CASE = bash -c 'rm -rf $(CHECK_SELF)/hold_loop && mkdir -p $(CHECK_SELF)/hold_loop && \
+    exec flow/common/hold_loop.sh 3 $(CHECK_CASES)/hold_loop/start.odb $(CHECK_CASES)/hold_loop/start.spef \
+    $(CHECK_SELF)/hold_loop/hold $(CHECK_SELF)/hold_loop/hold.log $(CHECK_CASES)/hold_loop/fake_pass.sh'

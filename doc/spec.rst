@@ -472,6 +472,69 @@ place, must be within 5% of the period (about 55 ps) before routing
 starts. Routed closure keeps setup margin for the late kit update
 (section 14), which slows wire-dominated paths.
 
+6.6 Closure margins of the top
+------------------------------
+
+The top closes with room at sign-off at SS, TT and FF in both modes:
+setup at least +10 ps at SS, hold at least +5 ps at FF, and every port
+register within 50.5 ps of the mean clock arrival, 5 ps inside the
+55.5 ps bar, at every corner. The layout flow judges each stage that
+decides these figures on its own extraction, with the margins below.
+
+The spreads that the margins are taken from were read in the runs of
+release 1.0 and of one rebuild of its commit that stopped in the
+threshold swap (run records clean-rebuild and rebuild-1.0):
+
+- estimate against extraction. The hold stage repaired to +10.0 ps at
+  FF on estimated wires for its new buffers and read +4.0 ps (clean
+  rebuild) and -2.4 ps (the stopped rebuild) once routed and extracted:
+  6.0 and 12.4 ps lower;
+- rebuild against rebuild. Two builds of one commit parted by 0.3 to 5
+  ps at global route and detailed route and by 5 to 15 ps after the ECO
+  stage (setup -0.4 and -9.9 ps, hold -86.6 and -71.4 ps) and the hold
+  stage (setup -14.8 and -10.3 ps, hold +4.0 and -2.4 ps). The clock tree
+  stage was the first that differed (section 9);
+- flow against sign-off. The flow's extraction read setup equal to
+  sign-off's in both builds (+7.7 and +3.5 ps) and hold up to 1.7 ps
+  above it (run top-eco-2); the flow measures port register arrival
+  with the helper that sign-off uses, and both read 57.5 ps on run
+  top-kit-eco-6;
+- corner against corner. One port register of release 1.0 read 49.4 ps
+  at SS, 52.8 ps at TT and 54.4 ps at FF, where the swap judged SS only.
+
+A stage judged on its own extraction takes up the spread of every stage
+before it, so the rebuild spread sets only the ECO stage's floor; the
+margins of the hold loop and of the threshold swap cover the spread
+between the flow and sign-off.
+
+==========================  ================  =======  ==================================
+Figure                      Judged in         Margin   Derivation
+==========================  ================  =======  ==================================
+hold at SS and FF           hold loop, on     +7.0 ps  5 ps aim + 1.7 ps flow above
+                            each pass's                sign-off, rounded up
+                            extraction
+first pass's repair margin  hold loop         10 ps    as in release 1.0
+later passes' margin        hold loop         7 ps +   the drop that the pass before saw
+                                              drop     (6.0 and 12.4 ps), 10 to 25 ps
+passes                      hold loop         3        the stage fails if the third
+                                                       pass's extraction is under +7.0
+hold guard of each swap     threshold swap    +7.0 ps  the hold loop's target, so that
+                                                       no swap takes a path under it
+setup goal at SS            threshold swap    +12 ps   10 ps aim + 2 ps for the swap's
+                                                       last round, which can stop short
+port register offset goal   threshold swap,   48 ps    50.5 ps aim - 2.5 ps; SS, TT and
+                            every corner               FF are all loaded
+port register stop          threshold swap    53 ps    2.5 ps inside the bar
+setup at SS after the ECO   ECO stage, on     -30 ps   twice the worst seen (-14.8 ps);
+                            its extraction             the swap recovered up to 22.5 ps
+==========================  ================  =======  ==================================
+
+The threshold swap stops on a setup or hold miss or a port register past
+53 ps, and writes each aim as met or not met in its summary. The ECO
+stage's clock branch for the output stage chooses its tap on trial
+wires at SS, because the trial's wire models reach the first corner
+only; the swap then judges the routed branch at all three corners.
+
 7. Resets
 =========
 
@@ -688,6 +751,12 @@ delay, taken from its timing view, so that engine and top registers see
 the same latency. Each engine builds a tree from its ``clk`` pin.
 ``apb_pclk`` also enters at the south edge and drives a small tree in
 the APB corner of the hub.
+
+A rebuild of the top from a clean checkout gives the same clock tree
+database. The top's clock tree stage mirrors its cells in a session of
+its own, after the repairs: mirrored in the session that ran them, two
+to six buffers took the other orientation from one run to the next, and
+every stage after it then differed (run record cts-repeat).
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``rxe_clock_gate``,
 with the test enable driven by ``scan_en``. They are used at both levels

@@ -118,7 +118,8 @@ $(ECO_TOP)/before.spef: $(ECO_TOP)/before.hash
 # The stage takes its procs from the engine ECO's script. It writes
 # final.*, which take the ECO's name here, since two closing stages follow.
 $(ECO_TOP)/eco.hash: $(ECO_TOP)/before.spef FORCE
-	@flow/common/input_hash.sh $@ $< $(TOP)/final.odb flow/eco/top_eco.tcl flow/eco/engine_eco.tcl $(ECO_TOP_COMMON)
+	@flow/common/input_hash.sh $@ $< $(TOP)/final.odb flow/eco/top_eco.tcl flow/eco/engine_eco.tcl \
+	    flow/common/top_closure.tcl $(ECO_TOP_COMMON)
 
 $(ECO_TOP)/eco.odb: $(ECO_TOP)/eco.hash
 	$(ECO_TOP_RUN) flow/eco/top_eco.tcl 2>&1 | tee $(ECO_TOP)/logs/eco.log
@@ -127,19 +128,23 @@ $(ECO_TOP)/eco.odb: $(ECO_TOP)/eco.hash
 $(ECO_TOP)/eco.def $(ECO_TOP)/eco.v $(ECO_TOP)/eco.spef: $(ECO_TOP)/eco.odb ;
 
 # Hold repaired again on the ECO's extraction, with only the changed nets
-# routed again
+# routed again, in passes until the extracted hold meets the target, as
+# on the frozen top (flow/common/hold_loop.sh).
 $(ECO_TOP)/hold.hash: $(ECO_TOP)/eco.odb FORCE
-	@flow/common/input_hash.sh $@ $< $(ECO_TOP)/eco.spef flow/eco/top_eco_hold.tcl flow/eco/engine_eco.tcl $(ECO_TOP_COMMON)
+	@flow/common/input_hash.sh $@ $< $(ECO_TOP)/eco.spef flow/eco/top_eco_hold.tcl flow/eco/engine_eco.tcl \
+	    $(TOP_CLOSURE) $(ECO_TOP_COMMON) '=$(TOP_HOLD_PASSES)'
 
 $(ECO_TOP)/hold.odb: $(ECO_TOP)/hold.hash
-	$(ECO_TOP_RUN) flow/eco/top_eco_hold.tcl 2>&1 | tee $(ECO_TOP)/logs/hold.log
+	flow/common/hold_loop.sh $(TOP_HOLD_PASSES) $(ECO_TOP)/eco.odb $(ECO_TOP)/eco.spef $(ECO_TOP)/hold \
+	    $(ECO_TOP)/logs/hold.log env $(ECO_TOP_RUN) flow/eco/top_eco_hold.tcl
 
 $(ECO_TOP)/hold.spef: $(ECO_TOP)/hold.odb ;
 
 # Threshold swap for the last setup and slew misses; it changes no wire
 # and writes the final files.
 $(ECO_TOP)/vt.hash: $(ECO_TOP)/hold.odb FORCE
-	@flow/common/input_hash.sh $@ $< $(ECO_TOP)/hold.spef flow/eco/top_eco_vt.tcl $(ECO_TOP_COMMON)
+	@flow/common/input_hash.sh $@ $< $(ECO_TOP)/hold.spef flow/eco/top_eco_vt.tcl flow/common/top_closure.tcl \
+	    $(ECO_TOP_COMMON)
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/vt.hash
 	$(ECO_TOP_RUN) flow/eco/top_eco_vt.tcl 2>&1 | tee $(ECO_TOP)/logs/vt.log

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] eco_top.tcl]
 source_procs [file join [file dirname [info script]] engine_eco.tcl]
+source [file join [file dirname [info script]] .. common top_closure.tcl]
 
 # Wall time of each step, for the stage report
 set step_start [clock seconds]
@@ -368,4 +369,5 @@ report_clock_skew -hold  -scenes FF -include_internal_latency >> $reports/eco_sk
 write_eco_report $reports/eco.rpt
 report_design_area
 
+closure::check_eco_setup
 file rename -force $eco_build/eco_routed.odb $eco_build/final.odb

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] eco_top.tcl]
 source_procs [file join [file dirname [info script]] engine_eco.tcl]
+source [file join [file dirname [info script]] .. common top_closure.tcl]
 
 # The ECO's hold repair timed its new nets from estimates, which OpenSTA
 # keeps for the first corner only, and the 5,000 cells that the one-site
@@ -12,10 +13,18 @@ source_procs [file join [file dirname [info script]] engine_eco.tcl]
 # stage repairs hold again on the ECO's extraction at both corners, with
 # RVT BUF cells, adds one repeater that flat timing asks for, and routes
 # only the nets that it changes.
+#
+# As on the frozen top, the stage runs in passes (flow/common/hold_loop.sh)
+# until a pass's extracted hold meets the target (flow/common/
+# top_closure.tcl, design specification section 6.6). A later pass finds
+# the repeaters of an earlier one by their connections and adds none.
 set ::clock_tree_built 1
-open_eco_top $eco_build/eco.odb {SS FF}
+set pass [closure::hold_pass]
+set out  $::env(HOLD_OUT)
+set tag  [file tail $out]
+open_eco_top $::env(HOLD_IN_ODB) {SS FF}
 foreach corner {SS FF} {
-    read_spef -corner $corner $eco_build/eco.spef
+    read_spef -corner $corner $::env(HOLD_IN_SPEF)
 }
 read_top_sdc
 
@@ -24,13 +33,14 @@ set block   [ord::get_db_block]
 set reports $eco_build/reports
 file mkdir $reports
 
-set summary [list [slack_header] [slack_lines "after the ECO, extracted" {SS FF}]]
+set summary [list "pass $pass, from [file tail $::env(HOLD_IN_ODB)]" [slack_header] \
+    [slack_lines "at the start, extracted" {SS FF}]]
 set counts  [dict create]
 
 report_checks -path_delay min -scenes FF -group_path_count 10 \
-    -fields {slew capacitance fanout input_pin} > $reports/hold_FF_before.rpt
+    -fields {slew capacitance fanout input_pin} > $reports/${tag}_FF_before.rpt
 report_checks -path_delay min -scenes SS -group_path_count 10 \
-    -fields {slew capacitance fanout input_pin} > $reports/hold_SS_before.rpt
+    -fields {slew capacitance fanout input_pin} > $reports/${tag}_SS_before.rpt
 
 proc write_hold_report {path} {
     global summary counts
@@ -74,16 +84,26 @@ foreach inst [$block getInsts] {
 # slow edge at the pin costs the partition's first buffer more than the
 # view's fixed setup value allows for. One BUFx4 where the route turns
 # east, in the channel north of u_engine2, splits the wire in two halves.
-# The frozen top's own hold stage now adds the same repeater, and a
-# frozen database built with it keeps it.
-if {[$block findInst eco_scan_in6_repeater] ne "NULL"} {
+# The frozen top's own hold stage adds the same repeater, and a frozen
+# database built with it keeps it. Buffer insertion appends a number to
+# the name that it is given (the frozen top of release 1.0 holds
+# eco_scan_in6_repeater19815), so the repeater is found by its
+# connection: the driver of the pin's net. Release 1.0 looked for the
+# name without the number and added a second BUFx4 beside the first.
+set engine_pin [[$block findInst u_engine3] findITerm {scan_in[0]}]
+set scan_wire  [$engine_pin getNet]
+if {[llength [$scan_wire getITerms]] != 2} {
+    error "the net to u_engine3/scan_in\[0\] has [llength [$scan_wire getITerms]] pins, not a driver and the pin"
+}
+set scan_driver ""
+foreach pin [$scan_wire getITerms] {
+    if {[$pin isOutputSignal]} {
+        set scan_driver [[$pin getInst] getName]
+    }
+}
+if {[string match eco_scan_in6_repeater* $scan_driver]} {
     dict set counts "repeaters added" 0
 } else {
-    set engine_pin [[$block findInst u_engine3] findITerm {scan_in[0]}]
-    set scan_wire  [$engine_pin getNet]
-    if {[llength [$scan_wire getITerms]] != 2} {
-        error "the net to u_engine3/scan_in\[0\] has [llength [$scan_wire getITerms]] pins, not a driver and the pin"
-    }
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$scan_wire getName]] \
         -location {259.4 180.0} -buffer_name eco_scan_in6_repeater -net_name eco_scan_in6_wire
     dict set counts "repeaters added" 1
@@ -114,6 +134,11 @@ foreach engine {u_engine0 u_engine1 u_engine2 u_engine3} {
     puts "clock pin $engine/clk: [format %.1f $slew_ps] ps of slew"
     dict set counts "clock pin slew $engine (ps)" [expr {round($slew_ps)}]
     if {$slew_ps <= 60} continue
+    foreach pin [[[[$block findInst $engine] findITerm clk] getNet] getITerms] {
+        if {[$pin isOutputSignal] && [string match *eco_${engine}_clk_repeater [[$pin getInst] getName]]} {
+            error "$engine/clk has $slew_ps ps of slew behind the repeater of an earlier pass"
+        }
+    }
     # Two microns outside the partition edge that holds the pin
     set pin_box  [$iterm getBBox]
     set part_box [$inst getBBox]
@@ -168,7 +193,7 @@ dict set counts "clock repeaters added" [dict size $clock_repeaters]
 # faster edge.
 proc slew_violators {} {
     global reports
-    set path $reports/hold_slew.rpt
+    set path $reports/${tag}_slew.rpt
     report_check_types -max_slew -violators > $path
     set stream [open $path]
     set lines [split [read $stream] \n]
@@ -243,8 +268,10 @@ set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
 # those paths no later than flat timing does; sign-off keeps the SDC's.
 set partition_cells [get_cells {u_engine0 u_engine1 u_engine2 u_engine3}]
 set_timing_derate -early 0.88 -cell_delay $partition_cells
+set hold_margin [closure::hold_repair_margin]
+dict set counts "hold repair margin (ps)" [expr {round($hold_margin)}]
 hold_input_stems 1
-repair_timing -hold -hold_margin 10 -setup_margin 40 -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -setup_margin 40 -max_buffer_percent 5
 hold_input_stems 0
 set_timing_derate -early 0.95 -cell_delay $partition_cells
 unset_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
@@ -273,6 +300,7 @@ if {[llength [$block getInsts]] < [dict size $before]} {
     error "the hold repair removed cells, whose nets this stage cannot find again"
 }
 lappend summary [slack_lines "after hold repair" {SS FF}]
+set session_hold [sta::worst_slack -min]
 dict set counts "cells added or resized" [llength $changed]
 
 connect_supplies
@@ -341,23 +369,23 @@ if {$gaps} {
 # ===============================================================
 set rerouted [signal_nets [concat $changed $shifted]]
 destroy_wires $rerouted
-global_route -end_incremental -congestion_report_file $reports/hold_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
 
 # A trial outside make can stop here (ECO_LAST_STEP=global_route).
 if {[info exists ::env(ECO_LAST_STEP)] && $::env(ECO_LAST_STEP) eq "global_route"} {
-    write_hold_report $reports/hold_global_route.rpt
+    write_hold_report $reports/${tag}_global_route.rpt
     exit
 }
 
-route_until_clean $block $reports hold_route
+route_until_clean $block $reports ${tag}_route
 
 set rounds 0
-while {[check_antennas -report_file $reports/hold_antennas.rpt]} {
+while {[check_antennas -report_file $reports/${tag}_antennas.rpt]} {
     if {[incr rounds] > 3} {
         error "antenna violations remain after three repair rounds"
     }
     repair_antennas -iterations 5 -ratio_margin 10
-    route_until_clean $block $reports hold_route_antenna_$rounds
+    route_until_clean $block $reports ${tag}_route_antenna_$rounds
 }
 dict set counts "antenna repair rounds" $rounds
 if {![design_is_routed]} {
@@ -400,18 +428,20 @@ check_placement -verbose
 
 # Written before extraction, which drops the router's patch shapes. The
 # database takes its name once the reports are written.
-write_db $eco_build/hold_routed.odb
+write_db ${out}_routed.odb
 
-extract_eco $eco_build/hold.spef {SS FF}
+extract_eco $out.spef {SS FF}
 read_top_sdc
 lappend summary [slack_lines "extracted" {SS FF}]
 
 report_checks -path_delay max -scenes SS -group_path_count 10 \
-    -fields {slew capacitance fanout input_pin} > $reports/hold_setup_SS.rpt
+    -fields {slew capacitance fanout input_pin} > $reports/${tag}_setup_SS.rpt
 report_checks -path_delay min -scenes FF -group_path_count 10 \
-    -fields {slew capacitance fanout input_pin} > $reports/hold_hold_FF.rpt
+    -fields {slew capacitance fanout input_pin} > $reports/${tag}_hold_FF.rpt
 report_checks -path_delay min -scenes SS -group_path_count 10 \
-    -fields {slew capacitance fanout input_pin} > $reports/hold_hold_SS.rpt
+    -fields {slew capacitance fanout input_pin} > $reports/${tag}_hold_SS.rpt
 
-write_hold_report $reports/hold.rpt
-file rename -force $eco_build/hold_routed.odb $eco_build/hold.odb
+dict set counts "hold target (ps)" [expr {round($closure::hold_target)}]
+write_hold_report $reports/$tag.rpt
+closure::write_status $session_hold
+file rename -force ${out}_routed.odb $out.odb

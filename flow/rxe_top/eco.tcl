@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] top.tcl]
 source [file join [file dirname [info script]] clock_branch.tcl]
+source [file join [file dirname [info script]] .. common top_closure.tcl]
 
 # The SDC is read once the wires are extracted. Its port budgets count from
 # the register nearest the mean clock arrival, and chosen without wires
@@ -383,4 +384,5 @@ if {[catch {
     error $message
 }
 
+closure::check_eco_setup
 file rename -force $top_build/5_3_eco_routed.odb $top_build/5_3_eco.odb

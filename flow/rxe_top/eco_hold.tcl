@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------
 
 source [file join [file dirname [info script]] top.tcl]
+source [file join [file dirname [info script]] .. common top_closure.tcl]
 
 # The ECO's own hold repair times the new clock branch from pi models,
 # which OpenSTA keeps for the first corner only. At FF the branch was then
@@ -12,9 +13,19 @@ source [file join [file dirname [info script]] top.tcl]
 # nets that it changes. Ahead of the repair it adds the repeaters that
 # flat timing across the hierarchy asks for: one on the scan_in[6] wire
 # into u_engine3, and one at each partition clock pin with a slow edge.
+#
+# The stage runs in passes (flow/common/hold_loop.sh): each pass repairs
+# on the extraction that it starts from, routes the changed nets again
+# and extracts, and a pass whose extracted hold is under the target
+# (flow/common/top_closure.tcl, design specification section 6.6) is
+# followed by another. The repeaters are added once: a later pass finds
+# them by their connections and adds none.
 set ::clock_tree_built 1
+set pass [closure::hold_pass]
+set out  $::env(HOLD_OUT)
+set tag  [file tail $out]
 read_top_libs {SS FF}
-read_db $top_build/5_3_eco.odb
+read_db $::env(HOLD_IN_ODB)
 set_kit_parasitics
 set_grid_resistance
 set_kit_dont_use
@@ -33,7 +44,7 @@ proc slack_line {label} {
         [sta::worst_slack -min] [sta::total_negative_slack -min]
 }
 
-set summary [open $reports/5_3_hold.rpt w]
+set summary [open $reports/$tag.rpt w]
 fconfigure $summary -buffering line
 puts $summary [format "%-28s %10s %10s %10s %10s" "" "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
 
@@ -53,13 +64,14 @@ global_route -start_incremental
 # ===============================================================
 # Extracted timing
 # ===============================================================
-read_spef -corner SS $top_build/5_3_eco.spef
-read_spef -corner FF $top_build/5_3_eco.spef
+read_spef -corner SS $::env(HOLD_IN_SPEF)
+read_spef -corner FF $::env(HOLD_IN_SPEF)
 read_sdc constraints/rxe_top_flow.sdc
-puts $summary [slack_line "after the ECO (ps)"]
+puts $summary "pass $pass, from [file tail $::env(HOLD_IN_ODB)]"
+puts $summary [slack_line "extracted, at the start (ps)"]
 
 report_checks -path_delay min -scenes FF -group_path_count 10 \
-    -fields {slew capacitance fanout input_pin} > $reports/5_3_hold_FF_pre_hold.rpt
+    -fields {slew capacitance fanout input_pin} > $reports/${tag}_FF_before.rpt
 
 set before {}
 foreach inst [$block getInsts] {
@@ -77,15 +89,28 @@ foreach inst [$block getInsts] {
 # partition's first buffer more than the view's fixed setup value allows
 # for. One BUFx4 where the route turns east, in the channel north of
 # u_engine2, splits the wire in two halves (as in the kit ECO, run
-# top-kit-eco-9: +29.3 ps on that path in flat timing).
+# top-kit-eco-9: +29.3 ps on that path in flat timing). Buffer insertion
+# appends a number to the name that it is given, so a repeater that an
+# earlier pass added is found by its connection: the driver of the pin's
+# net.
 set engine_pin [[$block findInst u_engine3] findITerm {scan_in[0]}]
 set scan_wire  [$engine_pin getNet]
 if {[llength [$scan_wire getITerms]] != 2} {
     error "the net to u_engine3/scan_in\[0\] has [llength [$scan_wire getITerms]] pins, not a driver and the pin"
 }
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$scan_wire getName]] \
-    -location {259.4 180.0} -buffer_name eco_scan_in6_repeater -net_name eco_scan_in6_wire
-puts $summary [format "%-28s %10d" "scan_in\[6\] repeater" 1]
+set scan_driver ""
+foreach pin [$scan_wire getITerms] {
+    if {[$pin isOutputSignal]} {
+        set scan_driver [[$pin getInst] getName]
+    }
+}
+if {[string match eco_scan_in6_repeater* $scan_driver]} {
+    puts $summary [format "%-28s %10d" "scan_in\[6\] repeater" 0]
+} else {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$scan_wire getName]] \
+        -location {259.4 180.0} -buffer_name eco_scan_in6_repeater -net_name eco_scan_in6_wire
+    puts $summary [format "%-28s %10d" "scan_in\[6\] repeater" 1]
+}
 
 # ===============================================================
 # Clock repeaters at the far partitions' clock pins
@@ -111,6 +136,11 @@ foreach engine {u_engine0 u_engine1 u_engine2 u_engine3} {
     set slew_ps [expr {[sta::time_ui_sta $slew] * 1e12}]
     puts $summary [format "%-28s %10.1f" "$engine/clk slew (ps)" $slew_ps]
     if {$slew_ps <= 60} continue
+    foreach pin [[[[$block findInst $engine] findITerm clk] getNet] getITerms] {
+        if {[$pin isOutputSignal] && [string match *eco_${engine}_clk_repeater [[$pin getInst] getName]]} {
+            error "$engine/clk has $slew_ps ps of slew behind the repeater of an earlier pass"
+        }
+    }
     # Two microns outside the partition edge that holds the pin
     set pin_box  [$iterm getBBox]
     set part_box [$inst getBBox]
@@ -161,8 +191,10 @@ puts $summary [slack_line "after the repeaters (ps)"]
 # the SDC's derates.
 set partition_cells [get_cells {u_engine0 u_engine1 u_engine2 u_engine3}]
 set_timing_derate -early 0.88 -cell_delay $partition_cells
+set hold_margin [closure::hold_repair_margin]
+puts $summary [format "%-28s %10.1f" "hold repair margin (ps)" $hold_margin]
 hold_input_stems 1
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 hold_input_stems 0
 set_timing_derate -early 0.95 -cell_delay $partition_cells
 set_kit_dont_use
@@ -178,6 +210,7 @@ if {[llength [$block getInsts]] < [dict size $before]} {
     error "the hold repair removed cells, whose nets this stage cannot find again"
 }
 puts $summary [slack_line "after hold repair (ps)"]
+set session_hold [sta::worst_slack -min]
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -230,7 +263,7 @@ proc destroy_wires {nets} {
 
 set rerouted [signal_nets $changed]
 destroy_wires $rerouted
-global_route -end_incremental -congestion_report_file $reports/5_3_hold_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
 
 # The router can stop with DRT-1231 on a pin of an untouched net whose
 # only access point a new buffer now covers. Those nets lose their wires
@@ -257,8 +290,8 @@ proc access_failures {block log} {
 set attempts 0
 while 1 {
     incr attempts
-    set log $reports/5_3_hold_route_$attempts.log
-    set route [list detailed_route -output_drc $reports/5_3_hold_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+    set log $reports/${tag}_route_$attempts.log
+    set route [list detailed_route -output_drc $reports/${tag}_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
     if {![catch {tee -file $log $route} message]} {
         break
     }
@@ -274,7 +307,7 @@ while 1 {
     lappend rerouted {*}$failures
 }
 
-if {[check_antennas -report_file $reports/5_3_hold_antennas.rpt]} {
+if {[check_antennas -report_file $reports/${tag}_antennas.rpt]} {
     error "antenna violations after the hold reroute"
 }
 if {![design_is_routed]} {
@@ -282,23 +315,23 @@ if {![design_is_routed]} {
 }
 
 # Written before extraction, which drops the router's patch shapes
-write_db $top_build/5_3_hold_routed.odb
+write_db ${out}_routed.odb
 
 # ===============================================================
 # Reports
 # ===============================================================
 if {[catch {
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-    write_spef $top_build/5_3_hold.spef
-    read_spef -corner SS $top_build/5_3_hold.spef
-    read_spef -corner FF $top_build/5_3_hold.spef
+    write_spef $out.spef
+    read_spef -corner SS $out.spef
+    read_spef -corner FF $out.spef
 
     report_checks -path_delay max -scenes SS -group_path_count 10 \
-        -fields {slew capacitance fanout input_pin} > $reports/5_3_hold_setup_SS.rpt
+        -fields {slew capacitance fanout input_pin} > $reports/${tag}_setup_SS.rpt
     report_checks -path_delay min -scenes FF -group_path_count 10 \
-        -fields {slew capacitance fanout input_pin} > $reports/5_3_hold_hold_FF.rpt
+        -fields {slew capacitance fanout input_pin} > $reports/${tag}_hold_FF.rpt
     report_checks -path_delay min -scenes SS -group_path_count 10 \
-        -fields {slew capacitance fanout input_pin} > $reports/5_3_hold_hold_SS.rpt
+        -fields {slew capacitance fanout input_pin} > $reports/${tag}_hold_SS.rpt
 
     puts $summary [slack_line "extracted (ps)"]
     puts $summary [format "%-28s %10d" "slew violations" [sta::max_slew_violation_count]]
@@ -306,10 +339,12 @@ if {[catch {
     puts $summary [format "%-28s %10d" "cells added or resized" [llength $changed]]
     puts $summary [format "%-28s %10d" "nets routed again" [llength $rerouted]]
     puts $summary [format "%-28s %10d" "detailed route runs" $attempts]
+    puts $summary [format "%-28s %10.1f" "hold target (ps)" $closure::hold_target]
     close $summary
+    closure::write_status $session_hold
 } message]} {
     puts $::errorInfo
     error $message
 }
 
-file rename -force $top_build/5_3_hold_routed.odb $top_build/5_3_hold.odb
+file rename -force ${out}_routed.odb $out.odb

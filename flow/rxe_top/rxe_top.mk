@@ -134,11 +134,14 @@ $(TOP)/3_3_placed_%.rpt: $(TOP)/3_3_placed.odb constraints/rxe_top_%.sdc flow/rx
 cts-top:    $(TOP)/4_cts.odb
 groute-top: $(TOP)/5_1_global_route.odb
 
+# Mirroring and the reports run in a session of their own, in which the
+# mirroring repeats (flow/rxe_top/cts.tcl, Detailed placement).
 $(TOP)/cts.hash: $(TOP)/3_3_placed.odb FORCE
-	@flow/common/input_hash.sh $@ $< flow/rxe_top/cts.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
+	@flow/common/input_hash.sh $@ $< flow/rxe_top/cts.tcl flow/rxe_top/cts_mirror.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
 
 $(TOP)/4_cts.odb: $(TOP)/cts.hash
 	$(TOP_RUN) flow/rxe_top/cts.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
+	$(TOP_RUN) flow/rxe_top/cts_mirror.tcl 2>&1 | tee $(TOP)/logs/4_cts_mirror.log
 
 # Global route stops the flow on overflow, so detailed routing starts only
 # from a clean global route.
@@ -164,22 +167,32 @@ $(TOP)/5_2_route.odb: $(TOP)/route.hash
 	$(TOP_RUN_AT) $(TOP_ROUTE_THREADS) flow/rxe_top/route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log
 
 $(TOP)/eco.hash: $(TOP)/5_2_route.odb FORCE
-	@flow/common/input_hash.sh $@ $< flow/rxe_top/eco.tcl flow/rxe_top/clock_branch.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
+	@flow/common/input_hash.sh $@ $< flow/rxe_top/eco.tcl flow/rxe_top/clock_branch.tcl flow/common/top_closure.tcl \
+	    $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.hash
 	$(TOP_RUN_AT) $(TOP_ECO_THREADS) flow/rxe_top/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
 
 # Hold is repaired again on the ECO's extraction, with only the changed
-# nets routed again.
+# nets routed again, in passes until the extracted hold meets the target
+# (flow/common/hold_loop.sh).
+TOP_HOLD_PASSES ?= 3
+TOP_CLOSURE     := flow/common/top_closure.tcl flow/common/hold_loop.sh
+
 $(TOP)/hold.hash: $(TOP)/5_3_eco.odb FORCE
-	@flow/common/input_hash.sh $@ $< $(TOP)/5_3_eco.spef flow/rxe_top/eco_hold.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
+	@flow/common/input_hash.sh $@ $< $(TOP)/5_3_eco.spef flow/rxe_top/eco_hold.tcl $(TOP_CLOSURE) \
+	    $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON) '=$(TOP_HOLD_PASSES)'
 
 $(TOP)/5_3_hold.odb: $(TOP)/hold.hash
-	$(TOP_RUN_AT) $(TOP_ECO_THREADS) flow/rxe_top/eco_hold.tcl 2>&1 | tee $(TOP)/logs/5_3_hold.log
+	flow/common/hold_loop.sh $(TOP_HOLD_PASSES) $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP)/5_3_hold \
+	    $(TOP)/logs/5_3_hold.log env $(TOP_RUN_AT) $(TOP_ECO_THREADS) flow/rxe_top/eco_hold.tcl
+
+$(TOP)/5_3_hold.spef: $(TOP)/5_3_hold.odb ;
 
 # The threshold swap keeps every cell's layout, so it needs no new route.
 $(TOP)/vt.hash: $(TOP)/5_3_hold.odb FORCE
-	@flow/common/input_hash.sh $@ $< flow/rxe_top/eco_vt.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
+	@flow/common/input_hash.sh $@ $< $(TOP)/5_3_hold.spef flow/rxe_top/eco_vt.tcl flow/common/top_closure.tcl \
+	    $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
 
 $(TOP)/5_4_vt.odb: $(TOP)/vt.hash
 	$(TOP_RUN_AT) $(TOP_ECO_THREADS) flow/rxe_top/eco_vt.tcl 2>&1 | tee $(TOP)/logs/5_4_vt.log
