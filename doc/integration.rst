@@ -612,8 +612,9 @@ top ECO (``make eco-kit-top``)  three stages on the frozen top of run clean-top,
                                 hold and routes all 48,837 signal nets again from a new global
                                 route. The hold stage sizes up 17 drivers of slew misses, adds
                                 22 BUFx2 for hold and a second BUFx4 on the ``scan_in[6]`` wire
-                                beside the frozen top's (its test for that repeater looks for
-                                the name without the suffix that buffer insertion appends), and
+                                beside the frozen top's (its test for that repeater looked for
+                                the name without the suffix that buffer insertion appends; the
+                                flow of release 1.0.1 finds it by its connection), and
                                 reroutes the 79 nets that it changes; the frozen top already
                                 drives the far partitions' ``clk`` pins from clock repeaters, so
                                 none is added. The threshold stage moves 66 cells on setup paths
@@ -666,7 +667,17 @@ none. Earlier sign-off runs of the frozen top (run top-eco-5, commit
 ``087e619``) and the top ECO (run top-kit-eco-9, commit ``40a3c7a``)
 also gave SIGNOFF PASS; ``make`` no longer builds those databases.
 
-Release 1.0 is declared on these databases: each of the four sign-off
+Release 1.0 was declared on these databases: each of the four sign-off
 configurations gives SIGNOFF PASS with the release bars, with its
 recorded figures compared and passed. The hand-off sets of section 8
 come from the same databases.
+
+Release 1.0 does not rebuild from its commit: ``make signoff`` in a
+fresh clone of it, on another machine of the same kind, signed off both
+partition builds and stopped in the top's threshold swap on a hold miss
+(run record rebuild-1.0). Its databases exist only in the build cache
+where they were made, so its hand-off sets cannot be made again from the
+repository. Release 1.0.1 replaces it, with the flow changes of the
+design specification, sections 6.6 and 9; until its clean rebuild is
+signed off, no hand-off set of release 1.0.1 exists, and an integration
+team should not take release 1.0's sets as rebuildable.

@@ -513,9 +513,11 @@ Figure                      Judged in         Margin   Derivation
 hold at SS and FF           hold loop, on     +7.0 ps  5 ps aim + 1.7 ps flow above
                             each pass's                sign-off, rounded up
                             extraction
-first pass's repair margin  hold loop         10 ps    as in release 1.0
-later passes' margin        hold loop         7 ps +   the drop that the pass before saw
-                                              drop     (6.0 and 12.4 ps), 10 to 25 ps
+first pass's repair margin  hold loop         20 ps    frozen top: 7 ps + the larger drop
+                                                       (12.4 ps), rounded up
+                                              10 ps    kit ECO top, whose stage dropped 2 ps
+later passes' margin        hold loop         7 ps +   the drop that the pass before saw,
+                                              drop     10 to 25 ps
 passes                      hold loop         3        the stage fails if the third
                                                        pass's extraction is under +7.0
 hold guard of each swap     threshold swap    +7.0 ps  the hold loop's target, so that

@@ -2,9 +2,9 @@
 .. cts_repeat.rst  Repeatability of the top's clock tree and route stages
 .. ---------------------------------------------------------------
 
-============================================================
+===============================================================
 Run record: cts-repeat, the top's stages run twice on one input
-============================================================
+===============================================================
 
 Setup
 =====
@@ -44,6 +44,22 @@ same state, gave the same result in six runs at 1 and at 3 threads
 (HPWL 403,443 to 398,530 um), which differs from every in-session
 result in 1 to 6 cells.
 
+The differences, as written in the DEF of runs A and B, and of E and F:
+
+.. code-block:: text
+
+   A  - hold17552 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 122094 44820 ) FN ;
+   B  - hold17552 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 122094 44820 ) N ;
+   A  - hold18443 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 117072 96120 ) N ;
+   B  - hold18443 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 117072 96120 ) FN ;
+
+   E  - delaybuf_21_clk BUFx12f_ASAP7_75t_L + SOURCE TIMING + PLACED ( 190026 111780 ) FN ;
+   F  - delaybuf_21_clk BUFx12f_ASAP7_75t_L + SOURCE TIMING + PLACED ( 190026 111780 ) N ;
+   E  - delaybuf_30_clk BUFx12f_ASAP7_75t_L + SOURCE TIMING + PLACED ( 151524 91800 ) FN ;
+   F  - delaybuf_30_clk BUFx12f_ASAP7_75t_L + SOURCE TIMING + PLACED ( 151524 91800 ) N ;
+   E  - hold18331 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 149634 95580 ) FN ;
+   F  - hold18331 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 149634 95580 ) N ;
+
 So the step itself repeats on a given database; what it does not repeat
 is the state that the session's earlier steps leave behind (the
 multi-threaded repairs among them). The tool's source is not on this
@@ -55,7 +71,14 @@ cts_mirror.tcl``) mirrors it and writes the stage's reports and
 ``4_cts.odb``. Run twice (G and H) from the same placed database with
 the committed scripts: the legalized databases are identical byte for
 byte, and the DEF of the two ``4_cts.odb`` is identical, and equal to
-the fresh-session mirroring above.
+the fresh-session mirroring above. ``make groute-top`` in the clean
+clone of release 1.0.1 (commit ``7135f41``, record clean_rebuild_1_0_1),
+whose placed database is identical to that of release 1.0's clean clone,
+gave a third ``4_cts.odb`` whose DEF is identical to G's. Its global
+route then read setup -32.57 ps and hold -20.90 ps after repair, the
+figures of the frozen build of release 1.0 (-32.6 and -20.9 ps) and of
+the stopped rebuild (-32.5 and -20.9 ps), where release 1.0's clean
+clone, with its other mirroring, read -32.8 and -18.4 ps.
 
 The partition's clock tree stage and both levels' placement stages
 also mirror in the session of their repairs; each of them has repeated
@@ -71,6 +94,11 @@ clean_rebuild, section Top): the same DEF and log.
 Detailed route
 ==============
 
-The detailed route stage was run again from the clean clone's global
-route database, at 8 threads, for comparison with the clean clone's own
-``5_2_route.odb`` from the same database.
+The detailed route stage was started again from the clean clone's
+global route database, at 8 threads, for comparison with the clean
+clone's own ``5_2_route.odb`` from the same database. It was stopped in
+its first pass to free memory for the hold loop trial (record
+closure_trials), and has not been run to an end: whether the detailed
+route repeats is not known yet. The second clean clone of release 1.0.1
+is to show it, from a global route database that should then be
+identical.

@@ -50,6 +50,11 @@ clean-top         rxe_top     GDS [15]      +7.7 [21]  0           +6.7 [21]  0 
 top-eco-6         rxe_top     stopped [22]  --         --          +10 [9]    --        --     L, 152,900 um2
 clean-engine-eco  rxe_engine  GDS [23]      --         --          --         0         0      20,392 um2 [2]
 clean-top-eco     rxe_top     GDS [24]      +3.5 [17]  0           +8.0 [17]  0         0      L, 152,900 um2
+rebuild-1.0       rxe_top     stopped [25]  +6.5       --          -1.7       0         0      L, 152,900 um2
+cts-repeat        rxe_top     clock tree    --         --          --         --        --     L, 152,900 um2 [26]
+vt-1              rxe_top     swap [27]     +14.8      0           +8.6       0         0      L, 152,900 um2
+vt-2              rxe_top     swap [27]     +14.2      0           +8.0       0         0      L, 152,900 um2
+hold-1            rxe_top     stopped [28]  -14.8      -72.6       +4.0       0         0      L, 152,900 um2
 ================  ==========  ============  =========  ==========  =========  ========  =====  ==============
 
 [1] cell and macro area of the synthesized netlist at ``CONTEXTS`` 4.
@@ -75,6 +80,10 @@ clean-top-eco     rxe_top     GDS [24]      +3.5 [17]  0           +8.0 [17]  0 
 [22] the frozen hold stage with the flat timing fixes, tried on top-eco-5's ECO database; the kernel's out-of-memory killer stopped it in detailed routing, as it was set up to be stopped first.
 [23] the partition ECO rebuilt in the clean clone: netlist, DEF, LEF and Liberty views identical to those recorded as ``rxe_engine_eco``.
 [24] the top's kit ECO rebuilt by the clean clone's ``make signoff`` on the clean-top database: 3,813 ``FILLERxp5`` removed, 5,467 cells shifted, 48,837 nets routed again (setup -8.4 ps and hold +4.6 ps at the new capacitance before the hold stage); whole sign-off run: SIGNOFF PASS, 29 checks passed, no banned instance, recorded at commit ``0c0cb7d``, and SIGNOFF PASS with ``--release`` (30 checks passed, record compared and passed; record clean_rebuild).
+[25] ``make signoff`` in a fresh clone of release 1.0 (commit ``15e707e``) on another machine of the same kind: both partition builds signed off, the top stopped in its threshold swap on a hold miss of -1.7 ps at FF (record rebuild_1_0; figures as reported from that machine).
+[26] the top's clock tree stage run eight times from the clean clone's placed database: mirroring in the session of the repairs differs in 1 to 6 cells from run to run; in a session of its own, three runs gave identical databases (record cts_repeat).
+[27] the threshold swap of release 1.0.1 on the hold database of clean-top (vt-1) and of clean-top-eco (vt-2), the flow's extraction; the latest port register 47.3 ps at FF on vt-1 and 40.4 ps on vt-2 (record closure_trials).
+[28] the hold loop of release 1.0.1 on clean-top's ECO database; figures of its first pass's extraction, under the +7 ps target; the kernel's out-of-memory killer stopped its second pass in detailed routing, beside other runs (record closure_trials).
 
 2. Records
 ==========
@@ -122,6 +131,14 @@ clean_rebuild     a clean clone rebuilds the partition and its ECO with
                   signs off both levels of both builds, with the project
                   checks and flat timing; top sign-off runs go one
                   after another for memory
+rebuild_1_0       release 1.0's top does not rebuild from its commit: the
+                  flow swings by 5 to 15 ps between builds, and the hold
+                  stage was not judged after its reroute
+cts_repeat        the top's mirroring in a session of its own, after
+                  which its clock tree stage repeats exactly
+closure_trials    the threshold swap judged at SS, TT and FF with the
+                  margins of the specification, section 6.6, and the
+                  hold stage in passes judged on their extraction
 ================  ==========================================================
 
 The layout pictures are ``rxe_engine_placed.png`` (engine-place-2),

@@ -460,14 +460,16 @@ proc closure::read_status {path} {
     return $status
 }
 
-# The repair margin of a pass. The first takes 10 ps on estimated wires,
-# as the stage always did; the clean rebuilds read 6.0 and 12.4 ps less
-# once routed and extracted. A later pass asks for the target plus the
+# The repair margin of a pass. The first takes the stage's own figure:
+# on the frozen top, whose hold stage repaired to +10 ps on estimated
+# wires and read 6.0 and 12.4 ps less once routed and extracted in two
+# builds, the target plus the larger drop (20 ps); on the kit ECO, whose
+# stage read 2 ps less, 10 ps. A later pass asks for the target plus the
 # drop that the pass before it saw, between 10 and 25 ps.
-proc closure::hold_repair_margin {} {
+proc closure::hold_repair_margin {first} {
     variable hold_target
     if {[hold_pass] == 1} {
-        return 10.0
+        return $first
     }
     set before [read_status $::env(HOLD_PREVIOUS)]
     set drop [expr {[dict get $before session_hold] - [dict get $before extracted_hold]}]

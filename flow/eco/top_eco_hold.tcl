@@ -268,7 +268,7 @@ set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
 # those paths no later than flat timing does; sign-off keeps the SDC's.
 set partition_cells [get_cells {u_engine0 u_engine1 u_engine2 u_engine3}]
 set_timing_derate -early 0.88 -cell_delay $partition_cells
-set hold_margin [closure::hold_repair_margin]
+set hold_margin [closure::hold_repair_margin 10.0]
 dict set counts "hold repair margin (ps)" [expr {round($hold_margin)}]
 hold_input_stems 1
 repair_timing -hold -hold_margin $hold_margin -setup_margin 40 -max_buffer_percent 5

@@ -191,7 +191,7 @@ puts $summary [slack_line "after the repeaters (ps)"]
 # the SDC's derates.
 set partition_cells [get_cells {u_engine0 u_engine1 u_engine2 u_engine3}]
 set_timing_derate -early 0.88 -cell_delay $partition_cells
-set hold_margin [closure::hold_repair_margin]
+set hold_margin [closure::hold_repair_margin 20.0]
 puts $summary [format "%-28s %10.1f" "hold repair margin (ps)" $hold_margin]
 hold_input_stems 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5

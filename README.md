@@ -24,6 +24,16 @@ GDS is in `runs/rxe_top_final.png`, the placed view in
 
 ## Targets and measured results
 
+The tables below are those of release 1.0. Release 1.0 does not
+rebuild from its commit: `make signoff` in a fresh clone of commit
+`15e707e`, on another machine of the same kind, signed off both
+partition builds and then stopped in the top's threshold swap with a
+hold miss of -1.7 ps at FF, so the top and its ECO were never built
+(record `runs/rebuild_1_0.rst`). Its signed-off databases exist only in
+the build cache where they were made. Release 1.0.1 replaces it; its
+tables will stand here once one `make signoff` of its commit in a
+clean clone has signed off both levels of both builds (section Status).
+
 Two builds stand: the frozen build, on the kit as installed, and the
 late kit update ECO build (no sub-x1 drive, no `FILLERxp5`, wire
 capacitance raised by 10% on M1 to M3 and 6% on M4 to M7). The SRAM
@@ -85,7 +95,51 @@ Report excerpts of the top ECO are in
 
 ## Status
 
-Release 1.0 is declared at the commit that carries this README. Its
+Release 1.0.1 is not declared. Its flow changes are in, and its clean
+rebuild has started; no top database of release 1.0.1 has been signed
+off yet.
+
+The top of release 1.0 did not rebuild from its commit (record
+`runs/rebuild_1_0.rst`): the flow swung by 5 to 15 ps between two builds
+of one commit from the ECO stage on, the hold stage repaired on
+estimated wires and was not judged again after its reroute (6.0 and
+12.4 ps lower once extracted in two builds), and the release closed on
+7.7 ps of setup, 6.7 ps of hold at FF and 1.1 ps of port register
+clock arrival at FF. The flow of release 1.0.1 changes the top's stages
+as follows:
+
+- the clock tree stage mirrors its cells in a session of its own. Run in
+  the session of its repairs, the mirroring flipped 1 to 6 buffers
+  differently in each of five runs from one placed database; split off,
+  three runs (two by hand and one by `make` in the clean clone) gave
+  identical databases (record `runs/cts_repeat.rst`);
+- both tops' hold stages run in passes, each judged on its own
+  extraction, until hold at SS and FF reaches +7 ps, and fail after a
+  third pass that does not (`flow/common/hold_loop.sh`, self-tested in
+  `make check-selftest`);
+- one threshold swap for both tops (`flow/common/top_closure.tcl`)
+  loads SS, TT and FF, takes port register clock arrival within 48 ps
+  of the mean at every corner, setup to +12 ps at SS, under a hold guard
+  of +7 ps, and writes each sign-off aim as met or not met; the ECO
+  stage stops if its extraction reads setup under -30 ps;
+- the kit ECO's hold stage finds the frozen `scan_in[6]` repeater by its
+  connection, so it no longer adds a second one.
+
+The margins and their derivation are in the design specification,
+section 6.6. Tried on release 1.0's own databases in folders of their
+own (flow figures, not sign-off; record `runs/closure_trials.rst`):
+the new swap on the frozen top's hold database gave setup +14.8 ps,
+hold +8.6 ps and the latest port register 30.2, 40.1 and 47.3 ps after
+the mean at SS, TT and FF (release 1.0: +7.7 ps, +6.7 ps, 49.4, 52.8 and
+54.4 ps); on the kit ECO's hold database setup +14.2 ps and hold +8.0 ps.
+The hold loop's trial on the frozen top's ECO database repeated release
+1.0's stage in its first pass (+4.0 ps extracted from +10.0 ps in the
+session, under the +7 ps target); its second pass was stopped by the
+out-of-memory killer beside other runs before its extraction, so the
+loop has not yet been seen to meet its target. The frozen top's first
+pass now repairs with a 20 ps margin.
+
+Release 1.0 was declared at commit `3cdb095`. Its
 RTL, constraints, flow and ECO scripts are those of commit `f9113c6`,
 at which one `make signoff` run in a clean clone (`build/` linked to a
 folder that was empty when the clone's rebuild began) built and signed
@@ -108,10 +162,8 @@ in a checkout that has the locked copy beside it, passes on all four
 configurations: the limits files in `signoff/` are the locked ones,
 unchanged.
 
-Release 1.0 is signed off at both levels of both builds. What stays
-open is listed at the end of this section: chiefly the frozen
-databases' `FILLERxp5` fill, which the kit update bans and the ECO
-build removes.
+Release 1.0 was signed off at both levels of both builds, on the
+databases of that clean clone; the paragraphs below describe them.
 
 `rxe_engine` is signed off: the sign-off command gives SIGNOFF PASS on
 its routed database and GDS, with DRC, LVS, IR drop, power, every timing
@@ -164,19 +216,20 @@ Open items, in `signoff/pending` and the run records:
   partition, 3,813 in the top), which the late kit update bans; the
   banned-cell check fails on them, as listed in `signoff/pending`, and
   the ECO databases have none;
-- the top's kit ECO adds a second BUFx4 on the `scan_in[6]` wire beside
-  the one that the frozen hold stage placed, since its test for that
-  repeater looks for the name without the suffix that buffer insertion
-  appends; timing, flat timing and the scan shift simulation pass with
-  both, and the stage was left as it is so as not to rebuild the ECO;
-- the frozen threshold swap judges port register clock arrival at SS
-  only; the latest port register reads 54.4 ps at FF, 1.1 ps inside the
-  55.5 ps bar (run clean-top);
-- the top's clock tree stage does not repeat exactly (up to four cells
-  take the other orientation), so a rebuilt top has to be judged on its
-  own; two top sign-off runs do not fit in the machine's memory beside
-  each other and a third top run, and the out-of-memory killer stopped
-  both top release runs once (`runs/clean_rebuild.rst`);
+- release 1.0.1: the clean rebuild, its four sign-off runs with
+  `--record` and with `--release`, and the second clean clone that is
+  to show the top's clock tree and detailed route repeat, are not done;
+  the detailed route's repeat from one global route database was
+  started and stopped to free memory for the hold loop trial, so it is
+  not known yet whether that stage repeats;
+- release 1.0's kit ECO database holds a second BUFx4 on the
+  `scan_in[6]` wire beside the one that the frozen hold stage placed,
+  and its frozen top's latest port register reads 54.4 ps at FF, 1.1 ps
+  inside the 55.5 ps bar; the flow of release 1.0.1 fixes both, and the
+  databases of release 1.0 stay as they were signed off;
+- two top sign-off runs do not fit in the machine's memory beside each
+  other and a third top run, and the out-of-memory killer stopped both
+  top release runs of release 1.0 once (`runs/clean_rebuild.rst`);
 - the engine is 55% above its planned cell count after its tree at
   `CONTEXTS` 4, the smallest accepted value, and the block is near
   196,000 instances against the 110,000 planned (design specification,
