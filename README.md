@@ -165,23 +165,25 @@ unchanged.
 Release 1.0 was signed off at both levels of both builds, on the
 databases of that clean clone; the paragraphs below describe them.
 
-`rxe_engine` is signed off: the sign-off command gives SIGNOFF PASS on
+`rxe_engine` is signed off, and its build repeats (the 1.0.1 clean
+clone gave identical outputs and SIGNOFF PASS, 27 checks passed): the
+sign-off command gives SIGNOFF PASS on
 its routed database and GDS, with DRC, LVS, IR drop, power, every timing
 mode and corner, equivalence, crossings, coverage and mutants, and again
 with the release bars (`--release`). Its late kit update ECO also gives
 SIGNOFF PASS with no banned instance, with and without the release bars.
 
-`rxe_top` is signed off on the frozen database that `make` builds (run
-clean-top): SIGNOFF PASS with 28 checks passed in `make signoff`,
+`rxe_top` of release 1.0 was signed off on the frozen database of run
+clean-top, which `make` no longer builds: SIGNOFF PASS with 28 checks passed in `make signoff`,
 and SIGNOFF PASS with the release bars (`--release`, 29 checks
 passed). Flat timing across its hierarchy
 passes in both modes at SS and FF, and the scan shift simulation passes all 8 chains. Its
 database holds 3,813 `FILLERxp5`, which the late kit update bans; the
 ECO build removes them.
 
-The top's late kit update ECO is signed off too: on the database of run
-clean-top-eco, which `make signoff` builds on clean-top, the sign-off
-command gives SIGNOFF PASS with 29 checks passed, `frozen` among them
+The top's late kit update ECO of release 1.0 was signed off too: on the
+database of run clean-top-eco, which `make signoff` built on clean-top,
+the sign-off command gives SIGNOFF PASS with 29 checks passed, `frozen` among them
 (outline, pins, pin order, ports and logic unchanged), and SIGNOFF PASS
 with the release bars (`--release`, 30 checks passed), and the project's
 checks find no banned instance in its netlist or database. Flat timing
@@ -262,8 +264,8 @@ at 4, 12 and 16 contexts, runs the four-state reset check, takes the
 partition through global placement with the flow's own checks, runs the
 sign-off command's early checks on the placed partition and on the
 top's synthesized netlist, runs the floorplan, scan and banned-cell
-checks, and shows each project check (flat timing too) failing on its
-bad input. After the vectors, four lanes run side by side (the top's
+checks, and shows each project check (flat timing and the hold loop
+too) failing on its bad input. After the vectors, four lanes run side by side (the top's
 function checks, the engine's function checks and self-tests, the
 engine flow, and the top's synthesis), which took 12 minutes on a clean
 clone at commit `3ff8259`, beside two top sign-off runs. It ends with a line `N passed, N failed`.
@@ -276,7 +278,7 @@ Other targets:
 | `make engine-views` | abstract LEF and Liberty per corner of the partition        |
 | `make place-top`    | top level through detailed placement (`build/rxe_top/`)     |
 | `make final-engine` | partition routed, filled and streamed to GDS                |
-| `make final-top`    | top routed, ECO, hold stage, SLVT swap, filled and streamed to GDS |
+| `make final-top`    | top routed, ECO, hold stage in passes until its extraction meets the margin, SLVT swap, filled and streamed to GDS |
 | `make handoff`      | hand-off sets (GDS, netlist, SPEF per corner, SDC per mode, pin order, limits; LEF and Liberty of the partition) of the frozen and ECO builds |
 | `make eco-engine`, `make eco-kit-top` | late kit update ECO of the partition and of the top |
 | `make flat-timing`  | flat timing of the block from both levels' sign-off outputs |
@@ -289,7 +291,8 @@ stage is redone when the content of its inputs changes. Thread counts
 are pinned per stage (`TOP_THREADS`, `TOP_ROUTE_THREADS`,
 `TOP_ECO_THREADS`, `TOP_FINAL_THREADS`, `ENGINE_THREADS`, `ECO_THREADS`,
 `ECO_TOP_THREADS`) to those of the runs that made the recorded
-databases.
+databases. `TOP_HOLD_PASSES` (3) bounds the hold stage's passes on both
+tops.
 
 ## Layout of the repository
 
