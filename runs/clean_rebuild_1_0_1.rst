@@ -32,5 +32,31 @@ Progress
   identical to those of runs G and H of record cts_repeat; global route
   after repair read setup -32.57 ps and hold -20.90 ps (the frozen build
   of release 1.0 read -32.6 and -20.9 ps).
-- ``make kit-eco eco-engine eco-engine-views`` (3 threads), from 23:25,
-  beside the top's stages.
+- ``make kit-eco eco-engine eco-engine-views`` (3 threads), 23:25 to
+  01:40, beside the top's stages: the partition ECO's final netlist,
+  final DEF, abstract and three Liberty views are identical byte for
+  byte to those of release 1.0's clean clone.
+- ``make signoff-engine SIGNOFF_RECORD=--record SIGNOFF_THREADS=4``, 01:11
+  to 01:50: SIGNOFF PASS, 27 checks passed (``lock``, ``frozen``,
+  ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not
+  applicable), with figures equal to those recorded, so
+  ``runs/signoff.csv`` did not change; the project checks pass but the
+  listed banned-cell row of the frozen partition (2,857 ``FILLERxp5``),
+  so the target ended with status 2, as it does in the working checkout.
+  This run and the hold loop trial beside it, with the partition ECO,
+  went past the machine's memory: the kernel's out-of-memory killer
+  stopped the trial (record closure_trials).
+- ``make final-top``, started at 01:17 at commit ``7135f41``; the clone
+  was brought to commit ``0d82a7e`` (whose flow differs only in the hold
+  stages' first repair margin) at 01:50, before any stage that reads the
+  changed files.
+
+  - Detailed route (8 threads), 01:17 to 02:41, beside CI and the
+    second clone's partition: 0 violations, 23.1 GB peak. Its DEF, and
+    that of the global route database it started from, are identical to
+    those of the frozen build of 2026-12-25 (run top-route-2, record
+    cts_repeat); the ECO stage read it at setup -19.4 ps and hold -28.0
+    ps, the figures of top-route-2.
+  - ECO stage (10 threads) from 02:42: the output stage's clock branch
+    tapped at ``clknet_1_1_1_clk_regs`` as in release 1.0, 390 hold
+    buffers on the output stage's inputs removed.

@@ -98,7 +98,22 @@ The detailed route stage was started again from the clean clone's
 global route database, at 8 threads, for comparison with the clean
 clone's own ``5_2_route.odb`` from the same database. It was stopped in
 its first pass to free memory for the hold loop trial (record
-closure_trials), and has not been run to an end: whether the detailed
-route repeats is not known yet. The second clean clone of release 1.0.1
-is to show it, from a global route database that should then be
-identical.
+closure_trials).
+
+Two other databases answer the question. The working checkout's build
+folder still holds the frozen build of 2026-12-25 (run top-route-2,
+detailed route at 8 threads). Its global route database writes a DEF
+identical to that of the clean clone of release 1.0.1 (record
+clean_rebuild_1_0_1), and so does its detailed route database: two
+detailed routes, two days apart, from identical global route databases,
+gave identical DEF. The clean clone's ECO stage read the routed top at
+setup -19.4 ps and hold -28.0 ps, the figures of top-route-2.
+
+The frozen build's clock tree database differs from the 1.0.1 clone's
+in the orientation of four hold buffers (``hold16880``, ``hold17552``,
+``hold18331``, ``hold18443``). After the global route stage, with its
+repairs and ``detailed_placement``, those four have the same orientation
+in both builds (in the 1.0.1 clone it turns ``hold17552`` and ``hold18443``
+from FN to N), so the two global routes agree. Release 1.0's clean clone,
+whose mirroring flipped other cells, read -32.8 ps and -18.4 ps at
+global route against -32.6 and -20.9 here.

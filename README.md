@@ -220,10 +220,10 @@ Open items, in `signoff/pending` and the run records:
   the ECO databases have none;
 - release 1.0.1: the clean rebuild, its four sign-off runs with
   `--record` and with `--release`, and the second clean clone that is
-  to show the top's clock tree and detailed route repeat, are not done;
-  the detailed route's repeat from one global route database was
-  started and stopped to free memory for the hold loop trial, so it is
-  not known yet whether that stage repeats;
+  to show the top's clock tree and detailed route repeat between clones,
+  are not done. The detailed route has repeated once: the frozen build
+  of 2026-12-25 and the 1.0.1 clean clone wrote identical global route
+  and detailed route DEF (`runs/cts_repeat.rst`);
 - release 1.0's kit ECO database holds a second BUFx4 on the
   `scan_in[6]` wire beside the one that the frozen hold stage placed,
   and its frozen top's latest port register reads 54.4 ps at FF, 1.1 ps
