@@ -59,4 +59,37 @@ Progress
     ps, the figures of top-route-2.
   - ECO stage (10 threads) from 02:42: the output stage's clock branch
     tapped at ``clknet_1_1_1_clk_regs`` as in release 1.0, 390 hold
-    buffers on the output stage's inputs removed.
+    buffers on the output stage's inputs removed; its full reroute was
+    in its second pass at 04:00, beside the second clone, and had not
+    ended when this record was written.
+
+State when this record was written (04:05 on 2026-12-27): the
+first clone holds every stage up to the top's detailed route, the
+partition ECO and its views. A session's end stops every run, so the ECO
+stage starts again from the detailed route in the next ``make signoff``
+in this clone, which then runs the hold passes, the swap, fill and GDS,
+the top's sign-off, the top's kit ECO and its sign-off, with the
+project checks and flat timing.
+
+Second clone
+============
+
+A second fresh clone, at commit ``619377b`` (the flow of ``0d82a7e``),
+with ``build/`` linked to an empty folder of its own, started at 02:01
+on 2026-12-27 with ``make final-engine engine-views`` and then ``make
+groute-top``, beside the first clone's stages and at a higher
+out-of-memory score than them:
+
+- the partition, 02:01 to 03:13: final netlist, final DEF, abstract and
+  three Liberty views identical byte for byte to the first clone's;
+- the top's synthesized netlist: identical to the first clone's once the
+  clone's path in the source attributes is replaced;
+- the placed top, to 03:32: DEF identical to the first clone's;
+- the clock tree stage in its two sessions, to 03:55: DEF identical to
+  the first clone's (and so to runs G and H of record cts_repeat). The
+  legalized databases written between the two sessions give identical
+  DEF too; their bytes differ, since each holds its clone's path once.
+- global route from 03:55, still running when this record was written.
+
+So the top's clock tree stage now repeats between two clean clones. The
+detailed route is to be compared once the second clone has routed.

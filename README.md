@@ -96,8 +96,12 @@ Report excerpts of the top ECO are in
 ## Status
 
 Release 1.0.1 is not declared. Its flow changes are in, and its clean
-rebuild has started; no top database of release 1.0.1 has been signed
-off yet.
+rebuild has started (`runs/clean_rebuild_1_0_1.rst`): the partition,
+its ECO and the placed top are identical to release 1.0's, the
+partition gives SIGNOFF PASS again, and the top has been routed; its ECO
+stage, hold passes, swap and sign-off, and the whole kit ECO of the top,
+have not run. A second clean clone gave the same clock tree database
+(DEF identical). No top database of release 1.0.1 has been signed off.
 
 The top of release 1.0 did not rebuild from its commit (record
 `runs/rebuild_1_0.rst`): the flow swung by 5 to 15 ps between two builds
@@ -221,9 +225,10 @@ Open items, in `signoff/pending` and the run records:
 - release 1.0.1: the clean rebuild, its four sign-off runs with
   `--record` and with `--release`, and the second clean clone that is
   to show the top's clock tree and detailed route repeat between clones,
-  are not done. The detailed route has repeated once: the frozen build
-  of 2026-12-25 and the 1.0.1 clean clone wrote identical global route
-  and detailed route DEF (`runs/cts_repeat.rst`);
+  are not done. Two clean clones have written identical clock tree DEF,
+  and the detailed route has repeated once: the frozen build of
+  2026-12-25 and the 1.0.1 clean clone wrote identical global route and
+  detailed route DEF (`runs/cts_repeat.rst`);
 - release 1.0's kit ECO database holds a second BUFx4 on the
   `scan_in[6]` wire beside the one that the frozen hold stage placed,
   and its frozen top's latest port register reads 54.4 ps at FF, 1.1 ps
@@ -267,8 +272,9 @@ top's synthesized netlist, runs the floorplan, scan and banned-cell
 checks, and shows each project check (flat timing and the hold loop
 too) failing on its bad input. After the vectors, four lanes run side by side (the top's
 function checks, the engine's function checks and self-tests, the
-engine flow, and the top's synthesis), which took 12 minutes on a clean
-clone at commit `3ff8259`, beside two top sign-off runs. It ends with a line `N passed, N failed`.
+engine flow, and the top's synthesis), which took 13 minutes on a clean
+clone at commit `424a8a6`, beside the top's ECO stage and a partition
+build. It ends with a line `N passed, N failed`.
 
 Other targets:
 
