@@ -63,7 +63,7 @@ Progress
     in its second pass at 04:00, beside the second clone, and had not
     ended when this record was written.
 
-State when this record was written (04:05 on 2026-12-27): the
+State when this record was written (about 04:00 on 2026-12-27): the
 first clone holds every stage up to the top's detailed route, the
 partition ECO and its views. A session's end stops every run, so the ECO
 stage starts again from the detailed route in the next ``make signoff``
