@@ -6,8 +6,14 @@
 Run record: clean-1.0.1, release 1.0.1 from a clean clone
 =========================================================
 
-Setup
-=====
+The rebuild has been started twice. The build folders of the first
+start (2026-12-26 and 27, sections First start and Second clone) were
+not carried over to the machine of the next session, so a second start
+began again from empty folders on 2026-12-27 at commit ``c8bad5e``
+(section Second start). Both are recorded.
+
+First start
+===========
 
 A fresh clone of the repository, with ``build/`` linked to an empty
 folder, outside the working checkout, on this machine, started on
@@ -19,8 +25,8 @@ whole ``make signoff`` chain takes longer than a session, so the rebuild
 goes stage by stage; a later ``make signoff`` in the same clone resumes
 at the first stage whose inputs changed.
 
-Progress
-========
+Progress of the first start
+---------------------------
 
 - ``make final-engine engine-views`` (8 threads), 22:30 to 23:19: the
   partition's final netlist, final DEF, abstract and three Liberty views
@@ -63,16 +69,17 @@ Progress
     in its second pass at 04:00, beside the second clone, and had not
     ended when this record was written.
 
-State when this record was written (about 04:00 on 2026-12-27): the
-first clone holds every stage up to the top's detailed route, the
+State of the first start when its record was written (about 04:00 on
+2026-12-27): the first clone holds every stage up to the top's detailed route, the
 partition ECO and its views. A session's end stops every run, so the ECO
 stage starts again from the detailed route in the next ``make signoff``
 in this clone, which then runs the hold passes, the swap, fill and GDS,
 the top's sign-off, the top's kit ECO and its sign-off, with the
-project checks and flat timing.
+project checks and flat timing. The clone's build folder did not reach
+the next session's machine, so none of that ran on it.
 
-Second clone
-============
+Second clone of the first start
+-------------------------------
 
 A second fresh clone, at commit ``619377b`` (the flow of ``0d82a7e``),
 with ``build/`` linked to an empty folder of its own, started at 02:01
@@ -91,5 +98,55 @@ out-of-memory score than them:
   DEF too; their bytes differ, since each holds its clone's path once.
 - global route from 03:55, still running when this record was written.
 
-So the top's clock tree stage now repeats between two clean clones. The
-detailed route is to be compared once the second clone has routed.
+So the top's clock tree stage repeated between two clean clones. The
+second clone's global route was stopped by the session's end, and its
+build folder was lost with the first clone's.
+
+Second start
+============
+
+Two fresh clones of commit ``c8bad5e``, clone A and clone B, each with
+``build/`` linked to an empty folder of its own under ``/var/cache``,
+started on 2026-12-27 at 04:15 on the machine of that session, with the
+thread counts pinned in the makefile. Clone B runs at a higher
+out-of-memory score than clone A. Stage by stage, from the logs and
+reports of both clones:
+
+- ``make final-engine engine-views`` (8 threads), both clones side by
+  side, 04:15 to 05:06: final netlist, final DEF, abstract and the three
+  Liberty views of the partition identical byte for byte between the
+  clones.
+- ``make synth-top``, then ``make place-top groute-top`` (3 threads),
+  both clones side by side, 05:06 to 06:08: the placed top, the clock
+  tree database and the global route database give identical DEF in
+  the two clones. Global route after repair reads setup -32.57 ps and
+  hold -20.90 ps, the figures of the first start.
+- ``make route-top`` (8 threads), clone B 06:08 to 07:20 and then clone
+  A 07:20 to 08:22, one after the other for memory (peak 22.8 and 22.9
+  GB): 0 violations in each, 454,843 um of wire, and identical DEF in
+  the two clones. The top's ECO stage in clone A reads the routed
+  database at setup -19.4 ps and hold -28.0 ps, the figures of the
+  first start and of run top-route-2.
+- Clone A, ``make kit-eco eco-engine eco-engine-views`` (3 threads),
+  05:06 to 06:48, beside the top's stages.
+- Clone A, ``make signoff-engine SIGNOFF_RECORD=--record
+  SIGNOFF_THREADS=4``, 06:48 to 07:14: SIGNOFF PASS, 27 checks passed,
+  figures equal to those recorded (``runs/signoff.csv`` unchanged); the
+  project checks pass but the listed banned-cell row of the frozen
+  partition (2,857 ``FILLERxp5``), so the target ends with status 2, as
+  in the working checkout.
+- Clone A, ``make signoff-engine-eco SIGNOFF_RECORD=--record
+  SIGNOFF_THREADS=4``, 07:14 to 07:36: SIGNOFF PASS, 28 checks passed,
+  figures equal to those recorded; its project checks pass (no banned
+  instance in the partition ECO's netlist or database).
+- CI (``.ci/run`` with an empty ``HOME``) in a third fresh clone of
+  ``c8bad5e``, 05:15 to 05:24, beside the stages above: 14 passed, 0
+  failed, 8.5 minutes.
+
+So two clean clones of one commit build the same partition, placed top,
+clock tree, global route and detailed route, byte for byte in the DEF.
+
+State when this section was written (08:40 on 2026-12-27): clone A's
+ECO stage, started at 08:22, is running; the hold passes, the swap,
+fill and GDS, the top's sign-off and the whole kit ECO of the top
+follow in ``make signoff SIGNOFF_RECORD=--record`` in the same clone.

@@ -55,6 +55,7 @@ cts-repeat        rxe_top     clock tree    --         --          --         --
 vt-1              rxe_top     swap [27]     +14.8      0           +8.6       0         0      L, 152,900 um2
 vt-2              rxe_top     swap [27]     +14.2      0           +8.0       0         0      L, 152,900 um2
 hold-1            rxe_top     stopped [28]  -14.8      -72.6       +4.0       0         0      L, 152,900 um2
+clean-1.0.1       rxe_top     routed [29]   -19.4      -144.5      -28.0      0         0      L, 152,900 um2
 ================  ==========  ============  =========  ==========  =========  ========  =====  ==============
 
 [1] cell and macro area of the synthesized netlist at ``CONTEXTS`` 4.
@@ -84,6 +85,7 @@ hold-1            rxe_top     stopped [28]  -14.8      -72.6       +4.0       0 
 [26] the top's clock tree stage run eight times from the clean clone's placed database: mirroring in the session of the repairs differs in 1 to 6 cells from run to run; in a session of its own, three runs gave identical databases (record cts_repeat).
 [27] the threshold swap of release 1.0.1 on the hold database of clean-top (vt-1) and of clean-top-eco (vt-2), the flow's extraction; the latest port register 47.3 ps at FF on vt-1 and 40.4 ps on vt-2 (record closure_trials).
 [28] the hold loop of release 1.0.1 on clean-top's ECO database; figures of its first pass's extraction, under the +7 ps target; the kernel's out-of-memory killer stopped its second pass in detailed routing, beside other runs (record closure_trials).
+[29] two clean clones of commit ``c8bad5e`` (second start of record clean_rebuild_1_0_1): the partition, the placed top, the clock tree, the global route and the detailed route identical between the clones (DEF compared); figures of the detailed route as the ECO stage reads them on its extraction, equal to top-route-2.
 
 2. Records
 ==========
@@ -91,55 +93,57 @@ hold-1            rxe_top     stopped [28]  -14.8      -72.6       +4.0       0 
 The runs that decided something have a record of their own, listed in
 the table below.
 
-================  ==========================================================
-Record            Decision
-================  ==========================================================
-engine_contexts   ``CONTEXTS`` set to 4 from the first synthesis counts
-engine_place_1    port buffers before global placement, so ``scan_en`` gets
-                  a tree
-engine_route_1    the partition taken to GDS, with hold repaired by BUF
-                  cells only
-top_throughput    the distributor feeds each engine from its oldest packet
-top_place         the output stage held at the east edge, with a reset
-                  synchronizer of its own
-top_cts_1         detailed routing of the top held back: the flow's
-                  ``scan_en`` budget and the tree's insertion delay
-top_cts_2         ``scan_in`` to pclk chains bounded like an APB input,
-                  and the ``res_ready`` stem kept out of hold repair
-top_cts_3         detailed routing of the top started, with the last
-                  setup misses left to the ECO stage
-top_route_1       the top routed with no violation in seven passes; the
-                  ECO's incremental route stopped as a full reroute
-top_eco_2         shift-mode resets and crossings, the ECO's full reroute,
-                  the SLVT swap, and the top's first whole sign-off run
-top_eco_3         router patches kept and ``scan_mode`` repeaters; the
-                  output stage's clock skew left a hold miss, so no GDS
-top_eco_4         a clock branch of its own for the output stage, tapped
-                  100 ps late because its trial nets had no parasitics
-top_eco_5         the top rebuilt from synthesis with the new stitch, a
-                  hold stage on the ECO's extraction and the slew swap
-top_kit_eco       the top's kit update ECO routes every signal wire
-                  again; hold and threshold-swap stages follow it, the
-                  hold stage sizes up the drivers of slew misses, and it
-                  drives the far partitions' clock pins from a repeater
-                  for the flat hold misses
-clean_rebuild     a clean clone rebuilds the partition and its ECO with
-                  the same outputs; the top's clock tree stage repeats
-                  all but a few cell orientations; the frozen top's hold
-                  stage takes the ECO's flat timing fixes, and the
-                  rebuilt top passes flat timing; one ``make signoff``
-                  signs off both levels of both builds, with the project
-                  checks and flat timing; top sign-off runs go one
-                  after another for memory
-rebuild_1_0       release 1.0's top does not rebuild from its commit: the
-                  flow swings by 5 to 15 ps between builds, and the hold
-                  stage was not judged after its reroute
-cts_repeat        the top's mirroring in a session of its own, after
-                  which its clock tree stage repeats exactly
-closure_trials    the threshold swap judged at SS, TT and FF with the
-                  margins of the specification, section 6.6, and the
-                  hold stage in passes judged on their extraction
-================  ==========================================================
+====================  ==========================================================
+Record                Decision
+====================  ==========================================================
+engine_contexts       ``CONTEXTS`` set to 4 from the first synthesis counts
+engine_place_1        port buffers before global placement, so ``scan_en`` gets
+                      a tree
+engine_route_1        the partition taken to GDS, with hold repaired by BUF
+                      cells only
+top_throughput        the distributor feeds each engine from its oldest packet
+top_place             the output stage held at the east edge, with a reset
+                      synchronizer of its own
+top_cts_1             detailed routing of the top held back: the flow's
+                      ``scan_en`` budget and the tree's insertion delay
+top_cts_2             ``scan_in`` to pclk chains bounded like an APB input,
+                      and the ``res_ready`` stem kept out of hold repair
+top_cts_3             detailed routing of the top started, with the last
+                      setup misses left to the ECO stage
+top_route_1           the top routed with no violation in seven passes; the
+                      ECO's incremental route stopped as a full reroute
+top_eco_2             shift-mode resets and crossings, the ECO's full reroute,
+                      the SLVT swap, and the top's first whole sign-off run
+top_eco_3             router patches kept and ``scan_mode`` repeaters; the
+                      output stage's clock skew left a hold miss, so no GDS
+top_eco_4             a clock branch of its own for the output stage, tapped
+                      100 ps late because its trial nets had no parasitics
+top_eco_5             the top rebuilt from synthesis with the new stitch, a
+                      hold stage on the ECO's extraction and the slew swap
+top_kit_eco           the top's kit update ECO routes every signal wire
+                      again; hold and threshold-swap stages follow it, the
+                      hold stage sizes up the drivers of slew misses, and it
+                      drives the far partitions' clock pins from a repeater
+                      for the flat hold misses
+clean_rebuild         a clean clone rebuilds the partition and its ECO with
+                      the same outputs; the top's clock tree stage repeats
+                      all but a few cell orientations; the frozen top's hold
+                      stage takes the ECO's flat timing fixes, and the
+                      rebuilt top passes flat timing; one ``make signoff``
+                      signs off both levels of both builds, with the project
+                      checks and flat timing; top sign-off runs go one
+                      after another for memory
+rebuild_1_0           release 1.0's top does not rebuild from its commit: the
+                      flow swings by 5 to 15 ps between builds, and the hold
+                      stage was not judged after its reroute
+cts_repeat            the top's mirroring in a session of its own, after
+                      which its clock tree stage repeats exactly
+closure_trials        the threshold swap judged at SS, TT and FF with the
+                      margins of the specification, section 6.6, and the
+                      hold stage in passes judged on their extraction
+clean_rebuild_1_0_1   release 1.0.1 from clean clones: two clones of one
+                      commit build the same top through detailed route
+====================  ==========================================================
 
 The layout pictures are ``rxe_engine_placed.png`` (engine-place-2),
 ``rxe_engine_final.png`` and ``rxe_engine_floorplan.png``

@@ -96,12 +96,17 @@ Report excerpts of the top ECO are in
 ## Status
 
 Release 1.0.1 is not declared. Its flow changes are in, and its clean
-rebuild has started (`runs/clean_rebuild_1_0_1.rst`): the partition,
-its ECO and the placed top are identical to release 1.0's, the
-partition gives SIGNOFF PASS again, and the top has been routed; its ECO
-stage, hold passes, swap and sign-off, and the whole kit ECO of the top,
-have not run. A second clean clone gave the same clock tree database
-(DEF identical). No top database of release 1.0.1 has been signed off.
+rebuild is under way (`runs/clean_rebuild_1_0_1.rst`). The build folders
+of its first start were lost with the machine they were on, so it began
+again from empty folders at commit `c8bad5e`, in two clean clones side
+by side: the partition, the placed top, the clock tree, the global route
+and the detailed route (0 violations) are identical between the two
+clones, byte for byte in the DEF, and the top's figures at global and
+detailed route equal those of the first start. In the first clone both
+partition builds give SIGNOFF PASS with their recorded figures
+unchanged. The top's ECO stage, hold passes, swap and sign-off, and the
+whole kit ECO of the top, had not ended when these figures were
+written. No top database of release 1.0.1 has been signed off.
 
 The top of release 1.0 did not rebuild from its commit (record
 `runs/rebuild_1_0.rst`): the flow swung by 5 to 15 ps between two builds
@@ -222,13 +227,16 @@ Open items, in `signoff/pending` and the run records:
   partition, 3,813 in the top), which the late kit update bans; the
   banned-cell check fails on them, as listed in `signoff/pending`, and
   the ECO databases have none;
-- release 1.0.1: the clean rebuild, its four sign-off runs with
-  `--record` and with `--release`, and the second clean clone that is
-  to show the top's clock tree and detailed route repeat between clones,
-  are not done. Two clean clones have written identical clock tree DEF,
-  and the detailed route has repeated once: the frozen build of
-  2026-12-25 and the 1.0.1 clean clone wrote identical global route and
-  detailed route DEF (`runs/cts_repeat.rst`);
+- release 1.0.1: the top's stages after detailed route in the clean
+  rebuild, its four sign-off runs in one `make signoff` with `--record`,
+  and the four runs with `--release`, are not done. The whole chain
+  takes longer than a session of the machine (about 10 hours from an
+  empty folder by the stage times of the records, since the top's
+  stages and sign-off runs go one after another for memory),
+  so it resumes in the clone's kept build folder, and starts again if
+  that folder is lost. Two clean clones of one commit have written
+  identical DEF through the top's detailed route
+  (`runs/clean_rebuild_1_0_1.rst`, section Second start);
 - release 1.0's kit ECO database holds a second BUFx4 on the
   `scan_in[6]` wire beside the one that the frozen hold stage placed,
   and its frozen top's latest port register reads 54.4 ps at FF, 1.1 ps
@@ -272,9 +280,9 @@ top's synthesized netlist, runs the floorplan, scan and banned-cell
 checks, and shows each project check (flat timing and the hold loop
 too) failing on its bad input. After the vectors, four lanes run side by side (the top's
 function checks, the engine's function checks and self-tests, the
-engine flow, and the top's synthesis), which took 13 minutes on a clean
-clone at commit `424a8a6`, beside the top's ECO stage and a partition
-build. It ends with a line `N passed, N failed`.
+engine flow, and the top's synthesis), which took 9 minutes on a clean
+clone at commit `c8bad5e`, with an empty `HOME`, beside the placement
+of two tops and a partition ECO. It ends with a line `N passed, N failed`.
 
 Other targets:
 
