@@ -146,7 +146,18 @@ reports of both clones:
 So two clean clones of one commit build the same partition, placed top,
 clock tree, global route and detailed route, byte for byte in the DEF.
 
-State when this section was written (08:40 on 2026-12-27): clone A's
-ECO stage, started at 08:22, is running; the hold passes, the swap,
-fill and GDS, the top's sign-off and the whole kit ECO of the top
-follow in ``make signoff SIGNOFF_RECORD=--record`` in the same clone.
+- Clone A, the top's ECO stage (10 threads), 08:22 to 09:35: the output
+  stage's clock branch tapped at ``clknet_1_1_1_clk_regs``, as in
+  release 1.0 and the first start; 390 hold buffers on the output
+  stage's inputs removed, 299 cells resized and 425 buffers added, one
+  full reroute of 48,517 signal nets. Its extraction reads setup -6.6
+  ps and hold -74.3 ps, above the stage's -30 ps setup floor (release
+  1.0's recorded clean rebuild -0.4 and -86.6 ps, its failed rebuild
+  -9.9 and -71.4 ps).
+- Clone A, the hold stage's first pass (10 threads, 20 ps repair margin)
+  from 09:36.
+
+State when this section was written (09:55 on 2026-12-27): clone A's
+first hold pass is running; the later passes, the swap, fill and GDS,
+the top's sign-off and the whole kit ECO of the top follow in ``make
+signoff SIGNOFF_RECORD=--record`` in the same clone.

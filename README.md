@@ -104,9 +104,10 @@ and the detailed route (0 violations) are identical between the two
 clones, byte for byte in the DEF, and the top's figures at global and
 detailed route equal those of the first start. In the first clone both
 partition builds give SIGNOFF PASS with their recorded figures
-unchanged. The top's ECO stage, hold passes, swap and sign-off, and the
-whole kit ECO of the top, had not ended when these figures were
-written. No top database of release 1.0.1 has been signed off.
+unchanged. The top's ECO stage reads setup -6.6 ps and hold -74.3 ps
+on its extraction; its hold passes, swap and sign-off, and the whole kit
+ECO of the top, had not ended when these figures were written (commit
+`14beef0` and after). No top database of release 1.0.1 has been signed off.
 
 The top of release 1.0 did not rebuild from its commit (record
 `runs/rebuild_1_0.rst`): the flow swung by 5 to 15 ps between two builds
