@@ -154,10 +154,41 @@ clock tree, global route and detailed route, byte for byte in the DEF.
   ps and hold -74.3 ps, above the stage's -30 ps setup floor (release
   1.0's recorded clean rebuild -0.4 and -86.6 ps, its failed rebuild
   -9.9 and -71.4 ps).
-- Clone A, the hold stage's first pass (10 threads, 20 ps repair margin)
-  from 09:36.
+- Clone A, the hold stage's first pass (10 threads, 20 ps repair
+  margin) from 09:36. It added the ``scan_in[6]`` repeater and clock
+  repeaters at ``u_engine0`` and ``u_engine3`` (117.7 and 279.0 ps of
+  slew at their clock pins), and its hold repair left one endpoint
+  under target in the session: setup -6.1 ps, hold -36.3 ps at
+  ``u_result_merge/credit_return_q``, from ``res_ready`` (RSZ-0064,
+  136 hold buffers added elsewhere). Its detailed route stopped once on
+  DRT-1231 (one net) and was running again at 10:50.
 
-State when this section was written (09:55 on 2026-12-27): clone A's
-first hold pass is running; the later passes, the swap, fill and GDS,
-the top's sign-off and the whole kit ECO of the top follow in ``make
-signoff SIGNOFF_RECORD=--record`` in the same clone.
+Hold repair on the ``res_ready`` branch
+---------------------------------------
+
+Two probe sessions on clone A's ECO database and extraction, in no
+build stage and writing no file:
+
+- ``repair_timing -hold`` with the stage's settings (20 ps margin,
+  partitions derated early to 0.88, the ``res_ready`` stem kept out):
+  hold at ``credit_return_q`` stayed at -55.6 ps from its tenth
+  iteration to its 3,700th while the repair went on over the other
+  endpoints; it was stopped there.
+- ``insert_buffer -load_pins`` on that register's D pin, one BUFx2 at a
+  time: hold at FF -69.7, -58.6, -47.5, -36.3, -25.2, -14.0 and -2.9
+  ps after 0 to 6 buffers (about 11 ps each), hold at SS from -66.8 to
+  +82.9 ps, and setup at SS on the same pin from +314.8 to +158.3 ps
+  (on estimated wires for the new nets).
+
+So the path has the setup room for the delay that hold asks, and the
+tool's hold repair stops short of it on this endpoint. The top's ECO
+stage reads this path at -74.3 ps after its extraction (release 1.0:
+-84.4 ps on run top-eco-4, repaired to +6.7 ps at sign-off). Unless the
+later passes repair it, the hold loop ends under its target and the
+rebuild stops there; the remedy to try is a chain of buffers by
+``insert_buffer -load_pins`` on endpoints that the repair leaves under
+the margin with setup room, in both hold stages.
+
+State when this section was written (10:55 on 2026-12-27): clone A's
+first hold pass is in its second detailed route. A session's end stops
+it, and the hold loop then starts again at its first pass.

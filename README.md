@@ -105,9 +105,15 @@ clones, byte for byte in the DEF, and the top's figures at global and
 detailed route equal those of the first start. In the first clone both
 partition builds give SIGNOFF PASS with their recorded figures
 unchanged. The top's ECO stage reads setup -6.6 ps and hold -74.3 ps
-on its extraction; its hold passes, swap and sign-off, and the whole kit
-ECO of the top, had not ended when these figures were written (commit
-`14beef0` and after). No top database of release 1.0.1 has been signed off.
+on its extraction. The first hold pass's repair left one endpoint,
+`res_ready` into `u_result_merge/credit_return_q`, at -36.3 ps in its
+session (RSZ-0064), although the path has 315 ps of setup room and six
+buffers inserted one by one in a probe session move it from -69.7 to
+-2.9 ps
+(`runs/clean_rebuild_1_0_1.rst`, section Hold repair on the
+`res_ready` branch). The hold passes,
+swap and sign-off, and the whole kit ECO of the top, had not ended when
+these figures were written. No top database of release 1.0.1 has been signed off.
 
 The top of release 1.0 did not rebuild from its commit (record
 `runs/rebuild_1_0.rst`): the flow swung by 5 to 15 ps between two builds
@@ -238,6 +244,10 @@ Open items, in `signoff/pending` and the run records:
   that folder is lost. Two clean clones of one commit have written
   identical DEF through the top's detailed route
   (`runs/clean_rebuild_1_0_1.rst`, section Second start);
+- the top's hold repair stops short on the `res_ready` branch into
+  `u_result_merge/credit_return_q` (-36.3 ps in the first pass's
+  session, against the +20 ps it aims at), so the hold loop of the
+  1.0.1 rebuild is not expected to meet its target as the flow stands;
 - release 1.0's kit ECO database holds a second BUFx4 on the
   `scan_in[6]` wire beside the one that the frozen hold stage placed,
   and its frozen top's latest port register reads 54.4 ps at FF, 1.1 ps
