@@ -537,6 +537,38 @@ stage's clock branch for the output stage chooses its tap on trial
 wires at SS, because the trial's wire models reach the first corner
 only; the swap then judges the routed branch at all three corners.
 
+The tool's hold repair can stop with an endpoint under its margin
+(RSZ-0064). The first hold pass of the 1.0.1 rebuild left ``res_ready``
+into ``u_result_merge``'s ``credit_return_q`` at -36.3 ps in its
+session, on a path with +314.8 ps of setup at SS (run clean-1.0.1). A
+probe session on that pass's starting database gave about 11 ps of hold
+at FF and 25 ps of setup at SS for each BUFx2 put in front of the
+register's D pin. So each hold pass, after the repair, inserts BUFx2
+cells one at a time in front of every endpoint still under the repair
+margin, with these bounds:
+
+==========================  ================  =======  ==================================
+Figure                      Judged in         Bound    Derivation
+==========================  ================  =======  ==================================
+setup left at the endpoint  hold chains, per  +42 ps   the setup goal (+12 ps) and 30 ps
+before a buffer             buffer, worst              for the buffer (25 ps seen at SS)
+                            corner loaded
+buffers in front of one     hold chains       8        about 88 ps at FF, beyond the
+endpoint                                               largest miss that the repair has
+                                                       left (-36.3 ps against +20 ps)
+buffers in one pass         hold chains       64       a bound on the stage; an endpoint
+                                                       left over is listed in the pass's
+                                                       report
+==========================  ================  =======  ==================================
+
+The incremental detailed route of that first pass stopped twice with
+DRT-1231 (a pin without an access point) on the scan input pin of a
+``u_counters`` register whose net the pass had not changed, and each new
+attempt took about 40 minutes. Each hold pass therefore also takes the
+wires off the nets of the cells that abut a new or moved cell in its
+row, within two sites, before the first attempt (clock nets and nets of
+more than eight pins excepted), and keeps the retry for the rest.
+
 7. Resets
 =========
 

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] eco_top.tcl]
 source_procs [file join [file dirname [info script]] engine_eco.tcl]
 source [file join [file dirname [info script]] .. common top_closure.tcl]
+source [file join [file dirname [info script]] .. common hold_chains.tcl]
 
 # The ECO's hold repair timed its new nets from estimates, which OpenSTA
 # keeps for the first corner only, and the 5,000 cells that the one-site
@@ -272,6 +273,15 @@ set hold_margin [closure::hold_repair_margin 10.0]
 dict set counts "hold repair margin (ps)" [expr {round($hold_margin)}]
 hold_input_stems 1
 repair_timing -hold -hold_margin $hold_margin -setup_margin 40 -max_buffer_percent 5
+# Endpoints that the repair leaves under its margin take a buffer chain
+# (flow/common/hold_chains.tcl).
+lassign [closure::hold_chains $hold_margin 8 64] chain_buffers chained chain_skipped
+dict set counts "hold chain buffers" $chain_buffers
+dict set counts "hold chain endpoints" [dict size $chained]
+dict set counts "hold chain endpoints left" [dict size $chain_skipped]
+dict for {pin reason} $chain_skipped {
+    puts "no hold chain at $pin: $reason"
+}
 hold_input_stems 0
 set_timing_derate -early 0.95 -cell_delay $partition_cells
 unset_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
@@ -368,6 +378,9 @@ if {$gaps} {
 # Reroute
 # ===============================================================
 set rerouted [signal_nets [concat $changed $shifted]]
+set neighbours [closure::abutting_nets $block [concat $changed $shifted]]
+dict set counts "neighbour nets rerouted" [llength $neighbours]
+lappend rerouted {*}$neighbours
 destroy_wires $rerouted
 global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
 

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] top.tcl]
 source [file join [file dirname [info script]] .. common top_closure.tcl]
+source [file join [file dirname [info script]] .. common hold_chains.tcl]
 
 # The ECO's own hold repair times the new clock branch from pi models,
 # which OpenSTA keeps for the first corner only. At FF the branch was then
@@ -195,6 +196,16 @@ set hold_margin [closure::hold_repair_margin 20.0]
 puts $summary [format "%-28s %10.1f" "hold repair margin (ps)" $hold_margin]
 hold_input_stems 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+# Endpoints that the repair leaves under its margin take a buffer chain
+# (flow/common/hold_chains.tcl).
+lassign [closure::hold_chains $hold_margin 8 64] chain_buffers chained chain_skipped
+puts $summary [format "%-28s %10d" "hold chain buffers" $chain_buffers]
+dict for {pin length} $chained {
+    puts $summary "  chain of $length at $pin"
+}
+dict for {pin reason} $chain_skipped {
+    puts $summary "  no chain at $pin: $reason"
+}
 hold_input_stems 0
 set_timing_derate -early 0.95 -cell_delay $partition_cells
 set_kit_dont_use
@@ -262,6 +273,9 @@ proc destroy_wires {nets} {
 }
 
 set rerouted [signal_nets $changed]
+set neighbours [closure::abutting_nets $block $changed]
+puts $summary [format "%-28s %10d" "neighbour nets rerouted" [llength $neighbours]]
+lappend rerouted {*}$neighbours
 destroy_wires $rerouted
 global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
 
@@ -337,7 +351,7 @@ if {[catch {
     puts $summary [format "%-28s %10d" "slew violations" [sta::max_slew_violation_count]]
     puts $summary ""
     puts $summary [format "%-28s %10d" "cells added or resized" [llength $changed]]
-    puts $summary [format "%-28s %10d" "nets routed again" [llength $rerouted]]
+    puts $summary [format "%-28s %10d" "nets routed again" [llength [lsort -unique [lmap net $rerouted {$net getName}]]]]
     puts $summary [format "%-28s %10d" "detailed route runs" $attempts]
     puts $summary [format "%-28s %10.1f" "hold target (ps)" $closure::hold_target]
     close $summary

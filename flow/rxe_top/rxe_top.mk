@@ -177,7 +177,7 @@ $(TOP)/5_3_eco.odb: $(TOP)/eco.hash
 # nets routed again, in passes until the extracted hold meets the target
 # (flow/common/hold_loop.sh).
 TOP_HOLD_PASSES ?= 3
-TOP_CLOSURE     := flow/common/top_closure.tcl flow/common/hold_loop.sh
+TOP_CLOSURE     := flow/common/top_closure.tcl flow/common/hold_chains.tcl flow/common/hold_loop.sh
 
 $(TOP)/hold.hash: $(TOP)/5_3_eco.odb FORCE
 	@flow/common/input_hash.sh $@ $< $(TOP)/5_3_eco.spef flow/rxe_top/eco_hold.tcl $(TOP_CLOSURE) \
