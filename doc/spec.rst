@@ -564,10 +564,18 @@ buffers in one pass         hold chains       64       a bound on the stage; an 
 The incremental detailed route of that first pass stopped twice with
 DRT-1231 (a pin without an access point) on the scan input pin of a
 ``u_counters`` register whose net the pass had not changed, and each new
-attempt took about 40 minutes. Each hold pass therefore also takes the
-wires off the nets of the cells that abut a new or moved cell in its
-row, within two sites, before the first attempt (clock nets and nets of
-more than eight pins excepted), and keeps the retry for the rest.
+attempt took about 40 minutes. A probe session that ran the pass up to
+its legalization found the cause: ``repair_timing -hold`` reported 136
+hold buffers, but 5,058 new BUFx2 cells were in the block after it, most
+of them driving nothing, and legalization placed every one of them
+beside cells whose pin access the route had settled. Each hold pass
+therefore takes out every cell that it added and whose outputs drive
+nothing, until none is left, ahead of legalization; cells that were in
+the database before the pass (the clock tree's dummy loads among them)
+are left alone. As a further guard it takes the wires off the nets of
+the cells that abut a new or moved cell in its row, within two sites,
+before the first attempt (clock nets and nets of more than eight pins
+excepted), and keeps the retry for the rest.
 
 7. Resets
 =========

@@ -79,10 +79,11 @@ proc closure::hold_chains {margin max_per_pin max_total} {
 # stopped twice with DRT-1231 (a pin without access point) on the SI pin
 # of a u_counters register, on nets that the pass had not touched, and
 # each new attempt routed the whole top again for about 40 minutes.
-# Destroying a failing net's wires let the next attempt pass that pin. So
-# the nets of the cells that abut a new or moved cell in its row, within
-# two sites, lose their wires ahead of the first attempt. Clock nets and
-# nets of more than eight pins keep theirs; the retry stays for those.
+# Destroying a failing net's wires let the next attempt pass that pin.
+# The cause found was the hold repair's dead cells (below); as a further
+# guard, the nets of the cells that abut a new or moved cell in its row,
+# within two sites, lose their wires ahead of the first attempt. Clock
+# nets and nets of more than eight pins keep theirs; the retry stays.
 proc closure::abutting_nets {block insts} {
     set site [[[lindex [$block getRows] 0] getSite] getWidth]
     set reach [expr {2 * $site}]
@@ -114,4 +115,57 @@ proc closure::abutting_nets {block insts} {
         }
     }
     return [dict values $nets]
+}
+
+# ===============================================================
+# Dead cells that the hold repair leaves
+# ===============================================================
+# On the 1.0.1 rebuild's first hold pass, repair_timing -hold reported 136
+# hold buffers, and 5,058 new BUFx2 cells were in the block after it
+# (a probe session that stopped after the legalization). Legalization
+# then placed all of them, which moved the neighbours' pin access: the
+# detailed route stopped with DRT-1231 on the SI pin of a u_counters
+# register whose net the stage had not touched. A cell that the stage
+# added (not in the dict before) and whose outputs drive nothing is taken
+# out, with its output nets, until none is left. Cells that were there
+# before the stage, such as the clock tree's dummy loads, are left alone.
+# Returns the number of cells removed.
+proc closure::remove_dead_cells {block before} {
+    set removed 0
+    while 1 {
+        set dead {}
+        foreach inst [$block getInsts] {
+            if {[dict exists $before [$inst getName]]} continue
+            set outputs 0
+            set loaded 0
+            foreach pin [$inst getITerms] {
+                if {![$pin isOutputSignal]} continue
+                incr outputs
+                set net [$pin getNet]
+                if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                    incr loaded
+                }
+            }
+            if {$outputs && !$loaded} {
+                lappend dead $inst
+            }
+        }
+        if {![llength $dead]} break
+        foreach inst $dead {
+            set nets {}
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                    lappend nets [$pin getNet]
+                }
+            }
+            odb::dbInst_destroy $inst
+            foreach net $nets {
+                if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+                    odb::dbNet_destroy $net
+                }
+            }
+            incr removed
+        }
+    }
+    return $removed
 }

@@ -286,6 +286,7 @@ hold_input_stems 0
 set_timing_derate -early 0.95 -cell_delay $partition_cells
 unset_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
 set_kit_dont_use
+dict set counts "dead new cells removed" [closure::remove_dead_cells $block $before]
 
 set changed {}
 foreach inst [$block getInsts] {

@@ -209,6 +209,8 @@ dict for {pin reason} $chain_skipped {
 hold_input_stems 0
 set_timing_derate -early 0.95 -cell_delay $partition_cells
 set_kit_dont_use
+set dead_cells [closure::remove_dead_cells $block $before]
+puts $summary [format "%-28s %10d" "dead new cells removed" $dead_cells]
 
 set changed {}
 foreach inst [$block getInsts] {
