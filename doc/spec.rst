@@ -561,21 +561,23 @@ buffers in one pass         hold chains       64       a bound on the stage; an 
                                                        report
 ==========================  ================  =======  ==================================
 
-The incremental detailed route of that first pass stopped twice with
-DRT-1231 (a pin without an access point) on the scan input pin of a
-``u_counters`` register whose net the pass had not changed, and each new
-attempt took about 40 minutes. A probe session that ran the pass up to
-its legalization found the cause: ``repair_timing -hold`` reported 136
-hold buffers, but 5,058 new BUFx2 cells were in the block after it, most
-of them driving nothing, and legalization placed every one of them
-beside cells whose pin access the route had settled. Each hold pass
-therefore takes out every cell that it added and whose outputs drive
-nothing, until none is left, ahead of legalization; cells that were in
-the database before the pass (the clock tree's dummy loads among them)
-are left alone. As a further guard it takes the wires off the nets of
-the cells that abut a new or moved cell in its row, within two sites,
-before the first attempt (clock nets and nets of more than eight pins
-excepted), and keeps the retry for the rest.
+At its 20 ps margin the first pass's repair finds about 5,190 endpoints
+under the margin and adds about 5,060 BUFx2 cells (its own summary line
+counts 136; the pass's legalization and a probe session that stopped
+after it both count 5,061 new cells), and legalization sets each of them
+beside cells whose pin access the route had settled. The incremental
+detailed route of only the changed nets then stopped with DRT-1231 (a
+pin without an access point) in its second iteration, three times in
+the rebuild's two starts, each time on the scan input pin of a
+``u_counters`` register whose net the pass had not touched, at 35 to 40
+minutes an attempt; taking the wires off nets of the cells next to the
+new ones did not help. The frozen top's hold pass therefore takes the
+wires off every signal net and routes them all again from their guides,
+which the untouched nets keep from the ECO stage's global route, as the
+ECO stage's own full reroute did with no DRT-1231. Clock nets keep their
+wires, so that the tree's timing stays that of the extraction the repair
+was judged on. The kit ECO's hold stage, whose repair at its 10 ps
+margin added 22 buffers in release 1.0, routes only its changed nets.
 
 7. Resets
 =========

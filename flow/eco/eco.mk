@@ -119,7 +119,7 @@ $(ECO_TOP)/before.spef: $(ECO_TOP)/before.hash
 # final.*, which take the ECO's name here, since two closing stages follow.
 $(ECO_TOP)/eco.hash: $(ECO_TOP)/before.spef FORCE
 	@flow/common/input_hash.sh $@ $< $(TOP)/final.odb flow/eco/top_eco.tcl flow/eco/engine_eco.tcl \
-	    flow/common/top_closure.tcl flow/common/hold_chains.tcl $(ECO_TOP_COMMON)
+	    flow/common/top_closure.tcl $(ECO_TOP_COMMON)
 
 $(ECO_TOP)/eco.odb: $(ECO_TOP)/eco.hash
 	$(ECO_TOP_RUN) flow/eco/top_eco.tcl 2>&1 | tee $(ECO_TOP)/logs/eco.log

@@ -5,7 +5,6 @@
 source [file join [file dirname [info script]] eco_top.tcl]
 source_procs [file join [file dirname [info script]] engine_eco.tcl]
 source [file join [file dirname [info script]] .. common top_closure.tcl]
-source [file join [file dirname [info script]] .. common hold_chains.tcl]
 
 # Wall time of each step, for the stage report
 set step_start [clock seconds]
@@ -174,9 +173,6 @@ repair_timing -setup -setup_margin 5 -sequence sizeup -skip_last_gasp
 hold_input_stems 1
 repair_timing -hold -hold_margin 10 -setup_margin 40 -max_buffer_percent 5
 hold_input_stems 0
-# As in the hold stages: the repair can leave new cells that drive
-# nothing (flow/common/hold_chains.tcl, Dead cells).
-dict set counts "dead new cells removed" [closure::remove_dead_cells $block $frozen]
 
 unset_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
 set_kit_dont_use

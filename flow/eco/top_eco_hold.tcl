@@ -286,7 +286,6 @@ hold_input_stems 0
 set_timing_derate -early 0.95 -cell_delay $partition_cells
 unset_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
 set_kit_dont_use
-dict set counts "dead new cells removed" [closure::remove_dead_cells $block $before]
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -379,9 +378,6 @@ if {$gaps} {
 # Reroute
 # ===============================================================
 set rerouted [signal_nets [concat $changed $shifted]]
-set neighbours [closure::abutting_nets $block [concat $changed $shifted]]
-dict set counts "neighbour nets rerouted" [llength $neighbours]
-lappend rerouted {*}$neighbours
 destroy_wires $rerouted
 global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
 

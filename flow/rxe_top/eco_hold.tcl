@@ -209,8 +209,6 @@ dict for {pin reason} $chain_skipped {
 hold_input_stems 0
 set_timing_derate -early 0.95 -cell_delay $partition_cells
 set_kit_dont_use
-set dead_cells [closure::remove_dead_cells $block $before]
-puts $summary [format "%-28s %10d" "dead new cells removed" $dead_cells]
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -274,10 +272,22 @@ proc destroy_wires {nets} {
     }
 }
 
-set rerouted [signal_nets $changed]
-set neighbours [closure::abutting_nets $block $changed]
-puts $summary [format "%-28s %10d" "neighbour nets rerouted" [llength $neighbours]]
-lappend rerouted {*}$neighbours
+# At its 20 ps margin the first pass's repair adds about 5,060 buffers
+# across the top, and legalization sets them beside cells whose pin
+# access the route had settled. The incremental route of only the
+# changed nets then stopped three times in a row with DRT-1231, each
+# time on a pin of a net that the pass had not touched (run clean-1.0.1,
+# first hold pass; 35 to 40 minutes an attempt). So every signal net
+# loses its wires and is routed again from its guide, which untouched
+# nets keep from the ECO stage's global route, as the ECO stage's full
+# reroute did with no DRT-1231. Clock nets keep their wires, so that the
+# tree's timing stays that of the extraction the repair was judged on.
+set rerouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND CLOCK}} {
+        lappend rerouted $net
+    }
+}
 destroy_wires $rerouted
 global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
 
