@@ -159,8 +159,10 @@ clock tree, global route and detailed route, byte for byte in the DEF.
   repeaters at ``u_engine0`` and ``u_engine3`` (117.7 and 279.0 ps of
   slew at their clock pins), and its hold repair left one endpoint
   under target in the session: setup -6.1 ps, hold -36.3 ps at
-  ``u_result_merge/credit_return_q``, from ``res_ready`` (RSZ-0064,
-  136 hold buffers added elsewhere). Its detailed route stopped once on
+  ``u_result_merge/credit_return_q``, from ``res_ready`` (RSZ-0064;
+  the repair's summary line counts 136 hold buffers, where the block
+  held 5,058 new BUFx2 after it, as a probe of the next session
+  found). Its detailed route stopped once on
   DRT-1231 (one net) and was running again at 10:50.
 
 Hold repair on the ``res_ready`` branch
@@ -192,3 +194,56 @@ the margin with setup room, in both hold stages.
 State when this section was written (10:55 on 2026-12-27): clone A's
 first hold pass is in its second detailed route. A session's end stops
 it, and the hold loop then starts again at its first pass.
+
+Hold chains and the hold pass's route
+=====================================
+
+The next session (2026-12-27 from 11:59) found clone A's build folder
+and clone B's in place, and took the hold stage up again in clone A at
+the commits named below. All timing figures are the stage's own, in ps,
+setup at SS and hold at the worse of SS and FF.
+
+- A probe session of the buffer chain procedure on the ECO database
+  stopped the tool with signal 11 in a path property read: a path
+  search frees the paths of the one before. The procedure takes its
+  endpoints by name first since then; the pass started beside it at
+  12:01 was stopped before its repair ended.
+- Commit ``1316914`` (chains, and the wires of nets on cells abutting a
+  new cell taken off): pass 1 from 12:19. Repair and chains: hold from
+  -69.7 to +20.0 in the session, setup -6.1; chains of 6 BUFx2 at
+  ``credit_return_q`` and of one at four other endpoints (10 buffers).
+  Legalization moved 5,061 cells, and 9,068 neighbour nets lost their
+  wires. The detailed route read 9,032 violations after its first
+  iteration and 597 after its second, and stopped in its third with
+  DRT-1231 on ``u_counters/snapshot_data[220]/SI``, the pin of the
+  previous session's first attempt. It was stopped at 13:27 in its
+  second attempt.
+- A probe session that ran the pass up to its legalization, beside it,
+  counted 5,061 new cells after the repair: 5,058 BUFx2, the
+  ``scan_in[6]`` repeater and the two clock repeaters. The repair had
+  found 5,190 endpoints under its 20 ps margin. Every pin of the ECO
+  database holds an access point, the failing pin too.
+- Commit ``3f77800`` took out new cells that drive nothing, on the
+  reading that the 5,058 might be left over by the repair. The pass,
+  13:27 to 14:11, removed none, and its route reached the same 9,032
+  violations; it was stopped, and the guard and the neighbour reroute
+  were taken out again.
+- Commit ``ad97cfe``: the pass takes the wires off every signal net and
+  routes all of them again from their guides, clock wires kept, as
+  section 6.6 of the design specification says. Every signal net of the
+  ECO database has a guide (48,517). Pass 1 from 14:12: the repair and
+  chains as above (hold +20.0, setup -6.1 in the session).
+  Legalization placed the 5,061 new cells; 52,674 signal nets lost
+  their wires. One detailed route run, 38 minutes at 10 threads, 25.7
+  GB peak: 13,045, 1,242, 692, 25 and 0 violations, 458,717 um of wire,
+  no antenna violation. Extracted: setup -17.2 ps at SS (TNS -123.5),
+  hold +17.3 ps, 10 slew violations. The first pass met the +7.0 ps
+  target, so the loop ended after it (15:14).
+- Threshold swap, 15:14 to about 15:20: 102 cells to SLVT for setup and
+  10 drivers for slew, no clock buffer; setup from -17.4 to +33.4 ps,
+  hold from +17.1 to +7.9 ps (worst corner loaded), slew violations 10
+  to 0. Latest port register after the mean: 47.1 ps at SS, 47.2 at TT,
+  45.4 at FF; earliest -28.3 ps. Every aim of section 6.6 of the design
+  specification is met in the flow: setup +33.4 against +10, hold +7.9
+  against +5, port register 47.2 against 50.5.
+
