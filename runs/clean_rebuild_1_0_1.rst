@@ -246,4 +246,50 @@ setup at SS and hold at the worse of SS and FF.
   45.4 at FF; earliest -28.3 ps. Every aim of section 6.6 of the design
   specification is met in the flow: setup +33.4 against +10, hold +7.9
   against +5, port register 47.2 against 50.5.
+- Fill, final files, GDS and pictures, to 15:20 (``make final-top``
+  exit 0). The frozen top holds 53,040 standard cells (RVT 44,788, LVT
+  8,140, SLVT 112), against 48,283 in release 1.0.
+
+Sign-off of the 1.0.1 frozen top
+--------------------------------
+
+``make signoff-top`` in clone A, without ``--record`` (8 sign-off
+threads), 15:20 to about 16:10 for the sign-off command's run, then the
+project checks and flat timing:
+
+- the sign-off command: SIGNOFF FAIL, 28 checks passed, failed:
+  ``record`` alone, which compares the run with the figures recorded for
+  release 1.0 (cell area 6,590.4 against 6,241.9 um2, within 125; setup
+  +34.09 against +7.74 ps, within 22.2). Only a run with ``--record``
+  replaces them, so this run signs nothing off; its other checks (slack,
+  corners, clocks, electrical, lvs, drc, ir, routing, power and the
+  rest) passed.
+- its figures: setup +34.09 ps at SS (``res_ready`` into
+  ``u_result_merge/res_data[44]``), +178.7 at TT, +256.0 at FF; hold
+  +8.69 ps at FF (``res_ready`` into ``res_data[43]``), +27.8 at TT,
+  +40.2 at SS; latest port register after the mean clock arrival 47.1
+  ps at SS, 47.2 at TT and 45.4 at FF (``u_result_merge/slot_data_q[1][57]``),
+  against 55.5; clock slew 37.3 ps at TT; wire 458,720 um; power 197.9
+  mW. Each aim of the design specification, section 6.6 (setup at least +10 ps, hold at
+  least +5 ps at FF, port register at least 5 ps inside the bar) is met
+  on this run.
+- project checks: floorplan, scan chains (8 of 8, 6,626 flops), scan
+  shift simulation (8 chains), Vt share (SLVT 0.2% of the top, 0.1% of
+  the block) pass; the banned-cell check fails on 4,430 ``FILLERxp5`` in
+  one-site gaps, the listed row of ``signoff/pending``.
+- flat timing across the hierarchy (both netlists, the sign-off runs'
+  parasitics, SS and FF, both modes): PASS. Setup +12.4 ps at SS, from
+  ``scan_in[6]`` into ``u_engine3`` in the functional mode (release
+  1.0's clean-top read +7.7 ps on its worst path); hold +5.5 ps at FF
+  inside ``u_engine0`` (``u_feed_rx`` into a bank SRAM's write data,
+  the figure of release 1.0), +25.0 ps at SS; every crossing between
+  the levels passes.
+- ``make signoff-top`` ended at 16:27 with status 2, from the
+  banned-cell row alone. The top's kit ECO (``make eco-kit-top``)
+  started in clone A at 16:27, after it.
+
+So the frozen top of 1.0.1 builds from an empty folder and meets its
+sign-off aims on a run whose only failed check is the comparison with
+release 1.0's records. The run that declares the release is still the
+one ``make signoff`` with ``--record`` over all four configurations.
 

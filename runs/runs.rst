@@ -56,6 +56,7 @@ vt-1              rxe_top     swap [27]     +14.8      0           +8.6       0 
 vt-2              rxe_top     swap [27]     +14.2      0           +8.0       0         0      L, 152,900 um2
 hold-1            rxe_top     stopped [28]  -14.8      -72.6       +4.0       0         0      L, 152,900 um2
 clean-1.0.1       rxe_top     routed [29]   -19.4      -144.5      -28.0      0         0      L, 152,900 um2
+clean-1.0.1-A     rxe_top     GDS [30]      +34.1      0           +8.7       0         0      L, 152,900 um2
 ================  ==========  ============  =========  ==========  =========  ========  =====  ==============
 
 [1] cell and macro area of the synthesized netlist at ``CONTEXTS`` 4.
@@ -86,6 +87,7 @@ clean-1.0.1       rxe_top     routed [29]   -19.4      -144.5      -28.0      0 
 [27] the threshold swap of release 1.0.1 on the hold database of clean-top (vt-1) and of clean-top-eco (vt-2), the flow's extraction; the latest port register 47.3 ps at FF on vt-1 and 40.4 ps on vt-2 (record closure_trials).
 [28] the hold loop of release 1.0.1 on clean-top's ECO database; figures of its first pass's extraction, under the +7 ps target; the kernel's out-of-memory killer stopped its second pass in detailed routing, beside other runs (record closure_trials).
 [29] two clean clones of commit ``c8bad5e`` (second start of record clean_rebuild_1_0_1): the partition, the placed top, the clock tree, the global route and the detailed route identical between the clones (DEF compared); figures of the detailed route as the ECO stage reads them on its extraction, equal to top-route-2.
+[30] clone A of record clean_rebuild_1_0_1 at commit ``ad97cfe``, frozen top through GDS: hold loop met in one pass (extracted +17.3 ps), threshold swap; figures of a sign-off run without ``--record`` (``make signoff-top``), SIGNOFF FAIL on the ``record`` check alone, since release 1.0's records differ (28 checks passed); port register 47.2 ps at worst (TT); 53,040 top cells.
 
 2. Records
 ==========
@@ -142,7 +144,9 @@ closure_trials        the threshold swap judged at SS, TT and FF with the
                       margins of the specification, section 6.6, and the
                       hold stage in passes judged on their extraction
 clean_rebuild_1_0_1   release 1.0.1 from clean clones: two clones of one
-                      commit build the same top through detailed route
+                      commit build the same top through detailed route;
+                      hold chains and a full signal reroute in the hold
+                      pass close the frozen top
 ====================  ==========================================================
 
 The layout pictures are ``rxe_engine_placed.png`` (engine-place-2),
@@ -152,7 +156,10 @@ The layout pictures are ``rxe_engine_placed.png`` (engine-place-2),
 the commands of ``make build/rxe_top/reports/final.png`` and
 ``make build/rxe_top/reports/floorplan.png`` in the clean clone), and
 ``rxe_top_eco_floorplan.png`` (clean-top-eco, the same floorplan from the
-ECO's GDS, the command of ``make build/eco/rxe_top/reports/floorplan.png``).
+ECO's GDS, the command of ``make build/eco/rxe_top/reports/floorplan.png``),
+and ``rxe_top_1_0_1_final.png`` (clean-1.0.1-A, the routed metal of the
+1.0.1 frozen top, written by ``make final-top`` in clone A as
+``build/rxe_top/reports/final.png``).
 
 The sign-off command was run whole on the partition again at commit
 ``de05427`` on the database of engine-route-1, with SIGNOFF PASS, and

@@ -95,25 +95,50 @@ Report excerpts of the top ECO are in
 
 ## Status
 
-Release 1.0.1 is not declared. Its flow changes are in, and its clean
-rebuild is under way (`runs/clean_rebuild_1_0_1.rst`). The build folders
-of its first start were lost with the machine they were on, so it began
-again from empty folders at commit `c8bad5e`, in two clean clones side
-by side: the partition, the placed top, the clock tree, the global route
-and the detailed route (0 violations) are identical between the two
-clones, byte for byte in the DEF, and the top's figures at global and
-detailed route equal those of the first start. In the first clone both
-partition builds give SIGNOFF PASS with their recorded figures
-unchanged. The top's ECO stage reads setup -6.6 ps and hold -74.3 ps
-on its extraction. The first hold pass's repair left one endpoint,
-`res_ready` into `u_result_merge/credit_return_q`, at -36.3 ps in its
-session (RSZ-0064), although the path has 315 ps of setup room and six
-buffers inserted one by one in a probe session move it from -69.7 to
--2.9 ps
-(`runs/clean_rebuild_1_0_1.rst`, section Hold repair on the
-`res_ready` branch). The hold passes,
-swap and sign-off, and the whole kit ECO of the top, had not ended when
-these figures were written. No top database of release 1.0.1 has been signed off.
+Release 1.0.1 is not declared. Its clean rebuild is under way
+(`runs/clean_rebuild_1_0_1.rst`). It began again from empty folders at
+commit `c8bad5e`, in two clean clones side by side: the partition, the
+placed top, the clock tree, the global route and the detailed route (0
+violations) are identical between the two clones, byte for byte in the
+DEF. In the first clone both partition builds give SIGNOFF PASS with
+their recorded figures unchanged, and the frozen top is built through
+its GDS at commit `ad97cfe`:
+
+- the ECO stage's extraction reads setup -6.6 ps and hold -74.3 ps;
+- the hold loop met its +7 ps target in its first pass: the repair and
+  a BUFx2 chain at the one endpoint that the tool's repair left under
+  its margin (`res_ready` into `u_result_merge/credit_return_q`, six
+  buffers) gave +20.0 ps in the session, and once every signal net was
+  routed again (one run, 0 violations) the extraction read +17.3 ps,
+  setup -17.2 ps;
+- the threshold swap (112 cells to SLVT) ended at setup +33.4 ps, hold
+  +7.9 ps and the latest port register 47.2 ps after the mean.
+
+A sign-off run of that database (`make signoff-top`, without
+`--record`) gave SIGNOFF FAIL on the `record` check alone: 28 checks
+passed, and the record compares the run with release 1.0's recorded
+figures (cell area 6,590.4 against 6,241.9 um2, setup +34.1 against +7.7
+ps), which only a run with `--record` replaces. It is not a sign-off.
+Its figures meet every aim of the design specification, section 6.6:
+setup +34.1 ps at SS, hold +8.7 ps at FF (+27.8 at TT, +40.2 at SS), and
+the latest port register 47.1, 47.2 and 45.4 ps after the mean at SS,
+TT and FF, against the 55.5 ps bar. Flat timing across the hierarchy
+passes in both modes (setup +12.4 ps at SS, hold +5.5 ps at FF inside
+`u_engine0`). Its project checks pass (scan
+chains and shift, floorplan, Vt share) but the listed banned-cell row
+of the frozen top, now 4,430 `FILLERxp5`. The kit ECO of the top, the
+one `make signoff` with `--record` and the four `--release` runs are
+not done yet.
+
+The flow of release 1.0.1 took three more changes in this rebuild
+(design specification, section 6.6): a bounded BUFx2 chain by
+`insert_buffer -load_pins` at each endpoint that the tool's hold repair
+leaves under its margin, in both hold stages; the frozen top's hold
+pass routes every signal net again from its guide, after the
+incremental route of its changed nets stopped three times on DRT-1231
+once the pass's 20 ps margin had added about 5,060 buffers; and the
+chain procedure takes its endpoints by name, since a path search frees
+the paths of the one before.
 
 The top of release 1.0 did not rebuild from its commit (record
 `runs/rebuild_1_0.rst`): the flow swung by 5 to 15 ps between two builds
@@ -231,12 +256,13 @@ The RTL is frozen at commit `0c357c0` (design specification, section
 Open items, in `signoff/pending` and the run records:
 
 - the frozen databases hold `FILLERxp5` fill cells (2,857 in the
-  partition, 3,813 in the top), which the late kit update bans; the
+  partition; 3,813 in release 1.0's top and 4,430 in the 1.0.1 top that
+  `make` builds now), which the late kit update bans; the
   banned-cell check fails on them, as listed in `signoff/pending`, and
   the ECO databases have none;
-- release 1.0.1: the top's stages after detailed route in the clean
-  rebuild, its four sign-off runs in one `make signoff` with `--record`,
-  and the four runs with `--release`, are not done. The whole chain
+- release 1.0.1: the top's kit ECO in the clean rebuild, the four
+  sign-off runs in one `make signoff` with `--record`, and the four runs
+  with `--release`, are not done. The whole chain
   takes longer than a session of the machine (about 10 hours from an
   empty folder by the stage times of the records, since the top's
   stages and sign-off runs go one after another for memory),
@@ -244,10 +270,9 @@ Open items, in `signoff/pending` and the run records:
   that folder is lost. Two clean clones of one commit have written
   identical DEF through the top's detailed route
   (`runs/clean_rebuild_1_0_1.rst`, section Second start);
-- the top's hold repair stops short on the `res_ready` branch into
-  `u_result_merge/credit_return_q` (-36.3 ps in the first pass's
-  session, against the +20 ps it aims at), so the hold loop of the
-  1.0.1 rebuild is not expected to meet its target as the flow stands;
+- the frozen top's first hold pass adds about 5,060 BUFx2 cells at its
+  20 ps margin (the top has 53,040 cells against 48,283 in release
+  1.0), and its repair reports 136 of them in its summary line;
 - release 1.0's kit ECO database holds a second BUFx4 on the
   `scan_in[6]` wire beside the one that the frozen hold stage placed,
   and its frozen top's latest port register reads 54.4 ps at FF, 1.1 ps
