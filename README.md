@@ -106,9 +106,10 @@ its GDS at commit `ad97cfe`:
 
 - the ECO stage's extraction reads setup -6.6 ps and hold -74.3 ps;
 - the hold loop met its +7 ps target in its first pass: the repair and
-  a BUFx2 chain at the one endpoint that the tool's repair left under
-  its margin (`res_ready` into `u_result_merge/credit_return_q`, six
-  buffers) gave +20.0 ps in the session, and once every signal net was
+  BUFx2 chains at the five endpoints that the tool's repair left under
+  its margin (10 buffers, six of them in front of
+  `u_result_merge/credit_return_q`, fed from `res_ready`) gave +20.0 ps
+  in the session, and once every signal net was
   routed again (one run, 0 violations) the extraction read +17.3 ps,
   setup -17.2 ps;
 - the threshold swap (112 cells to SLVT) ended at setup +33.4 ps, hold
@@ -130,15 +131,14 @@ of the frozen top, now 4,430 `FILLERxp5`. The kit ECO of the top, the
 one `make signoff` with `--record` and the four `--release` runs are
 not done yet.
 
-The flow of release 1.0.1 took three more changes in this rebuild
+The flow of release 1.0.1 took two more changes in this rebuild
 (design specification, section 6.6): a bounded BUFx2 chain by
 `insert_buffer -load_pins` at each endpoint that the tool's hold repair
-leaves under its margin, in both hold stages; the frozen top's hold
+leaves under its margin, in both hold stages; and the frozen top's hold
 pass routes every signal net again from its guide, after the
 incremental route of its changed nets stopped three times on DRT-1231
-once the pass's 20 ps margin had added about 5,060 buffers; and the
-chain procedure takes its endpoints by name, since a path search frees
-the paths of the one before.
+once the pass's 20 ps margin had added about 5,060 buffers. The kit
+ECO's hold stage still routes only its changed nets.
 
 The top of release 1.0 did not rebuild from its commit (record
 `runs/rebuild_1_0.rst`): the flow swung by 5 to 15 ps between two builds
