@@ -293,3 +293,17 @@ sign-off aims on a run whose only failed check is the comparison with
 release 1.0's records. The run that declares the release is still the
 one ``make signoff`` with ``--record`` over all four configurations.
 
+Kit ECO of the 1.0.1 top
+------------------------
+
+``make eco-kit-top`` in clone A from 16:27 (8 threads):
+
+- the frozen top at the new capacitance: setup +30.2 ps at SS (+33.5 at
+  the kit's), hold +7.2 ps at FF (+8.2);
+- the ECO stage, 16:30 to 17:36: 4,430 ``FILLERxp5`` removed, 6,611
+  cells shifted into their one-site gaps (474 on a clock net), no cell
+  resized, 6 BUFx2 added for hold, all 53,584 signal nets routed again.
+  Extracted: setup +28.4 ps at SS, hold +1.5 ps at FF, under the hold
+  loop's +7 ps target, so the kit ECO's hold loop follows (first pass at
+  its 10 ps margin), running when this section was written (17:38).
+
