@@ -578,6 +578,10 @@ ECO stage's own full reroute did with no DRT-1231. Clock nets keep their
 wires, so that the tree's timing stays that of the extraction the repair
 was judged on. The kit ECO's hold stage, whose repair at its 10 ps
 margin added 22 buffers in release 1.0, routes only its changed nets.
+Its global route of those nets accepts an overflow and leaves it to the
+detailed route, because its first pass after the kit update left one M2
+gcell edge over by one track (14 nets rerouted, run clean-1.0.1) and the
+global router then stops the stage (GRT-0116).
 
 7. Resets
 =========
