@@ -127,9 +127,16 @@ no input buffer credit.
 Each engine scans one byte per cycle when it has bytes. The block holds
 3.6 GB/s (4 bytes per cycle at 900 MHz) on match-free traffic of packets
 of 64 bytes or more when the four engines receive equal byte totals,
-within the 4 KB of staging that each engine has. Traffic that sends more bytes to one engine than to the
-others fills that engine's staging, ``in_tready`` then falls for every
-flow, and the rate drops to what the busiest engine scans.
+within the 4 KB of staging that each engine has. Traffic that sends more
+bytes to one engine than to the others fills that engine's staging,
+``in_tready`` then falls for every flow, and the rate drops to what the
+busiest engine scans.
+
+An engine's staging takes 3,840 bytes (4 KB less eight rows of 32 bytes
+kept back) or 60 packets, whichever comes first, so packets of 64 bytes
+or more fill it on their bytes. With ``CTRL.pause`` set, at least 3,840
+bytes of such packets to one engine are taken before ``in_tready``
+falls, and at most four beats more.
 
 ``in_tready`` is low while ``rst_n`` is low and until the first cycle in
 which the core logic is out of reset.

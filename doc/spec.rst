@@ -91,7 +91,9 @@ only.
 Each engine scans one byte per cycle, so four engines at 900 MHz scan
 3.6 GB/s of match-free traffic. The rate holds while the four engines
 receive equal byte totals to within what their staging absorbs (4 KB
-each), with packets of 64 bytes or more. Matches lower it, because the
+each), with packets of 64 bytes or more. Staging holds 60 packets per
+engine, so that packets of 64 bytes fill it on bytes as longer ones do
+(section 4.4). Matches lower it, because the
 capture pass takes forward-bank cycles. The workload run of the top-level
 testbench is built to this condition and is held to 3,600 MB/s.
 
@@ -318,8 +320,37 @@ the three together use at most three cycles in eight.
 ``rxe_staging`` keeps a 4 KB circular buffer per engine, two engines per
 256x256 macro, with two feed words in each macro word. Space is freed in
 arrival order, so a packet sent ahead of an older one returns its space
-only after the older packets have left. The packets of each engine are
-listed in its descriptor queue, from which the distributor picks.
+only after the older packets have left. A packet starts on a row of 32
+bytes, so a packet of 64 bytes takes two rows and the buffer holds 64 of
+them.
+
+The packets of each engine are listed in a descriptor queue of 64
+entries. The distributor picks from the eight oldest, the window, whose
+entries carry the read pointer and the state that the pick needs. The
+younger entries wait in a first-in, first-out backlog that keeps only the
+context, the end pointer, the byte count of the last word and the clear
+flag. A backlog entry moves into the window as a window entry retires,
+and its start pointer follows from the end of the packet before it,
+because packets of one engine lie back to back. Only the window costs
+pick logic per entry, which keeps the top within its cell budget
+(section 13).
+
+The beats that are accepted before the room check can open four packets
+and fill seven rows, so ``in_tready`` falls when any engine has fewer
+than eight free rows or fewer than four free descriptors. The sizes are
+given in the table below.
+
+=========================  ==========  ===================================
+Figure                     Per engine  Reason
+=========================  ==========  ===================================
+rows of 32 bytes           128         4 KB
+rows kept back             8           seven rows and the open row
+window entries             8           pick logic per entry
+backlog entries            56          64 entries in all
+descriptors kept back      4           four packets opened in flight
+staged bytes               3,840       120 rows
+staged packets             60          120 rows of 64-byte packets
+=========================  ==========  ===================================
 
 5. Clocks, modes and corners
 ============================
