@@ -284,7 +284,7 @@ module rxe_distributor
   // ---------------------------------------------------------------
   // Descriptor update
   // ---------------------------------------------------------------
-  // The pick reaches the 64 descriptors through a register, which keeps
+  // The pick reaches the 32 window entries through a register, which keeps
   // the candidate fields, the pick and the entry write out of one cycle.
   always_ff @(posedge clk) begin
     if (reset) begin

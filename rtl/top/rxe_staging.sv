@@ -5,9 +5,12 @@
 module rxe_staging
   import rxe_pkg::*;
 #(
-  parameter  int DESCRIPTORS = 16,
+  parameter  int DESCRIPTORS = 8,
+  parameter  int BACKLOG     = 56,
   localparam int CW          = $clog2(CONTEXTS),
-  localparam int DW          = $clog2(DESCRIPTORS)
+  localparam int DW          = $clog2(DESCRIPTORS),
+  localparam int BLW         = $clog2(BACKLOG),
+  localparam int RW          = $clog2(DESCRIPTORS + BACKLOG + 1)
 ) (
   input  logic                                         clk,
   input  logic                                         reset,
@@ -264,12 +267,13 @@ module rxe_staging
   // ---------------------------------------------------------------
   // Descriptor queues
   // ---------------------------------------------------------------
-  // Read and end pointers count 16-byte words. The distributor adds one
-  // to the read pointer of the packet it picks and hands it back on
-  // update_next in the next cycle, so the entries hold no incrementer
-  // of their own. An entry that is still to be updated is not picked
-  // again, and it cannot retire, because it is not yet drained or
-  // still waits for its clear.
+  // The distributor picks from the window, the DESCRIPTORS oldest
+  // packets of each engine. Read and end pointers count 16-byte words.
+  // The distributor adds one to the read pointer of the packet it picks
+  // and hands it back on update_next in the next cycle, so the entries
+  // hold no incrementer of their own. An entry that is still to be
+  // updated is not picked again, and it cannot retire, because it is not
+  // yet drained or still waits for its clear.
   logic [DESCRIPTORS-1:0]  valid_q    [ENGINES];
   logic [DESCRIPTORS-1:0]  complete_q [ENGINES];
   logic [DESCRIPTORS-1:0]  clear_q    [ENGINES];
@@ -279,20 +283,57 @@ module rxe_staging
   logic [3:0]              last_q     [ENGINES][DESCRIPTORS];
   logic [DW-1:0]           head_q     [ENGINES];
   logic [DW-1:0]           tail_q     [ENGINES];
-  logic [DW:0]             reserved_q [ENGINES];
+  logic [RW-1:0]           reserved_q [ENGINES];
   logic [7:0]              release_q  [ENGINES];
+
+  // Younger packets wait in a backlog in arrival order. Packets of one
+  // engine lie back to back, so an entry keeps no start pointer: the
+  // oldest one starts where the packet before it ended.
+  logic [CW-1:0]           backlog_context_q [ENGINES][BACKLOG];
+  logic [8:0]              backlog_end_q     [ENGINES][BACKLOG];
+  logic [3:0]              backlog_last_q    [ENGINES][BACKLOG];
+  logic                    backlog_clear_q   [ENGINES][BACKLOG];
+  logic [BLW-1:0]          backlog_head_q    [ENGINES];
+  logic [BLW-1:0]          backlog_tail_q    [ENGINES];
+  logic [BLW:0]            backlog_count_q   [ENGINES];
+  logic [8:0]              backlog_start_q   [ENGINES];
+  logic [ENGINES-1:0]      packet_open_q;
 
   logic [DESCRIPTORS-1:0]  drained    [ENGINES];
   logic [DESCRIPTORS-1:0]  finished   [ENGINES];
   logic [8:0]              head_read  [ENGINES];
   logic [ENGINES-1:0]      write_here;
-  logic [DW-1:0]           write_slot [ENGINES];
-  logic [8:0]              write_end;
   logic [ENGINES-1:0]      retire;
   logic [ENGINES-1:0]      reserve;
   logic [ENGINES-1:0]      room;
+  logic [8:0]              write_end;
+
+  logic [ENGINES-1:0]      backlog_busy;
+  logic [ENGINES-1:0]      to_backlog;
+  logic [ENGINES-1:0]      push;
+  logic [ENGINES-1:0]      move;
+  logic [BLW-1:0]          backlog_newest [ENGINES];
+  logic [8:0]              move_end       [ENGINES];
+
+  logic [ENGINES-1:0]      window_write;
+  logic [ENGINES-1:0]      window_first;
+  logic [DW-1:0]           window_slot    [ENGINES];
+  logic [CW-1:0]           window_context [ENGINES];
+  logic [8:0]              window_read    [ENGINES];
+  logic [8:0]              window_end     [ENGINES];
+  logic [3:0]              window_last    [ENGINES];
+  logic                    window_clear   [ENGINES];
+  logic                    window_complete[ENGINES];
 
   assign write_end = {write_q.row, 1'b0} + 9'(write_q.words);
+
+  function automatic logic [BLW-1:0] backlog_next(input logic [BLW-1:0] index);
+    return (index == BLW'(BACKLOG - 1)) ? '0 : index + 1'b1;
+  endfunction
+
+  function automatic logic [BLW-1:0] backlog_previous(input logic [BLW-1:0] index);
+    return (index == '0) ? BLW'(BACKLOG - 1) : index - 1'b1;
+  endfunction
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
@@ -302,11 +343,43 @@ module rxe_staging
       end
       head_read[e]  = read_q[e][head_q[e]];
       write_here[e] = write_q.valid && (write_q.engine == 2'(e));
-      write_slot[e] = write_q.first ? tail_q[e] : tail_q[e] - 1'b1;
       retire[e]     = valid_q[e][head_q[e]] && finished[e][head_q[e]];
       reserve[e]    = beat_valid && (beat_engine == 2'(e)) && first && (push_full || push_tail);
       room[e]       = (8'(alloc_row_q[e] - release_q[e]) <= 8'(ROWS - ROW_MARGIN))
-                   && (reserved_q[e] <= (DW+1)'(DESCRIPTORS - DESCRIPTOR_MARGIN));
+                   && (reserved_q[e] <= RW'(DESCRIPTORS + BACKLOG - DESCRIPTOR_MARGIN));
+
+      // A new packet joins the backlog while the backlog holds packets or
+      // the window is full, and its later rows follow it there.
+      backlog_busy[e]   = (backlog_count_q[e] != '0);
+      to_backlog[e]     = backlog_busy[e] || (write_q.first && valid_q[e][tail_q[e]]);
+      push[e]           = write_here[e] && write_q.first && to_backlog[e];
+      backlog_newest[e] = backlog_previous(backlog_tail_q[e]);
+
+      // The oldest backlog entry moves into a free window slot, but not
+      // in a cycle in which a row of that same packet is written to it.
+      move[e]     = backlog_busy[e] && !valid_q[e][tail_q[e]]
+                 && !(write_here[e] && !write_q.first && (backlog_count_q[e] == (BLW+1)'(1)));
+      move_end[e] = backlog_end_q[e][backlog_head_q[e]];
+
+      // Window write
+      window_write[e] = move[e] || (write_here[e] && !to_backlog[e]);
+      window_first[e] = move[e] || write_q.first;
+      window_slot[e]  = window_first[e] ? tail_q[e] : tail_q[e] - 1'b1;
+      if (move[e]) begin
+        window_context[e]  = backlog_context_q[e][backlog_head_q[e]];
+        window_read[e]     = backlog_start_q[e];
+        window_end[e]      = move_end[e];
+        window_last[e]     = backlog_last_q[e][backlog_head_q[e]];
+        window_clear[e]    = backlog_clear_q[e][backlog_head_q[e]];
+        window_complete[e] = !(packet_open_q[e] && (backlog_count_q[e] == (BLW+1)'(1)));
+      end else begin
+        window_context[e]  = write_q.context_id;
+        window_read[e]     = {write_q.row, 1'b0};
+        window_end[e]      = write_end;
+        window_last[e]     = write_q.last_count;
+        window_clear[e]    = write_q.clear;
+        window_complete[e] = write_q.last;
+      end
     end
   end
 
@@ -316,16 +389,20 @@ module rxe_staging
   // to free follows from the head read pointer alone.
   always_ff @(posedge clk) begin
     if (reset) begin
+      packet_open_q <= '0;
       for (int e = 0; e < ENGINES; e++) begin
-        valid_q[e]    <= '0;
-        head_q[e]     <= '0;
-        tail_q[e]     <= '0;
-        reserved_q[e] <= '0;
-        release_q[e]  <= 8'd0;
+        valid_q[e]         <= '0;
+        head_q[e]          <= '0;
+        tail_q[e]          <= '0;
+        reserved_q[e]      <= '0;
+        release_q[e]       <= 8'd0;
+        backlog_head_q[e]  <= '0;
+        backlog_tail_q[e]  <= '0;
+        backlog_count_q[e] <= '0;
       end
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
-        if (write_here[e] && write_q.first) begin
+        if (window_write[e] && window_first[e]) begin
           valid_q[e][tail_q[e]] <= 1'b1;
           tail_q[e] <= tail_q[e] + 1'b1;
         end
@@ -333,29 +410,71 @@ module rxe_staging
           valid_q[e][head_q[e]] <= 1'b0;
           head_q[e]             <= head_q[e] + 1'b1;
         end
-        reserved_q[e] <= reserved_q[e] + (DW+1)'(reserve[e]) - (DW+1)'(retire[e]);
+        reserved_q[e] <= reserved_q[e] + RW'(reserve[e]) - RW'(retire[e]);
         if (retire[e]) begin
           release_q[e] <= 8'((head_read[e] + 9'd1) >> 1);
         end else if (valid_q[e][head_q[e]]) begin
           release_q[e] <= head_read[e][8:1];
         end
+
+        if (push[e]) begin
+          backlog_tail_q[e] <= backlog_next(backlog_tail_q[e]);
+        end
+        if (move[e]) begin
+          backlog_head_q[e] <= backlog_next(backlog_head_q[e]);
+        end
+        backlog_count_q[e] <= backlog_count_q[e] + (BLW+1)'(push[e]) - (BLW+1)'(move[e]);
+
+        if (write_here[e] && write_q.first && !write_q.last) begin
+          packet_open_q[e] <= 1'b1;
+        end else if (write_here[e] && write_q.last) begin
+          packet_open_q[e] <= 1'b0;
+        end
       end
     end
   end
 
-  // Descriptor fields
+  // Start of the oldest backlog entry
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (push[e] && (!backlog_busy[e] || (move[e] && (backlog_count_q[e] == (BLW+1)'(1))))) begin
+        backlog_start_q[e] <= {write_q.row, 1'b0};
+      end else if (move[e]) begin
+        backlog_start_q[e] <= {8'((move_end[e] + 9'd1) >> 1), 1'b0};
+      end
+    end
+  end
+
+  // Backlog fields
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int b = 0; b < BACKLOG; b++) begin
+        if (write_here[e] && to_backlog[e]
+            && ((write_q.first ? backlog_tail_q[e] : backlog_newest[e]) == BLW'(b))) begin
+          if (write_q.first) begin
+            backlog_context_q[e][b] <= write_q.context_id;
+          end
+          backlog_end_q[e][b]   <= write_end;
+          backlog_last_q[e][b]  <= write_q.last_count;
+          backlog_clear_q[e][b] <= write_q.clear;
+        end
+      end
+    end
+  end
+
+  // Window fields
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
       for (int i = 0; i < DESCRIPTORS; i++) begin
-        if (write_here[e] && (write_slot[e] == DW'(i))) begin
-          if (write_q.first) begin
-            context_q[e][i] <= write_q.context_id;
-            read_q[e][i]    <= {write_q.row, 1'b0};
+        if (window_write[e] && (window_slot[e] == DW'(i))) begin
+          if (window_first[e]) begin
+            context_q[e][i] <= window_context[e];
+            read_q[e][i]    <= window_read[e];
           end
-          end_q[e][i]      <= write_end;
-          complete_q[e][i] <= write_q.last;
-          clear_q[e][i]    <= write_q.clear;
-          last_q[e][i]     <= write_q.last_count;
+          end_q[e][i]      <= window_end[e];
+          complete_q[e][i] <= window_complete[e];
+          clear_q[e][i]    <= window_clear[e];
+          last_q[e][i]     <= window_last[e];
         end
         if (update_valid && (update_engine == 2'(e)) && (update_index == DW'(i))) begin
           if (update_clear) begin
@@ -392,8 +511,10 @@ module rxe_staging
       assert (!(pending_q.valid && full_event.valid))
         else $error("staging: row event lost");
       for (int e = 0; e < ENGINES; e++) begin
-        assert (!(write_here[e] && write_q.first && valid_q[e][tail_q[e]]))
-          else $error("staging: descriptor queue overflow");
+        assert (!(window_write[e] && window_first[e] && valid_q[e][tail_q[e]]))
+          else $error("staging: descriptor window overflow");
+        assert (!(push[e] && (backlog_count_q[e] == (BLW+1)'(BACKLOG))))
+          else $error("staging: descriptor backlog overflow");
       end
     end
   end

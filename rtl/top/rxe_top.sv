@@ -41,7 +41,8 @@ module rxe_top
   output logic [7:0]    scan_out
 );
 
-  localparam int DESCRIPTORS = 16;
+  localparam int DESCRIPTORS = 8;
+  localparam int BACKLOG     = 56;
   localparam int CW          = $clog2(CONTEXTS);
   localparam int DW          = $clog2(DESCRIPTORS);
 
@@ -132,7 +133,8 @@ module rxe_top
   logic [1:0][255:0]                            read_data;
 
   rxe_staging #(
-    .DESCRIPTORS (DESCRIPTORS)
+    .DESCRIPTORS (DESCRIPTORS),
+    .BACKLOG     (BACKLOG)
   ) u_staging (
     .clk              (clk),
     .reset            (core_reset),
