@@ -21,6 +21,7 @@ OP_READY_MODE    = 0x09
 OP_MEASURE_START = 0x0A
 OP_MEASURE_STOP  = 0x0B
 OP_SOURCE_GAP    = 0x0C
+OP_FILL          = 0x0D
 
 # Carried out by the top bench itself
 OP_LOAD_GO_SWEEP = 0x10
@@ -280,6 +281,33 @@ class TopStim:
     def measure_stop(self, figure, bar=0):
         self.op(OP_MEASURE_STOP, (bar << 32) | FIGURES.index(figure))
         self.estimate.now += APB_HANDSHAKE_CYCLES + 24 * APB_CYCLES
+
+    def fill(self, packets, least, beats_over, settle):
+        """Packets offered back to back while paused, until in_tready stays low.
+
+        The bench counts the beats taken until in_tready has been low for
+        settle clk cycles with a beat offered. It holds the bytes taken to
+        at least least, and the beats taken after the one that brought
+        them to least to at most beats_over. Then it clears CTRL.pause
+        itself while that beat is still offered, and the rest of the
+        packets follow as ordinary beats. The model sees every packet
+        staged and then the pause cleared, which gives the same stream.
+        """
+        block = self.block
+        block.require_known("FILL")
+        if not block.paused or block.pending or self.mid_packet:
+            raise engine_model.ModelError("a fill needs the scan paused, nothing staged and no packet open")
+        sizes = {len(payload) for _, payload in packets}
+        if len(sizes) != 1:
+            raise engine_model.ModelError("a fill offers packets of one size")
+        size = sizes.pop()
+        if size * len(packets) <= STAGING:
+            raise engine_model.ModelError("a fill must offer more bytes than staging can hold")
+        self.op(OP_FILL, (size << 80) | (beats_over << 64) | (least << 32) | settle)
+        for number, payload in packets:
+            self.packet(number, payload)
+        block.write(block_model.ADDR_CTRL, 0)
+        self.estimate.now += settle + APB_CYCLES
 
     # Bench-directed operations
 
