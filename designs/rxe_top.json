@@ -75,7 +75,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=reset_min",
-      "+test=context_order"
+      "+test=context_order",
+      "+test=short_runs"
     ]
   },
   "spec": "doc/interface.rst",

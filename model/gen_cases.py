@@ -174,6 +174,29 @@ def top_short_packets(rng):
     return stim, [QUIET]
 
 
+def top_short_runs(rng):
+    stim = stimulus.TopStim(rng)
+    stim.load(tables.Tables(QUIET), clear=range(engine_model.CONTEXTS))
+
+    # 24 packets of 64 bytes to one engine, then to the next, so the
+    # engines' byte totals stay within 1,536 bytes of each other
+    def rotations(count):
+        for _ in range(count):
+            for engine in range(4):
+                for _ in range(24):
+                    number = flow(engine, rng.randrange(engine_model.CONTEXTS))
+                    stim.packet(number, quiet_payload(rng, 64))
+
+    # Measured from the fourth rotation over 16 (about 24,600 cycles at
+    # 3.6 GB/s), while 17 more still wait at the source
+    rotations(3)
+    stim.measure_start()
+    rotations(16)
+    stim.measure_stop("short_run_mbytes_per_s", 3600)
+    rotations(17)
+    return stim, [QUIET]
+
+
 def digit_streams(stim, rng, flows, total, letters=b"abcdxy"):
     """Digit runs cut into small packets of random beat sizes, flows interleaved."""
     for _ in range(total):
@@ -620,6 +643,7 @@ TOP_RUNS = {
     "apb_reset": top_apb_reset,
     "reset_min": top_reset_min,
     "context_order": top_context_order,
+    "short_runs": top_short_runs,
 }
 
 # ---------------------------------------------------------------

@@ -30,7 +30,8 @@ OP_RESET_MIN     = 0x12
 OP_BEAT_RESET    = 0x13
 
 FIGURES = ("scan_mbytes_per_s", "random_order_mbytes_per_s",
-           "unbalanced_mbytes_per_s", "short_packet_mbytes_per_s")
+           "unbalanced_mbytes_per_s", "short_packet_mbytes_per_s",
+           "short_run_mbytes_per_s")
 
 FEED_DATA  = 0
 FEED_CLEAR = 1

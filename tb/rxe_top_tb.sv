@@ -583,6 +583,7 @@ module rxe_top_tb;
       8'd1:    name = "random_order_mbytes_per_s";
       8'd2:    name = "unbalanced_mbytes_per_s";
       8'd3:    name = "short_packet_mbytes_per_s";
+      8'd4:    name = "short_run_mbytes_per_s";
       default: fail($sformatf("MEASURE_STOP names figure %0d", word[7:0]));
     endcase
     bytes = 0.0;
