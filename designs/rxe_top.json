@@ -76,7 +76,8 @@
       "+test=apb_reset",
       "+test=reset_min",
       "+test=context_order",
-      "+test=short_runs"
+      "+test=short_runs",
+      "+test=staging_fill"
     ]
   },
   "spec": "doc/interface.rst",

@@ -197,6 +197,37 @@ def top_short_runs(rng):
     return stim, [QUIET]
 
 
+# Staging of one engine while paused (Bukavu-RXE interface specification,
+# section 3.3): at least 3,840 bytes of packets of 64 bytes or more are
+# taken before in_tready falls, and at most four beats more. In full
+# beats that is 240 to 244 beats, or 3,840 to 3,904 bytes. Nothing leaves
+# staging while the scan is paused, so in_tready that has stayed low for
+# 1,000 cycles, far more than the four beats that may follow the 3,840
+# bytes, does not rise again before the pause is cleared.
+FILL_LEAST = 3840
+FILL_BEATS_OVER = 4
+FILL_SETTLE = 1000
+
+
+def top_staging_fill(rng):
+    stim = stimulus.TopStim(rng)
+    stim.load(tables.Tables(QUIET), clear=range(engine_model.CONTEXTS))
+
+    # One size per engine, each fill drained and counted before the next.
+    # Every fill offers 1,024 bytes more than the 4 KB of staging.
+    for engine, size in enumerate((64, 128, 256, 1024)):
+        stim.pause()
+        count = -(-(stimulus.STAGING + 1024) // size)
+        packets = [(flow(engine, rng.randrange(engine_model.CONTEXTS)), quiet_payload(rng, size))
+                   for _ in range(count)]
+        stim.fill(packets, FILL_LEAST, FILL_BEATS_OVER, FILL_SETTLE)
+        stim.settle()
+        stim.read_counters()
+    stim.pause()
+    stim.resume()
+    return stim, [QUIET]
+
+
 def digit_streams(stim, rng, flows, total, letters=b"abcdxy"):
     """Digit runs cut into small packets of random beat sizes, flows interleaved."""
     for _ in range(total):
@@ -644,6 +675,7 @@ TOP_RUNS = {
     "reset_min": top_reset_min,
     "context_order": top_context_order,
     "short_runs": top_short_runs,
+    "staging_fill": top_staging_fill,
 }
 
 # ---------------------------------------------------------------
