@@ -75,7 +75,9 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=reset_min",
-      "+test=context_order"
+      "+test=context_order",
+      "+test=short_runs",
+      "+test=staging_fill"
     ]
   },
   "spec": "doc/interface.rst",

@@ -174,6 +174,60 @@ def top_short_packets(rng):
     return stim, [QUIET]
 
 
+def top_short_runs(rng):
+    stim = stimulus.TopStim(rng)
+    stim.load(tables.Tables(QUIET), clear=range(engine_model.CONTEXTS))
+
+    # 24 packets of 64 bytes to one engine, then to the next, so the
+    # engines' byte totals stay within 1,536 bytes of each other
+    def rotations(count):
+        for _ in range(count):
+            for engine in range(4):
+                for _ in range(24):
+                    number = flow(engine, rng.randrange(engine_model.CONTEXTS))
+                    stim.packet(number, quiet_payload(rng, 64))
+
+    # Measured from the fourth rotation over 16 (about 24,600 cycles at
+    # 3.6 GB/s), while 17 more still wait at the source
+    rotations(3)
+    stim.measure_start()
+    rotations(16)
+    stim.measure_stop("short_run_mbytes_per_s", 3600)
+    rotations(17)
+    return stim, [QUIET]
+
+
+# Staging of one engine while paused (Bukavu-RXE interface specification,
+# section 3.3): at least 3,840 bytes of packets of 64 bytes or more are
+# taken before in_tready falls, and at most four beats more. In full
+# beats that is 240 to 244 beats, or 3,840 to 3,904 bytes. Nothing leaves
+# staging while the scan is paused, so in_tready that has stayed low for
+# 1,000 cycles, far more than the four beats that may follow the 3,840
+# bytes, does not rise again before the pause is cleared.
+FILL_LEAST = 3840
+FILL_BEATS_OVER = 4
+FILL_SETTLE = 1000
+
+
+def top_staging_fill(rng):
+    stim = stimulus.TopStim(rng)
+    stim.load(tables.Tables(QUIET), clear=range(engine_model.CONTEXTS))
+
+    # One size per engine, each fill drained and counted before the next.
+    # Every fill offers 1,024 bytes more than the 4 KB of staging.
+    for engine, size in enumerate((64, 128, 256, 1024)):
+        stim.pause()
+        count = -(-(stimulus.STAGING + 1024) // size)
+        packets = [(flow(engine, rng.randrange(engine_model.CONTEXTS)), quiet_payload(rng, size))
+                   for _ in range(count)]
+        stim.fill(packets, FILL_LEAST, FILL_BEATS_OVER, FILL_SETTLE)
+        stim.settle()
+        stim.read_counters()
+    stim.pause()
+    stim.resume()
+    return stim, [QUIET]
+
+
 def digit_streams(stim, rng, flows, total, letters=b"abcdxy"):
     """Digit runs cut into small packets of random beat sizes, flows interleaved."""
     for _ in range(total):
@@ -620,6 +674,8 @@ TOP_RUNS = {
     "apb_reset": top_apb_reset,
     "reset_min": top_reset_min,
     "context_order": top_context_order,
+    "short_runs": top_short_runs,
+    "staging_fill": top_staging_fill,
 }
 
 # ---------------------------------------------------------------
