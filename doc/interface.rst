@@ -134,9 +134,11 @@ busiest engine scans.
 
 An engine's staging takes 3,840 bytes (4 KB less eight rows of 32 bytes
 kept back) or 60 packets, whichever comes first, so packets of 64 bytes
-or more fill it on their bytes. With ``CTRL.pause`` set, at least 3,840
-bytes of such packets to one engine are taken before ``in_tready``
-falls, and at most four beats more.
+or more fill it on their bytes. ``in_tready`` falls once an engine holds
+more than that, and the beats taken in the four cycles before staging
+sees them are still stored. With ``CTRL.pause`` set, one engine
+therefore takes at least 3,840 bytes of such packets before
+``in_tready`` falls, and at most five beats more.
 
 ``in_tready`` is low while ``rst_n`` is low and until the first cycle in
 which the core logic is out of reset.

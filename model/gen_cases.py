@@ -199,13 +199,13 @@ def top_short_runs(rng):
 
 # Staging of one engine while paused (Bukavu-RXE interface specification,
 # section 3.3): at least 3,840 bytes of packets of 64 bytes or more are
-# taken before in_tready falls, and at most four beats more. In full
-# beats that is 240 to 244 beats, or 3,840 to 3,904 bytes. Nothing leaves
+# taken before in_tready falls, and at most five beats more. In full
+# beats that is 240 to 245 beats, or 3,840 to 3,920 bytes. Nothing leaves
 # staging while the scan is paused, so in_tready that has stayed low for
-# 1,000 cycles, far more than the four beats that may follow the 3,840
+# 1,000 cycles, far more than the five beats that may follow the 3,840
 # bytes, does not rise again before the pause is cleared.
 FILL_LEAST = 3840
-FILL_BEATS_OVER = 4
+FILL_BEATS_OVER = 5
 FILL_SETTLE = 1000
 
 
