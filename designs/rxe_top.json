@@ -76,8 +76,7 @@
       "+test=apb_reset",
       "+test=reset_min",
       "+test=context_order",
-      "+test=short_runs",
-      "+test=staging_fill"
+      "+test=staging"
     ]
   },
   "spec": "doc/interface.rst",

@@ -329,7 +329,7 @@ entries. The distributor picks from the eight oldest, the window, whose
 entries carry the read pointer and the state that the pick needs. The
 younger entries wait in a first-in, first-out backlog that keeps only the
 context, the end pointer, the byte count of the last word and the clear
-flag. A backlog entry moves into the window as a window entry retires,
+flag, 16 bits on a clock gate of their own (section 9). A backlog entry moves into the window as a window entry retires,
 and its start pointer follows from the end of the packet before it,
 because packets of one engine lie back to back. Only the window costs
 pick logic per entry, which keeps the top within its cell budget
@@ -840,7 +840,9 @@ every stage after it then differed (run record cts-repeat).
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``rxe_clock_gate``,
 with the test enable driven by ``scan_en``. They are used at both levels
 on the context store, the input slots, the class map, table staging and
-the APB registers. The stock platform lists ICG and SDF cells as
+the APB registers, and at the top on each of the 224 entries of the
+staging backlog (four engines of 56), whose flops then take the row
+event without a hold path. The stock platform lists ICG and SDF cells as
 don't-use, so the flow replaces that list with one that allows them and
 bans the cells of section 14.
 
@@ -949,9 +951,11 @@ remain, which gives about 1,250 buffers (5%). A delay chain at each of
 the 640 inputs would have given about 3,200 (13%). The count is corrected
 once the first clock tree and hold repair have run. The top-level logic
 is estimated at 14,000 instances, and the block at about 110,000. The
-top's own logic synthesizes to 38,723 cells (35,273 without buffers),
-against a ceiling of 42,000 counted cells, mainly in staging (15,688),
-the result merge (7,666) and the counters (5,575).
+top's own logic synthesizes to 39,896 cells (36,553 without buffers),
+against a ceiling of 42,000 counted cells, mainly in staging (18,074 and
+448 in the clock gates of its backlog), the result merge (7,412) and the
+counters (5,515). With 16 descriptors per engine, all of them pick
+entries, it gave 38,428 cells, of which 15,697 were in staging.
 
 The first synthesis of ``rxe_engine`` (OpenROAD-flow-scripts, ASAP7 at
 the SS corner, 1,111 ps, hierarchical) gave the cell counts below. The

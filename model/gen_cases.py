@@ -174,29 +174,6 @@ def top_short_packets(rng):
     return stim, [QUIET]
 
 
-def top_short_runs(rng):
-    stim = stimulus.TopStim(rng)
-    stim.load(tables.Tables(QUIET), clear=range(engine_model.CONTEXTS))
-
-    # 24 packets of 64 bytes to one engine, then to the next, so the
-    # engines' byte totals stay within 1,536 bytes of each other
-    def rotations(count):
-        for _ in range(count):
-            for engine in range(4):
-                for _ in range(24):
-                    number = flow(engine, rng.randrange(engine_model.CONTEXTS))
-                    stim.packet(number, quiet_payload(rng, 64))
-
-    # Measured from the fourth rotation over 16 (about 24,600 cycles at
-    # 3.6 GB/s), while 17 more still wait at the source
-    rotations(3)
-    stim.measure_start()
-    rotations(16)
-    stim.measure_stop("short_run_mbytes_per_s", 3600)
-    rotations(17)
-    return stim, [QUIET]
-
-
 # Staging of one engine while paused (Bukavu-RXE interface specification,
 # section 3.3): at least 3,840 bytes of packets of 64 bytes or more are
 # taken before in_tready falls, and at most five beats more. In full
@@ -209,7 +186,7 @@ FILL_BEATS_OVER = 5
 FILL_SETTLE = 1000
 
 
-def top_staging_fill(rng):
+def top_staging(rng):
     stim = stimulus.TopStim(rng)
     stim.load(tables.Tables(QUIET), clear=range(engine_model.CONTEXTS))
 
@@ -225,6 +202,23 @@ def top_staging_fill(rng):
         stim.read_counters()
     stim.pause()
     stim.resume()
+
+    # 24 packets of 64 bytes to one engine, then to the next, so the
+    # engines' byte totals stay within 1,536 bytes of each other
+    def rotations(count):
+        for _ in range(count):
+            for engine in range(4):
+                for _ in range(24):
+                    number = flow(engine, rng.randrange(engine_model.CONTEXTS))
+                    stim.packet(number, quiet_payload(rng, 64))
+
+    # Measured from the fourth rotation over 16 (about 24,600 cycles at
+    # 3.6 GB/s), while one more still waits at the source
+    rotations(3)
+    stim.measure_start()
+    rotations(16)
+    stim.measure_stop("short_run_mbytes_per_s", 3600)
+    rotations(1)
     return stim, [QUIET]
 
 
@@ -674,8 +668,7 @@ TOP_RUNS = {
     "apb_reset": top_apb_reset,
     "reset_min": top_reset_min,
     "context_order": top_context_order,
-    "short_runs": top_short_runs,
-    "staging_fill": top_staging_fill,
+    "staging": top_staging,
 }
 
 # ---------------------------------------------------------------

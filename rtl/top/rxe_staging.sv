@@ -14,6 +14,7 @@ module rxe_staging
 ) (
   input  logic                                         clk,
   input  logic                                         reset,
+  input  logic                                         scan_en,
 
   // Beats from ingress
   input  logic                                         beat_valid,
@@ -286,13 +287,20 @@ module rxe_staging
   logic [RW-1:0]           reserved_q [ENGINES];
   logic [7:0]              release_q  [ENGINES];
 
-  // Younger packets wait in a backlog in arrival order. Packets of one
-  // engine lie back to back, so an entry keeps no start pointer: the
-  // oldest one starts where the packet before it ended.
-  logic [CW-1:0]           backlog_context_q [ENGINES][BACKLOG];
-  logic [8:0]              backlog_end_q     [ENGINES][BACKLOG];
-  logic [3:0]              backlog_last_q    [ENGINES][BACKLOG];
-  logic                    backlog_clear_q   [ENGINES][BACKLOG];
+  // Younger packets wait in a circular backlog in arrival order. Packets
+  // of one engine lie back to back, so an entry keeps no start pointer:
+  // the oldest one starts where the packet before it ended. A packet
+  // spans at most 120 rows, so the end pointer keeps its row modulo 128
+  // and takes its top bit from the start.
+  typedef struct packed {
+    logic [CW-1:0] context_id;
+    logic [7:0]    end_pointer;
+    logic [3:0]    last_count;
+    logic          clear;
+  } backlog_entry_t;
+
+  backlog_entry_t [ENGINES-1:0][BACKLOG-1:0] backlog_q;
+  backlog_entry_t [ENGINES-1:0]              backlog_oldest;
   logic [BLW-1:0]          backlog_head_q    [ENGINES];
   logic [BLW-1:0]          backlog_tail_q    [ENGINES];
   logic [BLW:0]            backlog_count_q   [ENGINES];
@@ -312,7 +320,8 @@ module rxe_staging
   logic [ENGINES-1:0]      to_backlog;
   logic [ENGINES-1:0]      push;
   logic [ENGINES-1:0]      move;
-  logic [BLW-1:0]          backlog_newest [ENGINES];
+  logic [BLW-1:0]          backlog_slot   [ENGINES];
+  logic [7:0]              move_row       [ENGINES];
   logic [8:0]              move_end       [ENGINES];
 
   logic [ENGINES-1:0]      window_write;
@@ -326,14 +335,6 @@ module rxe_staging
   logic                    window_complete[ENGINES];
 
   assign write_end = {write_q.row, 1'b0} + 9'(write_q.words);
-
-  function automatic logic [BLW-1:0] backlog_next(input logic [BLW-1:0] index);
-    return (index == BLW'(BACKLOG - 1)) ? '0 : index + 1'b1;
-  endfunction
-
-  function automatic logic [BLW-1:0] backlog_previous(input logic [BLW-1:0] index);
-    return (index == '0) ? BLW'(BACKLOG - 1) : index - 1'b1;
-  endfunction
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
@@ -353,24 +354,34 @@ module rxe_staging
       backlog_busy[e]   = (backlog_count_q[e] != '0);
       to_backlog[e]     = backlog_busy[e] || (write_q.first && valid_q[e][tail_q[e]]);
       push[e]           = write_here[e] && write_q.first && to_backlog[e];
-      backlog_newest[e] = backlog_previous(backlog_tail_q[e]);
 
       // The oldest backlog entry moves into a free window slot, but not
       // in a cycle in which a row of that same packet is written to it.
       move[e]     = backlog_busy[e] && !valid_q[e][tail_q[e]]
                  && !(write_here[e] && !write_q.first && (backlog_count_q[e] == (BLW+1)'(1)));
-      move_end[e] = backlog_end_q[e][backlog_head_q[e]];
+      move_row[e] = backlog_start_q[e][8:1]
+                  + 8'(7'(backlog_oldest[e].end_pointer[7:1] - backlog_start_q[e][7:1]));
+      move_end[e] = {move_row[e], backlog_oldest[e].end_pointer[0]};
+
+      // A new packet takes the tail entry, its later rows the one before
+      if (write_q.first) begin
+        backlog_slot[e] = backlog_tail_q[e];
+      end else if (backlog_tail_q[e] == '0) begin
+        backlog_slot[e] = BLW'(BACKLOG - 1);
+      end else begin
+        backlog_slot[e] = backlog_tail_q[e] - 1'b1;
+      end
 
       // Window write
       window_write[e] = move[e] || (write_here[e] && !to_backlog[e]);
       window_first[e] = move[e] || write_q.first;
       window_slot[e]  = window_first[e] ? tail_q[e] : tail_q[e] - 1'b1;
       if (move[e]) begin
-        window_context[e]  = backlog_context_q[e][backlog_head_q[e]];
+        window_context[e]  = backlog_oldest[e].context_id;
         window_read[e]     = backlog_start_q[e];
         window_end[e]      = move_end[e];
-        window_last[e]     = backlog_last_q[e][backlog_head_q[e]];
-        window_clear[e]    = backlog_clear_q[e][backlog_head_q[e]];
+        window_last[e]     = backlog_oldest[e].last_count;
+        window_clear[e]    = backlog_oldest[e].clear;
         window_complete[e] = !(packet_open_q[e] && (backlog_count_q[e] == (BLW+1)'(1)));
       end else begin
         window_context[e]  = write_q.context_id;
@@ -418,10 +429,10 @@ module rxe_staging
         end
 
         if (push[e]) begin
-          backlog_tail_q[e] <= backlog_next(backlog_tail_q[e]);
+          backlog_tail_q[e] <= (backlog_tail_q[e] == BLW'(BACKLOG - 1)) ? '0 : backlog_tail_q[e] + 1'b1;
         end
         if (move[e]) begin
-          backlog_head_q[e] <= backlog_next(backlog_head_q[e]);
+          backlog_head_q[e] <= (backlog_head_q[e] == BLW'(BACKLOG - 1)) ? '0 : backlog_head_q[e] + 1'b1;
         end
         backlog_count_q[e] <= backlog_count_q[e] + (BLW+1)'(push[e]) - (BLW+1)'(move[e]);
 
@@ -446,18 +457,43 @@ module rxe_staging
   end
 
   // Backlog fields
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENGINES; e++) begin
+  // Each entry has a clock gate of its own, so its flops take the row
+  // event without a hold path. Every row event of a packet carries its
+  // context, so a later row rewrites the whole entry. The oldest entry is
+  // read through an AND-OR of the decoded head.
+  for (genvar e = 0; e < ENGINES; e++) begin : g_backlog
+    backlog_entry_t                            entry_event;
+    logic           [BACKLOG-1:0]              head_select;
+    backlog_entry_t [BACKLOG-1:0]              selected;
+
+    assign entry_event.context_id  = write_q.context_id;
+    assign entry_event.end_pointer = write_end[7:0];
+    assign entry_event.last_count  = write_q.last_count;
+    assign entry_event.clear       = write_q.clear;
+
+    for (genvar b = 0; b < BACKLOG; b++) begin : g_entry
+      logic entry_clk;
+
+      rxe_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (write_here[e] && to_backlog[e] && (backlog_slot[e] == BLW'(b))),
+        .reset       (1'b0),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        backlog_q[e][b] <= entry_event;
+      end
+
+      assign head_select[b] = (backlog_head_q[e] == BLW'(b));
+      assign selected[b]    = head_select[b] ? backlog_q[e][b] : '0;
+    end
+
+    always_comb begin
+      backlog_oldest[e] = '0;
       for (int b = 0; b < BACKLOG; b++) begin
-        if (write_here[e] && to_backlog[e]
-            && ((write_q.first ? backlog_tail_q[e] : backlog_newest[e]) == BLW'(b))) begin
-          if (write_q.first) begin
-            backlog_context_q[e][b] <= write_q.context_id;
-          end
-          backlog_end_q[e][b]   <= write_end;
-          backlog_last_q[e][b]  <= write_q.last_count;
-          backlog_clear_q[e][b] <= write_q.clear;
-        end
+        backlog_oldest[e] = backlog_oldest[e] | selected[b];
       end
     end
   end

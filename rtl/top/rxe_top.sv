@@ -138,6 +138,7 @@ module rxe_top
   ) u_staging (
     .clk              (clk),
     .reset            (core_reset),
+    .scan_en          (scan_en),
     .beat_valid       (beat_valid),
     .beat_engine      (beat_engine),
     .beat_context     (beat_context),
