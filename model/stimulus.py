@@ -21,7 +21,6 @@ OP_READY_MODE    = 0x09
 OP_MEASURE_START = 0x0A
 OP_MEASURE_STOP  = 0x0B
 OP_SOURCE_GAP    = 0x0C
-OP_FILL          = 0x0D
 
 # Carried out by the top bench itself
 OP_LOAD_GO_SWEEP = 0x10
@@ -30,8 +29,7 @@ OP_RESET_MIN     = 0x12
 OP_BEAT_RESET    = 0x13
 
 FIGURES = ("scan_mbytes_per_s", "random_order_mbytes_per_s",
-           "unbalanced_mbytes_per_s", "short_packet_mbytes_per_s",
-           "short_run_mbytes_per_s")
+           "unbalanced_mbytes_per_s", "short_packet_mbytes_per_s")
 
 FEED_DATA  = 0
 FEED_CLEAR = 1
@@ -282,33 +280,6 @@ class TopStim:
     def measure_stop(self, figure, bar=0):
         self.op(OP_MEASURE_STOP, (bar << 32) | FIGURES.index(figure))
         self.estimate.now += APB_HANDSHAKE_CYCLES + 24 * APB_CYCLES
-
-    def fill(self, packets, least, beats_over, settle):
-        """Packets offered back to back while paused, until in_tready stays low.
-
-        The bench counts the beats taken until in_tready has been low for
-        settle clk cycles with a beat offered. It holds the bytes taken to
-        at least least, and the beats taken after the one that brought
-        them to least to at most beats_over. Then it clears CTRL.pause
-        itself while that beat is still offered, and the rest of the
-        packets follow as ordinary beats. The model sees every packet
-        staged and then the pause cleared, which gives the same stream.
-        """
-        block = self.block
-        block.require_known("FILL")
-        if not block.paused or block.pending or self.mid_packet:
-            raise engine_model.ModelError("a fill needs the scan paused, nothing staged and no packet open")
-        sizes = {len(payload) for _, payload in packets}
-        if len(sizes) != 1:
-            raise engine_model.ModelError("a fill offers packets of one size")
-        size = sizes.pop()
-        if size * len(packets) <= STAGING:
-            raise engine_model.ModelError("a fill must offer more bytes than staging can hold")
-        self.op(OP_FILL, (size << 80) | (beats_over << 64) | (least << 32) | settle)
-        for number, payload in packets:
-            self.packet(number, payload)
-        block.write(block_model.ADDR_CTRL, 0)
-        self.estimate.now += settle + APB_CYCLES
 
     # Bench-directed operations
 

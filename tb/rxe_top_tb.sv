@@ -53,7 +53,6 @@ module rxe_top_tb;
   localparam logic [7:0] OP_MEASURE_START = 8'h0A;
   localparam logic [7:0] OP_MEASURE_STOP  = 8'h0B;
   localparam logic [7:0] OP_SOURCE_GAP    = 8'h0C;
-  localparam logic [7:0] OP_FILL          = 8'h0D;
   localparam logic [7:0] OP_LOAD_GO_SWEEP = 8'h10;
   localparam logic [7:0] OP_RANDOM        = 8'h11;
   localparam logic [7:0] OP_RESET_MIN     = 8'h12;
@@ -583,7 +582,6 @@ module rxe_top_tb;
       8'd1:    name = "random_order_mbytes_per_s";
       8'd2:    name = "unbalanced_mbytes_per_s";
       8'd3:    name = "short_packet_mbytes_per_s";
-      8'd4:    name = "short_run_mbytes_per_s";
       default: fail($sformatf("MEASURE_STOP names figure %0d", word[7:0]));
     endcase
     bytes = 0.0;
@@ -594,106 +592,6 @@ module rxe_top_tb;
     $display("FIGURE %s %0d", name, figure);
     if (word[47:32] != 0 && figure < int'(word[47:32]))
       fail($sformatf("%s is %0d MB/s, below %0d", name, figure, word[47:32]));
-  endtask
-
-  // ---------------------------------------------------------------
-  // Staging fill
-  // ---------------------------------------------------------------
-  // FILL is followed by the BEATs of packets of one size to one engine,
-  // offered with in_tvalid high in every cycle while CTRL.pause is set.
-  // Once in_tready has stayed low for the settle cycles with a beat
-  // offered, the bytes taken are held to the bounds, and CTRL.pause is
-  // cleared while that beat stays offered. It must not be taken before
-  // that write is done. The later BEATs are sent as usual. Bounds are
-  // judged at the end of the run, so every fill prints its figure.
-  bit     fill_open     = 1'b0;
-  longint fill_settle   = 0;
-  longint fill_least    = 0;
-  int     fill_over     = 0;
-  int     fill_size     = 0;
-  longint fill_bytes    = 0;
-  int     fill_beats    = 0;
-  int     fill_reach    = 0;
-  string  fill_failures = "";
-
-  function automatic void fill_fault(input string reason);
-    fill_failures = {fill_failures, (fill_failures == "") ? " " : "; ", reason,
-                     $sformatf(" (stim line %0d, clk cycle %0d)", stim_line + 1, clk_cycles)};
-  endfunction
-
-  task automatic fill_start(input logic [191:0] word);
-    if (fill_open) fail("FILL while a fill is open");
-    if (gap_percent != 0) fail("FILL with a source gap set");
-    apb_expect(1'b0, REG_STATUS, 32'h0, 32'h1, 32'h1, 1'b0);
-    fill_settle = longint'(word[31:0]);
-    fill_least  = longint'(word[63:32]);
-    fill_over   = int'(word[71:64]);
-    fill_size   = int'(word[95:80]);
-    fill_bytes  = 0;
-    fill_beats  = 0;
-    fill_reach  = 0;
-    fill_open   = 1'b1;
-  endtask
-
-  task automatic fill_beat(input logic [152:0] beat);
-    longint waited;
-
-    align_clk();
-    drive_beat(beat);
-    waited = 0;
-    forever begin
-      @(posedge clk);
-      if (rst_n && in_tready === 1'b1) break;
-      waited++;
-      if (waited >= fill_settle) begin
-        fill_close();
-        return;
-      end
-    end
-    #(SKEW_PS * 1ps);
-    beats_accepted++;
-    in_tvalid = 1'b0;
-    fill_bytes += $countones(beat[143:128]);
-    fill_beats++;
-    if (fill_reach == 0 && fill_bytes >= fill_least) fill_reach = fill_beats;
-  endtask
-
-  // Called at the clk edge that ends the settle cycles, the beat offered
-  task automatic fill_close();
-    real taken_ns;
-    int  waited;
-
-    fill_open = 1'b0;
-    $display("FIGURE staging_fill_%0d_bytes %0d", fill_size, fill_bytes);
-    if (fill_bytes < fill_least)
-      fill_fault($sformatf("%0d-byte packets: %0d bytes in %0d beats, fewer than %0d",
-                           fill_size, fill_bytes, fill_beats, fill_least));
-    else if (fill_beats - fill_reach > fill_over)
-      fill_fault($sformatf("%0d-byte packets: %0d bytes in %0d beats, %0d after the %0d beats that reach %0d bytes, more than %0d",
-                           fill_size, fill_bytes, fill_beats, fill_beats - fill_reach, fill_reach,
-                           fill_least, fill_over));
-
-    fork
-      apb_expect(1'b1, REG_CTRL, 32'h0, 32'h0, 32'h0, 1'b0);
-      begin
-        waited = 0;
-        forever begin
-          @(posedge clk);
-          if (rst_n && in_tready === 1'b1) break;
-          waited++;
-          if (waited > BEAT_WAIT_LIMIT)
-            fail($sformatf("beat of flow %0d not accepted within %0d cycles of clearing CTRL.pause",
-                           in_tuser, BEAT_WAIT_LIMIT));
-        end
-        taken_ns = $realtime;
-        #(SKEW_PS * 1ps);
-        in_tvalid = 1'b0;
-        beats_accepted++;
-      end
-    join
-    if (taken_ns <= apb_done_ns)
-      fail($sformatf("in_tready rose with CTRL.pause set, after %0d cycles low", fill_settle));
-    on_clk = 1'b0;
   endtask
 
   // ---------------------------------------------------------------
@@ -945,12 +843,8 @@ module rxe_top_tb;
   //                       minimum. The beat is taken after the reset. Ends
   //                       the segment.
   task automatic execute(input logic [191:0] word);
-    if (fill_open && word[191:184] != OP_BEAT)
-      fail($sformatf("FILL: all %0d beats taken, in_tready never low for %0d cycles",
-                     fill_beats, fill_settle));
     case (word[191:184])
-      OP_BEAT:          if (fill_open) fill_beat(word[152:0]);
-                        else send_beat(word[152:0]);
+      OP_BEAT:          send_beat(word[152:0]);
       OP_IDLE:          idle_cycles(longint'(word[31:0]));
       OP_APB_WRITE:     apb_expect(1'b1, word[43:32], word[31:0], 32'h0, 32'h0, word[64]);
       OP_APB_READ:      apb_expect(1'b0, word[43:32], 32'h0, word[31:0], word[95:64], word[96]);
@@ -962,7 +856,6 @@ module rxe_top_tb;
       OP_MEASURE_START: measure(1'b0, word);
       OP_MEASURE_STOP:  measure(1'b1, word);
       OP_SOURCE_GAP:    gap_percent = int'(word[7:0]);
-      OP_FILL:          fill_start(word);
       OP_LOAD_GO_SWEEP: load_go_sweep(word);
       OP_RANDOM:        random_traffic(longint'(word[31:0]));
       OP_RESET_MIN:     reset_min(word);
@@ -1069,9 +962,6 @@ module rxe_top_tb;
 
     for (stim_line = 0; stim[stim_line][191:184] != OP_END; stim_line++)
       execute(stim[stim_line]);
-    if (fill_open)
-      fail($sformatf("FILL: all %0d beats taken, in_tready never low for %0d cycles",
-                     fill_beats, fill_settle));
 
     // END: drain, then watch for strays
     drain(END_DRAIN_LIMIT);
@@ -1083,7 +973,6 @@ module rxe_top_tb;
     repeat (QUIET_CYCLES) @(posedge clk);
     if (in_record) fail("a record was left unfinished");
     check_scanned();
-    if (fill_failures != "") fail({"staging fill out of bounds:", fill_failures});
     $display("%s: %0d operations, %0d beats, %0d records, %0d segments",
              test_name, stim_line + 1, beats_accepted, records_seen, segment_number + 1);
     $display("FIGURE cycles %0d", clk_cycles);

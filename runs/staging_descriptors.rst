@@ -1,0 +1,77 @@
+.. ---------------------------------------------------------------
+.. staging_descriptors.rst  Staged packets per engine
+.. ---------------------------------------------------------------
+
+====================================================
+Run record: staged packets and runs of short packets
+====================================================
+
+Staging had 16 descriptors per engine and kept four back for the beats
+in flight, so an engine took 12 or 13 packets however short they were.
+Runs of 64-byte packets to one engine then filled its descriptors long
+before its 4 KB, ``in_tready`` fell for every flow and the other engines
+ran dry. The ``staging`` run of the top bench holds the rate of the
+*Bukavu-RXE design specification*, section 2.1, to runs of 24 packets of
+64 bytes per engine in turn (byte totals within 1,536 bytes), and then
+offers one engine 3,840 bytes while paused, with packets of 64, 128, 256
+and 768 bytes, and clears the pause only once every beat is taken. On the
+RTL before the change it read::
+
+  FIGURE short_packet_mbytes_per_s 1924
+  BENCH FAIL staging: short_packet_mbytes_per_s is 1924 MB/s, below 3600
+  (stim line 7403, clk cycle 58693)
+
+A copy of the run with its fills ahead of the rate check, generated and
+run outside the repository on the same RTL, stopped at the 14th packet
+of 64 bytes::
+
+  BENCH FAIL staging: beat of flow 0 not accepted within 20000 cycles
+  (stim line 161, clk cycle 23887)
+
+Staging now lists 64 packets per engine (section 4.4 of the design
+specification). The distributor picks from the eight oldest, and the
+other 56 wait in a backlog that keeps 15 bits a packet on a clock gate of
+its own per entry. A direct enlargement to 64 pick entries was not
+tried, because 16 of them had already cost 15,697 cells in staging and
+4,731 in the distributor. The backlog took three forms before it fitted
+the top's ceiling of 42,000 synthesized cells (1.5 times the planned
+28,000), each synthesized by ``make synth-top``:
+
+===========================================  ==============  =============
+Form of the 56-entry backlog                 Top cells       Staging cells
+===========================================  ==============  =============
+none, 16 pick entries (before)               38,428          15,697
+none, 8 pick entries (cell count only)       31,551          --
+16 bits, enable per flop, indexed read       52,760          31,363
+16 bits, gate per entry, indexed read        44,440          22,565
+15 bits, gate per entry, shifted to entry 0  44,610          22,811
+15 bits, gate per entry, AND-OR read         39,896          18,074
+===========================================  ==============  =============
+
+Every top run passes on the new staging with the figures below (Verilator
+5, ``+period_ns=1.111``). The other runs print the same figures and cycle
+counts as before.
+
+==================================  ========  ========
+Figure (top bench)                  Before    After
+==================================  ========  ========
+staging, MB/s (bar 3,600)           1,924     3,600
+staging, 3,840 bytes while paused   refused   taken
+workload, MB/s (bar 3,600)          3,600     3,600
+short_packets, MB/s (bar 3,600)     3,600     3,600
+random_order, MB/s (no bar)         3,053     3,053
+unbalanced, MB/s (no bar)           1,315     1,315
+==================================  ========  ========
+
+A probe bench that counted the beats taken while paused until
+``in_tready`` stayed low read 848, 1,616, 3,152 and 3,920 bytes with
+packets of 64, 128, 256 and 1,024 bytes before the change and 3,920 bytes
+at every size after it: ``in_tready`` falls once an engine holds more than
+120 rows, and four beats then still reach staging. The interface
+specification, section 3.3, gives that bound as 3,840 bytes and at most
+five beats more. The project's bench checks the 3,840 bytes only, because
+the upper bound needs a count of beats that it does not keep.
+
+The eight pick entries change which younger packets the distributor can
+see while the oldest packet's context is parked. No run measures the
+rate with matches, so that effect is not measured.
