@@ -327,13 +327,15 @@ them.
 The packets of each engine are listed in a descriptor queue of 64
 entries. The distributor picks from the eight oldest, the window, whose
 entries carry the read pointer and the state that the pick needs. The
-younger entries wait in a first-in, first-out backlog that keeps only the
-context, the end pointer, the byte count of the last word and the clear
-flag, 16 bits on a clock gate of their own (section 9). A backlog entry moves into the window as a window entry retires,
-and its start pointer follows from the end of the packet before it,
-because packets of one engine lie back to back. Only the window costs
-pick logic per entry, which keeps the top within its cell budget
-(section 13).
+younger entries wait in a first-in, first-out backlog that keeps only
+the context, the end pointer, the byte count of the last word and the
+clear flag, 15 bits on a clock gate of their own (section 9), and is
+read through an AND-OR of its decoded head. A packet spans at most 120
+rows, so the end pointer keeps its row modulo 128. A backlog entry moves
+into the window as a window entry retires, and its start pointer follows
+from the end of the packet before it, because packets of one engine lie
+back to back. Only the window costs pick logic per entry, which keeps
+the top within its cell budget (section 13).
 
 The beats that are accepted before the room check can open four packets
 and fill seven rows, so ``in_tready`` falls when any engine has fewer
