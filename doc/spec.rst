@@ -1050,3 +1050,14 @@ changes. A later RTL change needs a reason from a report, a review
 finding or a failing test, and is listed in this section with that
 reason.
 
+The changes since the freeze are listed in the table below.
+
+===========  =======================  ======================================
+Commit       Units                    Reason
+===========  =======================  ======================================
+``1e10637``  ``rxe_staging``,         runs of 64-byte packets to one engine
+             ``rxe_top``,             scanned at about 1.9 GB/s, because
+             ``rxe_distributor``      staging took 12 packets per engine
+                                      (section 4.4, run record
+                                      staging-descriptors)
+===========  =======================  ======================================
