@@ -24,6 +24,16 @@ GDS is in `runs/rxe_top_final.png`, the placed view in
 
 ## Targets and measured results
 
+The RTL has changed since release 1.0 (design specification, sections 4.4
+and 15): staging lists 64 packets per engine, where it took 12, so runs
+of 64-byte packets to one engine hold 3.6 GB/s. The top bench's
+`staging` run holds that rate at its 3,600 MB/s bar and has one engine
+take 3,840 bytes while paused (`runs/staging_descriptors.rst`). The top
+synthesizes to 39,896 cells against the ceiling of 42,000 (38,428
+before). No layout of the new RTL has been signed off yet (section
+Status), so the layout figures below are those of release 1.0, whose
+top had 16 descriptors per engine.
+
 The tables below are those of release 1.0. Release 1.0 does not
 rebuild from its commit: `make signoff` in a fresh clone of commit
 `15e707e`, on another machine of the same kind, signed off both
@@ -60,11 +70,11 @@ excerpts of the top are in `runs/rxe_top_signoff_excerpts.txt`.
 | Port register clock arrival | within 55.5 ps of the mean | 11.7 ps at SS | 49.4 ps SS, 52.8 ps TT, 54.4 ps FF |
 | SLVT share | at most 25% | 0% | 0.2% (118 of 48,283 cells), 0.1% of the block |
 | Static IR drop | 3% per rail (1% + 2%) | 0.42% of 1% | 1.88% of 2% (VSS), 1.72% (VDD) |
-| Throughput, match-free | 3,600 MB/s | -- | 3,600 MB/s (bench workload) |
+| Throughput, match-free | 3,600 MB/s | -- | 3,600 MB/s (bench workload); runs of 24 packets of 64 bytes per engine 1,924 MB/s, 3,600 MB/s on the current RTL (bench `staging`) |
 | Banned cells | none after the kit update | 2,857 FILLERxp5 (banned by the update) | 3,813 FILLERxp5 (banned by the update) |
 | Cells | about 24,000 and 14,000 | 34,177 synthesized, 37,433 in the final database | 38,421 synthesized, 48,283 in the final database, 48,821 signal nets routed |
 | Coverage, lines and branches | 90% each | 100%, 99.0% | 99.2%, 98.3% |
-| Mutants caught | 85% and 70% | 90%, 90% | 86.7% (26 of 30), 90% of control |
+| Mutants caught | 85% and 70% | 90%, 90% | 86.7% (26 of 30), 90% of control; on the current RTL 83.3% (25 of 30), below the bar and listed in `signoff/pending`, and 85% of control |
 | Flat timing across the hierarchy | no violation | matches the engine's sign-off (engine alone) | passes in both modes: setup +7.7 ps SS, hold +5.5 ps FF (inside each partition) |
 | Scan shift through every chain | every chain | 4 chains pass | 8 chains of 3,723 to 3,731 flops pass |
 | Outline | 21,100 and 204,000 um2 | 21,022.6 um2 | 203,793 um2 |
@@ -95,8 +105,20 @@ Report excerpts of the top ECO are in
 
 ## Status
 
-Release 1.0.1 is not declared. Its clean rebuild is under way
-(`runs/clean_rebuild_1_0_1.rst`). It began again from empty folders at
+The RTL changed after release 1.0: staging now lists 64 packets per
+engine (section Targets and measured results). The layout of the current
+RTL has not been signed off. Its clean build began at commit `4593639`
+in a clone with `build/` linked to an empty folder: the partition, whose
+RTL is unchanged, was built again through its GDS and views, and the
+top from its synthesis on (`runs/staging_descriptors.rst` holds the
+stage figures reached). Until that build is signed off, the signed-off
+layouts are those of release 1.0, whose top takes only 12 packets per
+engine in staging.
+
+Release 1.0.1, a clean rebuild of release 1.0's RTL with the flow
+changes below, was not declared, and its rebuild stopped with the RTL
+change; the flow changes carry over to the current build. Its record is
+`runs/clean_rebuild_1_0_1.rst`. It began again from empty folders at
 commit `c8bad5e`, in two clean clones side by side: the partition, the
 placed top, the clock tree, the global route and the detailed route (0
 violations) are identical between the two clones, byte for byte in the
@@ -250,8 +272,11 @@ threshold swap takes the late clock leaves of the output stage to SLVT,
 so `make` builds neither of those databases again (`runs/runs.rst`,
 `runs/clean_rebuild.rst`).
 
-The RTL is frozen at commit `0c357c0` (design specification, section
-15). No design fault has been found since.
+The RTL was frozen at commit `0c357c0` (design specification, section
+15). One design fault has been found since: staging took 12 packets per
+engine, so runs of short packets to one engine scanned at about 1.9 GB/s
+where the specification gives 3.6 GB/s. The staging change of commit
+`1e10637` mends it.
 
 Open items, in `signoff/pending` and the run records:
 
@@ -260,14 +285,15 @@ Open items, in `signoff/pending` and the run records:
   `make` builds now), which the late kit update bans; the
   banned-cell check fails on them, as listed in `signoff/pending`, and
   the ECO databases have none;
-- release 1.0.1: the top's kit ECO in the clean rebuild, the four
-  sign-off runs in one `make signoff` with `--record`, and the four runs
-  with `--release`, are not done. The whole chain
+- the layout of the current RTL: the top's stages, its kit ECO, the
+  four sign-off runs in one `make signoff` with `--record`, and the four
+  runs with `--release`, are not done. The whole chain
   takes longer than a session of the machine (about 10 hours from an
   empty folder by the stage times of the records, since the top's
   stages and sign-off runs go one after another for memory),
   so it resumes in the clone's kept build folder, and starts again if
-  that folder is lost. Two clean clones of one commit have written
+  that folder is lost. Two clean clones of one commit of release 1.0's
+  RTL have written
   identical DEF through the top's detailed route
   (`runs/clean_rebuild_1_0_1.rst`, section Second start);
 - the frozen top's first hold pass adds about 5,060 BUFx2 cells at its
@@ -287,6 +313,15 @@ Open items, in `signoff/pending` and the run records:
   section 13);
 - twelve surviving mutants, each studied and explained in the bench notes
   (`tb/README.rst`, section 6), with no test at the pins that shows them;
+- the top's mutant draw since the staging change catches 25 of 30
+  (83.3%) against the bar of 85%, listed in `signoff/pending`: its new
+  survivor holds a move into the staging pick window for one cycle when
+  a packet's first row arrives with one backlog entry, which changes no
+  word, record or rate at the pins, so `rxe_top` cannot give SIGNOFF
+  PASS until a test shows it;
+- the eight-entry pick window limits which younger packets the
+  distributor sees while the oldest packet's context is parked on a
+  match; no run measures the rate with matches;
 - neither SDC limits the slew on clock paths, so no project clock-slew
   script exists; the kit's Liberty limits and the sign-off command's
   clock slew bar apply.
