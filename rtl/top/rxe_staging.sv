@@ -289,12 +289,10 @@ module rxe_staging
 
   // Younger packets wait in a circular backlog in arrival order. Packets
   // of one engine lie back to back, so an entry keeps no start pointer:
-  // the oldest one starts where the packet before it ended. A packet
-  // spans at most 120 rows, so the end pointer keeps its row modulo 128
-  // and takes its top bit from the start.
+  // the oldest one starts where the packet before it ended.
   typedef struct packed {
     logic [CW-1:0] context_id;
-    logic [7:0]    end_pointer;
+    logic [8:0]    end_pointer;
     logic [3:0]    last_count;
     logic          clear;
   } backlog_entry_t;
@@ -314,6 +312,8 @@ module rxe_staging
   logic [ENGINES-1:0]      retire;
   logic [ENGINES-1:0]      reserve;
   logic [ENGINES-1:0]      room;
+  logic [RW-1:0]           reserved_up    [ENGINES];
+  logic [RW-1:0]           reserved_down  [ENGINES];
   logic [8:0]              write_end;
 
   logic [ENGINES-1:0]      backlog_busy;
@@ -321,7 +321,6 @@ module rxe_staging
   logic [ENGINES-1:0]      push;
   logic [ENGINES-1:0]      move;
   logic [BLW-1:0]          backlog_slot   [ENGINES];
-  logic [7:0]              move_row       [ENGINES];
   logic [8:0]              move_end       [ENGINES];
 
   logic [ENGINES-1:0]      window_write;
@@ -348,6 +347,8 @@ module rxe_staging
       reserve[e]    = beat_valid && (beat_engine == 2'(e)) && first && (push_full || push_tail);
       room[e]       = (8'(alloc_row_q[e] - release_q[e]) <= 8'(ROWS - ROW_MARGIN))
                    && (reserved_q[e] <= RW'(DESCRIPTORS + BACKLOG - DESCRIPTOR_MARGIN));
+      reserved_up[e]   = reserved_q[e] + 1'b1;
+      reserved_down[e] = reserved_q[e] - 1'b1;
 
       // A new packet joins the backlog while the backlog holds packets or
       // the window is full, and its later rows follow it there.
@@ -359,9 +360,7 @@ module rxe_staging
       // in a cycle in which a row of that same packet is written to it.
       move[e]     = backlog_busy[e] && !valid_q[e][tail_q[e]]
                  && !(write_here[e] && !write_q.first && (backlog_count_q[e] == (BLW+1)'(1)));
-      move_row[e] = backlog_start_q[e][8:1]
-                  + 8'(7'(backlog_oldest[e].end_pointer[7:1] - backlog_start_q[e][7:1]));
-      move_end[e] = {move_row[e], backlog_oldest[e].end_pointer[0]};
+      move_end[e] = backlog_oldest[e].end_pointer;
 
       // A new packet takes the tail entry, its later rows the one before
       if (write_q.first) begin
@@ -421,7 +420,12 @@ module rxe_staging
           valid_q[e][head_q[e]] <= 1'b0;
           head_q[e]             <= head_q[e] + 1'b1;
         end
-        reserved_q[e] <= reserved_q[e] + RW'(reserve[e]) - RW'(retire[e]);
+        // The reserve arrives late, so it only selects a count made ahead
+        if (reserve[e] && !retire[e]) begin
+          reserved_q[e] <= reserved_up[e];
+        end else if (retire[e] && !reserve[e]) begin
+          reserved_q[e] <= reserved_down[e];
+        end
         if (retire[e]) begin
           release_q[e] <= 8'((head_read[e] + 9'd1) >> 1);
         end else if (valid_q[e][head_q[e]]) begin
@@ -467,7 +471,7 @@ module rxe_staging
     backlog_entry_t [BACKLOG-1:0]              selected;
 
     assign entry_event.context_id  = write_q.context_id;
-    assign entry_event.end_pointer = write_end[7:0];
+    assign entry_event.end_pointer = write_end;
     assign entry_event.last_count  = write_q.last_count;
     assign entry_event.clear       = write_q.clear;
 
