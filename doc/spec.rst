@@ -329,9 +329,8 @@ entries. The distributor picks from the eight oldest, the window, whose
 entries carry the read pointer and the state that the pick needs. The
 younger entries wait in a first-in, first-out backlog that keeps only
 the context, the end pointer, the byte count of the last word and the
-clear flag, 15 bits on a clock gate of their own (section 9), and is
-read through an AND-OR of its decoded head. A packet spans at most 120
-rows, so the end pointer keeps its row modulo 128. A backlog entry moves
+clear flag, 16 bits on a clock gate of their own (section 9), and is
+read through an AND-OR of its decoded head. A backlog entry moves
 into the window as a window entry retires, and its start pointer follows
 from the end of the packet before it, because packets of one engine lie
 back to back. Only the window costs pick logic per entry, which keeps
@@ -953,10 +952,10 @@ remain, which gives about 1,250 buffers (5%). A delay chain at each of
 the 640 inputs would have given about 3,200 (13%). The count is corrected
 once the first clock tree and hold repair have run. The top-level logic
 is estimated at 14,000 instances, and the block at about 110,000. The
-top's own logic synthesizes to 39,896 cells (36,553 without buffers),
-against a ceiling of 42,000 counted cells, mainly in staging (18,074 and
+top's own logic synthesizes to 40,591 cells (37,072 without buffers),
+against a ceiling of 42,000 counted cells, mainly in staging (18,767 and
 448 in the clock gates of its backlog), the result merge (7,412) and the
-counters (5,515). With 16 descriptors per engine, all of them pick
+counters (5,517). With 16 descriptors per engine, all of them pick
 entries, it gave 38,428 cells, of which 15,697 were in staging.
 
 The first synthesis of ``rxe_engine`` (OpenROAD-flow-scripts, ASAP7 at

@@ -30,12 +30,17 @@ of 64 bytes::
 
 Staging now lists 64 packets per engine (section 4.4 of the design
 specification). The distributor picks from the eight oldest, and the
-other 56 wait in a backlog that keeps 15 bits a packet on a clock gate of
+other 56 wait in a backlog that keeps 16 bits a packet on a clock gate of
 its own per entry. A direct enlargement to 64 pick entries was not
 tried, because 16 of them had already cost 15,697 cells in staging and
 4,731 in the distributor. The backlog took three forms before it fitted
 the top's ceiling of 42,000 synthesized cells (1.5 times the planned
-28,000), each synthesized by ``make synth-top``:
+28,000), each synthesized by ``make synth-top``. The 15-bit form kept the
+end row modulo 128 and rebuilt it from the start, and that adder, with
+the adder of the reservation count after the late reserve, left the
+placed top at -154 ps (reservation count) and -48 ps (window end
+pointer) at SS. The reservation count now takes a count made ahead, and
+the entry keeps the whole end pointer.
 
 ===========================================  ==============  =============
 Form of the 56-entry backlog                 Top cells       Staging cells
@@ -46,6 +51,7 @@ none, 8 pick entries (cell count only)       31,551          --
 16 bits, gate per entry, indexed read        44,440          22,565
 15 bits, gate per entry, shifted to entry 0  44,610          22,811
 15 bits, gate per entry, AND-OR read         39,896          18,074
+16 bits, gate per entry, AND-OR read         40,591          18,767
 ===========================================  ==============  =============
 
 Every top run passes on the new staging with the figures below (Verilator

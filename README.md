@@ -29,7 +29,7 @@ and 15): staging lists 64 packets per engine, where it took 12, so runs
 of 64-byte packets to one engine hold 3.6 GB/s. The top bench's
 `staging` run holds that rate at its 3,600 MB/s bar and has one engine
 take 3,840 bytes while paused (`runs/staging_descriptors.rst`). The top
-synthesizes to 39,896 cells against the ceiling of 42,000 (38,428
+synthesizes to 40,591 cells against the ceiling of 42,000 (38,428
 before). No layout of the new RTL has been signed off yet (section
 Status), so the layout figures below are those of release 1.0, whose
 top had 16 descriptors per engine.
