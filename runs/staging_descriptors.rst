@@ -81,3 +81,27 @@ the upper bound needs a count of beats that it does not keep.
 The eight pick entries change which younger packets the distributor can
 see while the oldest packet's context is parked. No run measures the
 rate with matches, so that effect is not measured.
+
+Placement of the top
+====================
+
+The top was placed from a clean clone at commit ``b1667bf`` (the 16-bit
+form), with the partition of the same clean build, by ``make place-top``
+at its pinned three threads. The flow's own estimate at SS after
+detailed placement, before any timing repair, is given below beside
+release 1.0's placed top (run top-place-4) and the 15-bit form, placed
+the same way at commit ``4593639``.
+
+=====================  =============  =============  =============
+Placed top at SS       top-place-4    15-bit form    16-bit form
+=====================  =============  =============  =============
+worst setup slack      +14.9 ps       -154.0 ps      +7.0 ps
+total negative slack   0              -2,097.5 ps    0
+worst hold slack, FF   -8.9 ps        -10.1 ps       -9.7 ps
+cells                  --             --             40,826
+=====================  =============  =============  =============
+
+The worst path of the 16-bit form runs from the backlog head pointer
+through the AND-OR read into the end pointer of a pick entry
+(``u_staging/end_q[1][69]``, +7.0 ps), ahead of the clock tree stage's
+setup repair.
