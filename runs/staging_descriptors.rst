@@ -98,10 +98,10 @@ Placed top at SS       top-place-4    15-bit form    16-bit form
 worst setup slack      +14.9 ps       -154.0 ps      +7.0 ps
 total negative slack   0              -2,097.5 ps    0
 worst hold slack, FF   -8.9 ps        -10.1 ps       -9.7 ps
-cells                  --             --             40,826
 =====================  =============  =============  =============
 
 The worst path of the 16-bit form runs from the backlog head pointer
 through the AND-OR read into the end pointer of a pick entry
 (``u_staging/end_q[1][69]``, +7.0 ps), ahead of the clock tree stage's
-setup repair.
+setup repair. That placed top holds 40,826 cells, 19,278 of them in
+staging.
