@@ -105,3 +105,29 @@ through the AND-OR read into the end pointer of a pick entry
 (``u_staging/end_q[1][69]``, +7.0 ps), ahead of the clock tree stage's
 setup repair. That placed top holds 40,826 cells, 19,278 of them in
 staging.
+
+Mutants
+=======
+
+The sign-off command's mutant check on the new RTL (``signoff run
+signoff/rxe_top.toml --only lock,design,bench,coverage,mutants``) caught
+25 of 30 in its draw of all logic (83.3%, against 85%) and 85% of its
+control draw; release 1.0's RTL gave 26 of 30. Lines and branches stay
+at 99.2% and 98.3%. Two survivors are in the new staging logic:
+
+- survivor 1 holds the move of the oldest backlog entry into the pick
+  window for one cycle when a packet's first row arrives while the
+  backlog holds one entry. The entry moves in the next cycle, with the
+  same start and end, behind seven older pick entries;
+- survivor 90 (control draw) tests another pick slot than the tail for
+  room. A pick slot is taken at the tail only, so the window is full
+  exactly when the tail slot is taken; when another slot is taken and
+  the tail is free, the packet goes to the backlog and moves into the
+  tail slot one cycle later.
+
+Both change only the cycle in which a descriptor reaches the window. The
+bench compares words, records and rates, and the rate is not lowered by
+one cycle behind seven older pick entries, so neither is shown at the
+pins. The other four survivors of the draw of all logic are those that
+*Bukavu-RXE testbenches*, section 6, explains. The shortfall is listed
+in ``signoff/pending``; the top cannot give SIGNOFF PASS while it stands.
