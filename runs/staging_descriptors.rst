@@ -131,3 +131,36 @@ one cycle behind seven older pick entries, so neither is shown at the
 pins. The other four survivors of the draw of all logic are those that
 *Bukavu-RXE testbenches*, section 6, explains. The shortfall is listed
 in ``signoff/pending``; the top cannot give SIGNOFF PASS while it stands.
+
+Clock tree and global route of the top
+======================================
+
+``make final-top`` went on from that placed top at the pinned thread
+counts. The stage figures, each the stage's own report at SS for setup
+and at FF for hold, stand beside release 1.0's run top-cts-3 below.
+
+============================  ==================  ==================
+Stage                         top-cts-3           16-bit form
+============================  ==================  ==================
+tree, before repair           -99.4 / -102.0 ps   -58.9 / -252.6 ps
+tree, after repair            +3.6 / +5.9 ps      +2.5 / +5.5 ps
+global route, before repair   -77.9 / -1.1 ps     -94.1 / -1.6 ps
+global route, after repair    -14.0 / +4.5 ps     -30.8 / -5.6 ps
+cells after the tree          47,062              55,326
+hold buffers                  6,529               12,867
+============================  ==================  ==================
+
+Global route had no overflow (M2 16.1%, M3 12.7%, M4 14.9% used). The
+worst setup paths after it are again ``res_ready`` into the output
+register (-30.8 ps, through hold buffers that the stage put on the
+stem), and its total negative slack is -2,143 ps. The hold buffers
+doubled: the 224 backlog entries are clocked through their own gates
+and reach their flops about 60 ps before the plain flops beside them in
+the scan chain (393 to 403 ps against 458 ps at FF), so the stage's hold
+repair put BUFx2 chains on those scan paths (for example four in front
+of ``u_staging/write_data_q[1]/SI`` from a backlog flop). A count on the
+global route database found 11,453 buffers named by the hold repair, of
+which 10,279 end on a scan input and 5,411 start at a backlog flop. The detailed
+route was started from this run, as in the 1.0.1 rebuild, whose global
+route read -32.5 ps of setup and -20.9 ps of hold before its ECO stage
+and hold loop closed it.
