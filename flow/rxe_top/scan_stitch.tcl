@@ -151,12 +151,48 @@ proc snake_key {flop band} {
     return [list $row [expr {$row % 2 ? -$x : $x}]]
 }
 
+# Flops behind one clock gate follow each other in the chain, from where
+# the snake meets the first of them. The tree reaches a gate's flops about
+# 60 ps before the plain flops around them, and every scan path across
+# that step takes a chain of hold buffers (run record staging-descriptors).
+proc gate_net {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set pin [driver $net]
+    if {$pin ne "" && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
+        return [$net getName]
+    }
+    return ""
+}
+
+proc group_gated {order} {
+    set groups [dict create]
+    foreach inst $order {
+        set gate [gate_net $inst]
+        if {$gate ne ""} {
+            dict lappend groups $gate $inst
+        }
+    }
+    set grouped {}
+    set placed [dict create]
+    foreach inst $order {
+        set gate [gate_net $inst]
+        if {$gate eq ""} {
+            lappend grouped $inst
+        } elseif {![dict exists $placed $gate]} {
+            dict set placed $gate 1
+            lappend grouped {*}[dict get $groups $gate]
+        }
+    }
+    return $grouped
+}
+
 set strip 0
 foreach tail [lsort -integer -index 0 $tails] {
     lassign $tail x chain port pin
     set members [lrange $by_x [expr {$strip * $strip_size}] [expr {($strip + 1) * $strip_size - 1}]]
     set keyed [lmap flop $members {list {*}[snake_key $flop $band] [lindex $flop 2]}]
     set order [lreverse [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]]
+    set order [group_gated $order]
 
     # Core flops follow the partition chains on clk, and pclk flops close
     # the chain behind a lockup latch.
