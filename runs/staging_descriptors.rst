@@ -164,3 +164,30 @@ which 10,279 end on a scan input and 5,411 start at a backlog flop. The detailed
 route was started from this run, as in the 1.0.1 rebuild, whose global
 route read -32.5 ps of setup and -20.9 ps of hold before its ECO stage
 and hold loop closed it.
+
+Scan order behind clock gates
+=============================
+
+The top's scan stitch orders its flops along a snake through 10 um bands,
+and crossed the backlog's gated flops freely: on the placed top, 4,387
+of its 9,417 scan paths joined flops on different clock nets. The stitch
+now keeps the flops behind one clock gate together, from where the snake
+meets the first of them (commit ``a68aeab``), which leaves 642 such
+paths. A second build of the top from the same placed database (the
+synthesis, floorplan and global placement reused by their hashes, at
+commit ``a68aeab``) gave at its clock tree stage:
+
+============================  ==================  ==================
+Clock tree stage              snake order         gate groups kept
+============================  ==================  ==================
+before repair, setup / hold   -58.9 / -252.6 ps   -58.9 / -252.7 ps
+after repair, setup / hold    +2.5 / +5.5 ps      -2.3 / -115.3 ps
+cells after the tree          55,326              47,778
+hold buffers                  12,144              4,588
+============================  ==================  ==================
+
+With the gate groups kept, the stage's hold repair stopped with RSZ-0064
+(unable to repair all hold checks within margin) and left -115.3 ps at
+FF on the scan path from ``u_ingress/flow_q[0]`` into the ingress port
+register ``u_ingress/port_last``, whose clock arrives 215 ps after that
+of the flop before it in the new order.
