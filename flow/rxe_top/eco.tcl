@@ -179,6 +179,25 @@ unset_case_analysis [get_ports scan_mode]
 set scan_mode_repeaters [repeater_chain $block scan_mode BUFx4_ASAP7_75t_R $repeater_pitch]
 puts "scan_mode: port buffer and $scan_mode_repeaters repeaters"
 
+# The hold stage's repeater on the scan_in[6] wire goes in here, ahead of
+# this stage's extraction floor. A top whose global route left that wire
+# at -215.5 ps of setup into u_engine3 (run record staging-descriptors)
+# would otherwise stop here, and the hold stage finds the repeater by its
+# connection and adds none.
+set engine_pin  [[$block findInst u_engine3] findITerm {scan_in[0]}]
+set scan_wire   [$engine_pin getNet]
+set scan_driver ""
+foreach pin [$scan_wire getITerms] {
+    if {[$pin isOutputSignal]} {
+        set scan_driver [[$pin getInst] getName]
+    }
+}
+if {![string match eco_scan_in6_repeater* $scan_driver]} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$scan_wire getName]] \
+        -location {259.4 180.0} -buffer_name eco_scan_in6_repeater -net_name eco_scan_in6_wire
+    puts "scan_in\[6\]: repeater before u_engine3"
+}
+
 # Slews with extracted wires run up to 25% above the global route's
 # estimate on the spine nets, so the margin covers that.
 set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
