@@ -191,3 +191,26 @@ With the gate groups kept, the stage's hold repair stopped with RSZ-0064
 FF on the scan path from ``u_ingress/flow_q[0]`` into the ingress port
 register ``u_ingress/port_last``, whose clock arrives 215 ps after that
 of the flop before it in the new order.
+
+The second build's global route (the flow's own figures at SS and FF):
+
+============================  ==================  ==================
+Global route                  snake order         gate groups kept
+============================  ==================  ==================
+before repair, setup / hold   -94.1 / -1.6 ps     -198.9 / -129.7 ps
+after repair, setup / hold    -30.8 / -5.6 ps     -215.5 / +5.1 ps
+total negative setup slack    -2,143 ps           -774 ps
+hold buffers                  12,867              5,287
+============================  ==================  ==================
+
+Global route had no overflow in either build. The second build's worst
+setup path is the wire from ``scan_in[6]`` into ``u_engine3``'s
+``scan_in[0]`` (673 ps of slew at the partition pin), then -37.8 ps and
+about -22 ps on the port registers. The flow put its repeater on that
+wire only in the hold stage, after the ECO stage, whose extraction floor
+of -30 ps would have stopped the build first. The ECO stage now puts the
+repeater in (commit ``7b0d3a4``), and the hold stage finds it by its
+connection. The first build, with its 12,867 hold buffers, was still in
+the first iteration of its detailed route after 55 minutes and was
+stopped; the second build's detailed route started from this global
+route.
