@@ -896,7 +896,11 @@ A top chain runs from its ``scan_in`` port through its two engine
 chains and then through its top flops to ``scan_out``. The top flops
 follow the engine chains because every engine scan input must keep the
 driver that it has in the RTL. Within the top flops, those on ``clk``
-come first and those on ``pclk`` end the chain.
+come first and those on ``pclk`` end the chain. The top flops of a chain
+follow the placement in bands of 10 um, and the flops behind one clock
+gate are kept together, because the tree reaches a gate's flops earlier
+than the plain flops around them and each scan path across that step
+needs hold buffers (run record staging-descriptors).
 
 A lockup latch is placed wherever a chain passes from one clock domain
 to the other. Joins between engine chains and top flops on ``clk`` need
