@@ -108,10 +108,20 @@ Report excerpts of the top ECO are in
 The RTL changed after release 1.0: staging now lists 64 packets per
 engine (section Targets and measured results). The layout of the current
 RTL has not been signed off. Its clean build began at commit `4593639`
-in a clone with `build/` linked to an empty folder: the partition, whose
-RTL is unchanged, was built again through its GDS and views, and the
-top from its synthesis on (`runs/staging_descriptors.rst` holds the
-stage figures reached). Until that build is signed off, the signed-off
+in a clone with `build/` linked to an empty folder. The partition, whose
+RTL is unchanged, was built again through its GDS, views and kit ECO,
+and its sign-off runs without `--record` give SIGNOFF PASS with its
+recorded figures compared and passed: `rxe_engine` 28 checks passed,
+`rxe_engine_eco` 29 (the project's banned-cell check fails on the listed
+2,857 `FILLERxp5` of the frozen partition). The top was built from that
+partition twice (`runs/staging_descriptors.rst`): first to its global
+route with setup -30.8 ps and hold -5.6 ps after repair and 12,867 hold
+buffers, then, with the scan order that keeps each clock gate's flops
+together, with hold +5.1 ps, 5,287 hold buffers and one wire
+(`scan_in[6]` into `u_engine3`) at -215.5 ps, which the ECO stage now
+repeats. That second build's detailed route was running when this was
+written, and the ECO stage, hold loop, threshold swap and sign-off of
+the top, and its kit ECO, are still to run. Until then the signed-off
 layouts are those of release 1.0, whose top takes only 12 packets per
 engine in staging.
 
