@@ -118,8 +118,8 @@ partition twice (`runs/staging_descriptors.rst`): first to its global
 route with setup -30.8 ps and hold -5.6 ps after repair and 12,867 hold
 buffers, then, with the scan order that keeps each clock gate's flops
 together, with hold +5.1 ps, 5,287 hold buffers and one wire
-(`scan_in[6]` into `u_engine3`) at -215.5 ps, which the ECO stage now
-repeats. That second build's detailed route was running when this was
+(`scan_in[6]` into `u_engine3`) at -215.5 ps, on which the ECO stage
+now puts a repeater. That second build's detailed route was running when this was
 written, and the ECO stage, hold loop, threshold swap and sign-off of
 the top, and its kit ECO, are still to run. Until then the signed-off
 layouts are those of release 1.0, whose top takes only 12 packets per
