@@ -16,8 +16,8 @@ check that covers it. Section numbers refer to the *Bukavu-RXE design
 specification* unless the *Bukavu-RXE interface specification* is named.
 Runs are those of the top-level testbench (workload, random_order,
 short_packets, staging, dense, backpressure, tables, errors,
-core_reset, apb_reset, reset_min, context_order) and of the engine testbench (basic,
-history, order).
+core_reset, apb_reset, reset_min, context_order) and of the engine
+testbench (basic, history, order).
 
 .. list-table::
    :header-rows: 1
@@ -39,10 +39,10 @@ history, order).
      - serious
      - The rate is stated for equal byte totals per engine within
        staging (section 2.1). Random order is reported without a bar.
-     - workload run (3,600 MB/s bar), staging run (3,840 bytes staged
-       with packets of 64 to 1,024 bytes, then runs of 24 packets of 64
-       bytes to one engine at the 3,600 MB/s bar), random_order run
-       (rate printed)
+     - workload run (3,600 MB/s bar), staging run (runs of 24 packets
+       of 64 bytes to one engine at the 3,600 MB/s bar, then 3,840 bytes
+       staged while paused with packets of 64 to 768 bytes), random_order
+       run (rate printed)
    * - DR2
      - Captures of ambiguous patterns
      - ``(a|ab)(bcd|c)`` on ``xabcdx`` gives two matches that start at
