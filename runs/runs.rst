@@ -57,6 +57,9 @@ vt-2              rxe_top     swap [27]     +14.2      0           +8.0       0 
 hold-1            rxe_top     stopped [28]  -14.8      -72.6       +4.0       0         0      L, 152,900 um2
 clean-1.0.1       rxe_top     routed [29]   -19.4      -144.5      -28.0      0         0      L, 152,900 um2
 clean-1.0.1-A     rxe_top     GDS [30]      +34.1      0           +8.7       0         0      L, 152,900 um2
+clean-staging-e   rxe_engine  GDS [31]      --         --          --         0         0      20,392 um2 [2]
+staging-1         rxe_top     groute [32]   -30.8      -2,143      -5.6       0         --     L, 152,900 um2
+staging-2         rxe_top     groute [33]   -215.5     -774        +5.1       0         --     L, 152,900 um2
 ================  ==========  ============  =========  ==========  =========  ========  =====  ==============
 
 [1] cell and macro area of the synthesized netlist at ``CONTEXTS`` 4.
@@ -88,6 +91,9 @@ clean-1.0.1-A     rxe_top     GDS [30]      +34.1      0           +8.7       0 
 [28] the hold loop of release 1.0.1 on clean-top's ECO database; figures of its first pass's extraction, under the +7 ps target; the kernel's out-of-memory killer stopped its second pass in detailed routing, beside other runs (record closure_trials).
 [29] two clean clones of commit ``c8bad5e`` (second start of record clean_rebuild_1_0_1): the partition, the placed top, the clock tree, the global route and the detailed route identical between the clones (DEF compared); figures of the detailed route as the ECO stage reads them on its extraction, equal to top-route-2.
 [30] clone A of record clean_rebuild_1_0_1 at commit ``ad97cfe``, frozen top through GDS: hold loop met in one pass (extracted +17.3 ps), threshold swap; figures of a sign-off run without ``--record`` (``make signoff-top``), SIGNOFF FAIL on the ``record`` check alone, since release 1.0's records differ (28 checks passed); port register 47.2 ps at worst (TT); 53,040 top cells.
+[31] the partition and its kit ECO rebuilt from an empty folder at commit ``4593639``, with the RTL that changed only at the top; sign-off runs without ``--record``: ``rxe_engine`` SIGNOFF PASS (28 checks passed) and ``rxe_engine_eco`` SIGNOFF PASS (29), the records compared and passed (record staging_descriptors).
+[32] the top with the staging of commit ``b1667bf`` on clean-staging-e, after the global route stage's repair; placed at +7.0 ps before repair; 12,867 hold buffers; its detailed route was stopped in its first iteration (record staging_descriptors).
+[33] as staging-1 with the scan order of commit ``a68aeab`` that keeps each clock gate's flops together; 5,287 hold buffers; the worst path is the ``scan_in[6]`` wire into ``u_engine3``, on which the ECO stage of commit ``7b0d3a4`` puts a repeater (record staging_descriptors).
 
 2. Records
 ==========
@@ -147,6 +153,10 @@ clean_rebuild_1_0_1   release 1.0.1 from clean clones: two clones of one
                       commit build the same top through detailed route;
                       hold chains and a full signal reroute in the hold
                       pass close the frozen top
+staging_descriptors   staging lists 64 packets per engine through an
+                      eight-entry pick window and a gated backlog; the
+                      top's scan order keeps each clock gate's flops
+                      together; the ECO stage splits the scan_in[6] wire
 ====================  ==========================================================
 
 The layout pictures are ``rxe_engine_placed.png`` (engine-place-2),
