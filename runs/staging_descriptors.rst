@@ -214,3 +214,8 @@ connection. The first build, with its 12,867 hold buffers, was still in
 the first iteration of its detailed route after 55 minutes and was
 stopped; the second build's detailed route started from this global
 route.
+
+``runs/rxe_top_staging_placed.png`` is the placed top of the second
+build, drawn by ``flow/common/layout_picture.py`` from a DEF written out
+of its ``3_3_placed.odb``, beside ``runs/rxe_top_placed.png`` (top-place-4):
+the backlog's flops spread around the west staging macro of the hub.
