@@ -361,9 +361,9 @@ top's synthesized netlist, runs the floorplan, scan and banned-cell
 checks, and shows each project check (flat timing and the hold loop
 too) failing on its bad input. After the vectors, four lanes run side by side (the top's
 function checks, the engine's function checks and self-tests, the
-engine flow, and the top's synthesis), which took 9 minutes on a clean
-clone at commit `c8bad5e`, with an empty `HOME`, beside the placement
-of two tops and a partition ECO. It ends with a line `N passed, N failed`.
+engine flow, and the top's synthesis), which took 10 minutes on a clean
+clone at commit `db1c3bb`, with an empty `HOME`, beside the detailed
+route of a top. It ends with a line `N passed, N failed`.
 
 Other targets:
 
