@@ -72,7 +72,7 @@ excerpts of the top are in `runs/rxe_top_signoff_excerpts.txt`.
 | Static IR drop | 3% per rail (1% + 2%) | 0.42% of 1% | 1.88% of 2% (VSS), 1.72% (VDD) |
 | Throughput, match-free | 3,600 MB/s | -- | 3,600 MB/s (bench workload); runs of 24 packets of 64 bytes per engine 1,924 MB/s, 3,600 MB/s on the current RTL (bench `staging`) |
 | Banned cells | none after the kit update | 2,857 FILLERxp5 (banned by the update) | 3,813 FILLERxp5 (banned by the update) |
-| Cells | about 24,000 and 14,000 | 34,177 synthesized, 37,433 in the final database | 38,421 synthesized, 48,283 in the final database, 48,821 signal nets routed |
+| Cells | about 24,000 and 14,000 | 34,177 synthesized, 37,433 in the final database | 38,421 synthesized, 48,283 in the final database, 48,821 signal nets routed; 40,591 synthesized on the current RTL |
 | Coverage, lines and branches | 90% each | 100%, 99.0% | 99.2%, 98.3% |
 | Mutants caught | 85% and 70% | 90%, 90% | 86.7% (26 of 30), 90% of control; on the current RTL 83.3% (25 of 30), below the bar and listed in `signoff/pending`, and 85% of control |
 | Flat timing across the hierarchy | no violation | matches the engine's sign-off (engine alone) | passes in both modes: setup +7.7 ps SS, hold +5.5 ps FF (inside each partition) |
