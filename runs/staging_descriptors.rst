@@ -219,3 +219,9 @@ route.
 build, drawn by ``flow/common/layout_picture.py`` from a DEF written out
 of its ``3_3_placed.odb``, beside ``runs/rxe_top_placed.png`` (top-place-4):
 the backlog's flops spread around the west staging macro of the hub.
+
+The second build's detailed route (``make final-top`` at commit
+``7b0d3a4``, eight threads) ended its first iteration with 19,792
+violations after about 75 minutes, at a peak of 23.0 GB, and was in its
+second iteration when this record was last written; the ECO stage, the
+hold loop, the threshold swap and the sign-off of that top had not run.
