@@ -127,18 +127,10 @@ no input buffer credit.
 Each engine scans one byte per cycle when it has bytes. The block holds
 3.6 GB/s (4 bytes per cycle at 900 MHz) on match-free traffic of packets
 of 64 bytes or more when the four engines receive equal byte totals,
-within the 4 KB of staging that each engine has. Traffic that sends more
-bytes to one engine than to the others fills that engine's staging,
-``in_tready`` then falls for every flow, and the rate drops to what the
-busiest engine scans.
-
-An engine's staging takes 3,840 bytes (4 KB less eight rows of 32 bytes
-kept back) or 60 packets, whichever comes first, so packets of 64 bytes
-or more fill it on their bytes. ``in_tready`` falls once an engine holds
-more than that, and the beats taken in the four cycles before staging
-sees them are still stored. With ``CTRL.pause`` set, one engine
-therefore takes at least 3,840 bytes of such packets before
-``in_tready`` falls, and at most five beats more.
+within what each engine's staging holds (section 7.2). Traffic that
+sends more bytes to one engine than to the others fills that engine's
+staging, ``in_tready`` then falls for every flow, and the rate drops to
+what the busiest engine scans.
 
 ``in_tready`` is low while ``rst_n`` is low and until the first cycle in
 which the core logic is out of reset.
@@ -158,8 +150,9 @@ one. ``res_valid`` can fall between the words of a record.
 Records of one flow come out in the order of their end offsets. Records
 of different flows have no defined order.
 
-With a backlog in the result queue the port gives at most one word every
-two cycles, because the queue is a single-port memory.
+With a backlog in the result queue, its writes and reads take turns on
+its single port, so while records keep arriving the port gives about one
+word every two cycles.
 
 4.2 Match record
 ----------------
@@ -209,9 +202,9 @@ reset or clear of its context, and wrap at 2^32.
 The register file is on ``apb_pclk``. A master must wait for
 ``apb_pready`` on every transfer. Writes to ``LOAD_GO`` and ``SNAPSHOT``
 wait for the core clock domain (section 5.4), and every other transfer
-completes within two cycles of its access phase. A transfer whose setup
-phase falls within two ``apb_pclk`` cycles after ``apb_presetn`` rises
-can take two cycles more, because the register file leaves reset through
+completes with at most one wait state. A transfer whose setup phase
+falls within two ``apb_pclk`` cycles after ``apb_presetn`` rises can
+take two wait states more, because the register file leaves reset through
 a synchronizer. An address that the
 map does not list, a write to a read-only register and a read of a
 write-only register complete with ``apb_pslverr`` high, read zero and
@@ -222,21 +215,21 @@ change nothing. ``apb_pready`` is low while ``apb_presetn`` is low.
 
 The map below uses byte addresses. Every register is 32 bits wide.
 
-============  =============  ======  ============  ==========================
-Address       Name           Access  Reset         Function
-============  =============  ======  ============  ==========================
-0x000         ``ID``         RO      0x52584531    block identifier
-0x004         ``CTRL``       RW      0x00000000    control
-0x008         ``STATUS``     RO      see below     status
-0x010         ``LOAD_DATA0`` RW      0x00000000    load word bits 31:0
-0x014         ``LOAD_DATA1`` RW      0x00000000    load word bits 63:32
-0x018         ``LOAD_DATA2`` RW      0x00000000    load word bits 95:64
-0x01C         ``LOAD_DATA3`` RW      0x00000000    load word bits 127:96
-0x020         ``LOAD_ADDR``  RW      0x00000000    load word kind and address
-0x024         ``LOAD_GO``    WO      --            sends the load word
-0x030         ``SNAPSHOT``   WO      --            copies every counter
-0x100-0x17C   ``COUNT``      RO      0x00000000    counter snapshots
-============  =============  ======  ============  ==========================
+============  ==============  ======  ============  ==========================
+Address       Name            Access  Reset         Function
+============  ==============  ======  ============  ==========================
+0x000         ``ID``          RO      0x52584531    block identifier
+0x004         ``CTRL``        RW      0x00000000    control
+0x008         ``STATUS``      RO      see below     status
+0x010         ``LOAD_DATA0``  RW      0x00000000    load word bits 31:0
+0x014         ``LOAD_DATA1``  RW      0x00000000    load word bits 63:32
+0x018         ``LOAD_DATA2``  RW      0x00000000    load word bits 95:64
+0x01C         ``LOAD_DATA3``  RW      0x00000000    load word bits 127:96
+0x020         ``LOAD_ADDR``   RW      0x00000000    load word kind and address
+0x024         ``LOAD_GO``     WO      --            sends the load word
+0x030         ``SNAPSHOT``    WO      --            copies every counter
+0x100-0x17C   ``COUNT``       RO      0x00000000    counter snapshots
+============  ==============  ======  ============  ==========================
 
 ``CTRL`` fields:
 
@@ -268,19 +261,21 @@ from the core domain and lag it by up to four ``apb_pclk`` cycles.
 Bits     Field     Meaning
 =======  ========  =========================================================
 9:0      ``addr``  table or configuration address (section 6.5)
+15:10    reserved  write zero, read zero
 17:16    ``kind``  2 for a table word, 3 for a configuration word
 31:18    reserved  write zero, read zero
 =======  ========  =========================================================
 
 ``COUNT`` holds the snapshot of counter ``k`` of engine ``e`` at address
 ``0x100 + 0x20 * e + 4 * k``. The counters are, by ``k``: 0 ``packets``,
-1 ``bytes``, 2 ``matches`` (records sent), 3 ``drops``, 4 ``errors``,
+1 ``bytes``, 2 ``matches`` (records taken from the engine by the hub),
+3 ``drops``, 4 ``errors``,
 5 ``scanned`` (bytes scanned by the forward pass). Addresses with ``k``
 of 6 and 7 read zero without error. The counters
 run on the core clock, count every event, wrap at 2^32 and are cleared
 by the core reset. The snapshot registers are cleared by the core reset
-too, and a ``COUNT`` read while ``STATUS.core_reset`` is 1 returns an
-undefined value.
+too, and a ``COUNT`` read from the fall of ``rst_n`` until
+``STATUS.core_reset`` reads 0 again returns an undefined value.
 
 5.3 Table loads
 ---------------
@@ -303,10 +298,14 @@ tables would misread, and then clears ``CTRL.pause``.
 request crosses to the core clock domain and its answer comes back. This
 takes at most 4 ``clk`` cycles and 6 ``apb_pclk`` cycles. A ``SNAPSHOT``
 write copies all twenty-four counters in one core cycle, so the snapshot is
-consistent. A ``SNAPSHOT`` write never fails while the core is out of
+consistent. A ``SNAPSHOT`` write fails only while ``STATUS.core_reset``
+is 1 or when a core reset begins before it completes, so it never fails
+from four ``apb_pclk`` cycles after ``rst_n`` rises until the next core
 reset. If the core domain is in reset when either write arrives, or
 enters reset before it answers, the write completes with
-``apb_pslverr`` high within 8 ``apb_pclk`` cycles.
+``apb_pslverr`` high within 8 ``apb_pclk`` cycles of the later of its
+access phase and the fall of ``rst_n``. A write that the core answered
+before the reset can complete with either response.
 
 6. Engine behaviour
 ===================
@@ -381,7 +380,8 @@ A context is cleared by the core reset, by a configuration clear word,
 and by a keep error in its stream. A keep error clears it in order with
 its data: after every byte accepted before the bad beat has been scanned
 and every record of those bytes has been formed. A cleared context
-restarts in the forward start state at offset 0 with an empty history.
+restarts at offset 0 with an empty history, and takes the forward start
+state in force when its first byte is scanned.
 
 6.5 Load words
 --------------
@@ -412,6 +412,8 @@ A configuration word (``kind`` 3) has these addresses:
             every engine
 ==========  ===================================================================
 
+Other bits of words 8 and 9 are ignored.
+
 The core reset clears the class map (every byte in class 0), the start
 states (state 0) and capture enable. It does not clear the banks, whose
 contents are then undefined until software loads them again.
@@ -433,7 +435,7 @@ start states. Beats and result words in flight are lost. ``in_tready``
 and ``res_valid`` are low from the cycle in which ``rst_n`` falls until
 the core logic is out of reset. The APB registers keep their values, so
 ``CTRL.pause`` still applies after the reset. A ``LOAD_GO`` or
-``SNAPSHOT`` write in progress completes with ``apb_pslverr``, and
+``SNAPSHOT`` write in progress completes as section 5.4 states, and
 ``STATUS.core_reset`` reads 1 until the reset has ended.
 
 7.2 APB reset
@@ -446,10 +448,21 @@ synchronizer on ``apb_pclk``. It must be held low for at least 4
 An APB reset alone clears the registers of section 5 to their reset
 values, so ``CTRL.pause`` becomes 0 and the core resumes sending data.
 The core domain, the counters, their ``COUNT`` snapshots and the tables
-are not affected. Staging accepts beats while ``pause`` is set, until it
-is full. A load
-word or snapshot already accepted by the core domain completes there.
-``apb_pready`` is low while ``apb_presetn`` is low.
+are not affected. A load word or snapshot already accepted by the core
+domain completes there. ``apb_pready`` is low while ``apb_presetn`` is
+low.
+
+Staging accepts beats while ``pause`` is set, until it is full. An
+engine's staging is full when it holds 120 rows of 32 bytes (3,840
+bytes: 4 KB less eight rows kept back) or 60 packets, whichever comes
+first. Each packet takes whole rows, so a 65-byte packet takes three
+rows (96 bytes), and packets of 64 bytes or more fill the rows no later
+than the packet limit. ``in_tready`` falls once an engine holds more than
+that, and the beats taken in the four cycles before staging sees them
+are still stored. With ``CTRL.pause`` set, one engine therefore takes at
+least 120 rows of such packets (3,840 bytes when their lengths are
+multiples of 32) before ``in_tready`` falls, and at most five beats
+more.
 
 8. Shared resources
 ===================
@@ -525,7 +538,8 @@ Feed words:
 
 The engine pulses ``stat_credit_valid`` for one cycle each time it frees a
 slot, and at most once a cycle. After reset the hub holds ``BEATS``
-credits for every context.
+credits for every context, and sends no feed word before the second
+cycle in which ``rst_n`` is high at the pin.
 
 The engine sends record words with ``match_valid`` only in cycles that
 follow a cycle in which its registered copy of ``match_ready`` was high.

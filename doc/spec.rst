@@ -90,10 +90,10 @@ only.
 
 Each engine scans one byte per cycle, so four engines at 900 MHz scan
 3.6 GB/s of match-free traffic. The rate holds while the four engines
-receive equal byte totals to within what their staging absorbs (4 KB
-each), with packets of 64 bytes or more. Staging holds 60 packets per
-engine, so that packets of 64 bytes fill it on bytes as longer ones do
-(section 4.4). Matches lower it, because the
+receive equal byte totals to within what their staging holds, with
+packets of 64 bytes or more. What a full staging holds is stated in the
+*Bukavu-RXE interface specification*, section 7.2; section 4.4 gives its
+sizes. Matches lower it, because the
 capture pass takes forward-bank cycles. The workload run of the top-level
 testbench is built to this condition and is held to 3,600 MB/s.
 
@@ -339,7 +339,8 @@ the top within its cell budget (section 13).
 The beats that are accepted before the room check can open four packets
 and fill seven rows, so ``in_tready`` falls when any engine has fewer
 than eight free rows or fewer than four free descriptors. The sizes are
-given in the table below.
+given in the table below; what they let a full staging hold is stated in
+the *Bukavu-RXE interface specification*, section 7.2.
 
 =========================  ==========  ===================================
 Figure                     Per engine  Reason
@@ -485,7 +486,8 @@ load word and address          pclk to clk    held while its request is pending
 ``LOAD_GO`` and ``SNAPSHOT``   both           two-phase request and acknowledge
                                               toggles, each through ``rxe_sync``
 counter snapshots              clk to pclk    static between a ``SNAPSHOT`` and
-                                              the next, read directly by APB
+                                              the next, except during a core
+                                              reset, read directly by APB
 ``STATUS`` bits                clk to pclk    two-stage ``rxe_sync``
 scan chain tails               pclk to        no data in the functional mode;
                                ``scan_out``   read only in shift mode

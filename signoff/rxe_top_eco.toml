@@ -151,7 +151,7 @@ reason = "written with the acknowledge toggle and read by the APB side only once
 [[crossing]]
 scheme = "static"
 from   = ["u_counters.snapshot_data"]
-reason = "the snapshots change only in the core cycle that takes a SNAPSHOT, and that write holds apb_pready low until its acknowledge has crossed back, so a COUNT read never sees them move"
+reason = "the snapshots change in the core cycle that takes a SNAPSHOT, whose write holds apb_pready low until its acknowledge has crossed back, and in the first core cycles of a core reset, where a COUNT read is undefined by the interface specification, section 5.2; a COUNT read never sees them move otherwise"
 
 [[crossing]]
 scheme = "static"

@@ -107,10 +107,10 @@ module rxe_apb_regs
   // ---------------------------------------------------------------
   // Read data
   // ---------------------------------------------------------------
-  // COUNT is read straight from the core-domain snapshot registers.
-  // They change only in the core cycle that a SNAPSHOT request is
-  // taken, and that write holds apb_pready until its answer has come
-  // back through the synchronizer, so a read never sees them move.
+  // COUNT reads the core-domain snapshot registers directly. A SNAPSHOT
+  // write holds apb_pready until its answer is back, so a read never sees
+  // them move then; they also change as a core reset begins, where the
+  // interface specification, section 5.2, makes a COUNT read undefined.
   logic [31:0] read_value;
   logic [31:0] count_value;
   logic [31:0] count_word [ENGINES][6];

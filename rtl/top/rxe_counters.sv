@@ -78,9 +78,9 @@ module rxe_counters
   // ---------------------------------------------------------------
   // Snapshot copies
   // ---------------------------------------------------------------
-  // All twenty-four are copied in one cycle. The copies stay still
-  // until the next snapshot, so the APB side reads them once the
-  // answer has crossed back.
+  // All twenty-four are copied in one cycle. The copies change only
+  // then and in the first cycles of a core reset, where a COUNT read
+  // is undefined; the APB side reads them once the answer is back.
   //
   // The copies have no reset term of their own. The gate is open during
   // reset and the counters clear at its first edge, so the copies are
