@@ -55,8 +55,8 @@ none, 8 pick entries (cell count only)       31,551          --
 ===========================================  ==============  =============
 
 Every top run passes on the new staging with the figures below (Verilator
-5, ``+period_ns=1.111``). The other runs print the same figures and cycle
-counts as before.
+5, ``+period_ns=1.111``). The other runs print no rate; their cycle
+counts are in the section Cycles of the other runs.
 
 ==================================  ========  ========
 Figure (top bench)                  Before    After
@@ -74,13 +74,38 @@ A probe bench that counted the beats taken while paused until
 packets of 64, 128, 256 and 1,024 bytes before the change and 3,920 bytes
 at every size after it: ``in_tready`` falls once an engine holds more than
 120 rows, and four beats then still reach staging. The interface
-specification, section 3.3, gives that bound as 3,840 bytes and at most
+specification, section 7.2, gives that bound as 3,840 bytes and at most
 five beats more. The project's bench checks the 3,840 bytes only, because
 the upper bound needs a count of beats that it does not keep.
 
 The eight pick entries change which younger packets the distributor can
-see while the oldest packet's context is parked. No run measures the
-rate with matches, so that effect is not measured.
+see while the oldest packet's context is parked. No run holds a rate with
+matches to a bar; the cycle counts below are the only measure of it.
+
+Cycles of the other runs
+------------------------
+
+The same locked bench and vectors (commit ``8839001``) were built with
+Verilator 5 on the RTL before the change (commit ``0c357c0``, 16 pick
+entries and no backlog) and on the current RTL, and every run was
+started with ``+period_ns=1.111``. The ``FIGURE cycles`` line of each run
+is given below; workload, random_order, backpressure, tables, errors,
+core_reset and apb_reset print the same count on both.
+
+=============  ========  ========  ==============================
+Run            Before    After     Content
+=============  ========  ========  ==============================
+dense          26,029    26,209    dense matches, +0.7%
+context_order  5,597     5,687     parked contexts, +1.6%
+short_packets  14,814    14,886    65-byte packets, +0.5%
+reset_min      67,226    65,804    resets at their minimum, -2.1%
+=============  ========  ========  ==============================
+
+The runs with matches take up to 1.6% more cycles, and the match-free
+short_packets 0.5% more. The cause of each difference was not traced;
+the pick window and the backlog are the only changes. The count of a run
+includes its loads and register accesses, so it is not a rate, and
+short_packets holds its 3,600 MB/s bar on both.
 
 Placement of the top
 ====================
