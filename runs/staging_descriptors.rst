@@ -246,7 +246,25 @@ of its ``3_3_placed.odb``, beside ``runs/rxe_top_placed.png`` (top-place-4):
 the backlog's flops spread around the west staging macro of the hub.
 
 The second build's detailed route (``make final-top`` at commit
-``7b0d3a4``, eight threads) ended its first iteration with 19,792
-violations after about 75 minutes, at a peak of 23.0 GB, and was in its
-second iteration when this record was last written; the ECO stage, the
-hold loop, the threshold swap and the sign-off of that top had not run.
+``7b0d3a4``, eight threads) was started again from its global route
+database: 19,792 violations after iteration 0 (about 60 minutes, the
+same count as the first start), 4,270 after iteration 1 (60 minutes),
+and 3,555 at half of iteration 2 (60 minutes more, 26 GB), when it was
+stopped as not converging. Release 1.0.1's top routed to 0 violations in
+84 minutes. A second start at 14 threads with ``-droute_end_iter 1``
+outside the build, to write the violation map, gave the same counts
+(19,792 and 4,270); its map was not read before the session ended.
+
+A count of signal pins in 15 um bins of the global route database
+(outside the build) found the densest bins in the hub: up to 3,480 pins
+and 68% cell area in a bin at ``u_counters`` and ``u_apb_regs``, up to
+3,425 pins at ``u_staging`` and ``u_distributor``, and 73% to 83% cell
+area in the bins at the west staging macro, where the clock buffers of
+the backlog's gated clocks sit. The median bin holds 38 pins. Which bins
+hold the violations was not measured.
+
+The ECO stage and the frozen top's hold pass each route every signal net
+again, so at this pace the frozen top needs three full detailed routes
+of three hours or more. The ECO stage, the hold loop, the threshold swap
+and the sign-off of the top of the current RTL, and its kit ECO, have
+not run.
