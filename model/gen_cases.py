@@ -64,6 +64,29 @@ FILLER = b"efghijklmnopqrstuvw"
 QUIET_BYTES = bytes(range(0xFF))
 
 
+# ---------------------------------------------------------------
+# Tables without a pattern
+# ---------------------------------------------------------------
+
+class LongWalk:
+    """Tables under which every reverse walk runs to the oldest byte held.
+
+    Byte M is in class 1 and every other byte in class 0. The one forward
+    state accepts on class 1, and the one reverse state neither accepts
+    nor dies, so no record finds its start.
+    """
+
+    label = "M, reverse walk to the oldest byte"
+
+    def load_words(self):
+        forward = (tables.KIND_TABLE, tables.BANK_FORWARD << 8, tables.ACCEPT << 16)
+        reverse = (tables.KIND_TABLE, tables.BANK_REVERSE << 8, 0)
+        word, lane = divmod(ord("M"), 32)
+        classes = [(tables.KIND_CONFIG, index, (1 << (4 * lane)) if index == word else 0)
+                   for index in range(8)]
+        return [forward, reverse] + classes + [(tables.KIND_CONFIG, tables.CONFIG_STARTS, 0)]
+
+
 # Contexts are named as for eight per engine and folded onto the contexts
 # that the engine has, so the runs keep their shape at every size.
 def flow(engine, context):
@@ -511,7 +534,41 @@ def top_context_order(rng):
         chunk = pick(rng, rng.randint(1, 40), b"abcq")
         stim.packet(number, chunk, split(rng, len(chunk)))
     stim.source_gap(0)
-    return stim, [ORDER]
+
+    # Parked contexts ahead of other flows, measured
+    stim.settle()
+    stim.load(LongWalk(), clear=range(engine_model.CONTEXTS))
+    pairs = [(flow(engine, 1), flow(engine, 6)) for engine in range(4)]
+
+    # The match lies 64 to 96 bytes before the end of the long packet, so
+    # the packet still has words staged when its context parks, and eight
+    # to ten short packets of the same flow follow it. The eight oldest
+    # packets of the engine then all belong to the parked context.
+    def burst(length, tail, shorts):
+        packets = [pick(rng, length - tail - 1, FILLER) + b"M" + pick(rng, tail, FILLER)]
+        return packets + [pick(rng, size, FILLER) for size in shorts]
+
+    # Every engine takes a burst of the same shape, first on one flow and
+    # then on the other. The packets go to the engines in turn, because
+    # whole bursts in turn leave the ingress waiting on one engine's full
+    # staging while the other engines run dry.
+    def rounds(count):
+        for _ in range(count):
+            for side in (0, 1):
+                length = rng.randint(500, 600)
+                tail = rng.randint(64, 96)
+                shorts = [rng.randint(16, 32) for _ in range(rng.randint(8, 10))]
+                bursts = [burst(length, tail, shorts) for _ in pairs]
+                for index in range(len(shorts) + 1):
+                    for pair, packets in zip(pairs, bursts):
+                        stim.packet(pair[side], packets[index])
+
+    rounds(2)
+    stim.measure_start()
+    rounds(8)
+    stim.drain()
+    stim.measure_stop("unbalanced_mbytes_per_s", 2650)
+    return stim, [ORDER, [LongWalk.label]]
 
 
 def top_reset_min(rng):

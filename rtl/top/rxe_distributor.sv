@@ -5,10 +5,10 @@
 module rxe_distributor
   import rxe_pkg::*;
 #(
-  parameter  int DESCRIPTORS = 16,
-  localparam int CW          = $clog2(CONTEXTS),
-  localparam int DW          = $clog2(DESCRIPTORS),
-  localparam int BW          = $clog2(BEATS + 1)
+  parameter  int PACKETS = 64,
+  localparam int CW      = $clog2(CONTEXTS),
+  localparam int PW      = $clog2(PACKETS),
+  localparam int BW      = $clog2(BEATS + 1)
 ) (
   input  logic                                         clk,
   input  logic                                         reset,
@@ -26,20 +26,19 @@ module rxe_distributor
   input  logic [ENGINES-1:0][3:0]                      stat_credit_context,
   input  logic [ENGINES-1:0]                           stat_scanned,
 
-  // Staging descriptors
-  input  logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_data_ready,
-  input  logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_clear_ready,
-  input  logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_complete,
-  input  logic [ENGINES-1:0][DESCRIPTORS-1:0][CW-1:0]  desc_context,
-  input  logic [ENGINES-1:0][DESCRIPTORS-1:0][8:0]     desc_read,
-  input  logic [ENGINES-1:0][DESCRIPTORS-1:0][8:0]     desc_end,
-  input  logic [ENGINES-1:0][DESCRIPTORS-1:0][3:0]     desc_last_count,
-  input  logic [ENGINES-1:0][DW-1:0]                   desc_head,
+  // Current packet of each context in staging
+  input  logic [ENGINES-1:0][CONTEXTS-1:0]             desc_data_ready,
+  input  logic [ENGINES-1:0][CONTEXTS-1:0]             desc_clear_ready,
+  input  logic [ENGINES-1:0][CONTEXTS-1:0]             desc_complete,
+  input  logic [ENGINES-1:0][CONTEXTS-1:0][8:0]        desc_read,
+  input  logic [ENGINES-1:0][CONTEXTS-1:0][8:0]        desc_end,
+  input  logic [ENGINES-1:0][CONTEXTS-1:0][3:0]        desc_last_count,
+  input  logic [ENGINES-1:0][CONTEXTS-1:0][PW-1:0]     desc_age,
 
   // Pick, one cycle late
   output logic                                         update_valid,
   output logic [1:0]                                   update_engine,
-  output logic [DW-1:0]                                update_index,
+  output logic [CW-1:0]                                update_index,
   output logic                                         update_clear,
   output logic [8:0]                                   update_next,
 
@@ -93,21 +92,27 @@ module rxe_distributor
   // ---------------------------------------------------------------
   // Candidate per engine
   // ---------------------------------------------------------------
-  // The oldest descriptor with a word to send and a credit for its
+  // The oldest current packet with a word to send and a credit for its
   // context. A candidate is one cycle old when it is used, and staging
-  // moves a picked descriptor one cycle after the pick, so an engine
-  // picked in one cycle is skipped in the next two. A candidate built
-  // from a descriptor that had not yet moved could send its last word
-  // twice, or send a clear word for a drained packet.
-  function automatic logic [DESCRIPTORS-1:0] oldest(
-    input logic [DESCRIPTORS-1:0] request,
-    input logic [DW-1:0]          head
+  // moves a picked packet one cycle after the pick, so an engine picked
+  // in one cycle is skipped in the next two. A candidate built from a
+  // packet that had not yet moved could send its last word twice, or
+  // send a clear word for a drained packet. Current packets of one
+  // engine never share a list entry, so their ages differ.
+  function automatic logic [CONTEXTS-1:0] oldest(
+    input logic [CONTEXTS-1:0]         request,
+    input logic [CONTEXTS-1:0][PW-1:0] age
   );
-    logic [DESCRIPTORS-1:0] upper;
-    logic [DESCRIPTORS-1:0] choice;
-    upper  = request & ~((DESCRIPTORS'(1) << head) - DESCRIPTORS'(1));
-    choice = (upper != '0) ? upper : request;
-    return choice & (~choice + DESCRIPTORS'(1));
+    logic [CONTEXTS-1:0] choice;
+    choice = request;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      for (int j = 0; j < CONTEXTS; j++) begin
+        if ((i != j) && request[j] && (age[j] < age[i])) begin
+          choice[i] = 1'b0;
+        end
+      end
+    end
+    return choice;
   endfunction
 
   // A younger packet is sent only once the engine has scanned nothing
@@ -119,24 +124,24 @@ module rxe_distributor
   localparam int STALL_CYCLES = 16;
   localparam int SCW          = $clog2(STALL_CYCLES + 1);
 
-  logic [ENGINES-1:0][DESCRIPTORS-1:0]  pending;
-  logic [ENGINES-1:0][DESCRIPTORS-1:0]  credited;
-  logic [ENGINES-1:0][DESCRIPTORS-1:0]  eligible;
+  logic [ENGINES-1:0][CONTEXTS-1:0]     pending;
+  logic [ENGINES-1:0][CONTEXTS-1:0]     credited;
+  logic [ENGINES-1:0][CONTEXTS-1:0]     eligible;
   logic [ENGINES-1:0]                   first_credited;
   logic [ENGINES-1:0]                   blocked;
   logic [ENGINES-1:0][SCW-1:0]          stall_count_q;
   logic [ENGINES-1:0]                   skip_q;
   logic [ENGINES-1:0]                   candidate_valid_q;
-  logic [ENGINES-1:0][DESCRIPTORS-1:0]  candidate_q;
+  logic [ENGINES-1:0][CONTEXTS-1:0]     candidate_q;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_candidate
-    for (genvar i = 0; i < DESCRIPTORS; i++) begin : g_entry
-      assign pending[e][i]  = desc_data_ready[e][i] || desc_clear_ready[e][i];
-      assign credited[e][i] = (credit_q[e][desc_context[e][i]] != '0);
+    for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
+      assign pending[e][c]  = desc_data_ready[e][c] || desc_clear_ready[e][c];
+      assign credited[e][c] = (credit_q[e][c] != '0);
     end
 
     assign eligible[e]       = pending[e] & credited[e];
-    assign first_credited[e] = |(oldest(pending[e], desc_head[e]) & credited[e]);
+    assign first_credited[e] = |(oldest(pending[e], desc_age[e]) & credited[e]);
     assign blocked[e]        = (pending[e] != '0) && !first_credited[e];
 
     // Younger packets after a stall
@@ -151,7 +156,7 @@ module rxe_distributor
     end
 
     always_ff @(posedge clk) begin
-      candidate_q[e] <= oldest(eligible[e], desc_head[e]);
+      candidate_q[e] <= oldest(eligible[e], desc_age[e]);
       if (reset) begin
         candidate_valid_q[e] <= 1'b0;
       end else begin
@@ -169,21 +174,18 @@ module rxe_distributor
   logic [ENGINES-1:0][8:0]     field_read;
   logic [ENGINES-1:0][8:0]     field_end;
   logic [ENGINES-1:0][3:0]     field_last_count;
-  logic [ENGINES-1:0][DW-1:0]  field_index;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_field
-    logic [DESCRIPTORS-1:0][CW-1:0] context_bits;
-    logic [DESCRIPTORS-1:0][8:0]    read_bits;
-    logic [DESCRIPTORS-1:0][8:0]    end_bits;
-    logic [DESCRIPTORS-1:0][3:0]    last_count_bits;
-    logic [DESCRIPTORS-1:0][DW-1:0] index_bits;
+    logic [CONTEXTS-1:0][CW-1:0]    context_bits;
+    logic [CONTEXTS-1:0][8:0]       read_bits;
+    logic [CONTEXTS-1:0][8:0]       end_bits;
+    logic [CONTEXTS-1:0][3:0]       last_count_bits;
 
-    for (genvar i = 0; i < DESCRIPTORS; i++) begin : g_entry
-      assign context_bits[i]    = candidate_q[e][i] ? desc_context[e][i] : '0;
-      assign read_bits[i]       = candidate_q[e][i] ? desc_read[e][i] : '0;
-      assign end_bits[i]        = candidate_q[e][i] ? desc_end[e][i] : '0;
-      assign last_count_bits[i] = candidate_q[e][i] ? desc_last_count[e][i] : '0;
-      assign index_bits[i]      = candidate_q[e][i] ? DW'(i) : '0;
+    for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
+      assign context_bits[c]    = candidate_q[e][c] ? CW'(c) : '0;
+      assign read_bits[c]       = candidate_q[e][c] ? desc_read[e][c] : '0;
+      assign end_bits[c]        = candidate_q[e][c] ? desc_end[e][c] : '0;
+      assign last_count_bits[c] = candidate_q[e][c] ? desc_last_count[e][c] : '0;
     end
 
     always_comb begin
@@ -191,13 +193,11 @@ module rxe_distributor
       field_read[e]       = '0;
       field_end[e]        = '0;
       field_last_count[e] = '0;
-      field_index[e]      = '0;
-      for (int i = 0; i < DESCRIPTORS; i++) begin
-        field_context[e]    = field_context[e] | context_bits[i];
-        field_read[e]       = field_read[e] | read_bits[i];
-        field_end[e]        = field_end[e] | end_bits[i];
-        field_last_count[e] = field_last_count[e] | last_count_bits[i];
-        field_index[e]      = field_index[e] | index_bits[i];
+      for (int c = 0; c < CONTEXTS; c++) begin
+        field_context[e]    = field_context[e] | context_bits[c];
+        field_read[e]       = field_read[e] | read_bits[c];
+        field_end[e]        = field_end[e] | end_bits[c];
+        field_last_count[e] = field_last_count[e] | last_count_bits[c];
       end
     end
 
@@ -284,8 +284,9 @@ module rxe_distributor
   // ---------------------------------------------------------------
   // Descriptor update
   // ---------------------------------------------------------------
-  // The pick reaches the 32 window entries through a register, which keeps
-  // the candidate fields, the pick and the entry write out of one cycle.
+  // The pick reaches the 16 current packets through a register, which
+  // keeps the candidate fields, the pick and the packet write out of one
+  // cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
       update_valid <= 1'b0;
@@ -297,7 +298,7 @@ module rxe_distributor
   always_ff @(posedge clk) begin
     if (pick_valid) begin
       update_engine <= chosen;
-      update_index  <= field_index[chosen];
+      update_index  <= field_context[chosen];
       update_clear  <= pick_clear;
       update_next   <= chosen_next;
     end

@@ -5,12 +5,10 @@
 module rxe_staging
   import rxe_pkg::*;
 #(
-  parameter  int DESCRIPTORS = 8,
-  parameter  int BACKLOG     = 56,
-  localparam int CW          = $clog2(CONTEXTS),
-  localparam int DW          = $clog2(DESCRIPTORS),
-  localparam int BLW         = $clog2(BACKLOG),
-  localparam int RW          = $clog2(DESCRIPTORS + BACKLOG + 1)
+  parameter  int PACKETS = 64,
+  localparam int CW      = $clog2(CONTEXTS),
+  localparam int PW      = $clog2(PACKETS),
+  localparam int RW      = $clog2(PACKETS + 1)
 ) (
   input  logic                                         clk,
   input  logic                                         reset,
@@ -26,20 +24,19 @@ module rxe_staging
   input  logic                                         beat_clear,
   output logic                                         space_ok,
 
-  // Descriptor state
-  output logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_data_ready,
-  output logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_clear_ready,
-  output logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_complete,
-  output logic [ENGINES-1:0][DESCRIPTORS-1:0][CW-1:0]  desc_context,
-  output logic [ENGINES-1:0][DESCRIPTORS-1:0][8:0]     desc_read,
-  output logic [ENGINES-1:0][DESCRIPTORS-1:0][8:0]     desc_end,
-  output logic [ENGINES-1:0][DESCRIPTORS-1:0][3:0]     desc_last_count,
-  output logic [ENGINES-1:0][DW-1:0]                   desc_head,
+  // Current packet of each context
+  output logic [ENGINES-1:0][CONTEXTS-1:0]             desc_data_ready,
+  output logic [ENGINES-1:0][CONTEXTS-1:0]             desc_clear_ready,
+  output logic [ENGINES-1:0][CONTEXTS-1:0]             desc_complete,
+  output logic [ENGINES-1:0][CONTEXTS-1:0][8:0]        desc_read,
+  output logic [ENGINES-1:0][CONTEXTS-1:0][8:0]        desc_end,
+  output logic [ENGINES-1:0][CONTEXTS-1:0][3:0]        desc_last_count,
+  output logic [ENGINES-1:0][CONTEXTS-1:0][PW-1:0]     desc_age,
 
   // Distributor picks, one cycle late
   input  logic                                         update_valid,
   input  logic [1:0]                                   update_engine,
-  input  logic [DW-1:0]                                update_index,
+  input  logic [CW-1:0]                                update_index,
   input  logic                                         update_clear,
   input  logic [8:0]                                   update_next,
 
@@ -266,179 +263,218 @@ module rxe_staging
   );
 
   // ---------------------------------------------------------------
-  // Descriptor queues
+  // Packet list
   // ---------------------------------------------------------------
-  // The distributor picks from the window, the DESCRIPTORS oldest
-  // packets of each engine. Read and end pointers count 16-byte words.
-  // The distributor adds one to the read pointer of the packet it picks
-  // and hands it back on update_next in the next cycle, so the entries
-  // hold no incrementer of their own. An entry that is still to be
-  // updated is not picked again, and it cannot retire, because it is not
-  // yet drained or still waits for its clear.
-  logic [DESCRIPTORS-1:0]  valid_q    [ENGINES];
-  logic [DESCRIPTORS-1:0]  complete_q [ENGINES];
-  logic [DESCRIPTORS-1:0]  clear_q    [ENGINES];
-  logic [CW-1:0]           context_q  [ENGINES][DESCRIPTORS];
-  logic [8:0]              read_q     [ENGINES][DESCRIPTORS];
-  logic [8:0]              end_q      [ENGINES][DESCRIPTORS];
-  logic [3:0]              last_q     [ENGINES][DESCRIPTORS];
-  logic [DW-1:0]           head_q     [ENGINES];
-  logic [DW-1:0]           tail_q     [ENGINES];
-  logic [RW-1:0]           reserved_q [ENGINES];
-  logic [7:0]              release_q  [ENGINES];
-
-  // Younger packets wait in a circular backlog in arrival order. Packets
-  // of one engine lie back to back, so an entry keeps no start pointer:
-  // the oldest one starts where the packet before it ended.
+  // Every packet of an engine has an entry in a circular list in arrival
+  // order, and its rows lie back to back in the engine's SRAM rows, so
+  // an entry keeps no start pointer: a packet starts where the one
+  // before it ended. Each context has one current packet, the oldest of
+  // its packets not yet sent in full, and the distributor picks among
+  // the current packets only. A waiting entry becomes current once its
+  // context has none, whatever its place in the list, so a packet is
+  // never held behind packets of another context.
   typedef struct packed {
     logic [CW-1:0] context_id;
     logic [8:0]    end_pointer;
     logic [3:0]    last_count;
     logic          clear;
-  } backlog_entry_t;
+  } entry_t;
 
-  backlog_entry_t [ENGINES-1:0][BACKLOG-1:0] backlog_q;
-  backlog_entry_t [ENGINES-1:0]              backlog_oldest;
-  logic [BLW-1:0]          backlog_head_q    [ENGINES];
-  logic [BLW-1:0]          backlog_tail_q    [ENGINES];
-  logic [BLW:0]            backlog_count_q   [ENGINES];
-  logic [8:0]              backlog_start_q   [ENGINES];
-  logic [ENGINES-1:0]      packet_open_q;
+  entry_t [ENGINES-1:0][PACKETS-1:0] list_q;
+  entry_t [ENGINES-1:0]              port_data;
+  logic   [PACKETS-1:0]              waiting_q     [ENGINES];
+  logic   [PW-1:0]                   head_q        [ENGINES];
+  logic   [PW-1:0]                   tail_q        [ENGINES];
+  logic   [RW-1:0]                   count_q       [ENGINES];
+  logic   [8:0]                      head_start_q  [ENGINES];
+  logic   [RW-1:0]                   reserved_q    [ENGINES];
+  logic   [7:0]                      release_q     [ENGINES];
+  logic   [ENGINES-1:0]              packet_open_q;
 
-  logic [DESCRIPTORS-1:0]  drained    [ENGINES];
-  logic [DESCRIPTORS-1:0]  finished   [ENGINES];
-  logic [8:0]              head_read  [ENGINES];
-  logic [ENGINES-1:0]      write_here;
-  logic [ENGINES-1:0]      retire;
-  logic [ENGINES-1:0]      reserve;
-  logic [ENGINES-1:0]      room;
-  logic [RW-1:0]           reserved_up    [ENGINES];
-  logic [RW-1:0]           reserved_down  [ENGINES];
-  logic [8:0]              write_end;
+  // Current packets. Read and end pointers count 16-byte words. The
+  // distributor adds one to the read pointer of the packet it picks and
+  // hands it back on update_next in the next cycle, so the current
+  // packets hold no incrementer of their own.
+  logic   [CONTEXTS-1:0]             current_q     [ENGINES];
+  logic   [CONTEXTS-1:0]             complete_q    [ENGINES];
+  logic   [CONTEXTS-1:0]             clear_q       [ENGINES];
+  logic   [PW-1:0]                   index_q       [ENGINES][CONTEXTS];
+  logic   [8:0]                      read_q        [ENGINES][CONTEXTS];
+  logic   [8:0]                      end_q         [ENGINES][CONTEXTS];
+  logic   [3:0]                      last_q        [ENGINES][CONTEXTS];
 
-  logic [ENGINES-1:0]      backlog_busy;
-  logic [ENGINES-1:0]      to_backlog;
-  logic [ENGINES-1:0]      push;
-  logic [ENGINES-1:0]      move;
-  logic [BLW-1:0]          backlog_slot   [ENGINES];
-  logic [8:0]              move_end       [ENGINES];
+  // List port. One entry is read in each cycle, at the index registered
+  // in the cycle before, to retire the head, to find the start of a
+  // packet from the end of the one before it, or to make it current.
+  typedef enum logic [1:0] {
+    PORT_IDLE,
+    PORT_RETIRE,
+    PORT_START,
+    PORT_LOAD
+  } port_op_t;
 
-  logic [ENGINES-1:0]      window_write;
-  logic [ENGINES-1:0]      window_first;
-  logic [DW-1:0]           window_slot    [ENGINES];
-  logic [CW-1:0]           window_context [ENGINES];
-  logic [8:0]              window_read    [ENGINES];
-  logic [8:0]              window_end     [ENGINES];
-  logic [3:0]              window_last    [ENGINES];
-  logic                    window_clear   [ENGINES];
-  logic                    window_complete[ENGINES];
+  port_op_t                          port_op_q     [ENGINES];
+  port_op_t                          port_op_next  [ENGINES];
+  logic   [PW-1:0]                   port_index_q  [ENGINES];
+  logic   [PW-1:0]                   port_index_next [ENGINES];
+  logic   [PW-1:0]                   load_index_q  [ENGINES];
+  logic   [8:0]                      load_start_q  [ENGINES];
+
+  logic   [8:0]                      write_end;
+  logic   [ENGINES-1:0]              write_here;
+  logic   [PW-1:0]                   write_slot    [ENGINES];
+  logic   [ENGINES-1:0]              push;
+  logic   [ENGINES-1:0]              retire;
+  logic   [ENGINES-1:0]              load;
+  logic   [ENGINES-1:0]              reserve;
+  logic   [ENGINES-1:0]              room;
+  logic   [RW-1:0]                   reserved_up   [ENGINES];
+  logic   [RW-1:0]                   reserved_down [ENGINES];
+  logic   [CONTEXTS-1:0]             drained       [ENGINES];
+  logic   [CONTEXTS-1:0]             finished      [ENGINES];
+  logic   [CONTEXTS-1:0]             holds_head    [ENGINES];
+  logic   [8:0]                      head_read     [ENGINES];
+  logic   [ENGINES-1:0]              head_waiting;
+  logic   [ENGINES-1:0]              can_retire;
+  logic   [8:0]                      port_next_start [ENGINES];
+
+  logic   [PACKETS-1:0]              candidate     [ENGINES];
+  logic   [PACKETS-1:0]              oldest        [ENGINES];
+  logic   [ENGINES-1:0]              found;
+  logic   [PW-1:0]                   found_index   [ENGINES];
+
+  entry_t [ENGINES-1:0]              load_entry;
+  logic   [ENGINES-1:0]              load_bypass;
+  logic   [ENGINES-1:0]              load_complete;
+  logic   [CW-1:0]                   load_context  [ENGINES];
 
   assign write_end = {write_q.row, 1'b0} + 9'(write_q.words);
 
+  // Oldest waiting entry whose context has no current packet
+  for (genvar e = 0; e < ENGINES; e++) begin : g_search
+    logic [PACKETS-1:0] upper;
+    logic [PACKETS-1:0] choice;
+
+    always_comb begin
+      for (int b = 0; b < PACKETS; b++) begin
+        candidate[e][b] = waiting_q[e][b] && !current_q[e][list_q[e][b].context_id];
+      end
+      upper  = candidate[e] & ~((PACKETS'(1) << head_q[e]) - PACKETS'(1));
+      choice = (upper != '0) ? upper : candidate[e];
+      oldest[e] = choice & (~choice + PACKETS'(1));
+      found[e]  = (candidate[e] != '0);
+      found_index[e] = '0;
+      for (int b = 0; b < PACKETS; b++) begin
+        found_index[e] = found_index[e] | (oldest[e][b] ? PW'(b) : '0);
+      end
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      for (int i = 0; i < DESCRIPTORS; i++) begin
-        drained[e][i]  = (read_q[e][i] == end_q[e][i]);
-        finished[e][i] = complete_q[e][i] && !clear_q[e][i] && drained[e][i];
-      end
-      head_read[e]  = read_q[e][head_q[e]];
       write_here[e] = write_q.valid && (write_q.engine == 2'(e));
-      retire[e]     = valid_q[e][head_q[e]] && finished[e][head_q[e]];
+      write_slot[e] = write_q.first ? tail_q[e] : tail_q[e] - 1'b1;
+      push[e]       = write_here[e] && write_q.first;
       reserve[e]    = beat_valid && (beat_engine == 2'(e)) && first && (push_full || push_tail);
       room[e]       = (8'(alloc_row_q[e] - release_q[e]) <= 8'(ROWS - ROW_MARGIN))
-                   && (reserved_q[e] <= RW'(DESCRIPTORS + BACKLOG - DESCRIPTOR_MARGIN));
+                   && (reserved_q[e] <= RW'(PACKETS - DESCRIPTOR_MARGIN));
       reserved_up[e]   = reserved_q[e] + 1'b1;
       reserved_down[e] = reserved_q[e] - 1'b1;
 
-      // A new packet joins the backlog while the backlog holds packets or
-      // the window is full, and its later rows follow it there.
-      backlog_busy[e]   = (backlog_count_q[e] != '0);
-      to_backlog[e]     = backlog_busy[e] || (write_q.first && valid_q[e][tail_q[e]]);
-      push[e]           = write_here[e] && write_q.first && to_backlog[e];
-
-      // The oldest backlog entry moves into a free window slot, but not
-      // in a cycle in which a row of that same packet is written to it.
-      move[e]     = backlog_busy[e] && !valid_q[e][tail_q[e]]
-                 && !(write_here[e] && !write_q.first && (backlog_count_q[e] == (BLW+1)'(1)));
-      move_end[e] = backlog_oldest[e].end_pointer;
-
-      // A new packet takes the tail entry, its later rows the one before
-      if (write_q.first) begin
-        backlog_slot[e] = backlog_tail_q[e];
-      end else if (backlog_tail_q[e] == '0) begin
-        backlog_slot[e] = BLW'(BACKLOG - 1);
-      end else begin
-        backlog_slot[e] = backlog_tail_q[e] - 1'b1;
+      // Current packets
+      head_read[e] = '0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        drained[e][c]    = (read_q[e][c] == end_q[e][c]);
+        finished[e][c]   = complete_q[e][c] && !clear_q[e][c] && drained[e][c];
+        holds_head[e][c] = current_q[e][c] && (index_q[e][c] == head_q[e]);
+        head_read[e]     = head_read[e] | (holds_head[e][c] ? read_q[e][c] : '0);
       end
 
-      // Window write
-      window_write[e] = move[e] || (write_here[e] && !to_backlog[e]);
-      window_first[e] = move[e] || write_q.first;
-      window_slot[e]  = window_first[e] ? tail_q[e] : tail_q[e] - 1'b1;
-      if (move[e]) begin
-        window_context[e]  = backlog_oldest[e].context_id;
-        window_read[e]     = backlog_start_q[e];
-        window_end[e]      = move_end[e];
-        window_last[e]     = backlog_oldest[e].last_count;
-        window_clear[e]    = backlog_oldest[e].clear;
-        window_complete[e] = !(packet_open_q[e] && (backlog_count_q[e] == (BLW+1)'(1)));
+      // The head retires once it is neither waiting nor current. A retire
+      // moves the head, so two never follow each other.
+      head_waiting[e] = waiting_q[e][head_q[e]];
+      can_retire[e]   = (count_q[e] != '0) && !head_waiting[e] && (holds_head[e] == '0)
+                     && (port_op_q[e] != PORT_RETIRE);
+      port_next_start[e] = {8'((port_data[e].end_pointer + 9'd1) >> 1), 1'b0};
+
+      retire[e] = (port_op_q[e] == PORT_RETIRE);
+      load[e]   = (port_op_q[e] == PORT_LOAD);
+
+      // A row written to the entry in the cycle it is loaded goes straight
+      // to the current packet.
+      load_bypass[e]   = write_here[e] && (write_slot[e] == load_index_q[e]);
+      if (load_bypass[e]) begin
+        load_entry[e]    = {port_data[e].context_id, write_end, write_q.last_count, write_q.clear};
+        load_complete[e] = write_q.last;
       end else begin
-        window_context[e]  = write_q.context_id;
-        window_read[e]     = {write_q.row, 1'b0};
-        window_end[e]      = write_end;
-        window_last[e]     = write_q.last_count;
-        window_clear[e]    = write_q.clear;
-        window_complete[e] = write_q.last;
+        load_entry[e]    = port_data[e];
+        load_complete[e] = !(packet_open_q[e] && (load_index_q[e] == tail_q[e] - 1'b1));
+      end
+      load_context[e] = load_entry[e].context_id;
+
+      // Next port operation. A load is always two reads, its start from
+      // the packet before and then the entry itself, and the search is
+      // not run again in the cycle of a load, which would find the same
+      // entry.
+      port_op_next[e]    = PORT_IDLE;
+      port_index_next[e] = port_index_q[e];
+      if (port_op_q[e] == PORT_START) begin
+        port_op_next[e]    = PORT_LOAD;
+        port_index_next[e] = load_index_q[e];
+      end else if (can_retire[e]) begin
+        port_op_next[e]    = PORT_RETIRE;
+        port_index_next[e] = head_q[e];
+      end else if (found[e] && (port_op_q[e] != PORT_LOAD)) begin
+        port_op_next[e]    = PORT_START;
+        port_index_next[e] = found_index[e] - 1'b1;
       end
     end
   end
 
   assign space_ok = &room;
 
-  // Queue pointers. A retired packet has read == end, so the next row
-  // to free follows from the head read pointer alone.
+  // List pointers. The reserve arrives late, so it only selects a count
+  // made ahead.
   always_ff @(posedge clk) begin
     if (reset) begin
       packet_open_q <= '0;
       for (int e = 0; e < ENGINES; e++) begin
-        valid_q[e]         <= '0;
-        head_q[e]          <= '0;
-        tail_q[e]          <= '0;
-        reserved_q[e]      <= '0;
-        release_q[e]       <= 8'd0;
-        backlog_head_q[e]  <= '0;
-        backlog_tail_q[e]  <= '0;
-        backlog_count_q[e] <= '0;
+        waiting_q[e]    <= '0;
+        head_q[e]       <= '0;
+        tail_q[e]       <= '0;
+        count_q[e]      <= '0;
+        reserved_q[e]   <= '0;
+        release_q[e]    <= 8'd0;
+        port_op_q[e]    <= PORT_IDLE;
       end
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
-        if (window_write[e] && window_first[e]) begin
-          valid_q[e][tail_q[e]] <= 1'b1;
+        port_op_q[e] <= port_op_next[e];
+
+        if (push[e]) begin
+          waiting_q[e][tail_q[e]] <= 1'b1;
           tail_q[e] <= tail_q[e] + 1'b1;
         end
-        if (retire[e]) begin
-          valid_q[e][head_q[e]] <= 1'b0;
-          head_q[e]             <= head_q[e] + 1'b1;
+        if (load[e]) begin
+          waiting_q[e][load_index_q[e]] <= 1'b0;
         end
-        // The reserve arrives late, so it only selects a count made ahead
+        if (retire[e]) begin
+          head_q[e] <= head_q[e] + 1'b1;
+        end
+        count_q[e] <= count_q[e] + RW'(push[e]) - RW'(retire[e]);
+
         if (reserve[e] && !retire[e]) begin
           reserved_q[e] <= reserved_up[e];
         end else if (retire[e] && !reserve[e]) begin
           reserved_q[e] <= reserved_down[e];
         end
-        if (retire[e]) begin
-          release_q[e] <= 8'((head_read[e] + 9'd1) >> 1);
-        end else if (valid_q[e][head_q[e]]) begin
-          release_q[e] <= head_read[e][8:1];
-        end
 
-        if (push[e]) begin
-          backlog_tail_q[e] <= (backlog_tail_q[e] == BLW'(BACKLOG - 1)) ? '0 : backlog_tail_q[e] + 1'b1;
+        // Rows are freed up to the head's read pointer
+        if (retire[e]) begin
+          release_q[e] <= port_next_start[e][8:1];
+        end else if (count_q[e] != '0) begin
+          release_q[e] <= (holds_head[e] != '0) ? head_read[e][8:1] : head_start_q[e][8:1];
         end
-        if (move[e]) begin
-          backlog_head_q[e] <= (backlog_head_q[e] == BLW'(BACKLOG - 1)) ? '0 : backlog_head_q[e] + 1'b1;
-        end
-        backlog_count_q[e] <= backlog_count_q[e] + (BLW+1)'(push[e]) - (BLW+1)'(move[e]);
 
         if (write_here[e] && write_q.first && !write_q.last) begin
           packet_open_q[e] <= 1'b1;
@@ -449,78 +485,110 @@ module rxe_staging
     end
   end
 
-  // Start of the oldest backlog entry
+  // Start of the head and of the packet being loaded
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
-      if (push[e] && (!backlog_busy[e] || (move[e] && (backlog_count_q[e] == (BLW+1)'(1))))) begin
-        backlog_start_q[e] <= {write_q.row, 1'b0};
-      end else if (move[e]) begin
-        backlog_start_q[e] <= {8'((move_end[e] + 9'd1) >> 1), 1'b0};
+      port_index_q[e] <= port_index_next[e];
+      if (port_op_next[e] == PORT_START) begin
+        load_index_q[e] <= found_index[e];
+      end
+
+      if (push[e] && ((count_q[e] == '0) || (retire[e] && (count_q[e] == RW'(1))))) begin
+        head_start_q[e] <= {write_q.row, 1'b0};
+      end else if (retire[e]) begin
+        head_start_q[e] <= port_next_start[e];
+      end
+
+      // The entry before the head may have been written again
+      if (port_op_q[e] == PORT_START) begin
+        load_start_q[e] <= (load_index_q[e] == head_q[e]) ? head_start_q[e] : port_next_start[e];
       end
     end
   end
 
-  // Backlog fields
+  // List entries
   // Each entry has a clock gate of its own, so its flops take the row
   // event without a hold path. Every row event of a packet carries its
-  // context, so a later row rewrites the whole entry. The oldest entry is
-  // read through an AND-OR of the decoded head.
-  for (genvar e = 0; e < ENGINES; e++) begin : g_backlog
-    backlog_entry_t                            entry_event;
-    logic           [BACKLOG-1:0]              head_select;
-    backlog_entry_t [BACKLOG-1:0]              selected;
+  // context, so a later row rewrites the whole entry. The port reads
+  // through an AND-OR of the decoded index.
+  for (genvar e = 0; e < ENGINES; e++) begin : g_list
+    entry_t                    entry_event;
+    logic   [PACKETS-1:0]      port_select;
+    entry_t [PACKETS-1:0]      selected;
 
     assign entry_event.context_id  = write_q.context_id;
     assign entry_event.end_pointer = write_end;
     assign entry_event.last_count  = write_q.last_count;
     assign entry_event.clear       = write_q.clear;
 
-    for (genvar b = 0; b < BACKLOG; b++) begin : g_entry
+    for (genvar b = 0; b < PACKETS; b++) begin : g_entry
       logic entry_clk;
 
       rxe_clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (write_here[e] && to_backlog[e] && (backlog_slot[e] == BLW'(b))),
+        .enable      (write_here[e] && (write_slot[e] == PW'(b))),
         .reset       (1'b0),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        backlog_q[e][b] <= entry_event;
+        list_q[e][b] <= entry_event;
       end
 
-      assign head_select[b] = (backlog_head_q[e] == BLW'(b));
-      assign selected[b]    = head_select[b] ? backlog_q[e][b] : '0;
+      assign port_select[b] = (port_index_q[e] == PW'(b));
+      assign selected[b]    = port_select[b] ? list_q[e][b] : '0;
     end
 
     always_comb begin
-      backlog_oldest[e] = '0;
-      for (int b = 0; b < BACKLOG; b++) begin
-        backlog_oldest[e] = backlog_oldest[e] | selected[b];
+      port_data[e] = '0;
+      for (int b = 0; b < PACKETS; b++) begin
+        port_data[e] = port_data[e] | selected[b];
       end
     end
   end
 
-  // Window fields
+  // Current packet fields
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        current_q[e] <= '0;
+      end
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int c = 0; c < CONTEXTS; c++) begin
+          if (load[e] && (load_context[e] == CW'(c))) begin
+            current_q[e][c] <= 1'b1;
+          end else if (current_q[e][c] && finished[e][c]) begin
+            current_q[e][c] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
-      for (int i = 0; i < DESCRIPTORS; i++) begin
-        if (window_write[e] && (window_slot[e] == DW'(i))) begin
-          if (window_first[e]) begin
-            context_q[e][i] <= window_context[e];
-            read_q[e][i]    <= window_read[e];
-          end
-          end_q[e][i]      <= window_end[e];
-          complete_q[e][i] <= window_complete[e];
-          clear_q[e][i]    <= window_clear[e];
-          last_q[e][i]     <= window_last[e];
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (load[e] && (load_context[e] == CW'(c))) begin
+          index_q[e][c]    <= load_index_q[e];
+          read_q[e][c]     <= load_start_q[e];
+          end_q[e][c]      <= load_entry[e].end_pointer;
+          last_q[e][c]     <= load_entry[e].last_count;
+          clear_q[e][c]    <= load_entry[e].clear;
+          complete_q[e][c] <= load_complete[e];
+        end else if (write_here[e] && !write_q.first && (write_q.context_id == CW'(c))
+                     && current_q[e][c] && (index_q[e][c] == write_slot[e])) begin
+          end_q[e][c]      <= write_end;
+          last_q[e][c]     <= write_q.last_count;
+          clear_q[e][c]    <= write_q.clear;
+          complete_q[e][c] <= write_q.last;
         end
-        if (update_valid && (update_engine == 2'(e)) && (update_index == DW'(i))) begin
+        if (update_valid && (update_engine == 2'(e)) && (update_index == CW'(c))) begin
           if (update_clear) begin
-            clear_q[e][i] <= 1'b0;
+            clear_q[e][c] <= 1'b0;
           end else begin
-            read_q[e][i] <= update_next;
+            read_q[e][c] <= update_next;
           end
         end
       end
@@ -531,15 +599,14 @@ module rxe_staging
   // Descriptor outputs
   // ---------------------------------------------------------------
   for (genvar e = 0; e < ENGINES; e++) begin : g_queue
-    assign desc_head[e] = head_q[e];
-    for (genvar i = 0; i < DESCRIPTORS; i++) begin : g_entry
-      assign desc_data_ready[e][i]  = valid_q[e][i] && !drained[e][i];
-      assign desc_clear_ready[e][i] = valid_q[e][i] && complete_q[e][i] && clear_q[e][i] && drained[e][i];
-      assign desc_complete[e][i]    = complete_q[e][i];
-      assign desc_context[e][i]     = context_q[e][i];
-      assign desc_read[e][i]        = read_q[e][i];
-      assign desc_end[e][i]         = end_q[e][i];
-      assign desc_last_count[e][i]  = last_q[e][i];
+    for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
+      assign desc_data_ready[e][c]  = current_q[e][c] && !drained[e][c];
+      assign desc_clear_ready[e][c] = current_q[e][c] && complete_q[e][c] && clear_q[e][c] && drained[e][c];
+      assign desc_complete[e][c]    = complete_q[e][c];
+      assign desc_read[e][c]        = read_q[e][c];
+      assign desc_end[e][c]         = end_q[e][c];
+      assign desc_last_count[e][c]  = last_q[e][c];
+      assign desc_age[e][c]         = index_q[e][c] - head_q[e];
     end
   end
 
@@ -551,10 +618,12 @@ module rxe_staging
       assert (!(pending_q.valid && full_event.valid))
         else $error("staging: row event lost");
       for (int e = 0; e < ENGINES; e++) begin
-        assert (!(window_write[e] && window_first[e] && valid_q[e][tail_q[e]]))
-          else $error("staging: descriptor window overflow");
-        assert (!(push[e] && (backlog_count_q[e] == (BLW+1)'(BACKLOG))))
-          else $error("staging: descriptor backlog overflow");
+        assert (!(push[e] && (count_q[e] == RW'(PACKETS))))
+          else $error("staging: packet list overflow");
+        assert (!(load[e] && current_q[e][load_context[e]]))
+          else $error("staging: context already has a current packet");
+        assert (!(retire[e] && (port_index_q[e] != head_q[e])))
+          else $error("staging: retire away from the head");
       end
     end
   end

@@ -41,10 +41,9 @@ module rxe_top
   output logic [7:0]    scan_out
 );
 
-  localparam int DESCRIPTORS = 8;
-  localparam int BACKLOG     = 56;
-  localparam int CW          = $clog2(CONTEXTS);
-  localparam int DW          = $clog2(DESCRIPTORS);
+  localparam int PACKETS = 64;
+  localparam int CW      = $clog2(CONTEXTS);
+  localparam int PW      = $clog2(PACKETS);
 
   // ---------------------------------------------------------------
   // Resets
@@ -113,17 +112,16 @@ module rxe_top
   // ---------------------------------------------------------------
   // Staging
   // ---------------------------------------------------------------
-  logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_data_ready;
-  logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_clear_ready;
-  logic [ENGINES-1:0][DESCRIPTORS-1:0]          desc_complete;
-  logic [ENGINES-1:0][DESCRIPTORS-1:0][CW-1:0]  desc_context;
-  logic [ENGINES-1:0][DESCRIPTORS-1:0][8:0]     desc_read;
-  logic [ENGINES-1:0][DESCRIPTORS-1:0][8:0]     desc_end;
-  logic [ENGINES-1:0][DESCRIPTORS-1:0][3:0]     desc_last_count;
-  logic [ENGINES-1:0][DW-1:0]                   desc_head;
+  logic [ENGINES-1:0][CONTEXTS-1:0]             desc_data_ready;
+  logic [ENGINES-1:0][CONTEXTS-1:0]             desc_clear_ready;
+  logic [ENGINES-1:0][CONTEXTS-1:0]             desc_complete;
+  logic [ENGINES-1:0][CONTEXTS-1:0][8:0]        desc_read;
+  logic [ENGINES-1:0][CONTEXTS-1:0][8:0]        desc_end;
+  logic [ENGINES-1:0][CONTEXTS-1:0][3:0]        desc_last_count;
+  logic [ENGINES-1:0][CONTEXTS-1:0][PW-1:0]     desc_age;
   logic                                         update_valid;
   logic [1:0]                                   update_engine;
-  logic [DW-1:0]                                update_index;
+  logic [CW-1:0]                                update_index;
   logic                                         update_clear;
   logic [8:0]                                   update_next;
   logic                                         read_valid;
@@ -133,8 +131,7 @@ module rxe_top
   logic [1:0][255:0]                            read_data;
 
   rxe_staging #(
-    .DESCRIPTORS (DESCRIPTORS),
-    .BACKLOG     (BACKLOG)
+    .PACKETS (PACKETS)
   ) u_staging (
     .clk              (clk),
     .reset            (core_reset),
@@ -150,11 +147,10 @@ module rxe_top
     .desc_data_ready  (desc_data_ready),
     .desc_clear_ready (desc_clear_ready),
     .desc_complete    (desc_complete),
-    .desc_context     (desc_context),
     .desc_read        (desc_read),
     .desc_end         (desc_end),
     .desc_last_count  (desc_last_count),
-    .desc_head        (desc_head),
+    .desc_age         (desc_age),
     .update_valid     (update_valid),
     .update_engine    (update_engine),
     .update_index     (update_index),
@@ -196,7 +192,7 @@ module rxe_top
   logic [ENGINES-1:0][127:0]   feed_data;
 
   rxe_distributor #(
-    .DESCRIPTORS (DESCRIPTORS)
+    .PACKETS (PACKETS)
   ) u_distributor (
     .clk                 (clk),
     .reset               (core_reset),
@@ -212,11 +208,10 @@ module rxe_top
     .desc_data_ready     (desc_data_ready),
     .desc_clear_ready    (desc_clear_ready),
     .desc_complete       (desc_complete),
-    .desc_context        (desc_context),
     .desc_read           (desc_read),
     .desc_end            (desc_end),
     .desc_last_count     (desc_last_count),
-    .desc_head           (desc_head),
+    .desc_age            (desc_age),
     .update_valid        (update_valid),
     .update_engine       (update_engine),
     .update_index        (update_index),
