@@ -483,9 +483,10 @@ staging memory       ingress write, distributor read        Order is free to the
                                                             leave in arrival order.
 feed bus             data beats of four engines, load       A load word goes first. Data beats go to the
                      words                                  oldest packet with words to send in each
-                                                            engine. A younger packet is sent only while
-                                                            the oldest has no credit and the engine has
-                                                            scanned nothing for 16 cycles.
+                                                            engine. A younger packet of another context,
+                                                            any that staging holds for the engine, is
+                                                            sent only while the oldest has no credit and
+                                                            the engine has scanned nothing for 16 cycles.
 result merge         records of four engines                Records are never interleaved. Engines are
                                                             served in turn.
 APB against core     register access while core runs        Loads are refused unless paused and idle.

@@ -51,8 +51,9 @@ several contexts. Staging frees space only behind the oldest packet, so
 feeding younger packets first would hold the whole 4 KB while the engine
 scans. When the oldest packet's context has no credit and the engine has
 scanned nothing for 16 cycles (for example because that context is
-parked on a match), the hub sends a younger packet of another context.
-Packets of one context keep their order.
+parked on a match), the hub sends a younger packet of another context,
+which can be any packet that staging holds for the engine. Packets of
+one context keep their order.
 
 1.3 Drops, clears and table loads
 ---------------------------------
@@ -188,11 +189,12 @@ Unit                   Function                                                 
 =====================  ==========================================================  ==============
 ``rxe_ingress``        input registers, flow ID decode, keep and flow ID checks,   flops
                        removal of zero-byte beats, byte packing
-``rxe_staging``        a 4 KB circular buffer and a packet descriptor queue per    two 256x256
-                       engine
-``rxe_distributor``    load words first, then per engine the oldest packet with    flops
-                       words to send, a younger one only while the oldest has
-                       no credit and the engine has been starved 16 cycles
+``rxe_staging``        a 4 KB circular buffer and a list of 64 packets per         two 256x256
+                       engine, one current packet per context
+``rxe_distributor``    load words first, then per engine the oldest current        flops
+                       packet with words to send, a younger one only while the
+                       oldest has no credit and the engine has been starved 16
+                       cycles
 ``rxe_feed_pipe``      spine register on the east branch of the feed bus           flops
 ``rxe_result_merge``   record-atomic arbitration of the engines, result queue      one 128x64
                        with a bypass, output stage at the east edge
@@ -324,17 +326,21 @@ only after the older packets have left. A packet starts on a row of 32
 bytes, so a packet of 64 bytes takes two rows and the buffer holds 64 of
 them.
 
-The packets of each engine are listed in a descriptor queue of 64
-entries. The distributor picks from the eight oldest, the window, whose
-entries carry the read pointer and the state that the pick needs. The
-younger entries wait in a first-in, first-out backlog that keeps only
-the context, the end pointer, the byte count of the last word and the
-clear flag, 16 bits on a clock gate of their own (section 9), and is
-read through an AND-OR of its decoded head. A backlog entry moves
-into the window as a window entry retires, and its start pointer follows
-from the end of the packet before it, because packets of one engine lie
-back to back. Only the window costs pick logic per entry, which keeps
-the top within its cell budget (section 13).
+The packets of each engine are listed in arrival order in a circular
+list of 64 entries. An entry keeps the context, the end pointer, the
+byte count of the last word and the clear flag, 16 bits on a clock gate
+of its own (section 9). Each context has one current packet, the oldest
+of its packets not yet sent in full, held in flops with its read pointer
+and the state that the pick needs, and the distributor picks among the
+four current packets of an engine by their age in the list. A waiting
+entry becomes current as soon as its context has none, wherever it lies
+in the list, so every packet that staging holds can be picked. The list
+has one read port, which in turn retires the head, reads the end of the
+packet before an entry to be loaded, since packets of one engine lie
+back to back and that end gives its start, and then loads the entry.
+The head retires once it is neither waiting nor current, and space is
+freed up to the read pointer of the head. Only the current packets cost
+pick logic, which keeps the top within its cell budget (section 13).
 
 The beats that are accepted before the room check can open four packets
 and fill seven rows, so ``in_tready`` falls when any engine has fewer
@@ -347,8 +353,8 @@ Figure                     Per engine  Reason
 =========================  ==========  ===================================
 rows of 32 bytes           128         4 KB
 rows kept back             8           seven rows and the open row
-window entries             8           pick logic per entry
-backlog entries            56          64 entries in all
+list entries               64          60 packets and four in flight
+current packets            4           one per context
 descriptors kept back      4           four packets opened in flight
 staged bytes               3,840       120 rows
 staged packets             60          120 rows of 64-byte packets
@@ -843,8 +849,8 @@ every stage after it then differed (run record cts-repeat).
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``rxe_clock_gate``,
 with the test enable driven by ``scan_en``. They are used at both levels
 on the context store, the input slots, the class map, table staging and
-the APB registers, and at the top on each of the 224 entries of the
-staging backlog (four engines of 56), whose flops then take the row
+the APB registers, and at the top on each of the 256 entries of the
+staging packet lists (four engines of 64), whose flops then take the row
 event without a hold path. The stock platform lists ICG and SDF cells as
 don't-use, so the flow replaces that list with one that allows them and
 bans the cells of section 14.
@@ -958,11 +964,12 @@ remain, which gives about 1,250 buffers (5%). A delay chain at each of
 the 640 inputs would have given about 3,200 (13%). The count is corrected
 once the first clock tree and hold repair have run. The top-level logic
 is estimated at 14,000 instances, and the block at about 110,000. The
-top's own logic synthesizes to 40,591 cells (37,072 without buffers),
-against a ceiling of 42,000 counted cells, mainly in staging (18,767 and
-448 in the clock gates of its backlog), the result merge (7,412) and the
-counters (5,517). With 16 descriptors per engine, all of them pick
-entries, it gave 38,428 cells, of which 15,697 were in staging.
+top's own logic synthesizes to 44,939 cells, of which the size check
+counts 41,469 without buffers and ties against its ceiling of 42,000.
+Most are in staging (23,357, with 512 in the clock gates of its packet
+lists), the result merge (7,452) and the counters (5,515). With 16
+descriptors per engine, all of them pick entries, it gave 38,428 cells,
+of which 15,697 were in staging.
 
 The first synthesis of ``rxe_engine`` (OpenROAD-flow-scripts, ASAP7 at
 the SS corner, 1,111 ps, hierarchical) gave the cell counts below. The
@@ -1064,5 +1071,14 @@ Commit       Units                    Reason
              ``rxe_top``,             scanned at about 1.9 GB/s, because
              ``rxe_distributor``      staging took 12 packets per engine
                                       (section 4.4, run record
+                                      staging-descriptors)
+``daa2e37``  ``rxe_staging``,         the distributor saw only the eight
+             ``rxe_top``,             oldest packets of an engine, so a
+             ``rxe_distributor``      packet of another context waited
+                                      behind eight packets of a parked
+                                      context (section 1.2), and traffic
+                                      with matches scanned at 2,141 MB/s
+                                      in the ``context_order`` run against
+                                      3,235 before ``1e10637`` (run record
                                       staging-descriptors)
 ===========  =======================  ======================================

@@ -24,15 +24,19 @@ GDS is in `runs/rxe_top_final.png`, the placed view in
 
 ## Targets and measured results
 
-The RTL has changed since release 1.0 (design specification, sections 4.4
-and 15): staging lists 64 packets per engine, where it took 12, so runs
-of 64-byte packets to one engine hold 3.6 GB/s. The top bench's
-`staging` run holds that rate at its 3,600 MB/s bar and has one engine
-take 3,840 bytes while paused (`runs/staging_descriptors.rst`). The top
-synthesizes to 40,591 cells against the ceiling of 42,000 (38,428
-before). No layout of the new RTL has been signed off yet (section
-Status), so the layout figures below are those of release 1.0, whose
-top had 16 descriptors per engine.
+The RTL has changed since release 1.0 (design specification, sections
+1.2, 4.4 and 15). Staging lists 64 packets per engine, where it took 12,
+and every one of them can be sent, one current packet per context at a
+time. Runs of 64-byte packets to one engine hold 3.6 GB/s (bench
+`staging`, bar 3,600 MB/s, with 3,840 bytes taken by one engine while
+paused), and traffic in which a parked context holds the oldest packets
+of its engine scans at 3,380 MB/s (bench `context_order`, bar 2,650
+MB/s, 2,141 with the earlier eight-entry pick window), in
+`runs/staging_descriptors.rst`. The top synthesizes to 44,939 cells, of
+which the size check counts 41,469 against its ceiling of 42,000. No
+layout of the new RTL has been signed off yet (section Status), so the
+layout figures below are those of release 1.0, whose top had 16
+descriptors per engine.
 
 The tables below are those of release 1.0. Release 1.0 does not
 rebuild from its commit: `make signoff` in a fresh clone of commit
@@ -72,9 +76,9 @@ excerpts of the top are in `runs/rxe_top_signoff_excerpts.txt`.
 | Static IR drop | 3% per rail (1% + 2%) | 0.42% of 1% | 1.88% of 2% (VSS), 1.72% (VDD) |
 | Throughput, match-free | 3,600 MB/s | -- | 3,600 MB/s (bench workload); runs of 24 packets of 64 bytes per engine 1,924 MB/s, 3,600 MB/s on the current RTL (bench `staging`) |
 | Banned cells | none after the kit update | 2,857 FILLERxp5 (banned by the update) | 3,813 FILLERxp5 (banned by the update) |
-| Cells | about 24,000 and 14,000 | 34,177 synthesized, 37,433 in the final database | 38,421 synthesized, 48,283 in the final database, 48,821 signal nets routed; 40,591 synthesized on the current RTL |
+| Cells | about 24,000 and 14,000 | 34,177 synthesized, 37,433 in the final database | 38,421 synthesized, 48,283 in the final database, 48,821 signal nets routed; 44,939 synthesized on the current RTL (41,469 counted by the size check) |
 | Coverage, lines and branches | 90% each | 100%, 99.0% | 99.2%, 98.3% |
-| Mutants caught | 85% and 70% | 90%, 90% | 86.7% (26 of 30), 90% of control; on the current RTL 83.3% (25 of 30), below the bar and listed in `signoff/pending`, and 85% of control |
+| Mutants caught | 85% and 70% | 90%, 90% | 86.7% (26 of 30), 90% of control; the same on the current RTL |
 | Flat timing across the hierarchy | no violation | matches the engine's sign-off (engine alone) | passes in both modes: setup +7.7 ps SS, hold +5.5 ps FF (inside each partition) |
 | Scan shift through every chain | every chain | 4 chains pass | 8 chains of 3,723 to 3,731 flops pass |
 | Outline | 21,100 and 204,000 um2 | 21,022.6 um2 | 203,793 um2 |
@@ -106,8 +110,8 @@ Report excerpts of the top ECO are in
 ## Status
 
 The RTL changed after release 1.0: staging now lists 64 packets per
-engine (section Targets and measured results). The layout of the current
-RTL has not been signed off. Its clean build began at commit `4593639`
+engine, each of which can be sent (section Targets and measured
+results). The layout of the current RTL has not been signed off. Its clean build began at commit `4593639`
 in a clone with `build/` linked to an empty folder. The partition, whose
 RTL is unchanged, was built again through its GDS, views and kit ECO,
 and its sign-off runs without `--record` give SIGNOFF PASS with its
@@ -283,10 +287,11 @@ so `make` builds neither of those databases again (`runs/runs.rst`,
 `runs/clean_rebuild.rst`).
 
 The RTL was frozen at commit `0c357c0` (design specification, section
-15). One design fault has been found since: staging took 12 packets per
-engine, so runs of short packets to one engine scanned at about 1.9 GB/s
-where the specification gives 3.6 GB/s. The staging change of commit
-`1e10637` mends it.
+15). Two design faults have been found since. Staging took 12 packets
+per engine, so runs of short packets to one engine scanned at about 1.9
+GB/s where the specification gives 3.6 GB/s, which commit `1e10637`
+mends. Its eight-entry pick window then hid a packet of another context
+behind eight packets of a parked context, which commit `daa2e37` mends.
 
 Open items, in `signoff/pending` and the run records:
 
@@ -323,15 +328,6 @@ Open items, in `signoff/pending` and the run records:
   section 13);
 - twelve surviving mutants, each studied and explained in the bench notes
   (`tb/README.rst`, section 6), with no test at the pins that shows them;
-- the top's mutant draw since the staging change catches 25 of 30
-  (83.3%) against the bar of 85%, listed in `signoff/pending`: its new
-  survivor holds a move into the staging pick window for one cycle when
-  a packet's first row arrives with one backlog entry, which changes no
-  word, record or rate at the pins, so `rxe_top` cannot give SIGNOFF
-  PASS until a test shows it;
-- the eight-entry pick window limits which younger packets the
-  distributor sees while the oldest packet's context is parked on a
-  match; no run measures the rate with matches;
 - neither SDC limits the slew on clock paths, so no project clock-slew
   script exists; the kit's Liberty limits and the sign-off command's
   clock slew bar apply.
