@@ -344,7 +344,7 @@ of 30 in all logic (86.7%) and 90% of the control draw. Its survivors
 10, 11, 17 and 18 (context store, ``stat_idle``, counter step, APB reset
 synchronizer) and 97 and 106 of the control draw are the survivors that
 the *Bukavu-RXE testbenches*, section 6, lists as top 9, 10, 16, 17, 95
-and 104, each one number higher because the draw changed with the
+and 104, renumbered because the draw changed with the
 design. None lies in staging or the distributor, so the pending row of
 the top's mutant bar was removed. The check
 failed only on that row, which no longer covered a failure.
