@@ -338,8 +338,6 @@ module rxe_staging
   logic   [ENGINES-1:0]              can_retire;
   logic   [8:0]                      port_next_start [ENGINES];
 
-  logic   [PACKETS-1:0]              candidate     [ENGINES];
-  logic   [PACKETS-1:0]              oldest        [ENGINES];
   logic   [ENGINES-1:0]              found;
   logic   [PW-1:0]                   found_index   [ENGINES];
 
@@ -350,22 +348,69 @@ module rxe_staging
 
   assign write_end = {write_q.row, 1'b0} + 9'(write_q.words);
 
-  // Oldest waiting entry whose context has no current packet
+  // Search for an entry to load
+  // A sweep reads the list eight entries a cycle in age order, from the
+  // head at its start round to the entry before it, and stays on a group
+  // while it holds an entry to load. A context met with an entry that is
+  // passed over is skipped to the end of the sweep, so a context's
+  // packets become current in arrival order.
+  localparam int GROUPS = PACKETS / 8;
+  localparam int GW     = $clog2(GROUPS);
+
   for (genvar e = 0; e < ENGINES; e++) begin : g_search
-    logic [PACKETS-1:0] upper;
-    logic [PACKETS-1:0] choice;
+    logic [PW-1:0]       sweep_head_q;
+    logic [GW:0]         sweep_step_q;
+    logic [CONTEXTS-1:0] skipped_q;
+    logic [GW-1:0]       group;
+    logic [7:0]          in_range;
+    logic [7:0]          group_waiting;
+    logic [7:0]          loadable;
+    logic [CONTEXTS-1:0] passed;
+    logic [2:0]          first;
+
+    assign group = sweep_head_q[PW-1:3] + sweep_step_q[GW-1:0];
 
     always_comb begin
-      for (int b = 0; b < PACKETS; b++) begin
-        candidate[e][b] = waiting_q[e][b] && !current_q[e][list_q[e][b].context_id];
+      passed   = '0;
+      first    = '0;
+      for (int k = 0; k < 8; k++) begin
+        if (sweep_step_q == '0) begin
+          in_range[k] = (3'(k) >= sweep_head_q[2:0]);
+        end else if (sweep_step_q == (GW+1)'(GROUPS)) begin
+          in_range[k] = (3'(k) < sweep_head_q[2:0]);
+        end else begin
+          in_range[k] = 1'b1;
+        end
+        group_waiting[k] = in_range[k] && waiting_q[e][{group, 3'(k)}];
+        loadable[k] = group_waiting[k] && !current_q[e][list_q[e][{group, 3'(k)}].context_id]
+                   && !skipped_q[list_q[e][{group, 3'(k)}].context_id];
+        if (group_waiting[k]) begin
+          passed[list_q[e][{group, 3'(k)}].context_id] = 1'b1;
+        end
       end
-      upper  = candidate[e] & ~((PACKETS'(1) << head_q[e]) - PACKETS'(1));
-      choice = (upper != '0) ? upper : candidate[e];
-      oldest[e] = choice & (~choice + PACKETS'(1));
-      found[e]  = (candidate[e] != '0);
-      found_index[e] = '0;
-      for (int b = 0; b < PACKETS; b++) begin
-        found_index[e] = found_index[e] | (oldest[e][b] ? PW'(b) : '0);
+      for (int k = 7; k >= 0; k--) begin
+        if (loadable[k]) begin
+          first = 3'(k);
+        end
+      end
+      found[e]       = (loadable != '0);
+      found_index[e] = {group, first};
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        sweep_head_q <= '0;
+        sweep_step_q <= '0;
+        skipped_q    <= '0;
+      end else if (!found[e]) begin
+        if (sweep_step_q == (GW+1)'(GROUPS)) begin
+          sweep_head_q <= head_q[e];
+          sweep_step_q <= '0;
+          skipped_q    <= '0;
+        end else begin
+          sweep_step_q <= sweep_step_q + 1'b1;
+          skipped_q    <= skipped_q | passed;
+        end
       end
     end
   end
@@ -624,6 +669,11 @@ module rxe_staging
           else $error("staging: context already has a current packet");
         assert (!(retire[e] && (port_index_q[e] != head_q[e])))
           else $error("staging: retire away from the head");
+        for (int b = 0; b < PACKETS; b++) begin
+          assert (!(load[e] && waiting_q[e][b] && (list_q[e][b].context_id == load_context[e])
+                    && (PW'(b - head_q[e]) < PW'(load_index_q[e] - head_q[e]))))
+            else $error("staging: packet made current ahead of an older one of its context");
+        end
       end
     end
   end
