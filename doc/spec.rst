@@ -333,14 +333,21 @@ of its own (section 9). Each context has one current packet, the oldest
 of its packets not yet sent in full, held in flops with its read pointer
 and the state that the pick needs, and the distributor picks among the
 four current packets of an engine by their age in the list. A waiting
-entry becomes current as soon as its context has none, wherever it lies
-in the list, so every packet that staging holds can be picked. The list
-has one read port, which in turn retires the head, reads the end of the
-packet before an entry to be loaded, since packets of one engine lie
-back to back and that end gives its start, and then loads the entry.
-The head retires once it is neither waiting nor current, and space is
-freed up to the read pointer of the head. Only the current packets cost
-pick logic, which keeps the top within its cell budget (section 13).
+entry becomes current once its context has none, wherever it lies in
+the list, so every packet that staging holds can be picked.
+
+A search sweeps the list in age order from the head, eight entries a
+cycle, and stays on a group of eight while it holds an entry to load. A
+context whose waiting entry the sweep passes over, because the context
+still has a current packet, is skipped until the sweep ends, so the
+packets of a context become current in arrival order. A sweep takes
+nine cycles when it finds nothing. The list has one read port, which in
+turn retires the head, reads the end of the packet before an entry to be
+loaded, since packets of one engine lie back to back and that end gives
+its start, and then loads the entry. The head retires once it is neither
+waiting nor current, and space is freed up to the read pointer of the
+head. Only the current packets cost pick logic, which keeps the top
+within its cell budget (section 13).
 
 The beats that are accepted before the room check can open four packets
 and fill seven rows, so ``in_tready`` falls when any engine has fewer
@@ -964,9 +971,9 @@ remain, which gives about 1,250 buffers (5%). A delay chain at each of
 the 640 inputs would have given about 3,200 (13%). The count is corrected
 once the first clock tree and hold repair have run. The top-level logic
 is estimated at 14,000 instances, and the block at about 110,000. The
-top's own logic synthesizes to 44,939 cells, of which the size check
-counts 41,469 without buffers and ties against its ceiling of 42,000.
-Most are in staging (23,357, with 512 in the clock gates of its packet
+top's own logic synthesizes to 43,546 cells, of which the size check
+counts 40,033 without buffers and ties against its ceiling of 42,000.
+Most are in staging (21,868, with 512 in the clock gates of its packet
 lists), the result merge (7,452) and the counters (5,515). With 16
 descriptors per engine, all of them pick entries, it gave 38,428 cells,
 of which 15,697 were in staging.
@@ -1073,12 +1080,14 @@ Commit       Units                    Reason
                                       (section 4.4, run record
                                       staging-descriptors)
 ``daa2e37``  ``rxe_staging``,         the distributor saw only the eight
-             ``rxe_top``,             oldest packets of an engine, so a
+``78adfc8``  ``rxe_top``,             oldest packets of an engine, so a
              ``rxe_distributor``      packet of another context waited
                                       behind eight packets of a parked
                                       context (section 1.2), and traffic
                                       with matches scanned at 2,141 MB/s
                                       in the ``context_order`` run against
-                                      3,235 before ``1e10637`` (run record
-                                      staging-descriptors)
+                                      3,235 before ``1e10637``; the second
+                                      commit replaces a one-cycle search
+                                      that left the placed top at -227.7 ps
+                                      (run record staging-descriptors)
 ===========  =======================  ======================================

@@ -332,10 +332,34 @@ staging        54,364        54,436
 The runs with resets and register traffic take 9 to 72 cycles more and
 the runs with traffic alone up to 468 fewer. The cause of each
 difference was not traced; a packet now passes through the list port,
-two to three cycles, before it becomes current. The top synthesizes to 44,939 cells (``make
-synth-top``), of which the size check counts 41,469 against its ceiling
-of 42,000; staging holds 23,357 of them and the distributor 3,038,
-against 18,767 and 3,382 with the backlog.
+two to three cycles, before it becomes current. This form synthesized
+to 44,939 cells (``make synth-top``), 41,469 counted by the size check
+against its ceiling of 42,000, with 23,357 in staging and 3,038 in the
+distributor, against 18,767 and 3,382 with the backlog.
+
+The first placement of this form (``make place-top`` in a clone at
+``daa2e37``) read -227.7 ps at SS before any repair, with TNS -8,054.9
+ps. The five worst paths ran from ``u_staging/current_q`` through the
+search for the oldest loadable entry, a find-first over all 64 entries
+from the head, into ``port_index_q``::
+
+  Startpoint: u_staging/current_q[3][1]$_SDFFCE_PP0P_
+  Endpoint: u_staging/port_index_q[3][4]$_DFFE_PP_
+                            1283.0   data arrival time
+                            -227.7   slack (VIOLATED)
+
+Commit ``78adfc8`` replaces that search with a sweep of eight entries a
+cycle in age order from the head (section 4.4 of the design
+specification). A context whose waiting entry the sweep passes over is
+skipped to the end of the sweep, which keeps each context's packets in
+arrival order. An assertion in staging checks that order at every load.
+With the skip removed from a copy of the RTL outside the repository, it
+failed in the ``dense``, ``context_order`` and ``staging`` runs
+(``staging: packet made current ahead of an older one of its
+context``). With the sweep every run passes, ``context_order`` still
+reads 3,380 MB/s and ``random_order`` 3,049 and 1,307, and the cycle
+counts move by at most 72 from those above. The top synthesizes to
+43,546 cells, 40,033 counted, with 21,868 in staging.
 
 The sign-off command's function checks on ``daa2e37`` (``signoff run
 signoff/rxe_top.toml --only lock,design,bench,coverage,mutants``) pass
