@@ -361,14 +361,16 @@ reads 3,380 MB/s and ``random_order`` 3,049 and 1,307, and the cycle
 counts move by at most 72 from those above. The top synthesizes to
 43,546 cells, 40,033 counted, with 21,868 in staging.
 
-The sign-off command's function checks on ``daa2e37`` (``signoff run
-signoff/rxe_top.toml --only lock,design,bench,coverage,mutants``) pass
-the lock, design, bench and coverage checks. The mutant draw catches 26
-of 30 in all logic (86.7%) and 90% of the control draw. Its survivors
-10, 11, 17 and 18 (context store, ``stat_idle``, counter step, APB reset
-synchronizer) and 97 and 106 of the control draw are the survivors that
-the *Bukavu-RXE testbenches*, section 6, lists as top 9, 10, 16, 17, 95
-and 104, renumbered because the draw changed with the
+The sign-off command's function checks (``signoff run
+signoff/rxe_top.toml --only lock,design,bench,coverage,mutants``) were
+run on ``daa2e37`` and again on ``78adfc8`` with the same draw results.
+They pass the lock, design, bench and coverage checks. The mutant draw
+catches 26 of 30 in all logic (86.7%) and 90% of the control draw. Its
+survivors 10, 11, 17 and 18 (context store, ``stat_idle``, counter step,
+APB reset synchronizer) and 97 and 106 of the control draw are the
+survivors that the *Bukavu-RXE testbenches*, section 6, lists as top 9,
+10, 16, 17, 95 and 104, renumbered because the draw changed with the
 design. None lies in staging or the distributor, so the pending row of
-the top's mutant bar was removed. The check
-failed only on that row, which no longer covered a failure.
+the top's mutant bar was removed. On ``daa2e37`` the mutant check failed
+only on that row, which no longer covered a failure, and on ``78adfc8``
+it passes.
