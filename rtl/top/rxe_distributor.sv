@@ -5,9 +5,7 @@
 module rxe_distributor
   import rxe_pkg::*;
 #(
-  parameter  int PACKETS = 64,
   localparam int CW      = $clog2(CONTEXTS),
-  localparam int PW      = $clog2(PACKETS),
   localparam int BW      = $clog2(BEATS + 1)
 ) (
   input  logic                                         clk,
@@ -33,7 +31,7 @@ module rxe_distributor
   input  logic [ENGINES-1:0][CONTEXTS-1:0][8:0]        desc_read,
   input  logic [ENGINES-1:0][CONTEXTS-1:0][8:0]        desc_end,
   input  logic [ENGINES-1:0][CONTEXTS-1:0][3:0]        desc_last_count,
-  input  logic [ENGINES-1:0][CONTEXTS-1:0][PW-1:0]     desc_age,
+  input  logic [ENGINES-1:0][CONTEXTS-1:0][CONTEXTS-1:0] desc_older,
 
   // Pick, one cycle late
   output logic                                         update_valid,
@@ -97,17 +95,16 @@ module rxe_distributor
   // moves a picked packet one cycle after the pick, so an engine picked
   // in one cycle is skipped in the next two. A candidate built from a
   // packet that had not yet moved could send its last word twice, or
-  // send a clear word for a drained packet. Current packets of one
-  // engine never share a list entry, so their ages differ.
+  // send a clear word for a drained packet.
   function automatic logic [CONTEXTS-1:0] oldest(
-    input logic [CONTEXTS-1:0]         request,
-    input logic [CONTEXTS-1:0][PW-1:0] age
+    input logic [CONTEXTS-1:0]               request,
+    input logic [CONTEXTS*CONTEXTS-1:0]      older
   );
     logic [CONTEXTS-1:0] choice;
     choice = request;
     for (int i = 0; i < CONTEXTS; i++) begin
       for (int j = 0; j < CONTEXTS; j++) begin
-        if ((i != j) && request[j] && (age[j] < age[i])) begin
+        if ((i != j) && request[j] && older[j*CONTEXTS + i]) begin
           choice[i] = 1'b0;
         end
       end
@@ -141,7 +138,7 @@ module rxe_distributor
     end
 
     assign eligible[e]       = pending[e] & credited[e];
-    assign first_credited[e] = |(oldest(pending[e], desc_age[e]) & credited[e]);
+    assign first_credited[e] = |(oldest(pending[e], desc_older[e]) & credited[e]);
     assign blocked[e]        = (pending[e] != '0) && !first_credited[e];
 
     // Younger packets after a stall
@@ -156,7 +153,7 @@ module rxe_distributor
     end
 
     always_ff @(posedge clk) begin
-      candidate_q[e] <= oldest(eligible[e], desc_age[e]);
+      candidate_q[e] <= oldest(eligible[e], desc_older[e]);
       if (reset) begin
         candidate_valid_q[e] <= 1'b0;
       end else begin

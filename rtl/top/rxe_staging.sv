@@ -31,7 +31,7 @@ module rxe_staging
   output logic [ENGINES-1:0][CONTEXTS-1:0][8:0]        desc_read,
   output logic [ENGINES-1:0][CONTEXTS-1:0][8:0]        desc_end,
   output logic [ENGINES-1:0][CONTEXTS-1:0][3:0]        desc_last_count,
-  output logic [ENGINES-1:0][CONTEXTS-1:0][PW-1:0]     desc_age,
+  output logic [ENGINES-1:0][CONTEXTS-1:0][CONTEXTS-1:0] desc_older,
 
   // Distributor picks, one cycle late
   input  logic                                         update_valid,
@@ -74,6 +74,7 @@ module rxe_staging
   logic         first;
   logic [5:0]   total;
   logic         full_row;
+  logic         crosses_row;
   logic [4:0]   remainder;
   logic         has_content;
   logic         push_full;
@@ -90,6 +91,7 @@ module rxe_staging
   assign first        = open_q ? first_q : 1'b1;
   assign total        = {1'b0, fill} + {1'b0, beat_count};
   assign full_row     = total[5];
+  assign crosses_row  = (beat_count > (open_q ? ~fill_q : 5'd31));
   assign remainder    = total[4:0];
   assign has_content  = open_q || (beat_count != 5'd0) || beat_clear;
   assign push_full    = beat_valid && full_row;
@@ -131,7 +133,16 @@ module rxe_staging
       open_q  <= !beat_end && has_content;
       first_q <= first && !push_full;
       fill_q  <= remainder;
-      alloc_row_q[beat_engine] <= row_base + 8'(push_full) + 8'(push_tail && tail_has_row);
+      // The steps arrive late, so they only select a sum made ahead
+      for (int e = 0; e < ENGINES; e++) begin
+        if (beat_engine == 2'(e)) begin
+          case ({push_full, push_tail && tail_has_row})
+            2'b11:        alloc_row_q[e] <= alloc_row_q[e] + 8'd2;
+            2'b10, 2'b01: alloc_row_q[e] <= alloc_row_q[e] + 8'd1;
+            default:      ;
+          endcase
+        end
+      end
     end
   end
 
@@ -302,6 +313,7 @@ module rxe_staging
   logic   [8:0]                      read_q        [ENGINES][CONTEXTS];
   logic   [8:0]                      end_q         [ENGINES][CONTEXTS];
   logic   [3:0]                      last_q        [ENGINES][CONTEXTS];
+  logic   [CONTEXTS-1:0]             older_q       [ENGINES][CONTEXTS];
 
   // List port. One entry is read in each cycle, at the index registered
   // in the cycle before, to retire the head, to find the start of a
@@ -420,7 +432,8 @@ module rxe_staging
       write_here[e] = write_q.valid && (write_q.engine == 2'(e));
       write_slot[e] = write_q.first ? tail_q[e] : tail_q[e] - 1'b1;
       push[e]       = write_here[e] && write_q.first;
-      reserve[e]    = beat_valid && (beat_engine == 2'(e)) && first && (push_full || push_tail);
+      // Same as a first row event, from a compare in place of the sum
+      reserve[e]    = beat_valid && (beat_engine == 2'(e)) && first && (crosses_row || (beat_end && has_content));
       room[e]       = (8'(alloc_row_q[e] - release_q[e]) <= 8'(ROWS - ROW_MARGIN))
                    && (reserved_q[e] <= RW'(PACKETS - DESCRIPTOR_MARGIN));
       reserved_up[e]   = reserved_q[e] + 1'b1;
@@ -640,6 +653,24 @@ module rxe_staging
     end
   end
 
+  // Age order of the current packets. It changes only when a packet is
+  // loaded, because every current packet stays in the list while the head
+  // moves, so it is kept in flops rather than taken from the pointers on
+  // the way to the pick.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        for (int d = 0; d < CONTEXTS; d++) begin
+          if (load[e] && (load_context[e] == CW'(c)) && (c != d)) begin
+            older_q[e][c][d] <= (PW'(load_index_q[e] - head_q[e]) < PW'(index_q[e][d] - head_q[e]));
+          end else if (load[e] && (load_context[e] == CW'(d)) && (c != d)) begin
+            older_q[e][c][d] <= (PW'(index_q[e][c] - head_q[e]) < PW'(load_index_q[e] - head_q[e]));
+          end
+        end
+      end
+    end
+  end
+
   // ---------------------------------------------------------------
   // Descriptor outputs
   // ---------------------------------------------------------------
@@ -651,7 +682,7 @@ module rxe_staging
       assign desc_read[e][c]        = read_q[e][c];
       assign desc_end[e][c]         = end_q[e][c];
       assign desc_last_count[e][c]  = last_q[e][c];
-      assign desc_age[e][c]         = index_q[e][c] - head_q[e];
+      assign desc_older[e][c]       = older_q[e][c];
     end
   end
 

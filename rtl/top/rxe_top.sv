@@ -43,7 +43,6 @@ module rxe_top
 
   localparam int PACKETS = 64;
   localparam int CW      = $clog2(CONTEXTS);
-  localparam int PW      = $clog2(PACKETS);
 
   // ---------------------------------------------------------------
   // Resets
@@ -118,7 +117,7 @@ module rxe_top
   logic [ENGINES-1:0][CONTEXTS-1:0][8:0]        desc_read;
   logic [ENGINES-1:0][CONTEXTS-1:0][8:0]        desc_end;
   logic [ENGINES-1:0][CONTEXTS-1:0][3:0]        desc_last_count;
-  logic [ENGINES-1:0][CONTEXTS-1:0][PW-1:0]     desc_age;
+  logic [ENGINES-1:0][CONTEXTS-1:0][CONTEXTS-1:0] desc_older;
   logic                                         update_valid;
   logic [1:0]                                   update_engine;
   logic [CW-1:0]                                update_index;
@@ -150,7 +149,7 @@ module rxe_top
     .desc_read        (desc_read),
     .desc_end         (desc_end),
     .desc_last_count  (desc_last_count),
-    .desc_age         (desc_age),
+    .desc_older       (desc_older),
     .update_valid     (update_valid),
     .update_engine    (update_engine),
     .update_index     (update_index),
@@ -191,9 +190,7 @@ module rxe_top
   logic [ENGINES-1:0][9:0]     feed_addr;
   logic [ENGINES-1:0][127:0]   feed_data;
 
-  rxe_distributor #(
-    .PACKETS (PACKETS)
-  ) u_distributor (
+  rxe_distributor u_distributor (
     .clk                 (clk),
     .reset               (core_reset),
     .pause               (pause_core),
@@ -211,7 +208,7 @@ module rxe_top
     .desc_read           (desc_read),
     .desc_end            (desc_end),
     .desc_last_count     (desc_last_count),
-    .desc_age            (desc_age),
+    .desc_older          (desc_older),
     .update_valid        (update_valid),
     .update_engine       (update_engine),
     .update_index        (update_index),
