@@ -862,6 +862,13 @@ event without a hold path. The stock platform lists ICG and SDF cells as
 don't-use, so the flow replaces that list with one that allows them and
 bans the cells of section 14.
 
+The top's clock tree stage builds no tree under a gate that drives 24
+flops or fewer and nothing else, and swaps such a gate to
+``ICGx5_ASAP7_75t_L`` so that it drives its flops itself. Only the 256
+entry gates of staging qualify. With a root and two leaf buffers under
+each of them, the detailed route did not converge in the hub (run record
+staging-descriptors).
+
 10. Power grid and IR drop
 ==========================
 

@@ -31,6 +31,42 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# Small gated clocks
+# A clock gate with at most 24 flops behind it drives them itself, as an
+# ICGx5. CTS had put a root and two leaf BUFx12f under each entry gate of
+# the staging lists, three buffers for 16 flops in the hub's densest bins,
+# and their via stacks to M4 led the detailed route's violations. A gate
+# that drives another gate keeps its tree. On the 20 to 28 fF of 16 flops
+# and their wire, ICGx1 gave 160 to 210 ps of slew at TT and ICGx5 at most
+# 57 ps after global route; its table reaches 60 ps at about 36 fF.
+set gate_flop_limit 24
+set strong_gate     [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set small_gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm GCLK]
+    set net    [$output getNet]
+    if {$net eq "NULL"} continue
+    set flops  0
+    set others 0
+    foreach pin [$net getITerms] {
+        if {$pin eq $output} continue
+        set master [[$pin getInst] getMaster]
+        if {![string match ICG* [$master getName]]
+            && [get_property [get_pins [$pin getName]] is_register_clock]} {
+            incr flops
+        } else {
+            incr others
+        }
+    }
+    if {$flops > 0 && $others == 0 && $flops <= $gate_flop_limit} {
+        $inst swapMaster $strong_gate
+        lappend small_gated_nets [get_nets -of_objects [get_pins [$output getName]]]
+    }
+}
+puts "Clock gates that drive their flops directly: [llength $small_gated_nets]"
+set_cts_config -skip_nets $small_gated_nets
+
 # Both trees (clk and pclk) are LVT.
 set_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
 clock_tree_synthesis \
