@@ -74,7 +74,7 @@ module rxe_staging
   logic         first;
   logic [5:0]   total;
   logic         full_row;
-  logic         crosses_row;
+  logic         row_complete;
   logic [4:0]   remainder;
   logic         has_content;
   logic         push_full;
@@ -90,13 +90,15 @@ module rxe_staging
   assign fill         = open_q ? fill_q : 5'd0;
   assign first        = open_q ? first_q : 1'b1;
   assign total        = {1'b0, fill} + {1'b0, beat_count};
-  assign full_row     = total[5];
-  assign crosses_row  = (beat_count > (open_q ? ~fill_q : 5'd31));
+  // Row ends come from compares of the beat's count with the open row,
+  // because the sum arrives too late for the row count and the merge.
+  assign full_row     = (beat_count > ~fill);
+  assign row_complete = (beat_count == 5'(-fill));
   assign remainder    = total[4:0];
   assign has_content  = open_q || (beat_count != 5'd0) || beat_clear;
   assign push_full    = beat_valid && full_row;
-  assign push_tail    = beat_valid && beat_end && has_content && !(full_row && (remainder == 5'd0));
-  assign tail_has_row = (remainder != 5'd0);
+  assign push_tail    = beat_valid && beat_end && has_content && !(full_row && row_complete);
+  assign tail_has_row = !row_complete;
   assign row_base     = alloc_row_q[beat_engine];
 
   // Byte alignment
@@ -108,14 +110,14 @@ module rxe_staging
     for (int p = 0; p < 32; p++) begin
       if (p < int'(fill)) begin
         merged[8*p +: 8] = assembly_q[8*p +: 8];
-      end else if (p < int'(total)) begin
+      end else if (5'(p - int'(fill)) < beat_count) begin
         merged[8*p +: 8] = rotated[8*(p%16) +: 8];
       end else begin
         merged[8*p +: 8] = 8'd0;
       end
     end
     for (int q = 0; q < 16; q++) begin
-      overflow[8*q +: 8] = (q < int'(remainder)) ? rotated[8*q +: 8] : 8'd0;
+      overflow[8*q +: 8] = (6'(q + 32 - int'(fill)) < {1'b0, beat_count}) ? rotated[8*q +: 8] : 8'd0;
     end
   end
 
@@ -432,8 +434,7 @@ module rxe_staging
       write_here[e] = write_q.valid && (write_q.engine == 2'(e));
       write_slot[e] = write_q.first ? tail_q[e] : tail_q[e] - 1'b1;
       push[e]       = write_here[e] && write_q.first;
-      // Same as a first row event, from a compare in place of the sum
-      reserve[e]    = beat_valid && (beat_engine == 2'(e)) && first && (crosses_row || (beat_end && has_content));
+      reserve[e]    = beat_valid && (beat_engine == 2'(e)) && first && (full_row || (beat_end && has_content));
       room[e]       = (8'(alloc_row_q[e] - release_q[e]) <= 8'(ROWS - ROW_MARGIN))
                    && (reserved_q[e] <= RW'(PACKETS - DESCRIPTOR_MARGIN));
       reserved_up[e]   = reserved_q[e] + 1'b1;
