@@ -346,8 +346,10 @@ turn retires the head, reads the end of the packet before an entry to be
 loaded, since packets of one engine lie back to back and that end gives
 its start, and then loads the entry. The head retires once it is neither
 waiting nor current, and space is freed up to the read pointer of the
-head. Only the current packets cost pick logic, which keeps the top
-within its cell budget (section 13).
+head. The age order of the current packets is kept in flops and set as
+a packet is loaded, because the head's moves never change it. Only the
+current packets cost pick logic, which keeps the top within its cell
+budget (section 13).
 
 The beats that are accepted before the room check can open four packets
 and fill seven rows, so ``in_tready`` falls when any engine has fewer
@@ -978,9 +980,9 @@ remain, which gives about 1,250 buffers (5%). A delay chain at each of
 the 640 inputs would have given about 3,200 (13%). The count is corrected
 once the first clock tree and hold repair have run. The top-level logic
 is estimated at 14,000 instances, and the block at about 110,000. The
-top's own logic synthesizes to 43,546 cells, of which the size check
-counts 40,033 without buffers and ties against its ceiling of 42,000.
-Most are in staging (21,868, with 512 in the clock gates of its packet
+top's own logic synthesizes to 44,198 cells, of which the size check
+counts 40,515 without buffers and ties against its ceiling of 42,000.
+Most are in staging (22,843, with 512 in the clock gates of its packet
 lists), the result merge (7,452) and the counters (5,515). With 16
 descriptors per engine, all of them pick entries, it gave 38,428 cells,
 of which 15,697 were in staging.
@@ -1088,13 +1090,15 @@ Commit       Units                    Reason
                                       staging-descriptors)
 ``daa2e37``  ``rxe_staging``,         the distributor saw only the eight
 ``78adfc8``  ``rxe_top``,             oldest packets of an engine, so a
-             ``rxe_distributor``      packet of another context waited
-                                      behind eight packets of a parked
+``b4fcabb``  ``rxe_distributor``      packet of another context waited
+``aaf3ef7``                           behind eight packets of a parked
                                       context (section 1.2), and traffic
                                       with matches scanned at 2,141 MB/s
                                       in the ``context_order`` run against
-                                      3,235 before ``1e10637``; the second
-                                      commit replaces a one-cycle search
-                                      that left the placed top at -227.7 ps
-                                      (run record staging-descriptors)
+                                      3,235 before ``1e10637``; the later
+                                      commits take the list search, the
+                                      late reserve, the row ends and the
+                                      pick order off paths that left the
+                                      placed top at -253.7 ps (run record
+                                      staging-descriptors)
 ===========  =======================  ======================================

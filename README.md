@@ -32,8 +32,8 @@ time. Runs of 64-byte packets to one engine hold 3.6 GB/s (bench
 paused), and traffic in which a parked context holds the oldest packets
 of its engine scans at 3,380 MB/s (bench `context_order`, bar 2,650
 MB/s, 2,141 with the earlier eight-entry pick window), in
-`runs/staging_descriptors.rst`. The top synthesizes to 43,546 cells, of
-which the size check counts 40,033 against its ceiling of 42,000. No
+`runs/staging_descriptors.rst`. The top synthesizes to 44,198 cells, of
+which the size check counts 40,515 against its ceiling of 42,000. No
 layout of the new RTL has been signed off yet (section Status), so the
 layout figures below are those of release 1.0, whose top had 16
 descriptors per engine.
@@ -76,7 +76,7 @@ excerpts of the top are in `runs/rxe_top_signoff_excerpts.txt`.
 | Static IR drop | 3% per rail (1% + 2%) | 0.42% of 1% | 1.88% of 2% (VSS), 1.72% (VDD) |
 | Throughput, match-free | 3,600 MB/s | -- | 3,600 MB/s (bench workload); runs of 24 packets of 64 bytes per engine 1,924 MB/s, 3,600 MB/s on the current RTL (bench `staging`) |
 | Banned cells | none after the kit update | 2,857 FILLERxp5 (banned by the update) | 3,813 FILLERxp5 (banned by the update) |
-| Cells | about 24,000 and 14,000 | 34,177 synthesized, 37,433 in the final database | 38,421 synthesized, 48,283 in the final database, 48,821 signal nets routed; 43,546 synthesized on the current RTL (40,033 counted by the size check) |
+| Cells | about 24,000 and 14,000 | 34,177 synthesized, 37,433 in the final database | 38,421 synthesized, 48,283 in the final database, 48,821 signal nets routed; 44,198 synthesized on the current RTL (40,515 counted by the size check) |
 | Coverage, lines and branches | 90% each | 100%, 99.0% | 99.2%, 98.3% |
 | Mutants caught | 85% and 70% | 90%, 90% | 86.7% (26 of 30), 90% of control; the same on the current RTL |
 | Flat timing across the hierarchy | no violation | matches the engine's sign-off (engine alone) | passes in both modes: setup +7.7 ps SS, hold +5.5 ps FF (inside each partition) |
@@ -291,8 +291,8 @@ The RTL was frozen at commit `0c357c0` (design specification, section
 per engine, so runs of short packets to one engine scanned at about 1.9
 GB/s where the specification gives 3.6 GB/s, which commit `1e10637`
 mends. Its eight-entry pick window then hid a packet of another context
-behind eight packets of a parked context, which commits `daa2e37` and
-`78adfc8` mend.
+behind eight packets of a parked context, which commit `daa2e37` mends,
+with three more (`78adfc8`, `b4fcabb` and `aaf3ef7`) for its timing.
 
 Open items, in `signoff/pending` and the run records:
 
