@@ -361,9 +361,38 @@ reads 3,380 MB/s and ``random_order`` 3,049 and 1,307, and the cycle
 counts move by at most 72 from those above. The top synthesizes to
 43,546 cells, 40,033 counted, with 21,868 in staging.
 
+Each commit was placed by ``make place-top`` in a clean clone whose
+``build/`` held only links to the partition of the earlier clean build.
+The flow's estimate at SS after detailed placement, before any repair,
+is given below.
+
+=============  ===============  ==============  =========  ===============================
+Commit         Worst slack      TNS             Endpoints  Worst group
+=============  ===============  ==============  =========  ===============================
+``daa2e37``    -227.7 ps        -8,054.9 ps     --         list search into ``port_index_q``
+``78adfc8``    -253.7 ps        -10,603.3 ps    172        ``reserved_q``, then the
+                                                           distributor's stall count
+``b4fcabb``    -140.7 ps        -4,332.7 ps     49         ``alloc_row_q``, ``assembly_q``
+``aaf3ef7``    -32.6 ps         -36.2 ps        --         ``reserved_q``, ``older_q``
+=============  ===============  ==============  =========  ===============================
+
+Commit ``b4fcabb`` takes the reserve from a compare of the beat's count
+with the open row's free bytes, lets the row count select a sum made
+ahead, and keeps the age order of the current packets in flops, set at
+each load, so that the distributor no longer subtracts and compares
+ages. Commit ``aaf3ef7`` takes the full-row and complete-row flags and
+the byte selects of the row assembly from compares of the beat's count
+with values of the fill register alone. The identities were checked
+for every fill from 0 to 31 and count from 0 to 16 by a short script
+outside the repository. Every top run gives the same cycle counts on
+``78adfc8``, ``b4fcabb`` and ``aaf3ef7``. The top at ``aaf3ef7``
+synthesizes to 44,198 cells, 40,515 counted by the size check, with
+22,843 in staging and 2,561 in the distributor.
+
 The sign-off command's function checks (``signoff run
 signoff/rxe_top.toml --only lock,design,bench,coverage,mutants``) were
-run on ``daa2e37`` and again on ``78adfc8`` with the same draw results.
+run on ``daa2e37``, ``78adfc8`` and ``aaf3ef7`` with the same draw
+results.
 They pass the lock, design, bench and coverage checks. The mutant draw
 catches 26 of 30 in all logic (86.7%) and 90% of the control draw. Its
 survivors 10, 11, 17 and 18 (context store, ``stat_idle``, counter step,
@@ -372,5 +401,5 @@ survivors that the *Bukavu-RXE testbenches*, section 6, lists as top 9,
 10, 16, 17, 95 and 104, renumbered because the draw changed with the
 design. None lies in staging or the distributor, so the pending row of
 the top's mutant bar was removed. On ``daa2e37`` the mutant check failed
-only on that row, which no longer covered a failure, and on ``78adfc8``
-it passes.
+only on that row, which no longer covered a failure, and on the later
+commits it passes.
