@@ -403,3 +403,70 @@ design. None lies in staging or the distributor, so the pending row of
 the top's mutant bar was removed. On ``daa2e37`` the mutant check failed
 only on that row, which no longer covered a failure, and on the later
 commits it passes.
+
+Layout of the current packets
+=============================
+
+The violation map of the second build (section Placement of the top)
+led to a change in the top's clock tree stage (commit ``593ebd7``). A
+clock gate that drives 24 flops or fewer and nothing else is swapped to
+``ICGx5_ASAP7_75t_L`` and left out of the clock tree synthesis, so it
+drives its flops itself. On the second build's placement, outside the
+build, the change gave the figures below against that build's own
+stages.
+
+=======================================  ==============  ==============
+Second build (``7b0d3a4``)               Trees per gate  Gates drive
+=======================================  ==============  ==============
+clock cells (buffers, loads, delays)     2,340           1,614
+clock cells in the hub                   2,117           1,391
+worst setup after global route           -215.5 ps       -48.2 ps
+worst TT clock slew at a flop            39.4 ps         56.5 ps
+iteration 0 of the detailed route        19,792          16,427
+time of iteration 0                      53 minutes      28 minutes
+=======================================  ==============  ==============
+
+Iteration 0 still ends with most violations in the hub, mainly M2
+end-of-line keep-out and pin access on signal nets, so the gates were
+only part of the cause. The 56.5 ps slew leaves 3.5 ps to the sign-off
+bar at the typical corner.
+
+Three clean clones then took the current RTL to global route with the
+clock tree change, each with ``build/`` linked to the partition of the
+earlier clean build. The clone at ``b4fcabb`` and a copy of it with a
+placement padding of one site on each side of every cell (not in the
+flow) were taken to global route as a check of the hub's density, and
+the clone at ``aaf3ef7`` is the build of record. Pins and cell area were
+counted in 15 um bins of each global route database by a script outside
+the repository.
+
+==================================  ============  ============  ============
+Global route at SS                  ``b4fcabb``   padded        ``aaf3ef7``
+==================================  ============  ============  ============
+overflow                            0             0             0
+usage                               10.71%        --            10.34%
+worst setup after repair            -34.2 ps      -1.8 ps       -0.06 ps
+worst hold after repair             +1.5 ps       -11.7 ps      -23.6 ps
+hold buffers and cells              4,918         5,438         6,959
+most signal pins in a bin           3,375         3,031         4,085
+highest cell area in a bin          65%           60%           78%
+==================================  ============  ============  ============
+
+The worst hold at ``aaf3ef7`` is ``res_ready`` into
+``u_result_merge/credit_return_q``, whose stem the flow keeps out of
+hold repair; the hold loop after the detailed route takes it. Its
+densest bin (x 105 to 120, y 135 um) holds 797 hold buffers, chains that
+end at 79 input pins of ``u_staging/u_sram0``, where the other two
+builds have none. Why the hold repair put them there was not traced.
+
+Iteration 0 of the detailed route of the ``b4fcabb`` build was run
+outside the build at eight threads and stopped at 70%, to free the
+memory for the build of record, with 8,971 violations. At the same
+point the second build had 11,469, and its copy with the gate change
+8,786.
+
+``runs/rxe_top_current_placed.png`` is the global route database of
+``aaf3ef7``, drawn by ``flow/common/layout_picture.py`` from a DEF
+written out of it. Its detailed route (``make
+build/rxe_top/5_2_route.odb``, eight threads) was started from
+that database.

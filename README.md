@@ -111,23 +111,24 @@ Report excerpts of the top ECO are in
 
 The RTL changed after release 1.0: staging now lists 64 packets per
 engine, each of which can be sent (section Targets and measured
-results). The layout of the current RTL has not been signed off. Its clean build began at commit `4593639`
-in a clone with `build/` linked to an empty folder. The partition, whose
-RTL is unchanged, was built again through its GDS, views and kit ECO,
-and its sign-off runs without `--record` give SIGNOFF PASS with its
-recorded figures compared and passed: `rxe_engine` 28 checks passed,
-`rxe_engine_eco` 29 (the project's banned-cell check fails on the listed
-2,857 `FILLERxp5` of the frozen partition). The top was built from that
-partition twice (`runs/staging_descriptors.rst`): first to its global
-route with setup -30.8 ps and hold -5.6 ps after repair and 12,867 hold
-buffers, then, with the scan order that keeps each clock gate's flops
-together, with hold +5.1 ps, 5,287 hold buffers and one wire
-(`scan_in[6]` into `u_engine3`) at -215.5 ps, on which the ECO stage
-now puts a repeater. That second build's detailed route was running when this was
-written, and the ECO stage, hold loop, threshold swap and sign-off of
-the top, and its kit ECO, are still to run. Until then the signed-off
-layouts are those of release 1.0, whose top takes only 12 packets per
-engine in staging.
+results). The layout of the current RTL has not been signed off. The
+partition, whose RTL is unchanged, was built again from commit
+`4593639` in a clone with `build/` linked to an empty folder, through
+its GDS, views and kit ECO, and its sign-off runs without `--record`
+give SIGNOFF PASS with its recorded figures compared and passed:
+`rxe_engine` 28 checks passed, `rxe_engine_eco` 29 (the project's
+banned-cell check fails on the listed 2,857 `FILLERxp5` of the frozen
+partition). The top of commit `aaf3ef7` was built from that partition
+in a clean clone through its global route, with no overflow, setup
+-0.06 ps and hold -23.6 ps at `res_ready` after repair
+(`runs/staging_descriptors.rst`, section Layout of the current
+packets). Its detailed route was running when this was written, and
+the ECO stage, hold loop, threshold swap and sign-off of the top, and
+its kit ECO, are still to run. The top's earlier builds did not route:
+the second build's detailed route stood at 3,555 violations halfway
+through its third iteration. Until the new top is signed off,
+the signed-off layouts are those of release 1.0, whose top takes only
+12 packets per engine in staging.
 
 Release 1.0.1, a clean rebuild of release 1.0's RTL with the flow
 changes below, was not declared, and its rebuild stopped with the RTL
@@ -301,9 +302,11 @@ Open items, in `signoff/pending` and the run records:
   `make` builds now), which the late kit update bans; the
   banned-cell check fails on them, as listed in `signoff/pending`, and
   the ECO databases have none;
-- the layout of the current RTL: the top's stages, its kit ECO, the
-  four sign-off runs in one `make signoff` with `--record`, and the four
-  runs with `--release`, are not done. The whole chain
+- the layout of the current RTL: the top's detailed route and later
+  stages, its kit ECO, the four sign-off runs in one `make signoff`
+  with `--record`, and the four runs with `--release`, are not done. The
+  ECO stage and the frozen top's hold pass each route every signal net
+  again, so the frozen top takes three full detailed routes. The whole chain
   takes longer than a session of the machine (about 10 hours from an
   empty folder by the stage times of the records, since the top's
   stages and sign-off runs go one after another for memory),
