@@ -456,8 +456,20 @@ The worst hold at ``aaf3ef7`` is ``res_ready`` into
 ``u_result_merge/credit_return_q``, whose stem the flow keeps out of
 hold repair; the hold loop after the detailed route takes it. Its
 densest bin (x 105 to 120, y 135 um) holds 797 hold buffers, chains that
-end at 79 input pins of ``u_staging/u_sram0``, where the other two
-builds have none. Why the hold repair put them there was not traced.
+end at 79 input pins of ``u_staging/u_sram0``. A timing run on its
+clock tree database at FF, outside the build, shows why. The SRAM's own
+clock buffer (``clkbuf_sram_1``), which the stage places beside the
+clock pin and drives from the parent of the nearest ungated register
+leaf, takes 152.5 ps, so the SRAM's clock arrives at 665.1 ps against
+458.8 ps at ``write_data_q``, and its data pins start 65.7 ps short of
+hold::
+
+  152.49  662.01 ^ clkbuf_sram_1/Y (BUFx8_ASAP7_75t_L)
+    3.04  665.05 ^ u_staging/u_sram0/u_macro/clk (fakeram7_256x256)
+          -65.69   slack (VIOLATED)
+
+The choice of that parent is left as it is for now; the hold buffers
+it costs are in the database being routed.
 
 Iteration 0 of the detailed route of the ``b4fcabb`` build was run
 outside the build at eight threads and stopped at 70%, to free the
