@@ -481,4 +481,5 @@ point the second build had 11,469, and its copy with the gate change
 ``aaf3ef7``, drawn by ``flow/common/layout_picture.py`` from a DEF
 written out of it. Its detailed route (``make
 build/rxe_top/5_2_route.odb``, eight threads) was started from
-that database.
+that database. Iteration 0 ended with 16,858 violations after 33.6
+minutes at a peak of 23.8 GB.

@@ -122,7 +122,9 @@ partition). The top of commit `aaf3ef7` was built from that partition
 in a clean clone through its global route, with no overflow, setup
 -0.06 ps and hold -23.6 ps at `res_ready` after repair
 (`runs/staging_descriptors.rst`, section Layout of the current
-packets). Its detailed route was running when this was written, and
+packets), drawn in `runs/rxe_top_current_placed.png`. Its detailed
+route ended iteration 0 with 16,858 violations in 34 minutes and was
+running when this was written, and
 the ECO stage, hold loop, threshold swap and sign-off of the top, and
 its kit ECO, are still to run. The top's earlier builds did not route:
 the second build's detailed route stood at 3,555 violations halfway
