@@ -468,8 +468,13 @@ hold::
     3.04  665.05 ^ u_staging/u_sram0/u_macro/clk (fakeram7_256x256)
           -65.69   slack (VIOLATED)
 
-The choice of that parent is left as it is for now; the hold buffers
-it costs are in the database being routed.
+The buffer sits at x 106.7, y 172.3 um and hangs on
+``clknet_6_33__leaf_clk_regs``, whose driver is at x 190.6, y 136.3 um,
+120 um of wire away. In the ``b4fcabb`` build the same buffer hangs on
+a net whose driver is 42 um away. The stage picks the parent by the
+nearest register leaf and never looks at where the parent's driver is.
+That choice is left as it is for now; the hold buffers it costs are in
+the database being routed.
 
 Iteration 0 of the detailed route of the ``b4fcabb`` build was run
 outside the build at eight threads and stopped at 70%, to free the
