@@ -486,5 +486,15 @@ point the second build had 11,469, and its copy with the gate change
 ``aaf3ef7``, drawn by ``flow/common/layout_picture.py`` from a DEF
 written out of it. Its detailed route (``make
 build/rxe_top/5_2_route.odb``, eight threads) was started from
-that database. Iteration 0 ended with 16,858 violations after 33.6
-minutes at a peak of 23.8 GB.
+that database. The counts after each iteration are given below,
+beside the second build's.
+
+=========  =================================  ======================
+Iteration  Second build (``7b0d3a4``)         ``aaf3ef7``
+=========  =================================  ======================
+0          19,792, about 60 minutes           16,858, 33.6 minutes
+1          4,270, about 60 minutes            2,333, 39.7 minutes
+2          3,555 at half, after 60 minutes    running
+=========  =================================  ======================
+
+The peak memory of the route so far is 24.9 GB.
