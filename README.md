@@ -123,9 +123,9 @@ in a clean clone through its global route, with no overflow, setup
 -0.06 ps and hold -23.6 ps at `res_ready` after repair
 (`runs/staging_descriptors.rst`, section Layout of the current
 packets), drawn in `runs/rxe_top_current_placed.png`. Its detailed
-route ended iteration 0 with 16,858 violations and iteration 1 with
-2,333, in 73 minutes (4,270 after iteration 1 in the second build), and
-was running when this was written, and
+route ended iteration 0 with 16,858 violations, iteration 1 with 2,333
+and iteration 2 with 1,566, in about 90 minutes (4,270 after iteration 1
+in the second build), and was running when this was written, and
 the ECO stage, hold loop, threshold swap and sign-off of the top, and
 its kit ECO, are still to run. The top's earlier builds did not route:
 the second build's detailed route stood at 3,555 violations halfway
