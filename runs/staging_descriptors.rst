@@ -494,7 +494,7 @@ Iteration  Second build (``7b0d3a4``)         ``aaf3ef7``
 =========  =================================  ======================
 0          19,792, about 60 minutes           16,858, 33.6 minutes
 1          4,270, about 60 minutes            2,333, 39.7 minutes
-2          3,555 at half, after 60 minutes    1,566, about 15 minutes
+2          3,555 at half, after 60 minutes    1,566, 19.4 minutes
 =========  =================================  ======================
 
 The peak memory of the route so far is 24.9 GB.
