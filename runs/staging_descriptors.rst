@@ -495,6 +495,18 @@ Iteration  Second build (``7b0d3a4``)         ``aaf3ef7``
 0          19,792, about 60 minutes           16,858, 33.6 minutes
 1          4,270, about 60 minutes            2,333, 39.7 minutes
 2          3,555 at half, after 60 minutes    1,566, 19.4 minutes
+3          stopped                            36
+4 to 6     --                                 2, 2, 0
 =========  =================================  ======================
 
-The peak memory of the route so far is 24.9 GB.
+The route of ``aaf3ef7`` ended with no violation after 103.8 minutes, a
+peak of 24.9 GB, and no antenna violation on its nets or pins::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 12:04:21, elapsed time = 01:43:49, memory = 19359.80 (MB), peak = 24888.24 (MB)
+  [INFO ANT-0002] Found 0 net violations.
+
+``runs/rxe_top_current_routed.png`` draws its ``5_2_route.odb`` in the
+same way. Its ECO stage (``make build/rxe_top/5_3_eco.odb``) was
+started next; the hold loop, threshold swap, finish, sign-off and kit
+ECO of this top have not run.

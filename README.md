@@ -123,11 +123,11 @@ in a clean clone through its global route, with no overflow, setup
 -0.06 ps and hold -23.6 ps at `res_ready` after repair
 (`runs/staging_descriptors.rst`, section Layout of the current
 packets), drawn in `runs/rxe_top_current_placed.png`. Its detailed
-route ended iteration 0 with 16,858 violations, iteration 1 with 2,333
-and iteration 2 with 1,566, in about 90 minutes (4,270 after iteration 1
-in the second build), and was running when this was written, and
-the ECO stage, hold loop, threshold swap and sign-off of the top, and
-its kit ECO, are still to run. The top's earlier builds did not route:
+route ended with no violation after 104 minutes (16,858 violations
+after iteration 0, 2,333 after iteration 1, where the second build had
+4,270), drawn in `runs/rxe_top_current_routed.png`. Its ECO stage was
+running when this was written, and the hold loop, threshold swap and
+sign-off of the top, and its kit ECO, are still to run. The top's earlier builds did not route:
 the second build's detailed route stood at 3,555 violations halfway
 through its third iteration. Until the new top is signed off,
 the signed-off layouts are those of release 1.0, whose top takes only
