@@ -305,7 +305,7 @@ Open items, in `signoff/pending` and the run records:
   `make` builds now), which the late kit update bans; the
   banned-cell check fails on them, as listed in `signoff/pending`, and
   the ECO databases have none;
-- the layout of the current RTL: the top's detailed route and later
+- the layout of the current RTL: the top's ECO stage and later
   stages, its kit ECO, the four sign-off runs in one `make signoff`
   with `--record`, and the four runs with `--release`, are not done. The
   ECO stage and the frozen top's hold pass each route every signal net
