@@ -125,13 +125,15 @@ in a clean clone through its global route, with no overflow, setup
 packets), drawn in `runs/rxe_top_current_placed.png`. Its detailed
 route ended with no violation after 104 minutes (16,858 violations
 after iteration 0, 2,333 after iteration 1, where the second build had
-4,270), drawn in `runs/rxe_top_current_routed.png`. Its ECO stage was
-running when this was written, and the hold loop, threshold swap and
-sign-off of the top, and its kit ECO, are still to run. The top's earlier builds did not route:
-the second build's detailed route stood at 3,555 violations halfway
-through its third iteration. Until the new top is signed off,
-the signed-off layouts are those of release 1.0, whose top takes only
-12 packets per engine in staging.
+4,270), drawn in `runs/rxe_top_current_routed.png`. The clone's flow
+includes the clock tree change of commit `593ebd7`, under which the
+small clock gates of staging drive their flops without a tree. Its ECO
+stage was running when this was written, and the hold loop, threshold
+swap and sign-off of the top, and its kit ECO, are still to run. The
+top's earlier builds did not route: the second build's detailed route
+stood at 3,555 violations halfway through its third iteration. Until
+the new top is signed off, the signed-off layouts are those of release
+1.0, whose top takes only 12 packets per engine in staging.
 
 Release 1.0.1, a clean rebuild of release 1.0's RTL with the flow
 changes below, was not declared, and its rebuild stopped with the RTL
