@@ -507,6 +507,9 @@ peak of 24.9 GB, and no antenna violation on its nets or pins::
   [INFO ANT-0002] Found 0 net violations.
 
 ``runs/rxe_top_current_routed.png`` draws its ``5_2_route.odb`` in the
-same way. Its ECO stage (``make build/rxe_top/5_3_eco.odb``) was
-started next; the hold loop, threshold swap, finish, sign-off and kit
-ECO of this top have not run.
+same way. Its ECO stage (``make build/rxe_top/5_3_eco.odb``, ten
+threads) was started next. It removed 176 surplus buffers, destroyed
+every signal wire as the stage does, and was routing the whole top
+again, at 6,504 violations halfway through iteration 0, when this was
+written. The hold loop, threshold swap, finish, sign-off and kit ECO of
+this top have not run.
