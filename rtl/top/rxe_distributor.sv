@@ -32,6 +32,7 @@ module rxe_distributor
   input  logic [ENGINES-1:0][CONTEXTS-1:0][8:0]        desc_end,
   input  logic [ENGINES-1:0][CONTEXTS-1:0][3:0]        desc_last_count,
   input  logic [ENGINES-1:0][CONTEXTS-1:0][CONTEXTS-1:0] desc_older,
+  input  logic [ENGINES-1:0][CONTEXTS-1:0]             desc_loading,
 
   // Pick, one cycle late
   output logic                                         update_valid,
@@ -122,6 +123,7 @@ module rxe_distributor
   localparam int SCW          = $clog2(STALL_CYCLES + 1);
 
   logic [ENGINES-1:0][CONTEXTS-1:0]     pending;
+  logic [ENGINES-1:0][CONTEXTS-1:0]     request;
   logic [ENGINES-1:0][CONTEXTS-1:0]     credited;
   logic [ENGINES-1:0][CONTEXTS-1:0]     eligible;
   logic [ENGINES-1:0]                   first_credited;
@@ -137,9 +139,12 @@ module rxe_distributor
       assign credited[e][c] = (credit_q[e][c] != '0);
     end
 
+    // A context that is loading its next packet stands for that packet,
+    // which has words to send and no credit yet.
+    assign request[e]        = pending[e] | desc_loading[e];
     assign eligible[e]       = pending[e] & credited[e];
-    assign first_credited[e] = |(oldest(pending[e], desc_older[e]) & credited[e]);
-    assign blocked[e]        = (pending[e] != '0) && !first_credited[e];
+    assign first_credited[e] = |(oldest(request[e], desc_older[e]) & eligible[e]);
+    assign blocked[e]        = (request[e] != '0) && !first_credited[e];
 
     // Younger packets after a stall
     always_ff @(posedge clk) begin

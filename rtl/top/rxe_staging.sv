@@ -32,6 +32,7 @@ module rxe_staging
   output logic [ENGINES-1:0][CONTEXTS-1:0][8:0]        desc_end,
   output logic [ENGINES-1:0][CONTEXTS-1:0][3:0]        desc_last_count,
   output logic [ENGINES-1:0][CONTEXTS-1:0][CONTEXTS-1:0] desc_older,
+  output logic [ENGINES-1:0][CONTEXTS-1:0]             desc_loading,
 
   // Distributor picks, one cycle late
   input  logic                                         update_valid,
@@ -317,6 +318,15 @@ module rxe_staging
   logic   [3:0]                      last_q        [ENGINES][CONTEXTS];
   logic   [CONTEXTS-1:0]             older_q       [ENGINES][CONTEXTS];
 
+  // A context whose current packet is sent in full while a later packet
+  // of it waits keeps the place of the sent packet until that one is
+  // loaded. The distributor counts it as the oldest packet with words to
+  // send, so the gap of the search and load does not let a younger
+  // packet of another context ahead of it.
+  logic   [CONTEXTS-1:0]             loading_q     [ENGINES];
+  logic   [PW-1:0]                   newest_q      [ENGINES][CONTEXTS];
+  logic   [CONTEXTS-1:0]             has_next      [ENGINES];
+
   // List port. One entry is read in each cycle, at the index registered
   // in the cycle before, to retire the head, to find the start of a
   // packet from the end of the one before it, or to make it current.
@@ -367,15 +377,20 @@ module rxe_staging
   // head at its start round to the entry before it, and stays on a group
   // while it holds an entry to load. A context met with an entry that is
   // passed over is skipped to the end of the sweep, so a context's
-  // packets become current in arrival order.
+  // packets become current in arrival order. Slots that the head has left
+  // since the sweep started are passed over as well, because the tail can
+  // write new packets there ahead of older ones that the sweep has not
+  // reached.
   localparam int GROUPS = PACKETS / 8;
   localparam int GW     = $clog2(GROUPS);
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_search
     logic [PW-1:0]       sweep_head_q;
     logic [GW:0]         sweep_step_q;
+    logic [PW:0]         sweep_retired_q;
     logic [CONTEXTS-1:0] skipped_q;
     logic [GW-1:0]       group;
+    logic [PW:0]         rank [8];
     logic [7:0]          in_range;
     logic [7:0]          group_waiting;
     logic [7:0]          loadable;
@@ -395,6 +410,8 @@ module rxe_staging
         end else begin
           in_range[k] = 1'b1;
         end
+        rank[k] = {1'b0, PW'({sweep_step_q[GW-1:0], 3'(k)} - {3'b000, sweep_head_q[2:0]})};
+        in_range[k] = in_range[k] && (rank[k] >= sweep_retired_q);
         group_waiting[k] = in_range[k] && waiting_q[e][{group, 3'(k)}];
         loadable[k] = group_waiting[k] && !current_q[e][list_q[e][{group, 3'(k)}].context_id]
                    && !skipped_q[list_q[e][{group, 3'(k)}].context_id];
@@ -413,17 +430,22 @@ module rxe_staging
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        sweep_head_q <= '0;
-        sweep_step_q <= '0;
-        skipped_q    <= '0;
-      end else if (!found[e]) begin
-        if (sweep_step_q == (GW+1)'(GROUPS)) begin
-          sweep_head_q <= head_q[e];
-          sweep_step_q <= '0;
-          skipped_q    <= '0;
-        end else begin
+        sweep_head_q    <= '0;
+        sweep_step_q    <= '0;
+        sweep_retired_q <= '0;
+        skipped_q       <= '0;
+      end else if (!found[e] && (sweep_step_q == (GW+1)'(GROUPS))) begin
+        sweep_head_q    <= head_q[e];
+        sweep_step_q    <= '0;
+        sweep_retired_q <= (PW+1)'(retire[e]);
+        skipped_q       <= '0;
+      end else begin
+        if (!found[e]) begin
           sweep_step_q <= sweep_step_q + 1'b1;
           skipped_q    <= skipped_q | passed;
+        end
+        if (retire[e] && !sweep_retired_q[PW]) begin
+          sweep_retired_q <= sweep_retired_q + 1'b1;
         end
       end
     end
@@ -445,7 +467,9 @@ module rxe_staging
       for (int c = 0; c < CONTEXTS; c++) begin
         drained[e][c]    = (read_q[e][c] == end_q[e][c]);
         finished[e][c]   = complete_q[e][c] && !clear_q[e][c] && drained[e][c];
-        holds_head[e][c] = current_q[e][c] && (index_q[e][c] == head_q[e]);
+        holds_head[e][c] = (current_q[e][c] || loading_q[e][c]) && (index_q[e][c] == head_q[e]);
+        has_next[e][c]   = (newest_q[e][c] != index_q[e][c])
+                        || (push[e] && (write_q.context_id == CW'(c)));
         head_read[e]     = head_read[e] | (holds_head[e][c] ? read_q[e][c] : '0);
       end
 
@@ -608,19 +632,34 @@ module rxe_staging
   end
 
   // Current packet fields
+  // The sent packet's entry stays in the list while its context is
+  // loading, because its index gives the context's age.
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int e = 0; e < ENGINES; e++) begin
         current_q[e] <= '0;
+        loading_q[e] <= '0;
       end
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
         for (int c = 0; c < CONTEXTS; c++) begin
           if (load[e] && (load_context[e] == CW'(c))) begin
             current_q[e][c] <= 1'b1;
+            loading_q[e][c] <= 1'b0;
           end else if (current_q[e][c] && finished[e][c]) begin
             current_q[e][c] <= 1'b0;
+            loading_q[e][c] <= has_next[e][c];
           end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (push[e] && (write_q.context_id == CW'(c))) begin
+          newest_q[e][c] <= tail_q[e];
         end
       end
     end
@@ -684,6 +723,7 @@ module rxe_staging
       assign desc_end[e][c]         = end_q[e][c];
       assign desc_last_count[e][c]  = last_q[e][c];
       assign desc_older[e][c]       = older_q[e][c];
+      assign desc_loading[e][c]     = loading_q[e][c];
     end
   end
 

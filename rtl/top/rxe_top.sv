@@ -118,6 +118,7 @@ module rxe_top
   logic [ENGINES-1:0][CONTEXTS-1:0][8:0]        desc_end;
   logic [ENGINES-1:0][CONTEXTS-1:0][3:0]        desc_last_count;
   logic [ENGINES-1:0][CONTEXTS-1:0][CONTEXTS-1:0] desc_older;
+  logic [ENGINES-1:0][CONTEXTS-1:0]             desc_loading;
   logic                                         update_valid;
   logic [1:0]                                   update_engine;
   logic [CW-1:0]                                update_index;
@@ -150,6 +151,7 @@ module rxe_top
     .desc_end         (desc_end),
     .desc_last_count  (desc_last_count),
     .desc_older       (desc_older),
+    .desc_loading     (desc_loading),
     .update_valid     (update_valid),
     .update_engine    (update_engine),
     .update_index     (update_index),
@@ -209,6 +211,7 @@ module rxe_top
     .desc_end            (desc_end),
     .desc_last_count     (desc_last_count),
     .desc_older          (desc_older),
+    .desc_loading        (desc_loading),
     .update_valid        (update_valid),
     .update_engine       (update_engine),
     .update_index        (update_index),
