@@ -108,20 +108,6 @@ proc ungated_leaves {block} {
     return $leaves
 }
 
-proc nearest_leaf {leaves x y} {
-    set best ""
-    set best_distance inf
-    foreach {net location} $leaves {
-        lassign $location leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    return $best
-}
-
 proc parent_net {leaf} {
     foreach pin [$leaf getITerms] {
         if {[$pin isOutputSignal]} {
@@ -130,9 +116,39 @@ proc parent_net {leaf} {
     }
 }
 
+proc driver_location {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [[$pin getInst] getLocation]
+        }
+    }
+    return ""
+}
+
+# The parent is chosen by its own driver's distance. Chosen by the nearest
+# register leaf, u_sram0 hung on a parent driven from 120 um away and its
+# clock arrived 152 ps late at FF, which took 797 hold buffers.
+proc nearest_parent {leaves x y} {
+    set best ""
+    set best_distance inf
+    foreach {net location} $leaves {
+        set parent [parent_net $net]
+        if {$parent eq "NULL" || $parent eq ""} continue
+        set location [driver_location $parent]
+        if {$location eq ""} continue
+        lassign $location driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $parent
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 # Each SRAM gets a leaf buffer of its own beside its clock pin, driven from
-# the parent of the nearest register leaf. A 25 fF pin at the end of a
-# shared leaf wire would arrive about 100 ps after the registers.
+# a parent of the register leaves. A 25 fF pin at the end of a shared leaf
+# wire would arrive about 100 ps after the registers.
 set leaves       [ungated_leaves $block]
 set dbu          [$block getDbUnitsPerMicron]
 set clock_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
@@ -140,7 +156,7 @@ set offset       [expr {round(2.2 * $dbu)}]
 set index        0
 foreach {inst net} $sram_clocks {
     lassign [[$inst findITerm clk] getAvgXY] -> pin_x pin_y
-    set parent [parent_net [nearest_leaf $leaves $pin_x $pin_y]]
+    set parent [nearest_parent $leaves $pin_x $pin_y]
 
     set buffer [odb::dbInst_create $block $clock_buffer clkbuf_sram_$index]
     set leaf   [odb::dbNet_create $block clknet_sram_$index]
@@ -159,7 +175,10 @@ foreach {inst net} $sram_clocks {
     }
     $buffer setLocation $buffer_x $pin_y
     $buffer setPlacementStatus PLACED
-    puts "SRAM clock of [$inst getName]: [$buffer getName] on [$parent getName]"
+    lassign [driver_location $parent] driver_x driver_y
+    puts [format "SRAM clock of %s: %s on %s, driven from %.1f um away" [$inst getName] \
+        [$buffer getName] [$parent getName] \
+        [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]]
 }
 detailed_placement
 
