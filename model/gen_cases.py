@@ -10,6 +10,7 @@ import sys
 # Keep the checkout free of bytecode caches
 sys.dont_write_bytecode = True
 
+import block as block_model
 import byteclass
 import engine as engine_model
 import selfcheck
@@ -85,6 +86,21 @@ class LongWalk:
         classes = [(tables.KIND_CONFIG, index, (1 << (4 * lane)) if index == word else 0)
                    for index in range(8)]
         return [forward, reverse] + classes + [(tables.KIND_CONFIG, tables.CONFIG_STARTS, 0)]
+
+
+class ShortWalk(LongWalk):
+    """Tables under which every reverse walk stops on the match end.
+
+    As LongWalk, except that the reverse state dies on every class. Each
+    record covers its M alone, with found clear and start equal to end.
+    """
+
+    label = "M, reverse walk of one byte"
+
+    def load_words(self):
+        words = super().load_words()
+        words[1] = (tables.KIND_TABLE, tables.BANK_REVERSE << 8, tables.DEAD | (tables.DEAD << 16))
+        return words
 
 
 # Contexts are named as for eight per engine and folded onto the contexts
@@ -180,6 +196,28 @@ def top_random_order(rng):
     return stim, [QUIET]
 
 
+# Staging is sure to take 60 packets while paused (Bukavu-RXE interface
+# specification, section 7.2). A beat that it refuses would hold the
+# resume behind it, so the rest are sent after the pause is cleared.
+PAUSED_PACKETS = 60
+
+
+def crowded_list(stim, rng, engine, contexts, count, sizes, paused):
+    """Short packets of a few flows that keep one engine's packet list full."""
+    flows = [flow(engine, context) for context in contexts]
+    if paused:
+        stim.pause()
+    for index in range(count):
+        if paused and index == PAUSED_PACKETS:
+            stim.resume()
+        size = rng.randint(*sizes)
+        payload = bytearray(b"x" * size)
+        for _ in range(rng.choice((0, 1, 1, 2))):
+            payload[rng.randrange(size)] = ord("M")
+        stim.packet(rng.choice(flows), bytes(payload))
+    stim.settle()
+
+
 def top_short_packets(rng):
     stim = stimulus.TopStim(rng)
     stim.load(tables.Tables(QUIET))
@@ -194,7 +232,16 @@ def top_short_packets(rng):
     stim.measure_start()
     rounds(95)
     stim.measure_stop("short_packet_mbytes_per_s", 3600)
-    return stim, [QUIET]
+
+    # Packet lists kept full while they wrap, one engine at a time. The
+    # first burst has 16-byte packets, the others 1 to 16 bytes.
+    stim.settle()
+    stim.load(ShortWalk(), clear=range(engine_model.CONTEXTS))
+    contexts = range(engine_model.CONTEXTS)
+    crowded_list(stim, rng, 0, contexts, 514, (16, 16), True)
+    for engine in (1, 2, 3, 0, 1):
+        crowded_list(stim, rng, engine, contexts, rng.randint(400, 700), (1, 16), engine % 2 == 0)
+    return stim, [QUIET, [ShortWalk.label]]
 
 
 def top_staging(rng):
@@ -231,6 +278,31 @@ def top_staging(rng):
         stim.resume()
         stim.settle()
         stim.read_counters([engine])
+
+    # Runs of 46 to 56 packets of 64 bytes to one engine, each on one
+    # flow, the engines in turn. A run's length is drawn so that no
+    # engine's packet total leaves the others by more than 56 packets
+    # (3,584 bytes), inside what staging holds.
+    totals = [0] * 4
+
+    def runs(count):
+        for _ in range(count):
+            for engine in range(4):
+                others = totals[:engine] + totals[engine + 1:]
+                low = max(46, max(others) - 56 - totals[engine])
+                high = min(56, min(others) + 56 - totals[engine])
+                length = rng.randint(low, high)
+                totals[engine] += length
+                number = flow(engine, rng.randrange(engine_model.CONTEXTS))
+                for _ in range(length):
+                    stim.packet(number, quiet_payload(rng, 64))
+
+    runs(2)
+    stim.measure_start()
+    runs(7)
+    stim.measure_stop("short_packet_mbytes_per_s", 3600)
+    runs(1)
+    stim.settle()
     return stim, [QUIET]
 
 
@@ -499,6 +571,47 @@ def top_apb_reset(rng):
     return stim, [SHORT]
 
 
+# The check of ordered_feed reads the scanned counter above these bits
+ORDER_BITS = 10
+
+
+def ordered_feed(stim, rng, engine, first, second):
+    """Packets of one flow, then a packet of another flow that starts with M.
+
+    The other flow's first word may only follow the first flow's last
+    word, so its record finds the first flow scanned but for three input
+    slots (48 bytes) at most. The first flow's total places that bound,
+    with what the engine scanned before, on a multiple of 2^ORDER_BITS,
+    and the read compares the bits above. The last packet has 200 bytes,
+    so a record sent at an earlier packet boundary finds at least 152
+    bytes fewer, more than the engine scans while the record and the
+    SNAPSHOT write travel.
+    """
+    stim.settle()
+    unit = stim.block.engines[engine]
+    window = 1 << ORDER_BITS
+    boundary = -(-(unit.scanned + rng.randint(600, 7000) - 48) // window) * window
+    rest = boundary - unit.scanned + 48 - 200
+    count = rng.randint(max(5, -(-rest // 200)), min(49, rest // 64))
+    sizes = [64] * count
+    left = rest - 64 * count
+    while left:
+        index = rng.randrange(count)
+        step = min(left, 200 - sizes[index], rng.randint(1, 136))
+        sizes[index] += step
+        left -= step
+    for size in sizes + [200]:
+        stim.packet(flow(engine, first), b"x" * size)
+    stim.packet(flow(engine, second), b"M" + b"x" * rng.randint(0, 47))
+    stim.drain()
+
+    mask = (block_model.MASK32 >> ORDER_BITS) << ORDER_BITS
+    if unit.scanned & mask != boundary:
+        raise engine_model.ModelError("the scanned count of ordered_feed leaves its window")
+    stim.apb_write(block_model.ADDR_SNAPSHOT, 0, error=0)
+    stim.apb_read(block_model.count_address(engine, "scanned"), mask=mask)
+
+
 def top_context_order(rng):
     stim = stimulus.TopStim(rng)
     stim.load(tables.Tables(ORDER))
@@ -568,7 +681,14 @@ def top_context_order(rng):
     rounds(8)
     stim.drain()
     stim.measure_stop("unbalanced_mbytes_per_s", 2650)
-    return stim, [ORDER, [LongWalk.label]]
+
+    # A flow's packets sent whole before a younger flow's first word
+    stim.settle()
+    stim.load(ShortWalk(), clear=range(engine_model.CONTEXTS))
+    for engine in (0, 3, 1, 2, 0, 3):
+        first, second = rng.sample(range(engine_model.CONTEXTS), 2)
+        ordered_feed(stim, rng, engine, first, second)
+    return stim, [ORDER, [LongWalk.label], [ShortWalk.label]]
 
 
 def top_reset_min(rng):
