@@ -320,9 +320,10 @@ module rxe_staging
 
   // A context whose current packet is sent in full while a later packet
   // of it waits keeps the place of the sent packet until that one is
-  // loaded. The distributor counts it as the oldest packet with words to
-  // send, so the gap of the search and load does not let a younger
-  // packet of another context ahead of it.
+  // loaded, from the cycle that the last word's pointer arrives. The
+  // distributor counts it as the oldest packet with words to send, so the
+  // gap of the search and load does not let a younger packet of another
+  // context ahead of it.
   logic   [CONTEXTS-1:0]             loading_q     [ENGINES];
   logic   [PW-1:0]                   newest_q      [ENGINES][CONTEXTS];
   logic   [CONTEXTS-1:0]             has_next      [ENGINES];
@@ -390,7 +391,7 @@ module rxe_staging
     logic [PW:0]         sweep_retired_q;
     logic [CONTEXTS-1:0] skipped_q;
     logic [GW-1:0]       group;
-    logic [PW:0]         rank [8];
+    logic signed [PW+2:0] retired_end;
     logic [7:0]          in_range;
     logic [7:0]          group_waiting;
     logic [7:0]          loadable;
@@ -398,6 +399,11 @@ module rxe_staging
     logic [2:0]          first;
 
     assign group = sweep_head_q[PW-1:3] + sweep_step_q[GW-1:0];
+
+    // Entries of the group below retired_end lie in slots that the head
+    // has left since the sweep started.
+    assign retired_end = (PW+3)'(sweep_retired_q) + (PW+3)'(sweep_head_q[2:0])
+                       - (PW+3)'({sweep_step_q, 3'b000});
 
     always_comb begin
       passed   = '0;
@@ -410,8 +416,7 @@ module rxe_staging
         end else begin
           in_range[k] = 1'b1;
         end
-        rank[k] = {1'b0, PW'({sweep_step_q[GW-1:0], 3'(k)} - {3'b000, sweep_head_q[2:0]})};
-        in_range[k] = in_range[k] && (rank[k] >= sweep_retired_q);
+        in_range[k] = in_range[k] && ($signed((PW+3)'(k)) >= retired_end);
         group_waiting[k] = in_range[k] && waiting_q[e][{group, 3'(k)}];
         loadable[k] = group_waiting[k] && !current_q[e][list_q[e][{group, 3'(k)}].context_id]
                    && !skipped_q[list_q[e][{group, 3'(k)}].context_id];
@@ -723,7 +728,7 @@ module rxe_staging
       assign desc_end[e][c]         = end_q[e][c];
       assign desc_last_count[e][c]  = last_q[e][c];
       assign desc_older[e][c]       = older_q[e][c];
-      assign desc_loading[e][c]     = loading_q[e][c];
+      assign desc_loading[e][c]     = loading_q[e][c] || (current_q[e][c] && finished[e][c] && has_next[e][c]);
     end
   end
 
