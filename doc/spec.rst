@@ -340,15 +340,25 @@ A search sweeps the list in age order from the head, eight entries a
 cycle, and stays on a group of eight while it holds an entry to load. A
 context whose waiting entry the sweep passes over, because the context
 still has a current packet, is skipped until the sweep ends, so the
-packets of a context become current in arrival order. A sweep takes
-nine cycles when it finds nothing. The list has one read port, which in
-turn retires the head, reads the end of the packet before an entry to be
-loaded, since packets of one engine lie back to back and that end gives
-its start, and then loads the entry. The head retires once it is neither
-waiting nor current, and space is freed up to the read pointer of the
-head. The age order of the current packets is kept in flops and set as
-a packet is loaded, because the head's moves never change it. Only the
-current packets cost pick logic, which keeps the top within its cell
+packets of a context become current in arrival order. The sweep also
+passes over the slots that the head has left since it started, because
+the tail can write new packets there ahead of older entries that the
+sweep has not yet reached. A sweep takes nine cycles when it finds
+nothing. The list has one read port, which in turn retires the head,
+reads the end of the packet before an entry to be loaded, since packets
+of one engine lie back to back and that end gives its start, and then
+loads the entry. Space is freed up to the read pointer of the head.
+
+When a context's current packet has been sent in full and a later packet
+of the same context waits, the context is marked as loading until that
+packet becomes current. A loading context keeps the age of the packet
+just sent, and the distributor counts it as the oldest packet with words
+to send, so the cycles of the search and the load never let a younger
+packet of another context in ahead of it (section 1.2). The head retires
+once it is neither waiting, current nor the sent packet of a loading
+context. The age order of the current packets is kept in flops and set
+as a packet is loaded, because the head's moves never change it. Only
+the current packets cost pick logic, which keeps the top within its cell
 budget (section 13).
 
 The beats that are accepted before the room check can open four packets
@@ -980,10 +990,10 @@ remain, which gives about 1,250 buffers (5%). A delay chain at each of
 the 640 inputs would have given about 3,200 (13%). The count is corrected
 once the first clock tree and hold repair have run. The top-level logic
 is estimated at 14,000 instances, and the block at about 110,000. The
-top's own logic synthesizes to 44,198 cells, of which the size check
-counts 40,515 without buffers and ties against its ceiling of 42,000.
-Most are in staging (22,843, with 512 in the clock gates of its packet
-lists), the result merge (7,452) and the counters (5,515). With 16
+top's own logic synthesizes to 44,938 cells, of which the size check
+counts 41,149 without buffers and ties against its ceiling of 42,000.
+Most are in staging (23,587, with 512 in the clock gates of its packet
+lists), the result merge (7,413) and the counters (5,511). With 16
 descriptors per engine, all of them pick entries, it gave 38,428 cells,
 of which 15,697 were in staging.
 
@@ -1101,4 +1111,13 @@ Commit       Units                    Reason
                                       pick order off paths that left the
                                       placed top at -253.7 ps (run record
                                       staging-descriptors)
+``65c2597``  ``rxe_staging``,         a sweep of the list could make a
+``7bab2de``  ``rxe_top``,             context's newest packet current
+             ``rxe_distributor``      ahead of its older ones once the
+                                      list wrapped, and a younger context
+                                      was fed while a context's next
+                                      packet was loaded, so runs on one
+                                      flow per engine scanned at 3,573
+                                      MB/s (sections 1.2 and 4.4, run
+                                      record staging-order)
 ===========  =======================  ======================================

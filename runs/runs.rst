@@ -157,6 +157,9 @@ staging_descriptors   staging lists 64 packets per engine through an
                       eight-entry pick window and a gated backlog; the
                       top's scan order keeps each clock gate's flops
                       together; the ECO stage splits the scan_in[6] wire
+staging_order         a sweep passes over the slots that the head left
+                      since it started, and a context loading its next
+                      packet keeps its age for the pick
 ====================  ==========================================================
 
 The layout pictures are ``rxe_engine_placed.png`` (engine-place-2),

@@ -1,0 +1,104 @@
+.. ---------------------------------------------------------------
+.. staging_order.rst  Packet order in the staging list
+.. ---------------------------------------------------------------
+
+=========================================
+Run record: packet order in staging lists
+=========================================
+
+The staging list of commit ``aaf3ef7`` (run record staging_descriptors,
+section Current packet per context) had two faults of its own, both
+against the order rules of the *Bukavu-RXE design specification*,
+section 1.2, and the *Bukavu-RXE interface specification*, sections 3.3
+and 8.
+
+1. Causes
+=========
+
+A search sweep fixed its age order when it started, from the head of
+that cycle, and took the lowest slot of the group it examined as the
+oldest. With the list near its 64 entries, the head could retire the
+entries at the sweep's start while the sweep stayed on a group to load
+from it, and the tail then wrote new packets into those slots. The sweep
+took such a new packet as the first loadable entry of its group while
+older packets of the same context waited further on, and the stream's
+bytes were scanned out of order. The RTL assertion "staging: packet made
+current ahead of an older one of its context" fires on such traffic.
+
+The distributor picked among the current packets only. Once a context's
+current packet had been sent in full, the context had no current packet
+for the nine cycles or so of the search and the two of the load, and the
+younger current packet of another context was then the oldest that the
+distributor saw. Its words were sent between the older flow's packets,
+and since staging frees space only behind the oldest packet, runs of
+packets on one flow per engine fell short of 3.6 GB/s.
+
+2. Mend
+=======
+
+A sweep now counts the head's retires since it started and passes over
+those slots, with one threshold per group. A context whose current
+packet has been sent in full while a later packet of it waits is marked
+as loading until that packet is current. The mark keeps the age of the
+packet just sent, whose entry stays at the head until then, and the
+distributor counts it as the oldest packet with words to send (design
+specification, section 4.4).
+
+The first form of the mark (commit ``65c2597``) was set one cycle after
+the last word's pointer arrived, and in that cycle the distributor saw
+the context as neither pending nor loading. It failed the new
+``context_order`` segment with 0x3e06 bytes scanned against at least
+0x4400, and commit ``7bab2de`` sets the mark from that cycle on.
+
+3. Tests
+========
+
+Three segments of the top bench check the order (``tests/cases``
+README, section 7). Each was run on the RTL before the mend, on the
+mended RTL, and on the mended RTL with one half of the mend taken out in
+a scratch copy (Verilator 5, ``+period_ns=1.111``).
+
+=================  ======================  ======================  =================
+Segment            ``b314171`` (before)    ``7bab2de`` (mended)    Half mend only
+=================  ======================  ======================  =================
+``short_packets``  record mismatch, flow   BENCH PASS              passes without
+                   0 record 11 (0xb9 for                           the sweep mend
+                   0xba)                                           (a miss)
+``context_order``  0x3e09 read, at least   BENCH PASS              0x3e07 without
+                   0x4400 due                                      the loading mark
+``staging``        3,573 MB/s, bar 3,600   3,600 MB/s              3,582 MB/s
+                                                                   without the mark
+=================  ======================  ======================  =================
+
+The order segment of ``short_packets`` no longer reaches the sweep's
+fault once the loading mark is in, because the mark changes when the
+head retires. It is listed as a miss until the segment is strengthened.
+With the scratch bench that reports every check and goes on, five of its
+six bursts and all six ``context_order`` cases failed on ``b314171``.
+
+Every run of the top bench passes on ``7bab2de``, with the figures below.
+
+==================================  ==============  ==============
+Figure (top bench)                  ``b314171``     ``7bab2de``
+==================================  ==============  ==============
+scan_mbytes_per_s (workload)        3,600           3,600
+random_order_mbytes_per_s           3,033           3,040
+unbalanced_mbytes_per_s (random)    1,307           1,312
+short_packet_mbytes_per_s           3,600           3,600
+unbalanced_mbytes_per_s (context)   3,380           3,359
+short_packet_mbytes_per_s (staging) 3,600, 3,573    3,600, 3,600
+==================================  ==============  ==============
+
+4. Cells
+========
+
+Synthesis by ``make build/rxe_top/synth.v`` and the sign-off command's
+size check (``--only size``) gave the counts below.
+
+=====================================  ==========  ==========  ============
+RTL                                    Top cells   Staging     Size check
+=====================================  ==========  ==========  ============
+``aaf3ef7``                            44,198      22,843      40,515
+``65c2597``, one compare per slot      45,308      24,285      41,499
+``7bab2de``, one threshold per group   44,938      23,587      41,149
+=====================================  ==========  ==========  ============
