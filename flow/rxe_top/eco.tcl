@@ -207,9 +207,12 @@ set_case_analysis 0 [get_ports scan_mode]
 if {$setup_miss || [sta::worst_slack -max] < 5} {
     repair_timing -setup -setup_margin 5 -sequence sizeup -skip_last_gasp
 }
-if {$hold_miss || [sta::worst_slack -min] < 10} {
+# Hold takes the margin of the hold stage's first pass, so that this
+# stage's whole reroute carries most of the buffers and the hold pass
+# has few cells to route again.
+if {$hold_miss || [sta::worst_slack -min] < 20} {
     hold_input_stems 1
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+    repair_timing -hold -hold_margin 20 -max_buffer_percent 5
     hold_input_stems 0
 }
 set_kit_dont_use

@@ -282,11 +282,21 @@ proc destroy_wires {nets} {
 # nets keep from the ECO stage's global route, as the ECO stage's full
 # reroute did with no DRT-1231. Clock nets keep their wires, so that the
 # tree's timing stays that of the extraction the repair was judged on.
-set rerouted {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND CLOCK}} {
-        lappend rerouted $net
+# A pass that changes few cells routes only their nets, which saves the
+# hour and a half of a whole route; DRT-1231 on an untouched net is
+# handled below.
+set incremental_limit 300
+if {[llength $changed] <= $incremental_limit} {
+    set rerouted [signal_nets $changed]
+    puts $summary [format "%-28s %10s" "route" "changed nets"]
+} else {
+    set rerouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND CLOCK}} {
+            lappend rerouted $net
+        }
     }
+    puts $summary [format "%-28s %10s" "route" "every signal net"]
 }
 destroy_wires $rerouted
 global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
