@@ -388,10 +388,12 @@ module rxe_staging
   for (genvar e = 0; e < ENGINES; e++) begin : g_search
     logic [PW-1:0]       sweep_head_q;
     logic [GW:0]         sweep_step_q;
-    logic [PW:0]         sweep_retired_q;
     logic [CONTEXTS-1:0] skipped_q;
     logic [GW-1:0]       group;
-    logic signed [PW+2:0] retired_end;
+    logic signed [PW+2:0] retired_end_q;
+    logic signed [PW+2:0] retired_stay;
+    logic signed [PW+2:0] retired_step;
+    logic signed [PW+2:0] retired_start;
     logic [7:0]          in_range;
     logic [7:0]          group_waiting;
     logic [7:0]          loadable;
@@ -400,10 +402,14 @@ module rxe_staging
 
     assign group = sweep_head_q[PW-1:3] + sweep_step_q[GW-1:0];
 
-    // Entries of the group below retired_end lie in slots that the head
-    // has left since the sweep started.
-    assign retired_end = (PW+3)'(sweep_retired_q) + (PW+3)'(sweep_head_q[2:0])
-                       - (PW+3)'({sweep_step_q, 3'b000});
+    // Entries of the group below retired_end_q lie in slots that the head
+    // has left since the sweep started. It counts the retires since the
+    // start from the sweep's first slot, less eight a step, and is kept in
+    // flops with its next values made ahead, because the sum had no room
+    // ahead of the search (-230 ps on the placed top).
+    assign retired_stay  = retired_end_q + (PW+3)'(retire[e]);
+    assign retired_step  = retired_stay - (PW+3)'(8);
+    assign retired_start = (PW+3)'(head_q[e][2:0]) + (PW+3)'(retire[e]);
 
     always_comb begin
       passed   = '0;
@@ -416,7 +422,7 @@ module rxe_staging
         end else begin
           in_range[k] = 1'b1;
         end
-        in_range[k] = in_range[k] && ($signed((PW+3)'(k)) >= retired_end);
+        in_range[k] = in_range[k] && ($signed((PW+3)'(k)) >= retired_end_q);
         group_waiting[k] = in_range[k] && waiting_q[e][{group, 3'(k)}];
         loadable[k] = group_waiting[k] && !current_q[e][list_q[e][{group, 3'(k)}].context_id]
                    && !skipped_q[list_q[e][{group, 3'(k)}].context_id];
@@ -435,23 +441,21 @@ module rxe_staging
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        sweep_head_q    <= '0;
-        sweep_step_q    <= '0;
-        sweep_retired_q <= '0;
-        skipped_q       <= '0;
+        sweep_head_q  <= '0;
+        sweep_step_q  <= '0;
+        retired_end_q <= '0;
+        skipped_q     <= '0;
       end else if (!found[e] && (sweep_step_q == (GW+1)'(GROUPS))) begin
-        sweep_head_q    <= head_q[e];
-        sweep_step_q    <= '0;
-        sweep_retired_q <= (PW+1)'(retire[e]);
-        skipped_q       <= '0;
+        sweep_head_q  <= head_q[e];
+        sweep_step_q  <= '0;
+        retired_end_q <= retired_start;
+        skipped_q     <= '0;
+      end else if (!found[e]) begin
+        sweep_step_q  <= sweep_step_q + 1'b1;
+        retired_end_q <= retired_step;
+        skipped_q     <= skipped_q | passed;
       end else begin
-        if (!found[e]) begin
-          sweep_step_q <= sweep_step_q + 1'b1;
-          skipped_q    <= skipped_q | passed;
-        end
-        if (retire[e] && !sweep_retired_q[PW]) begin
-          sweep_retired_q <= sweep_retired_q + 1'b1;
-        end
+        retired_end_q <= retired_stay;
       end
     end
   end
