@@ -1113,11 +1113,15 @@ Commit       Units                    Reason
                                       staging-descriptors)
 ``65c2597``  ``rxe_staging``,         a sweep of the list could make a
 ``7bab2de``  ``rxe_top``,             context's newest packet current
+``6c5a3b8``
              ``rxe_distributor``      ahead of its older ones once the
                                       list wrapped, and a younger context
                                       was fed while a context's next
                                       packet was loaded, so runs on one
                                       flow per engine scanned at 3,573
                                       MB/s (sections 1.2 and 4.4, run
-                                      record staging-order)
+                                      record staging-order); the last
+                                      commit keeps the sweep's threshold
+                                      in flops, after a placed miss of
+                                      -230.2 ps
 ===========  =======================  ======================================

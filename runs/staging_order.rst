@@ -50,6 +50,14 @@ the context as neither pending nor loading. It failed the new
 ``context_order`` segment with 0x3e06 bytes scanned against at least
 0x4400, and commit ``7bab2de`` sets the mark from that cycle on.
 
+The top of ``7bab2de`` was placed in a clean clone. Before repair it
+missed setup by 230.2 ps at SS from ``g_search[0].sweep_head_q`` through
+the threshold's sum and compare into the list port's index
+(``port_index_q``) and ``load_index_q``. Commit ``6c5a3b8`` keeps the
+threshold in a register whose next values are summed from flops and
+only selected by the search's result. Every top run gives the same
+figures on it.
+
 3. Tests
 ========
 
