@@ -990,10 +990,10 @@ remain, which gives about 1,250 buffers (5%). A delay chain at each of
 the 640 inputs would have given about 3,200 (13%). The count is corrected
 once the first clock tree and hold repair have run. The top-level logic
 is estimated at 14,000 instances, and the block at about 110,000. The
-top's own logic synthesizes to 44,938 cells, of which the size check
-counts 41,149 without buffers and ties against its ceiling of 42,000.
-Most are in staging (23,587, with 512 in the clock gates of its packet
-lists), the result merge (7,413) and the counters (5,511). With 16
+top's own logic synthesizes to 44,841 cells, of which the size check
+counts 41,190 without buffers and ties against its ceiling of 42,000.
+Most are in staging (23,751, with 512 in the clock gates of its packet
+lists), the result merge (7,459) and the counters (5,543). With 16
 descriptors per engine, all of them pick entries, it gave 38,428 cells,
 of which 15,697 were in staging.
 

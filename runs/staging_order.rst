@@ -101,7 +101,9 @@ short_packet_mbytes_per_s (staging) 3,600, 3,573    3,600, 3,600
 ========
 
 Synthesis by ``make build/rxe_top/synth.v`` and the sign-off command's
-size check (``--only size``) gave the counts below.
+size check (``--only size``) gave the counts below. The count of
+``7bab2de`` was taken before its last change, the mark's term for the
+cycle of the last word's pointer.
 
 =====================================  ==========  ==========  ============
 RTL                                    Top cells   Staging     Size check
@@ -109,4 +111,5 @@ RTL                                    Top cells   Staging     Size check
 ``aaf3ef7``                            44,198      22,843      40,515
 ``65c2597``, one compare per slot      45,308      24,285      41,499
 ``7bab2de``, one threshold per group   44,938      23,587      41,149
+``6c5a3b8``, threshold in flops        44,841      23,751      41,190
 =====================================  ==========  ==========  ============

@@ -27,16 +27,17 @@ GDS is in `runs/rxe_top_final.png`, the placed view in
 The RTL has changed since release 1.0 (design specification, sections
 1.2, 4.4 and 15). Staging lists 64 packets per engine, where it took 12,
 and every one of them can be sent, one current packet per context at a
-time. Runs of 64-byte packets to one engine hold 3.6 GB/s (bench
-`staging`, bar 3,600 MB/s, with 3,840 bytes taken by one engine while
-paused), and traffic in which a parked context holds the oldest packets
-of its engine scans at 3,380 MB/s (bench `context_order`, bar 2,650
-MB/s, 2,141 with the earlier eight-entry pick window), in
-`runs/staging_descriptors.rst`. The top synthesizes to 44,198 cells, of
-which the size check counts 40,515 against its ceiling of 42,000. No
-layout of the new RTL has been signed off yet (section Status), so the
-layout figures below are those of release 1.0, whose top had 16
-descriptors per engine.
+time, in the order of section 1.2. Runs of 64-byte packets to one
+engine hold 3.6 GB/s, on one flow per run as well as on many (bench
+`staging`, two segments with the 3,600 MB/s bar, and 3,840 bytes taken
+by one engine while paused), and traffic in which a parked context
+holds the oldest packets of its engine scans at 3,359 MB/s (bench
+`context_order`, bar 2,650 MB/s), in `runs/staging_descriptors.rst` and
+`runs/staging_order.rst`. The top synthesizes to 44,841 cells, of which
+the size check counts 41,190 against its ceiling of 42,000. No layout
+of the new RTL has been signed off yet (section Status), so the layout
+figures below are those of release 1.0, whose top had 16 descriptors
+per engine.
 
 The tables below are those of release 1.0. Release 1.0 does not
 rebuild from its commit: `make signoff` in a fresh clone of commit
