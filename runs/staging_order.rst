@@ -79,10 +79,19 @@ Segment            ``b314171`` (before)    ``7bab2de`` (mended)    Half mend onl
 =================  ======================  ======================  =================
 
 The order segment of ``short_packets`` no longer reaches the sweep's
-fault once the loading mark is in, because the mark changes when the
-head retires. It is listed as a miss until the segment is strengthened.
-With the scratch bench that reports every check and goes on, five of its
-six bursts and all six ``context_order`` cases failed on ``b314171``.
+fault once the loading mark is in. A search for traffic that does, in
+about 1,100 bursts of 1 to 16-byte packets on two to four flows (pauses,
+source gaps, ``READY_MODE`` 1 and 2, park lengths set by a table), found
+none: a scratch monitor never saw a waiting entry in the sweep's group
+in a slot that the head had left since the sweep started. Outside a
+stall the mark lets one flow load at a time, so a sweep stays on the
+head's group for about four cycles, and a freed slot is written again
+some five cycles after its retire. No run of the top bench exercises
+the sweep's threshold, and this is listed as a miss. A bench of
+``rxe_staging`` alone, or a formal run of its order assertion, would be
+needed to reach it. With the scratch bench that reports every check and
+goes on, five of the segment's six bursts and all six ``context_order``
+cases failed on ``b314171``.
 
 Every run of the top bench passes on ``7bab2de``, with the figures below.
 
