@@ -508,8 +508,22 @@ peak of 24.9 GB, and no antenna violation on its nets or pins::
 
 ``runs/rxe_top_current_routed.png`` draws its ``5_2_route.odb`` in the
 same way. Its ECO stage (``make build/rxe_top/5_3_eco.odb``, ten
-threads) was started next. It removed 176 surplus buffers, destroyed
-every signal wire as the stage does, and was routing the whole top
-again, at 6,504 violations halfway through iteration 0, when this was
-written. The hold loop, threshold swap, finish, sign-off and kit ECO of
-this top have not run.
+threads) was started next and stopped with the machine. Run again at
+eight threads, it removed 176 surplus buffers, added 1,402 buffers and
+resized 403 cells, routed all 55,208 signal nets again in one detailed
+route (97.8 minutes, peak 27.7 GB) and read on its extraction::
+
+                                setup WNS  setup TNS   hold WNS   hold TNS
+  routed (ps)                       -73.2    -2941.3      -40.4    -1678.8
+  clock branch (ps)                -110.2   -20737.6      -40.4    -1573.6
+  after the ECO (ps)                 -1.9       -2.8      -75.6     -468.9
+
+The setup misses before the ECO are port paths into ``u_ingress`` and
+from ``res_ready``, whose budgets follow the clock tree. The hold misses
+after it are all from ``res_ready`` into ``u_result_merge``
+(``credit_return_q`` at -75.6 ps, the slot count, ``out_valid_q`` and
+the record register), the stem that the ECO keeps out of its repair and
+that the hold stage's chains take. The hold loop, threshold swap,
+finish, sign-off and kit ECO of this top were not run, because the RTL
+changed again (run record staging_order) and the machine went to the
+new top.
