@@ -23,6 +23,7 @@ ci:
 	( $(CI_STEP) function-engine  signoff run signoff/rxe_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/ci/signoff-function-engine; \
 	  $(CI_STEP) engine-contexts  $(MAKE) engine-contexts; \
 	  $(CI_STEP) xcheck           bash tests/xcheck/run.sh; \
+	  $(CI_STEP) staging-order    bash tests/staging/run.sh; \
 	  $(CI_STEP) check-selftest   $(MAKE) check-selftest; \
 	  $(CI_STEP) flat-selftest    $(MAKE) check-selftest-flat ) & \
 	( $(CI_STEP) flow-engine      $(MAKE) ci-flow ENGINE_THREADS=$(CI_FLOW_THREADS); \
