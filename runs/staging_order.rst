@@ -71,7 +71,7 @@ Segment            ``b314171`` (before)    ``7bab2de`` (mended)    Half mend onl
 =================  ======================  ======================  =================
 ``short_packets``  record mismatch, flow   BENCH PASS              passes without
                    0 record 11 (0xb9 for                           the sweep mend
-                   0xba)                                           (a miss)
+                   0xba)                                           (see below)
 ``context_order``  0x3e09 read, at least   BENCH PASS              0x3e07 without
                    0x4400 due                                      the loading mark
 ``staging``        3,573 MB/s, bar 3,600   3,600 MB/s              3,582 MB/s
@@ -87,9 +87,15 @@ in a slot that the head had left since the sweep started. Outside a
 stall the mark lets one flow load at a time, so a sweep stays on the
 head's group for about four cycles, and a freed slot is written again
 some five cycles after its retire. No run of the top bench exercises
-the sweep's threshold, and this is listed as a miss. A bench of
-``rxe_staging`` alone, or a formal run of its order assertion, would be
-needed to reach it. With the scratch bench that reports every check and
+the sweep's threshold. The staging order bench (``tests/staging/run.sh``,
+run in CI) drives ``rxe_staging`` alone with random beats of 1 to 32
+bytes and picks chosen freely among the current packets, and checks each
+load against its own model of every context's arrival order. On the
+current RTL its eight seeds pass and reach the threshold's case in 44 to
+575 cycles each. With the threshold line removed every seed fails::
+
+  STAGING FAIL: seed 1 cycle 4438: engine 2 context 2: packet 520 (slot 8)
+  made current ahead of packet 463 (slot 15) With the scratch bench that reports every check and
 goes on, five of the segment's six bursts and all six ``context_order``
 cases failed on ``b314171``.
 
