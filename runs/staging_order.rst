@@ -128,3 +128,46 @@ RTL                                    Top cells   Staging     Size check
 ``7bab2de``, one threshold per group   44,938      23,587      41,149
 ``6c5a3b8``, threshold in flops        44,841      23,751      41,190
 =====================================  ==========  ==========  ============
+
+5. Layout
+=========
+
+The top of ``6c5a3b8`` is built in a clean clone whose ``build/`` links
+the partition of the earlier clean build (run record
+staging_descriptors), with two flow changes. The clock tree stage hangs
+each SRAM's own clock buffer on the parent net whose driver is nearest
+the SRAM's clock pin (commit ``87d2a08``). The ECO stage repairs hold to
+the 20 ps margin of the hold stage's first pass, and a hold pass that
+changes at most 300 cells routes only their nets (commit ``8300ead``).
+The SRAM clock buffers now hang on drivers 15.5, 37.2 and 2.4 um from
+the clock pins of ``u_result_merge/u_queue``, ``u_staging/u_sram0`` and
+``u_sram1``, where the ``aaf3ef7`` build had 14.3, 122 and 72 um.
+
+=================================  ==============  ==============
+Global route at SS                 ``aaf3ef7``     ``6c5a3b8``
+=================================  ==============  ==============
+placed setup before repair         -32.6 ps        +1.0 ps
+overflow                           0               0
+usage                              10.34%          10.59%
+worst setup after repair           -0.06 ps        -20.41 ps
+worst hold after repair            -23.6 ps        -35.94 ps
+hold buffers                       6,959           5,138
+cells                              --              52,249
+=================================  ==============  ==============
+
+Every miss left at global route starts at ``res_ready``: setup into
+``u_result_merge/slot_data_q`` and ``res_data``, and hold into the slot
+count and the record register, the stem that the flow keeps out of hold
+repair and that the ECO and hold stages take.
+``runs/rxe_top_order_placed.png`` draws the global route database,
+from a DEF written out of it, by ``flow/common/layout_picture.py``. Its
+detailed route (eight threads) ended iteration 0 with 17,328 violations
+in 28 minutes and iteration 1 with 2,621.
+
+A first start of this clone's clock tree stage, on the netlist of
+``7bab2de``, was not stopped with its make and went on to write a
+global route database into the folder after the new placement. The
+first detailed route started from that database and was stopped within
+a minute. Its figures, setup -208 ps from ``g_search[0].sweep_head_q``,
+belong to ``7bab2de``, and the clone's global route was then written
+again from the placement of ``6c5a3b8``.
