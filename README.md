@@ -111,30 +111,30 @@ Report excerpts of the top ECO are in
 ## Status
 
 The RTL changed after release 1.0: staging now lists 64 packets per
-engine, each of which can be sent (section Targets and measured
-results). The layout of the current RTL has not been signed off. The
-partition, whose RTL is unchanged, was built again from commit
-`4593639` in a clone with `build/` linked to an empty folder, through
-its GDS, views and kit ECO, and its sign-off runs without `--record`
-give SIGNOFF PASS with its recorded figures compared and passed:
-`rxe_engine` 28 checks passed, `rxe_engine_eco` 29 (the project's
-banned-cell check fails on the listed 2,857 `FILLERxp5` of the frozen
-partition). The top of commit `aaf3ef7` was built from that partition
-in a clean clone through its global route, with no overflow, setup
--0.06 ps and hold -23.6 ps at `res_ready` after repair
-(`runs/staging_descriptors.rst`, section Layout of the current
-packets), drawn in `runs/rxe_top_current_placed.png`. Its detailed
-route ended with no violation after 104 minutes (16,858 violations
-after iteration 0, 2,333 after iteration 1, where the second build had
-4,270), drawn in `runs/rxe_top_current_routed.png`. The clone's flow
-includes the clock tree change of commit `593ebd7`, under which the
-small clock gates of staging drive their flops without a tree. Its ECO
-stage was running when this was written, and the hold loop, threshold
-swap and sign-off of the top, and its kit ECO, are still to run. The
-top's earlier builds did not route: the second build's detailed route
-stood at 3,555 violations halfway through its third iteration. Until
-the new top is signed off, the signed-off layouts are those of release
-1.0, whose top takes only 12 packets per engine in staging.
+engine, each of which can be sent, in the order of the design
+specification, section 1.2 (section Targets and measured results). The
+layout of the current RTL has not been signed off. The partition, whose
+RTL is unchanged, was built again from commit `4593639` in a clone with
+`build/` linked to an empty folder, through its GDS, views and kit ECO,
+and its sign-off runs without `--record` give SIGNOFF PASS with its
+recorded figures compared and passed: `rxe_engine` 28 checks passed,
+`rxe_engine_eco` 29 (the project's banned-cell check fails on the listed
+2,857 `FILLERxp5` of the frozen partition).
+
+The top of commit `6c5a3b8` is being built from that partition in a
+clean clone (`runs/staging_order.rst`, section Layout). Its global route
+has no overflow, setup -20.4 ps and hold -35.9 ps, both on paths from
+`res_ready` that the ECO and hold stages take, and 5,138 hold buffers,
+drawn in `runs/rxe_top_order_placed.png`. Its detailed route was running
+when this was written, with 2,621 violations after its second
+iteration. Its ECO stage, hold loop, threshold swap, finish, sign-off
+and kit ECO are still to run. The top of the earlier staging
+(`aaf3ef7`) routed with no violation and went through its ECO stage, at
+setup -1.9 ps and hold -75.6 ps on `res_ready` (`runs/staging_descriptors.rst`,
+section Layout of the current packets), and was left there when the RTL
+changed again. Until the new top is signed off, the signed-off layouts
+are those of release 1.0, whose top takes only 12 packets per engine in
+staging.
 
 Release 1.0.1, a clean rebuild of release 1.0's RTL with the flow
 changes below, was not declared, and its rebuild stopped with the RTL
@@ -294,12 +294,16 @@ so `make` builds neither of those databases again (`runs/runs.rst`,
 `runs/clean_rebuild.rst`).
 
 The RTL was frozen at commit `0c357c0` (design specification, section
-15). Two design faults have been found since. Staging took 12 packets
+15). Four design faults have been found since. Staging took 12 packets
 per engine, so runs of short packets to one engine scanned at about 1.9
 GB/s where the specification gives 3.6 GB/s, which commit `1e10637`
 mends. Its eight-entry pick window then hid a packet of another context
 behind eight packets of a parked context, which commit `daa2e37` mends,
 with three more (`78adfc8`, `b4fcabb` and `aaf3ef7`) for its timing.
+The list that replaced the window could make a context's newest packet
+current ahead of its older ones once the list wrapped, and fed a younger
+context while a context's next packet was loaded, which commits
+`65c2597`, `7bab2de` and `6c5a3b8` mend (`runs/staging_order.rst`).
 
 Open items, in `signoff/pending` and the run records:
 
@@ -308,11 +312,12 @@ Open items, in `signoff/pending` and the run records:
   `make` builds now), which the late kit update bans; the
   banned-cell check fails on them, as listed in `signoff/pending`, and
   the ECO databases have none;
-- the layout of the current RTL: the top's ECO stage and later
+- the layout of the current RTL: the top's detailed route and later
   stages, its kit ECO, the four sign-off runs in one `make signoff`
   with `--record`, and the four runs with `--release`, are not done. The
-  ECO stage and the frozen top's hold pass each route every signal net
-  again, so the frozen top takes three full detailed routes. The whole chain
+  ECO stage routes every signal net again, and so does a hold pass that
+  changes more than 300 cells, so the frozen top takes two or three
+  full detailed routes. The whole chain
   takes longer than a session of the machine (about 10 hours from an
   empty folder by the stage times of the records, since the top's
   stages and sign-off runs go one after another for memory),
@@ -336,6 +341,11 @@ Open items, in `signoff/pending` and the run records:
   `CONTEXTS` 4, the smallest accepted value, and the block is near
   196,000 instances against the 110,000 planned (design specification,
   section 13);
+- the top bench's order segment in `short_packets` no longer reaches
+  the staging sweep's threshold once the loading mark is in; the staging
+  order bench (`tests/staging`) does, and fails without it
+  (`tests/cases/README.rst`, section 7, lists the limits of the three
+  order checks);
 - twelve surviving mutants, each studied and explained in the bench notes
   (`tb/README.rst`, section 6), with no test at the pins that shows them;
 - neither SDC limits the slew on clock paths, so no project clock-slew
