@@ -413,7 +413,7 @@ tops.
 | `rtl/`        | SystemVerilog: `common/` wrappers, `engine/`, `top/`, `models/` |
 | `tb/`         | top and engine testbenches, four-state reset bench             |
 | `model/`      | table compiler, reference model and vector generator           |
-| `tests/`      | generated vectors (`cases/`), four-state check, context runs   |
+| `tests/`      | generated vectors (`cases/`), four-state check, staging order bench, context runs |
 | `constraints/`| SDC by level and mode                                          |
 | `flow/`       | synthesis settings and the Tcl stages of both levels           |
 | `checks/`     | the project's own checks and their targets                     |
