@@ -161,8 +161,30 @@ count and the record register, the stem that the flow keeps out of hold
 repair and that the ECO and hold stages take.
 ``runs/rxe_top_order_placed.png`` draws the global route database,
 from a DEF written out of it, by ``flow/common/layout_picture.py``. Its
-detailed route (eight threads) ended iteration 0 with 17,328 violations
-in 28 minutes and iteration 1 with 2,621.
+detailed route (``make build/rxe_top/5_2_route.odb``, eight threads)
+ended with no violation after 97.2 minutes, a peak of 24.3 GB, and no
+antenna violation on its nets or pins, drawn in the same way in
+``runs/rxe_top_order_routed.png``.
+
+=========  ==============  ==============
+Iteration  ``aaf3ef7``     ``6c5a3b8``
+=========  ==============  ==============
+0          16,858          17,328
+1          2,333           2,621
+2          1,566           1,695
+3          36              52
+4 to 6     2, 2, 0         11, 8, 0
+=========  ==============  ==============
+
+::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 11:36:20, elapsed time = 01:37:13, memory = 21637.51 (MB), peak = 24272.44 (MB)
+  [INFO ANT-0002] Found 0 net violations.
+
+Its ECO stage (``make build/rxe_top/5_4_vt.odb``, which runs the ECO
+stage, the hold loop and the threshold swap, ten threads) started at
+once.
 
 A first start of this clone's clock tree stage, on the netlist of
 ``7bab2de``, was not stopped with its make and went on to write a

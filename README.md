@@ -125,10 +125,11 @@ The top of commit `6c5a3b8` is being built from that partition in a
 clean clone (`runs/staging_order.rst`, section Layout). Its global route
 has no overflow, setup -20.4 ps and hold -35.9 ps, both on paths from
 `res_ready` that the ECO and hold stages take, and 5,138 hold buffers,
-drawn in `runs/rxe_top_order_placed.png`. Its detailed route was running
-when this was written, with 2,621 violations after its second
-iteration. Its ECO stage, hold loop, threshold swap, finish, sign-off
-and kit ECO are still to run. The top of the earlier staging
+drawn in `runs/rxe_top_order_placed.png`. Its detailed route ended
+with no violation after 97 minutes and no antenna violation, drawn in
+`runs/rxe_top_order_routed.png`. Its ECO stage was running when this was
+written, and its hold loop, threshold swap, finish, sign-off and kit ECO
+are still to run. The top of the earlier staging
 (`aaf3ef7`) routed with no violation and went through its ECO stage, at
 setup -1.9 ps and hold -75.6 ps on `res_ready` (`runs/staging_descriptors.rst`,
 section Layout of the current packets), and was left there when the RTL
@@ -312,7 +313,7 @@ Open items, in `signoff/pending` and the run records:
   `make` builds now), which the late kit update bans; the
   banned-cell check fails on them, as listed in `signoff/pending`, and
   the ECO databases have none;
-- the layout of the current RTL: the top's detailed route and later
+- the layout of the current RTL: the top's ECO stage and later
   stages, its kit ECO, the four sign-off runs in one `make signoff`
   with `--record`, and the four runs with `--release`, are not done. The
   ECO stage routes every signal net again, and so does a hold pass that
