@@ -207,12 +207,12 @@ set_case_analysis 0 [get_ports scan_mode]
 if {$setup_miss || [sta::worst_slack -max] < 5} {
     repair_timing -setup -setup_margin 5 -sequence sizeup -skip_last_gasp
 }
-# Hold takes the margin of the hold stage's first pass, so that this
-# stage's whole reroute carries most of the buffers and the hold pass
-# has few cells to route again.
-if {$hold_miss || [sta::worst_slack -min] < 20} {
+# At the hold pass's 20 ps margin the repair stopped with RSZ-0060 after
+# 3,047 buffers, 7,116 endpoints being under it (run staging-order), so
+# this stage keeps 10 ps and the hold pass takes the rest.
+if {$hold_miss || [sta::worst_slack -min] < 10} {
     hold_input_stems 1
-    repair_timing -hold -hold_margin 20 -max_buffer_percent 5
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 5
     hold_input_stems 0
 }
 set_kit_dont_use
