@@ -136,9 +136,9 @@ The top of ``6c5a3b8`` is built in a clean clone whose ``build/`` links
 the partition of the earlier clean build (run record
 staging_descriptors), with two flow changes. The clock tree stage hangs
 each SRAM's own clock buffer on the parent net whose driver is nearest
-the SRAM's clock pin (commit ``87d2a08``). The ECO stage repairs hold to
-the 20 ps margin of the hold stage's first pass, and a hold pass that
-changes at most 300 cells routes only their nets (commit ``8300ead``).
+the SRAM's clock pin (commit ``87d2a08``). A hold pass that changes at most
+300 cells routes only their nets (commit ``8300ead``, whose other half,
+a 20 ps hold margin in the ECO stage, ``e9f809e`` takes back, as below).
 The SRAM clock buffers now hang on drivers 15.5, 37.2 and 2.4 um from
 the clock pins of ``u_result_merge/u_queue``, ``u_staging/u_sram0`` and
 ``u_sram1``, where the ``aaf3ef7`` build had 14.3, 122 and 72 um.
@@ -184,7 +184,24 @@ Iteration  ``aaf3ef7``     ``6c5a3b8``
 
 Its ECO stage (``make build/rxe_top/5_4_vt.odb``, which runs the ECO
 stage, the hold loop and the threshold swap, ten threads) started at
-once.
+once. It read the routed top and then the new output stage clock branch
+as follows::
+
+                                setup WNS  setup TNS   hold WNS   hold TNS
+  routed (ps)                       -51.5    -4405.9      -19.7     -206.0
+  clock branch (ps)                -108.2   -17286.5      -19.7     -213.3
+
+At the 20 ps hold margin of commit ``8300ead``, 7,116 endpoints were
+under the margin, and the repair stopped the stage after 3,047 buffers,
+78 minutes in::
+
+  [INFO RSZ-0032] Inserted 3047 hold buffers.
+  [ERROR RSZ-0060] Max buffer count reached.
+
+Commit ``e9f809e`` puts the ECO's margin back at 10 ps, and the stage
+was started again from the routed database. The hold pass's route of
+only the changed nets, the other half of ``8300ead``, stays and has not
+run yet.
 
 A first start of this clone's clock tree stage, on the netlist of
 ``7bab2de``, was not stopped with its make and went on to write a

@@ -128,8 +128,9 @@ has no overflow, setup -20.4 ps and hold -35.9 ps, both on paths from
 drawn in `runs/rxe_top_order_placed.png`. Its detailed route ended
 with no violation after 97 minutes and no antenna violation, drawn in
 `runs/rxe_top_order_routed.png`. Its ECO stage was running when this was
-written, and its hold loop, threshold swap, finish, sign-off and kit ECO
-are still to run. The top of the earlier staging
+written (its first start, at a 20 ps hold margin, stopped on the
+repair's buffer limit), and its hold loop, threshold swap, finish,
+sign-off and kit ECO are still to run. The top of the earlier staging
 (`aaf3ef7`) routed with no violation and went through its ECO stage, at
 setup -1.9 ps and hold -75.6 ps on `res_ready` (`runs/staging_descriptors.rst`,
 section Layout of the current packets), and was left there when the RTL
