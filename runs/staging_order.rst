@@ -193,13 +193,14 @@ as follows::
 
 At the 20 ps hold margin of commit ``8300ead``, 7,116 endpoints were
 under the margin, and the repair stopped the stage after 3,047 buffers,
-78 minutes in::
+15 minutes in (the stage started at 02:30 and stopped at 02:46)::
 
   [INFO RSZ-0032] Inserted 3047 hold buffers.
   [ERROR RSZ-0060] Max buffer count reached.
 
 Commit ``e9f809e`` puts the ECO's margin back at 10 ps, and the stage
-was started again from the routed database. The hold pass's route of
+was started again from the routed database at 03:48, an hour after the
+stop, which went unnoticed for that long. The hold pass's route of
 only the changed nets, the other half of ``8300ead``, stays and has not
 run yet.
 
