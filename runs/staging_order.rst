@@ -200,7 +200,10 @@ under the margin, and the repair stopped the stage after 3,047 buffers,
 
 Commit ``e9f809e`` puts the ECO's margin back at 10 ps, and the stage
 was started again from the routed database at 03:48, an hour after the
-stop, which went unnoticed for that long. The hold pass's route of
+stop, which went unnoticed for that long. At 10 ps the repair added
+861 hold buffers (857 endpoints under the margin), and the stage's
+route of every signal net ended iteration 0 with 17,726 violations; it
+was in iteration 1 when this was written. The hold pass's route of
 only the changed nets, the other half of ``8300ead``, stays and has not
 run yet.
 
