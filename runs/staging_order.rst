@@ -202,8 +202,19 @@ Commit ``e9f809e`` puts the ECO's margin back at 10 ps, and the stage
 was started again from the routed database at 03:48, an hour after the
 stop, which went unnoticed for that long. At 10 ps the repair added
 861 hold buffers (857 endpoints under the margin), and the stage's
-route of every signal net ended iteration 0 with 17,726 violations; it
-was in iteration 1 when this was written. The hold pass's route of
+route of every signal net ended with no violation (17,726, 2,543,
+1,714, 54, 7, 4, 4, 0). Its extraction then read::
+
+  after the ECO (ps)                -38.6     -238.3      -73.4     -758.6
+
+and the stage stopped on its own guard, which wants setup of -30 ps or
+better before the hold loop. The worst setup paths are the ports
+``in_tkeep[9]`` and ``in_tkeep[8]`` into ``u_ingress`` (-38.6 and -34.8
+ps) and ``u_staging/port_index_q[1][0]`` into ``release_q[1][7]`` (-25.9
+ps); the hold misses are ``res_ready`` into ``u_result_merge``
+(``credit_return_q`` at -73.4 ps), as on ``aaf3ef7``. The routed
+database stays in the clone as ``5_3_eco_routed.odb``. The hold loop,
+threshold swap and everything after them have not run. The hold pass's route of
 only the changed nets, the other half of ``8300ead``, stays and has not
 run yet.
 

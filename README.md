@@ -128,9 +128,11 @@ has no overflow, setup -20.4 ps and hold -35.9 ps, both on paths from
 drawn in `runs/rxe_top_order_placed.png`. Its detailed route ended
 with no violation after 97 minutes and no antenna violation, drawn in
 `runs/rxe_top_order_routed.png`. Its ECO stage was running when this was
-written (its first start, at a 20 ps hold margin, stopped on the
-repair's buffer limit), and its hold loop, threshold swap, finish,
-sign-off and kit ECO are still to run. The top of the earlier staging
+Its ECO stage routed with no violation but stopped on its own
+guard, with setup at -38.6 ps on the `in_tkeep` ports into `u_ingress`
+and hold at -73.4 ps on `res_ready` (its first start, at a 20 ps hold
+margin, stopped on the repair's buffer limit). Its ECO, hold loop,
+threshold swap, finish, sign-off and kit ECO are still to run. The top of the earlier staging
 (`aaf3ef7`) routed with no violation and went through its ECO stage, at
 setup -1.9 ps and hold -75.6 ps on `res_ready` (`runs/staging_descriptors.rst`,
 section Layout of the current packets), and was left there when the RTL
