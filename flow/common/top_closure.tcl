@@ -24,9 +24,12 @@ namespace eval closure {
     # Rounds of the setup swap
     variable setup_rounds 60
     # Setup at SS on the ECO stage's extraction, under which the ECO stage
-    # stops: the hold loop and the swap after it repair on its extraction,
-    # and the swap has shown about 20 ps at SS.
-    variable eco_setup_floor -30.0
+    # stops: the hold loop and the swap after it repair on its extraction.
+    # The swap has shown about 20 ps at SS on paths of many cells; a floor
+    # of -30 ps stopped a top whose misses were two port paths of -38.6
+    # and -34.8 ps (setup TNS -238 ps), which the swap had not been tried
+    # on. The swap stage itself stops on any setup miss that it leaves.
+    variable eco_setup_floor -50.0
 }
 
 # The ECO stage's own check of its extracted result

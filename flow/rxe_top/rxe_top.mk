@@ -3,11 +3,12 @@
 # ---------------------------------------------------------------
 
 TOP         := build/rxe_top
-# Thread counts are pinned for each stage to those of the runs that made
-# the signed-off database, so that a rebuild repeats them exactly.
-TOP_THREADS       ?= 3
-TOP_ROUTE_THREADS ?= 8
-TOP_ECO_THREADS   ?= 10
+# Thread counts are pinned for each stage, so that a rebuild repeats its
+# runs exactly. The stages before detailed route share the machine with the
+# partition's kit ECO (three threads); the routed stages run alone.
+TOP_THREADS       ?= 8
+TOP_ROUTE_THREADS ?= 12
+TOP_ECO_THREADS   ?= 12
 TOP_FINAL_THREADS ?= 12
 TOP_JSON    := designs/rxe_top.json
 TOP_FILES   := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON))
