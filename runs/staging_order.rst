@@ -95,9 +95,11 @@ current RTL its eight seeds pass and reach the threshold's case in 44 to
 575 cycles each. With the threshold line removed every seed fails::
 
   STAGING FAIL: seed 1 cycle 4438: engine 2 context 2: packet 520 (slot 8)
-  made current ahead of packet 463 (slot 15) With the scratch bench that reports every check and
-goes on, five of the segment's six bursts and all six ``context_order``
-cases failed on ``b314171``.
+  made current ahead of packet 463 (slot 15)
+
+With the scratch bench that reports every check and goes on, five of
+the segment's six bursts and all six ``context_order`` cases failed on
+``b314171``.
 
 Every run of the top bench passes on ``7bab2de``, with the figures below.
 

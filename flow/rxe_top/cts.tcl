@@ -78,6 +78,116 @@ unset_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
 set_kit_dont_use
 
 # ===============================================================
+# Far register leaves
+# ===============================================================
+# The builder hung the two leaves of the ingress port registers, at the
+# west edge (x = 3 um), on branches at x = 330 um, through a chain of
+# three or four wire repair buffers: 470 um of clock wire, which clocked
+# those registers 237 ps after the mean at SS and 376 ps at FF, took ten
+# hold buffers on each in_tkeep input and broke the port register bound.
+# Every other register leaf west of the output stage is within 130 um of
+# its branch. A leaf whose nearest tree buffer up the clock path is
+# farther than the limit below hangs on the branch net whose driver is
+# nearest to it instead, and the repair buffers left without a load are
+# removed. The output stage east of x = 440 um has its own branch (ECO
+# stage, flow/rxe_top/clock_branch.tcl) and is left alone here.
+set far_leaf_limit 200.0
+set far_leaf_east  440.0
+
+proc net_driver {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [$pin getInst]
+        }
+    }
+    return ""
+}
+
+# The first tree buffer up the clock path of a leaf, past repair buffers
+proc tree_ancestor {leaf} {
+    set driver [net_driver [[$leaf findITerm A] getNet]]
+    while {$driver ne "" && ![string match clkbuf_* [$driver getName]]} {
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+    return $driver
+}
+
+proc far_leaves {block limit east} {
+    set dbu [$block getDbUnitsPerMicron]
+    set far {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        if {$x > $east * $dbu} continue
+        set ancestor [tree_ancestor $inst]
+        if {$ancestor eq ""} continue
+        lassign [$ancestor getLocation] ax ay
+        if {abs($x - $ax) + abs($y - $ay) > $limit * $dbu} {
+            lappend far $inst
+        }
+    }
+    return $far
+}
+
+set branch_nets {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_*_clk_regs [$inst getName]] && ![string match clkbuf_leaf_* [$inst getName]]} {
+        set net [[$inst findITerm Y] getNet]
+        set feeds_leaf 0
+        foreach pin [$net getITerms] {
+            if {[$pin isInputSignal] && [string match clkbuf_leaf_* [[$pin getInst] getName]]} {
+                set feeds_leaf 1
+            }
+        }
+        if {$feeds_leaf} {
+            lappend branch_nets $net [$inst getLocation]
+        }
+    }
+}
+
+set far [far_leaves $block $far_leaf_limit $far_leaf_east]
+set dbu [$block getDbUnitsPerMicron]
+foreach leaf $far {
+    lassign [$leaf getLocation] x y
+    set best ""
+    set best_distance inf
+    foreach {net location} $branch_nets {
+        lassign $location bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    set input [$leaf findITerm A]
+    set old   [$input getNet]
+    $input disconnect
+    $input connect $best
+    puts [format "Far leaf %s: from %s to %s, %.1f um away" [$leaf getName] [$old getName] \
+        [$best getName] [expr {$best_distance / double($dbu)}]]
+    # Repair buffers that now drive nothing go, up to the first net that
+    # still has a load or a tree buffer
+    set net $old
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq "" || [string match clkbuf_* [$driver getName]]} break
+        if {[llength [$net getITerms]] > 1} break
+        set upstream [[$driver findITerm A] getNet]
+        puts "  removed [$driver getName]"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+if {[llength [far_leaves $block $far_leaf_limit $far_leaf_east]]} {
+    error "register leaves still hang more than $far_leaf_limit um from their tree buffer"
+}
+puts "Far register leaves moved: [llength $far]"
+
+# ===============================================================
 # SRAM clock pins
 # ===============================================================
 # Leaf nets are found from the clk port through tree buffers only, so that
