@@ -227,3 +227,55 @@ first detailed route started from that database and was stopped within
 a minute. Its figures, setup -208 ps from ``g_search[0].sweep_head_q``,
 belong to ``7bab2de``, and the clone's global route was then written
 again from the placement of ``6c5a3b8``.
+
+6. Layout from empty folders
+============================
+
+The build folders of section 5 did not reach the next machine, so the
+whole chain started again from empty folders on 2026-12-30 at 00:02,
+in the working checkout with ``build/`` linked to an empty folder, at
+commit ``56348cc`` and then ``a248e61`` (the top's stages before
+detailed route at 8 threads, the routed stages at 12, and the ECO
+stage's setup floor at -50 ps; section 5 ran them at 3, 8 and 10).
+
+- ``make final-engine engine-views`` (8 threads), 00:02 to 00:37; the
+  partition's kit ECO and its views (3 threads), 00:37 to 01:43.
+- ``make synth-top place-top`` (8 threads), to 00:48: placed setup +1.0
+  ps at SS in the functional mode, as in section 5.
+- ``make cts-top``, 00:48 to 00:52. Its skew report put the ingress
+  port registers 230 ps after the rest (hold skew -267.9 ps from
+  ``u_ingress/event_error`` to ``u_ingress/port_keep[9]``). The builder
+  had hung the two leaf buffers of ``port_keep`` and ``port_user``, at
+  the west edge (x = 3 um, beside their pins), on the branch nets of
+  ``clkbuf_6_56_0_clk_regs`` and ``clkbuf_6_57_0_clk_regs`` at x = 330
+  um, through three wire repair buffers each (BUFx12f, BUFx24, BUFx24):
+  472 and 475 um from the leaf to its tree buffer, where every other
+  register leaf west of the output stage is within 128 um. On the
+  placement estimate those registers were clocked 237 ps after the mean
+  at SS and 376 ps at FF, and each ``in_tkeep`` input took ten hold
+  buffers. This is likely the cause of the ``in_tkeep`` setup misses of
+  section 5, whose clock tree stage ran on the same placement; those
+  databases are lost, so it was not read there.
+- Commit ``28ccd58`` moves any register leaf west of the output stage
+  whose tree buffer is more than 200 um away onto the branch net whose
+  driver is nearest, and removes the repair buffers left without a
+  load. Both leaves moved to ``clknet_6_1_0_clk_regs`` (77.4 and 80.1 um),
+  six repair buffers went, and the stage ran again (01:01 to 01:06).
+  Measured as the threshold swap measures port registers, every ingress
+  port register is then within 6.3 ps of the mean at SS, TT and FF on
+  the placement estimate; the latest port registers are those of the
+  output stage, 200.9 ps after the mean at SS, which the ECO stage's
+  own clock branch takes.
+- ``make groute-top`` (8 threads), 01:08 to 01:24: no overflow, usage
+  10.57%, setup -116.6 ps and hold -88.3 ps before repair, -25.5 ps and
+  -32.5 ps after it, every miss on a ``res_ready`` path into
+  ``u_result_merge``; 4,832 hold buffers (5,138 in section 5), 51,939
+  cells.
+- ``make route-top`` (12 threads), 01:30 to 02:07: 0 violations after
+  34.7 minutes (17,745, 2,539, then 77, 5, 4, 4, 0), peak 26.0 GB,
+  539,632 um of wire, no antenna violation.
+- ``make signoff-engine SIGNOFF_RECORD=--record`` (3 threads), 01:46 to
+  02:06, beside the detailed route: SIGNOFF PASS, 28 checks passed,
+  figures equal to those recorded (``runs/signoff.csv`` unchanged); the
+  project checks pass but the listed banned-cell row of the frozen
+  partition.

@@ -316,8 +316,13 @@ set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
 repair_timing -setup -setup_margin 20
 
 set before [lmap inst [$block getInsts] {$inst getName}]
+# Hold buffers go only where 40 ps of setup slack is left, as in the kit
+# ECO's stages. Without it the repair put four BUFx2 on the res_ready
+# paths into the output stage's slot and record registers, two of them on
+# segments that the long paths share (130 ps at SS), and the routed top of
+# 6c5a3b8 read setup -53.7 ps there (run record staging_order, section 6).
 hold_input_stems 1
-repair_timing -hold -hold_margin 10 -max_buffer_percent 15
+repair_timing -hold -hold_margin 10 -setup_margin 40 -max_buffer_percent 15
 hold_input_stems 0
 set known {}
 foreach name $before {

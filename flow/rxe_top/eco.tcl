@@ -209,10 +209,11 @@ if {$setup_miss || [sta::worst_slack -max] < 5} {
 }
 # At the hold pass's 20 ps margin the repair stopped with RSZ-0060 after
 # 3,047 buffers, 7,116 endpoints being under it (run staging-order), so
-# this stage keeps 10 ps and the hold pass takes the rest.
+# this stage keeps 10 ps and the hold pass takes the rest. Hold buffers go
+# only where 40 ps of setup slack is left (clock tree stage).
 if {$hold_miss || [sta::worst_slack -min] < 10} {
     hold_input_stems 1
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+    repair_timing -hold -hold_margin 10 -setup_margin 40 -max_buffer_percent 5
     hold_input_stems 0
 }
 set_kit_dont_use

@@ -194,8 +194,10 @@ set partition_cells [get_cells {u_engine0 u_engine1 u_engine2 u_engine3}]
 set_timing_derate -early 0.88 -cell_delay $partition_cells
 set hold_margin [closure::hold_repair_margin 20.0]
 puts $summary [format "%-28s %10.1f" "hold repair margin (ps)" $hold_margin]
+# Hold buffers go only where 40 ps of setup slack is left, as in the kit
+# ECO's hold stage (clock tree stage, flow/rxe_top/cts.tcl).
 hold_input_stems 1
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -setup_margin 40 -max_buffer_percent 5
 # Endpoints that the repair leaves under its margin take a buffer chain
 # (flow/common/hold_chains.tcl).
 lassign [closure::hold_chains $hold_margin 8 64] chain_buffers chained chain_skipped

@@ -42,8 +42,9 @@ report_worst_slack -min >> $reports/5_1_slack_pre_repair.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 20
+# Hold buffers only where 40 ps of setup slack is left (clock tree stage)
 hold_input_stems 1
-repair_timing -hold -hold_margin 10 -max_buffer_percent 15
+repair_timing -hold -hold_margin 10 -setup_margin 40 -max_buffer_percent 15
 hold_input_stems 0
 detailed_placement
 check_placement -verbose
