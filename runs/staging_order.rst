@@ -279,3 +279,42 @@ stage's setup floor at -50 ps; section 5 ran them at 3, 8 and 10).
   figures equal to those recorded (``runs/signoff.csv`` unchanged); the
   project checks pass but the listed banned-cell row of the frozen
   partition.
+- ``make build/rxe_top/5_3_eco.odb`` (12 threads), from 02:07. The
+  routed top read setup -53.7 ps and hold -18.7 ps, the worst setup on
+  ``res_ready`` into ``u_result_merge/slot_data_q[1][33]`` through four
+  BUFx2 hold buffers (about 130 ps at SS), two of them on segments that
+  the long paths share. The output stage's clock branch (tap
+  ``clknet_1_1_1_clk_regs``, stage mean 11 ps after the mean of all
+  registers at SS; 547 hold buffers on the stage's inputs removed) took
+  setup to -110.3 ps, sizing to -72.1 ps on the estimate, and the
+  repair added 119 hold buffers at the 10 ps margin (1,173 buffers and
+  249 resized cells in all, with the branch). The route of every signal
+  net ended with 0 violations, and the extraction read setup -26.7 ps
+  (``u_staging/port_index_q[1][0]`` to ``release_q[1][7]``, then
+  ``load_start_q``) and hold -84.1 ps. The stage then stopped in its
+  summary with a Tcl error on a line that did not exist in the file:
+  ``flow/rxe_top/eco.tcl`` had been edited while the session ran
+  (commit ``380a19a``), and OpenROAD reads its script as it goes. Its
+  database was left as ``5_3_eco_routed.odb`` and not used.
+- Commit ``380a19a`` gives every hold repair of the frozen top (clock
+  tree, global route, ECO and hold stages) a setup margin of 40 ps, as
+  the kit ECO's stages have, so that no hold buffer goes on a path with
+  less setup slack than that. It was built in a second clone (section
+  7), since the working checkout's stage could not be restarted without
+  discarding its run.
+
+7. Second clone
+===============
+
+A clone of commit ``380a19a`` (``build/`` linked to an empty folder; the
+partition, its kit ECO and the top's stages up to placement linked or
+copied from the working checkout's build, whose stamps match) ran the
+top's stages from the clock tree on:
+
+- ``make cts-top`` (8 threads), 02:32 to 02:37: the same two far leaves
+  moved; 4,227 hold buffers (4,258 without the setup margin), hold -78.9
+  ps left on the ``res_ready`` stems.
+- ``make groute-top`` (8 threads), 02:37 to 02:52, beside the ECO stage
+  above: no overflow; setup -144.8 ps and hold -88.0 ps before repair,
+  -3.8 ps (TNS -24.6 ps) and -66.2 ps after it, where the first build
+  read -25.5 and -32.5 ps.

@@ -194,10 +194,14 @@ set partition_cells [get_cells {u_engine0 u_engine1 u_engine2 u_engine3}]
 set_timing_derate -early 0.88 -cell_delay $partition_cells
 set hold_margin [closure::hold_repair_margin 20.0]
 puts $summary [format "%-28s %10.1f" "hold repair margin (ps)" $hold_margin]
-# Hold buffers go only where 40 ps of setup slack is left, as in the kit
-# ECO's hold stage (clock tree stage, flow/rxe_top/cts.tcl).
+# Unlike the earlier stages, this one repairs with no setup margin: the
+# res_ready paths into the output stage's record register are its hold
+# misses and also near its setup limit, and the threshold swap after it
+# takes setup back (setup -17.2 ps after the 1.0.1 rebuild's hold pass,
+# +33.4 ps after its swap). The stages before keep 40 ps of setup slack
+# so that this stage has it to spend.
 hold_input_stems 1
-repair_timing -hold -hold_margin $hold_margin -setup_margin 40 -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 # Endpoints that the repair leaves under its margin take a buffer chain
 # (flow/common/hold_chains.tcl).
 lassign [closure::hold_chains $hold_margin 8 64] chain_buffers chained chain_skipped
