@@ -586,8 +586,13 @@ setup goal at SS            threshold swap    +12 ps   10 ps aim + 2 ps for the 
 port register offset goal   threshold swap,   48 ps    50.5 ps aim - 2.5 ps; SS, TT and
                             every corner               FF are all loaded
 port register stop          threshold swap    53 ps    2.5 ps inside the bar
-setup at SS after the ECO   ECO stage, on     -30 ps   twice the worst seen (-14.8 ps);
-                            its extraction             the swap recovered up to 22.5 ps
+setup at SS after the ECO   ECO stage, on     -50 ps   a floor only: the swap recovered up
+                            its extraction             to 22.5 ps, and it stops the stages
+                                                       on any setup miss that it leaves
+setup kept by hold repair   clock tree,       40 ps    the drop from the estimate to the
+                            global route and           routed extraction (28 to 45 ps in
+                            ECO stages                 the build of 6c5a3b8); the hold
+                                                       loop takes none
 ==========================  ================  =======  ==================================
 
 The threshold swap stops on a setup or hold miss or a port register past
@@ -880,6 +885,14 @@ flops or fewer and nothing else, and swaps such a gate to
 entry gates of staging qualify. With a root and two leaf buffers under
 each of them, the detailed route did not converge in the hub (run record
 staging-descriptors).
+
+No register leaf west of the output stage hangs more than 200 um from
+its tree buffer. The builder hung the two leaves of the ingress port
+registers, at the west edge, on branches 470 um away through wire repair
+buffers, which clocked them 237 ps after the mean at SS; the clock tree
+stage moves such a leaf to the branch net whose driver is nearest and
+removes the repair buffers left without a load (run record
+staging-order, section 6).
 
 10. Power grid and IR drop
 ==========================
