@@ -403,11 +403,12 @@ Other targets:
 
 `build/` holds every product and can be a link to a cache folder. Each
 stage is redone when the content of its inputs changes. Thread counts
-are pinned per stage (`TOP_THREADS`, `TOP_ROUTE_THREADS`,
-`TOP_ECO_THREADS`, `TOP_FINAL_THREADS`, `ENGINE_THREADS`, `ECO_THREADS`,
-`ECO_TOP_THREADS`) to those of the runs that made the recorded
-databases. `TOP_HOLD_PASSES` (3) bounds the hold stage's passes on both
-tops.
+are pinned per stage (`TOP_THREADS` 8, `TOP_ROUTE_THREADS` 12,
+`TOP_ECO_THREADS` 12, `TOP_FINAL_THREADS` 12, `ENGINE_THREADS` 8,
+`ECO_THREADS` 3, `ECO_TOP_THREADS` 8), so that a rebuild repeats its
+runs; release 1.0's databases were made with the top's first three at
+3, 8 and 10. `TOP_HOLD_PASSES` (3) bounds the hold stage's passes on
+both tops.
 
 ## Layout of the repository
 
