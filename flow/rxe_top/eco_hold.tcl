@@ -200,8 +200,12 @@ puts $summary [format "%-28s %10.1f" "hold repair margin (ps)" $hold_margin]
 # takes setup back (setup -17.2 ps after the 1.0.1 rebuild's hold pass,
 # +33.4 ps after its swap). The stages before keep 40 ps of setup slack
 # so that this stage has it to spend.
+# At 5% of the cells the first pass of the 6c5a3b8 top stopped with
+# RSZ-0060 after 3,084 buffers, 7,232 endpoints being under the margin
+# (run record staging_order, section 7); the 1.0.1 rebuild's first pass
+# took about 5,060. The bound is therefore 12%, about 6,400 buffers.
 hold_input_stems 1
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 12
 # Endpoints that the repair leaves under its margin take a buffer chain
 # (flow/common/hold_chains.tcl).
 lassign [closure::hold_chains $hold_margin 8 64] chain_buffers chained chain_skipped
