@@ -318,3 +318,27 @@ top's stages from the clock tree on:
   above: no overflow; setup -144.8 ps and hold -88.0 ps before repair,
   -3.8 ps (TNS -24.6 ps) and -66.2 ps after it, where the first build
   read -25.5 and -32.5 ps.
+- ``make route-top`` (12 threads), 02:57 to 03:35, partly beside a CI
+  run: 0 violations after 35.2 minutes (17,769 at the first iteration),
+  peak 25.2 GB, 539,151 um of wire, no antenna violation.
+- ``make build/rxe_top/5_3_eco.odb`` (12 threads), 03:35 to 04:27. The
+  routed top read setup -30.7 ps (-53.7 ps in the first build) and hold
+  -18.9 ps; the clock branch took the same tap (stage mean 10.5 ps after
+  the mean of all registers on the trial wires; 443 hold buffers on the
+  stage's inputs removed) and setup to -94.9 ps on the trial estimate;
+  sizing reached -61.3 ps on that estimate and hold repair added 86
+  buffers. The route of every signal net ended with 0 violations in one
+  run, and the extraction read setup -19.1 ps (TNS -51.1 ps), all on
+  ``u_staging/port_index_q[1][0]`` into ``release_q[1][7]``,
+  ``release_q[1][6]`` and ``load_start_q[1]``, and hold -87.3 ps, all on
+  ``res_ready`` into the output stage (``credit_return_q``,
+  ``slot_count_q``, ``out_valid_q``). The output stage's clock came
+  39.3 ps after the mean at SS and 46.9 ps at FF once routed. The stage
+  passed its setup floor; 1,089 buffers added and 203 cells resized.
+- ``make build/rxe_top/5_4_vt.odb``, hold loop, 04:27 to 04:29: the
+  first pass added clock repeaters at ``u_engine0``, ``u_engine1`` and
+  ``u_engine3`` (their clock pins over 60 ps of slew), found 7,232
+  endpoints under its 20 ps margin, and stopped with RSZ-0060 after
+  3,084 buffers, the repair's bound of 5% of the cells. Commit
+  ``8f862d8`` raises the bound to 12%, and the hold loop was started
+  again at 04:42.
