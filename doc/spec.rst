@@ -1038,6 +1038,8 @@ Level            Cells       Hold buffers  Clock tree      Run
 ===============  ==========  ============  ==============  =====================
 ``rxe_engine``   37,291      2,905         1,535           engine-route-1
 ``rxe_top``      47,062      6,222         1,483           top-cts-3
+``rxe_top``,     51,313      4,227         1,651           staging-order,
+current RTL                                                section 7
 ===============  ==========  ============  ==============  =====================
 
 The engine's hold buffers are 7.8% of its cells, against the 5% estimated

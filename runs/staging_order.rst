@@ -103,16 +103,16 @@ the segment's six bursts and all six ``context_order`` cases failed on
 
 Every run of the top bench passes on ``7bab2de``, with the figures below.
 
-==================================  ==============  ==============
-Figure (top bench)                  ``b314171``     ``7bab2de``
-==================================  ==============  ==============
-scan_mbytes_per_s (workload)        3,600           3,600
-random_order_mbytes_per_s           3,033           3,040
-unbalanced_mbytes_per_s (random)    1,307           1,312
-short_packet_mbytes_per_s           3,600           3,600
-unbalanced_mbytes_per_s (context)   3,380           3,359
-short_packet_mbytes_per_s (staging) 3,600, 3,573    3,600, 3,600
-==================================  ==============  ==============
+=====================================  ==============  ==============
+Figure (top bench)                     ``b314171``     ``7bab2de``
+=====================================  ==============  ==============
+scan_mbytes_per_s (workload)           3,600           3,600
+random_order_mbytes_per_s              3,033           3,040
+unbalanced_mbytes_per_s (random)       1,307           1,312
+short_packet_mbytes_per_s              3,600           3,600
+unbalanced_mbytes_per_s (context)      3,380           3,359
+short_packet_mbytes_per_s (staging)    3,600, 3,573    3,600, 3,600
+=====================================  ==============  ==============
 
 4. Cells
 ========
