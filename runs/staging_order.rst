@@ -342,3 +342,20 @@ top's stages from the clock tree on:
   3,084 buffers, the repair's bound of 5% of the cells. Commit
   ``8f862d8`` raises the bound to 12%, and the hold loop was started
   again at 04:42.
+- The hold loop again (12 threads), 04:42 to 05:35: its first pass
+  repaired to its 20 ps margin with 6,714 BUFx2 cells (7,025 cells added
+  or resized, with the three clock repeaters), and the route of every
+  signal net ended with 0 violations; the extraction read hold +12.9 ps
+  and setup -28.0 ps, so the loop met its +7 ps target in one pass. The
+  hold chains added no buffer.
+- Threshold swap: 21 clock buffers, 107 cells for setup and 20 slew
+  drivers to SLVT (148 cells), ending at setup +12.4 ps at SS, hold
+  +10.1 ps, no slew violation, and the latest port register 28.1, 40.2
+  and 47.2 ps after the mean at SS, TT and FF (47.2, 53.0 and 54.5
+  before); every aim met on the flow's extraction.
+- ``make final-top`` (12 threads), 05:35 to 05:39: final database,
+  netlist, extraction and GDS; the routed metal is drawn in
+  ``runs/rxe_top_order_final.png`` by the flow's picture step.
+- ``make signoff-top SIGNOFF_RECORD=--record SIGNOFF_THREADS=12``,
+  started at 06:04, and the top's kit ECO (``make eco-kit-top``) beside
+  it at low priority.
