@@ -133,10 +133,10 @@ reason = "pause, the request and acknowledge toggles and the STATUS bits, each t
 
 [[crossing]]
 scheme = "other"
-from   = ["u_apb_regs.apb_prdata", "u_apb_regs.ready_q", "u_apb_regs.load_data"]
+from   = ["u_apb_regs.apb_prdata", "u_apb_regs.load_data"]
 to     = ["scan_out"]
 modes  = ["func"]
-reason = "five scan chains end on these pclk flops, whose output reaches scan_out directly; scan_out carries no data in the functional mode, where it is bounded at 4.5 ns from pclk like an APB output, and is read only in the shift mode"
+reason = "five scan chains end on these pclk flops (on the current layout four on apb_prdata and one on load_data; ready_q ended one of release 1.0's), whose output reaches scan_out directly; scan_out carries no data in the functional mode, where it is bounded at 4.5 ns from pclk like an APB output, and is read only in the shift mode"
 
 [[crossing]]
 scheme = "qualified"
