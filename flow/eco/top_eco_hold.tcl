@@ -234,6 +234,13 @@ proc next_drive {master_name} {
     return $best
 }
 
+# The guard: drivers are sized up for every pin over 90% of the 320 ps
+# Liberty limit, not only for pins over it, so that a pin that sign-off's
+# own extraction of the final layout reads a little slower than this
+# stage's extraction still passes. The session's design-wide limit below
+# is tighter than the Liberty one, so the slew report names those pins.
+# The SDC that sign-off reads is unchanged.
+set_max_transition 288 [current_design]
 set slew_before [llength [slew_violators]]
 set slew_sized {}
 foreach pin [slew_violators] {

@@ -31,6 +31,11 @@ file mkdir $reports
 # On top-kit-eco-6 the output stage's slot registers read 57.5 ps after
 # the mean at SS and 56.5 ps at TT; the clock step of the swap took the
 # same leaves as on the frozen top, and the branch's buffers after them.
+# The slew swap takes the drivers of pins over 90% of the 320 ps Liberty
+# limit (a design-wide limit in this session only; the SDC that sign-off
+# reads is unchanged), so that a pin that sign-off's own extraction of
+# the final layout reads a little slower still passes.
+set_max_transition 288 [current_design]
 set summary [open $reports/vt.rpt w]
 puts $summary "Timing at the new capacitance"
 set swapped [closure::threshold_swap $summary $corners $reports/vt_slew.rpt]

@@ -91,6 +91,7 @@ proc refresh_parasitics {spef} {
     read_spef -corner FF $spef
 }
 
+set dbu_eco [$block getDbUnitsPerMicron]
 set east_x [expr {440 * [$block getDbUnitsPerMicron]}]
 set hold_x [expr {380 * [$block getDbUnitsPerMicron]}]
 set branch_report [open $reports/5_3_clock_branch.rpt w]
@@ -105,6 +106,105 @@ if {[llength $surplus]} {
 }
 refresh_parasitics $top_build/5_3_eco_routed.spef
 puts $summary [slack_line "clock branch (ps)"]
+
+# ===============================================================
+# Gated clock nets
+# ===============================================================
+# Each entry gate of the staging lists drives its 16 flops itself (clock
+# tree stage, flow/rxe_top/cts.tcl). On a long routed net the far flops'
+# edge is set by the wire more than by the gate, and sign-off bounds the
+# slew at every register clock pin at 60 ps at TT. A gated net whose
+# worst register clock pin reads more than the guard below at SS on the
+# routed extraction is split: its flops are halved along the longer side
+# of their box, and each half hangs on a BUFx12f (LVT, as the trees) at
+# its own centre, which the gate drives. Each wire is then about half as
+# long, and the gate drives two pins in place of 16. The whole top is
+# routed again below. The guard is read at SS, the slow corner of this
+# session: on the global route of the current top the entry gates' worst
+# pins read 1.23 to 1.45 times their TT slew at SS, so 64 ps at SS
+# leaves an unsplit net at about 52 ps at TT or less. On the same
+# database, estimated from placement, a BUFx4 left a split half at 55 ps
+# at SS and a BUFx12f at 24 ps.
+set gated_guard_ss 64.0
+
+proc gated_nets {block} {
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm GCLK]
+        set net    [$output getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach pin [$net getITerms] {
+            if {$pin eq $output} continue
+            set sta_pin [get_pins [$pin getName]]
+            if {![get_property $sta_pin is_register_clock]} {
+                set loads {}
+                break
+            }
+            lappend loads $pin
+        }
+        if {[llength $loads] >= 2} {
+            lappend nets $inst $net $loads
+        }
+    }
+    return $nets
+}
+
+proc worst_pin_slew {loads} {
+    set worst 0.0
+    foreach pin $loads {
+        set sta_pin [get_pins [$pin getName]]
+        set slew [expr {max([get_property $sta_pin slew_max_rise], [get_property $sta_pin slew_max_fall])}]
+        set worst [expr {max($worst, [sta::time_ui_sta $slew] * 1e12)}]
+    }
+    return $worst
+}
+
+set gated_report [open $reports/5_3_gated_clocks.rpt w]
+puts $gated_report [format "%-64s %6s %10s" "gate" "flops" "SS slew"]
+set gated_split 0
+set gated_worst 0.0
+foreach {gate net loads} [gated_nets $block] {
+    set worst [worst_pin_slew $loads]
+    set gated_worst [expr {max($gated_worst, $worst)}]
+    if {$worst <= $gated_guard_ss} continue
+    puts $gated_report [format "%-64s %6d %10.1f" [$gate getName] [llength $loads] $worst]
+    # Halves along the longer side of the flops' box
+    set xs [lmap pin $loads {lindex [[$pin getInst] getLocation] 0}]
+    set ys [lmap pin $loads {lindex [[$pin getInst] getLocation] 1}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set sorted [lsort -integer -command [list apply {{axis a b} {
+        expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+    }} $axis] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+        set sx 0
+        set sy 0
+        foreach pin $group {
+            lassign [[$pin getInst] getLocation] x y
+            incr sx $x
+            incr sy $y
+        }
+        set cx [expr {$sx / double([llength $group]) / $dbu_eco}]
+        set cy [expr {$sy / double([llength $group]) / $dbu_eco}]
+        set name eco_gated_split_$gated_split
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L \
+            -load_pins [lmap pin $group {get_pins [$pin getName]}] \
+            -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
+        # insert_buffer appends a number to the names it is given, so the
+        # new net is found through a flop of the group
+        [[lindex $group 0] getNet] setSigType CLOCK
+        incr gated_split
+    }
+}
+puts $gated_report "[expr {$gated_split / 2}] gated nets split, $gated_split buffers; guard $gated_guard_ss ps at SS"
+close $gated_report
+refresh_parasitics $top_build/5_3_eco_routed.spef
+puts $summary [format "%-28s %10.1f" "gated clock slew SS (ps)" $gated_worst]
+puts $summary [format "%-28s %10d" "gated clock buffers" $gated_split]
+puts $summary [slack_line "gated nets split (ps)"]
 
 # scan_mode is held by case analysis in the flow, so neither buffer_ports
 # nor repair_design touches its net. It runs from the south edge to the
@@ -372,6 +472,16 @@ if {[catch {
 
     puts $summary [slack_line "after the ECO (ps)"]
     puts $summary [format "%-28s %10d" "slew violations, after" [sta::max_slew_violation_count]]
+    set clock_pins {}
+    foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
+            lappend clock_pins $iterm
+        }
+    }
+    # The partitions' clock pins are left out: the hold stage puts a
+    # repeater at each slow one, and each partition has its own bound.
+    puts $summary [format "%-28s %10.1f" "register clock slew SS (ps)" [worst_pin_slew $clock_pins]]
     # The flow holds scan_mode by case analysis, which hides its net from the
     # slew check; sign-off times it in the shift mode.
     unset_case_analysis [get_ports scan_mode]

@@ -46,8 +46,8 @@ file mkdir $reports
 #   within the bound at every corner;
 # - the setup swap on the last misses after the full reroute, the
 #   res_ready port paths and one staging path, to the setup target;
-# - the slew swap on the drivers of pins over the 320 ps limit (11 pins on
-#   long spine and feed nets, up to 63 ps over, in run top-eco-5);
+# - the slew swap on the drivers of pins over 90% of the 320 ps limit
+#   (below);
 # - the setup swap again, for paths that the earlier steps moved.
 #
 # A swap that leaves less than the hold guard through the cell, or
@@ -55,6 +55,11 @@ file mkdir $reports
 # that swapped every cell on the paths missed hold by 12 ps; with a 2 ps
 # guard, sign-off found three res_ready hold paths at -1.0 ps at FF (run
 # top-eco-2).
+# The slew swap takes the drivers of pins over 90% of the 320 ps Liberty
+# limit (a design-wide limit in this session only; the SDC that sign-off
+# reads is unchanged), so that a pin that sign-off's own extraction of
+# the final layout reads a little slower still passes.
+set_max_transition 288 [current_design]
 set summary [open $reports/5_4_vt.rpt w]
 set swapped [closure::threshold_swap $summary $corners $reports/5_4_slew.rpt]
 close $summary
