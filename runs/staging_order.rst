@@ -359,3 +359,73 @@ top's stages from the clock tree on:
 - ``make signoff-top SIGNOFF_RECORD=--record SIGNOFF_THREADS=12``,
   started at 06:04, and the top's kit ECO (``make eco-kit-top``) beside
   it at low priority.
+
+  Its verdict was not read before the build folders were lost.
+
+8. Clock slew behind the entry gates
+------------------------------------
+
+A ``make signoff`` of commit ``564e3e8`` from a clean checkout failed
+on items outside the pending list:
+
+- ``rxe_top`` ``clocks``: 85.8 ps of slew at TT (bound 60 ps) at
+  ``u_staging/list_q[1677]``, 95 of 10,139 register clock pins over;
+  ``rxe_top_eco``: 86.7 ps, 149 pins over, in both modes;
+- ``rxe_top_eco`` ``electrical``: ``u_result_merge/place9564/A`` at
+  335.6 ps at SS (limit 320 ps), in both modes;
+- ``record`` of both top levels: cell area 8,404 and 8,405 um2,
+  44,841 synthesized cells and 43,716 timed endpoints, against the
+  figures of release 1.0 in ``runs/signoff.csv`` (6,241.9 um2, 38,421
+  and 29,220). The current RTL's top has not been recorded.
+
+Every pin over the clock bound is a flop behind an entry gate of the
+staging lists, which drives its 16 flops itself (clock tree stage).
+The chain was built again from empty folders on 2026-12-31 in the
+working checkout at commit ``564e3e8`` (partition 14:47 to 15:53, its
+kit ECO 15:54 to 18:00 at 3 threads, the top placed at 16:10 and its
+clock tree at 17:29). A clock tree run of the same script at 4 threads
+outside the build, at 16:29, gave the same database byte for byte, and
+its global route (the flow's script, 8 threads, as in the build) was
+taken into the build as the stage's output. A script
+outside the repository read every register clock pin's slew on the
+global route of that clock tree (``estimate_parasitics
+-global_routing``), one corner loaded at a time:
+
+===========================================  ===========  ===========
+Global route, register clock pins            TT           SS
+===========================================  ===========  ===========
+worst pin (``u_staging/list_q[1677]``)       80.6 ps      100.1 ps
+pins over 60 ps                              60           --
+entry gates (of 256) over 50 ps at TT        69           --
+entry gates over 64 ps at SS                 --           142
+the same with ICGx8DC gates, worst pin       67.8 ps      --
+===========================================  ===========  ===========
+
+The global route finds the sign-off pin, at 6% under its sign-off
+slew. On the 202 entry gates whose worst pin read 40 ps or more at TT,
+the SS slew was 1.23 to 1.45 times the TT slew. Estimated from
+placement, the same nets read 45 to 55 ps, so only the route shows
+them. A stronger gate (ICGx8DC) left 17 pins over the bound: the wire
+sets most of the edge. A gate whose box is smaller is no cure either:
+a net of 44.3 um of half perimeter read 68.6 ps, one of 61.3 um 76.8 ps.
+
+The ECO stage therefore splits the long ones on its routed extraction
+(commit ``c3f93c5``): a gated net whose worst register clock pin reads
+more than 64 ps at SS has its flops halved along the longer side of
+their box, each half on a BUFx12f at its centre. On the placed
+estimate of the same database, a half on a BUFx4 read 55 ps at SS and
+on a BUFx12f 24 ps. The same commit has the kit ECO's hold stage size
+up, and both threshold swaps swap, the drivers of pins over 288 ps
+(90% of the limit), by a limit set in those sessions only.
+
+The detailed route (12 threads) ran from 17:33 to 18:53 (74 minutes,
+beside the partition's kit ECO for its first half hour) and ended
+with 0 violations, 539,151 um of wire (equal to section 7's) and a
+peak of 26.4 GB.
+
+The ECO stage (12 threads) started at 19:00 on that route. Its routed
+extraction read setup -30.7 ps and hold -18.9 ps, and the entry gates'
+worst register clock pin at 90.1 ps at SS; 131 of the 256 gated nets
+were over the 64 ps guard and were split with 262 BUFx12f cells (the
+gates in ``reports/5_3_gated_clocks.rpt``), after which hold on the
+estimate read -22.1 ps.

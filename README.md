@@ -139,14 +139,39 @@ Its layout was built from empty folders on 2026-12-30 (run record
   ended at setup +12.4 ps at SS, hold +10.1 ps and the latest port
   register 47.2 ps after the mean (FF), every aim of the design
   specification, section 6.6, met on the flow's extraction; then fill,
-  final database and GDS (`runs/rxe_top_order_final.png`). Its sign-off
-  run (`make signoff-top SIGNOFF_RECORD=--record`) was started at 06:04
-  and had not ended when this was written.
+  final database and GDS (`runs/rxe_top_order_final.png`). The verdict
+  of its sign-off run was not read before the build folders were lost.
 
-Not done for the current RTL: a SIGNOFF PASS of `rxe_top` (its run had
-not ended), the top's late kit update ECO and the sign-off of
-`rxe_top_eco`, one `make signoff` of all four levels with `--record`,
-the four runs with `--release`, and the hand-off sets.
+A `make signoff` of commit `564e3e8` from a clean checkout failed on
+items outside the pending list (`runs/staging_order.rst`, section 8):
+the `clocks` check of both top levels (85.8 ps of slew at TT at flops
+behind the staging lists' entry gates, against 60 ps; 86.7 ps after the
+kit ECO), the `electrical` check of `rxe_top_eco` (one pin at 335.6 ps
+at SS, against 320 ps) and the `record` check of both top levels, whose
+recorded figures are release 1.0's (cell area, synthesized cells and
+timed endpoints of the current RTL are 35%, 17% and 50% higher).
+Commit `c3f93c5` changes the flow for the first two: the frozen top's
+ECO stage splits each entry-gate clock net whose worst flop reads more
+than 64 ps at SS on the routed extraction, each half on a BUFx12f, and
+the slew repairs of both tops' closing stages act at 90% of the limit.
+The record can only be renewed by a whole sign-off run with `--record`
+of each top level that passes.
+
+The chain was built again from empty folders on 2026-12-31 in the
+working checkout, and had reached the frozen top's ECO stage when this
+was written: the partition and its kit ECO, and the top through its
+detailed route (0 violations, 539,151 um of wire, as in the build of
+section 7 of that record). On its routed extraction the ECO stage read
+the entry gates' worst flop at 90.1 ps at SS, and split 131 of the 256
+gated nets with 262 BUFx12f cells. Whether the `clocks` check then
+passes is open until the top is signed off; the global route of the
+same clock tree read 80.6 ps at TT where sign-off read 85.8 ps.
+
+Not done for the current RTL: a SIGNOFF PASS of `rxe_top` and of
+`rxe_top_eco`, and with them new `record` figures in
+`runs/signoff.csv`; the top's late kit update ECO on this build; one
+`make signoff` of all four levels with `--record`, the four runs with
+`--release`, and the hand-off sets.
 
 ### Release 1.0
 
@@ -230,9 +255,11 @@ In `signoff/pending` and the run records:
   order checks);
 - twelve surviving mutants, each studied and explained in the bench notes
   (`tb/README.rst`, section 6), with no test at the pins that shows them;
-- neither SDC limits the slew on clock paths, so no project clock-slew
-  script exists; the kit's Liberty limits and the sign-off command's
-  clock slew bar apply;
+- neither SDC limits the slew on clock paths; the kit's Liberty limits
+  and the sign-off command's clock slew bar (60 ps at TT) apply, and the
+  frozen top's ECO stage splits entry-gate clock nets on its routed
+  extraction at SS, whose guard stands for the TT bar by the ratios read
+  on one global route (`runs/staging_order.rst`, section 8);
 - every ECO step of the frozen top's flow (the output stage's clock
   branch, the `scan_mode` repeaters and the `scan_in[6]` repeater in
   the ECO stage, the partition clock repeaters of the hold stage, which
