@@ -132,6 +132,7 @@ $(ECO_TOP)/eco.def $(ECO_TOP)/eco.v $(ECO_TOP)/eco.spef: $(ECO_TOP)/eco.odb ;
 # on the frozen top (flow/common/hold_loop.sh).
 $(ECO_TOP)/hold.hash: $(ECO_TOP)/eco.odb FORCE
 	@flow/common/input_hash.sh $@ $< $(ECO_TOP)/eco.spef flow/eco/top_eco_hold.tcl flow/eco/engine_eco.tcl \
+	    flow/rxe_top/gated_split.tcl \
 	    $(TOP_CLOSURE) $(ECO_TOP_COMMON) '=$(TOP_HOLD_PASSES)'
 
 $(ECO_TOP)/hold.odb: $(ECO_TOP)/hold.hash

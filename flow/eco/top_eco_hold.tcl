@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] eco_top.tcl]
 source_procs [file join [file dirname [info script]] engine_eco.tcl]
 source [file join [file dirname [info script]] .. common top_closure.tcl]
 source [file join [file dirname [info script]] .. common hold_chains.tcl]
+source [file join [file dirname [info script]] .. rxe_top gated_split.tcl]
 
 # The ECO's hold repair timed its new nets from estimates, which OpenSTA
 # keeps for the first corner only, and the 5,000 cells that the one-site
@@ -180,6 +181,30 @@ foreach engine {u_engine0 u_engine1 u_engine2 u_engine3} {
     puts "clock repeater $name on the $side side of $engine at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
 }
 dict set counts "clock repeaters added" [dict size $clock_repeaters]
+
+# ===============================================================
+# Gated clock nets
+# ===============================================================
+# The kit ECO routes the whole top again, the entry gates' clock nets
+# too, so a gated net that came out longer is split here on the ECO's
+# extraction, as in the frozen top's hold stage and with its guard
+# (flow/rxe_top/gated_split.tcl). The gates' nets and the new halves are
+# nets of changed cells, so they are routed again below.
+set gated_guard_ss 64.0
+set gated_report [open $reports/${tag}_gated_clocks.rpt w]
+puts $gated_report [format "%-64s %6s %10s" "gate" "flops" "SS slew"]
+lassign [split_gated_nets $block $gated_guard_ss kit_gated_split_p$pass $gated_report] \
+    gated_worst gated_buffers gated_changed
+puts $gated_report "$gated_buffers buffers; guard $gated_guard_ss ps at SS"
+close $gated_report
+if {$gated_buffers} {
+    estimate_parasitics -placement
+    foreach corner {SS FF} {
+        read_spef -corner $corner $::env(HOLD_IN_SPEF)
+    }
+}
+dict set counts "gated clock slew at SS (ps)" [expr {round($gated_worst)}]
+dict set counts "gated clock buffers" $gated_buffers
 
 # ===============================================================
 # Slew

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] top.tcl]
 source [file join [file dirname [info script]] .. common top_closure.tcl]
 source [file join [file dirname [info script]] .. common hold_chains.tcl]
+source [file join [file dirname [info script]] gated_split.tcl]
 
 # The ECO's own hold repair times the new clock branch from pi models,
 # which OpenSTA keeps for the first corner only. At FF the branch was then
@@ -179,6 +180,33 @@ puts $summary [format "%-28s %10d" "clock repeaters added" [dict size $clock_rep
 puts $summary [slack_line "after the repeaters (ps)"]
 
 # ===============================================================
+# Gated clock nets
+# ===============================================================
+# The ECO stage splits the long entry-gate nets on its routed extraction
+# and then routes the whole top again, which made some unsplit nets
+# longer (on the build of run record staging_order, section 8, the
+# worst flop behind an unsplit gate read 86.9 ps at TT after the ECO).
+# This stage keeps the clock wires of the ECO's route, so the nets are
+# split again here on its extraction, with the ECO stage's guard
+# (flow/rxe_top/gated_split.tcl), and only the nets whose pins change
+# are routed again.
+set gated_guard_ss 64.0
+set gated_report [open $reports/${tag}_gated_clocks.rpt w]
+puts $gated_report [format "%-64s %6s %10s" "gate" "flops" "SS slew"]
+lassign [split_gated_nets $block $gated_guard_ss hold_gated_split_p$pass $gated_report] \
+    gated_worst gated_buffers gated_changed
+puts $gated_report "$gated_buffers buffers; guard $gated_guard_ss ps at SS"
+close $gated_report
+if {$gated_buffers} {
+    estimate_parasitics -placement
+    read_spef -corner SS $::env(HOLD_IN_SPEF)
+    read_spef -corner FF $::env(HOLD_IN_SPEF)
+}
+puts $summary [format "%-28s %10.1f" "gated clock slew SS (ps)" $gated_worst]
+puts $summary [format "%-28s %10d" "gated clock buffers" $gated_buffers]
+puts $summary [slack_line "after the gated split (ps)"]
+
+# ===============================================================
 # Hold repair
 # ===============================================================
 # The partition's timing view gives its clock-to-output arcs the delays
@@ -308,6 +336,9 @@ if {[llength $changed] <= $incremental_limit} {
     }
     puts $summary [format "%-28s %10s" "route" "every signal net"]
 }
+# The split gated nets are clock nets, which the whole reroute leaves
+# alone, so they are named here in both cases.
+lappend rerouted {*}$gated_changed
 destroy_wires $rerouted
 global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
 

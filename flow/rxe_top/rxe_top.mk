@@ -181,7 +181,7 @@ TOP_HOLD_PASSES ?= 3
 TOP_CLOSURE     := flow/common/top_closure.tcl flow/common/hold_chains.tcl flow/common/hold_loop.sh
 
 $(TOP)/hold.hash: $(TOP)/5_3_eco.odb FORCE
-	@flow/common/input_hash.sh $@ $< $(TOP)/5_3_eco.spef flow/rxe_top/eco_hold.tcl $(TOP_CLOSURE) \
+	@flow/common/input_hash.sh $@ $< $(TOP)/5_3_eco.spef flow/rxe_top/eco_hold.tcl flow/rxe_top/gated_split.tcl $(TOP_CLOSURE) \
 	    $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON) '=$(TOP_HOLD_PASSES)'
 
 $(TOP)/5_3_hold.odb: $(TOP)/hold.hash
