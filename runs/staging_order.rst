@@ -429,3 +429,23 @@ worst register clock pin at 90.1 ps at SS; 131 of the 256 gated nets
 were over the 64 ps guard and were split with 262 BUFx12f cells (the
 gates in ``reports/5_3_gated_clocks.rpt``), after which hold on the
 estimate read -22.1 ps.
+
+The stage's whole reroute (one detailed route run, 0 violations) ended
+at 20:40. Its extraction read setup -27.9 ps, hold -81.7 ps, 11 slew
+violations and the worst register clock pin at 107.7 ps at SS; 1,393
+buffers were added and 203 cells resized. Read at TT on the same
+extraction by the script above, 47 register clock pins were over
+60 ps, the worst ``u_staging/list_q[1393]`` at 86.9 ps, behind
+``g_list[1].g_entry[23]``, whose net also feeds ``delaybuf_70_clk``, a
+delay buffer of the tree builder. The stage splits only nets whose
+loads are all register clock pins, so it had passed over that gate and
+its like. The reroute moved the other unsplit nets a little: the worst
+of those read 71.1 ps at SS in the hold stage, where none had read
+over the 64 ps guard before it.
+
+Commit ``855bc37`` moves the split into ``flow/rxe_top/gated_split.tcl``,
+where a delay buffer stays on the gate and the register pins are
+halved, and has the hold stages of both tops split on the ECO's
+extraction, whose clock wires the frozen top's hold stage keeps. The
+hold loop was started again at 20:55 at that commit; its first pass
+split 37 nets (74 BUFx12f), the worst at 107.7 ps at SS before.

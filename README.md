@@ -150,10 +150,11 @@ kit ECO), the `electrical` check of `rxe_top_eco` (one pin at 335.6 ps
 at SS, against 320 ps) and the `record` check of both top levels, whose
 recorded figures are release 1.0's (cell area, synthesized cells and
 timed endpoints of the current RTL are 35%, 17% and 50% higher).
-Commit `c3f93c5` changes the flow for the first two: the frozen top's
-ECO stage splits each entry-gate clock net whose worst flop reads more
-than 64 ps at SS on the routed extraction, each half on a BUFx12f, and
-the slew repairs of both tops' closing stages act at 90% of the limit.
+Commits `c3f93c5` and `855bc37` change the flow for the first two: the
+frozen top's ECO stage and the hold stages of both tops split each
+entry-gate clock net whose worst flop reads more than 64 ps at SS on
+the routed extraction, each half on a BUFx12f, and the slew repairs of
+both tops' closing stages act at 90% of the limit.
 The record can only be renewed by a whole sign-off run with `--record`
 of each top level that passes.
 
@@ -163,9 +164,16 @@ was written: the partition and its kit ECO, and the top through its
 detailed route (0 violations, 539,151 um of wire, as in the build of
 section 7 of that record). On its routed extraction the ECO stage read
 the entry gates' worst flop at 90.1 ps at SS, and split 131 of the 256
-gated nets with 262 BUFx12f cells. Whether the `clocks` check then
-passes is open until the top is signed off; the global route of the
-same clock tree read 80.6 ps at TT where sign-off read 85.8 ps.
+gated nets with 262 BUFx12f cells. After its whole reroute its
+extraction still read 47 register clock pins over 60 ps at TT, the
+worst 86.9 ps, behind gates that the stage had passed over because the
+tree builder had hung a delay buffer on their nets. Commit `855bc37`
+has both tops' hold stages split such nets as well, on the ECO's
+extraction, whose clock wires they keep: on this build the frozen
+top's first hold pass split 37 more nets (74 BUFx12f), from 107.7 ps
+at SS; the hold loop was running when this was written. Whether the `clocks` check passes is open until the
+top is signed off; the global route of the same clock tree read 80.6 ps
+at TT where sign-off read 85.8 ps.
 
 Not done for the current RTL: a SIGNOFF PASS of `rxe_top` and of
 `rxe_top_eco`, and with them new `record` figures in
