@@ -159,21 +159,21 @@ The record can only be renewed by a whole sign-off run with `--record`
 of each top level that passes.
 
 The chain was built again from empty folders on 2026-12-31 in the
-working checkout, and had reached the frozen top's ECO stage when this
+working checkout, and had reached the frozen top's hold loop when this
 was written: the partition and its kit ECO, and the top through its
 detailed route (0 violations, 539,151 um of wire, as in the build of
 section 7 of that record). On its routed extraction the ECO stage read
 the entry gates' worst flop at 90.1 ps at SS, and split 131 of the 256
 gated nets with 262 BUFx12f cells. After its whole reroute its
-extraction still read 47 register clock pins over 60 ps at TT, the
-worst 86.9 ps, behind gates that the stage had passed over because the
-tree builder had hung a delay buffer on their nets. Commit `855bc37`
-has both tops' hold stages split such nets as well, on the ECO's
-extraction, whose clock wires they keep: on this build the frozen
-top's first hold pass split 37 more nets (74 BUFx12f), from 107.7 ps
-at SS; the hold loop was running when this was written. Whether the `clocks` check passes is open until the
-top is signed off; the global route of the same clock tree read 80.6 ps
-at TT where sign-off read 85.8 ps.
+extraction still read 47 register clock pins over 60 ps at TT, the worst
+86.9 ps, behind gates that the stage had passed over because the tree
+builder had hung a delay buffer on their nets. Commit `855bc37` has both
+tops' hold stages split such nets as well, on the ECO's extraction,
+whose clock wires they keep: on this build the frozen top's first hold
+pass split 37 more nets (74 BUFx12f), from 107.7 ps at SS; the hold loop
+was running when this was written. Whether the `clocks` check passes is
+open until the top is signed off; the global route of the same clock
+tree read 80.6 ps at TT where sign-off read 85.8 ps.
 
 Not done for the current RTL: a SIGNOFF PASS of `rxe_top` and of
 `rxe_top_eco`, and with them new `record` figures in
