@@ -449,3 +449,11 @@ halved, and has the hold stages of both tops split on the ECO's
 extraction, whose clock wires the frozen top's hold stage keeps. The
 hold loop was started again at 20:55 at that commit; its first pass
 split 37 nets (74 BUFx12f), the worst at 107.7 ps at SS before.
+
+The first pass repaired hold to its 20 ps margin (no chain buffer) and
+was routing every signal net again, in the first optimization pass of
+its detailed route at 22:10, when this was written; its extraction, the
+threshold swap, the final files and a sign-off run of the clock and
+electrical checks (queued after them) had not run. The pass runs the
+hold stage of commit ``855bc37``; the commit after it changes only
+comments of that stage's scripts.

@@ -182,14 +182,13 @@ puts $summary [slack_line "after the repeaters (ps)"]
 # ===============================================================
 # Gated clock nets
 # ===============================================================
-# The ECO stage splits the long entry-gate nets on its routed extraction
-# and then routes the whole top again, which made some unsplit nets
-# longer (on the build of run record staging_order, section 8, the
-# worst flop behind an unsplit gate read 86.9 ps at TT after the ECO).
-# This stage keeps the clock wires of the ECO's route, so the nets are
-# split again here on its extraction, with the ECO stage's guard
-# (flow/rxe_top/gated_split.tcl), and only the nets whose pins change
-# are routed again.
+# The ECO stage splits the long entry-gate nets on its routed extraction,
+# only those whose loads are all register clock pins, and then routes
+# the whole top again, which gives every gated net a new route. This
+# stage keeps the clock wires of the ECO's route, so the nets are split
+# again here on its extraction, with the ECO stage's guard and with a
+# tree delay buffer on the net left on the gate (flow/rxe_top/
+# gated_split.tcl), and the nets whose pins change are routed again.
 set gated_guard_ss 64.0
 set gated_report [open $reports/${tag}_gated_clocks.rpt w]
 puts $gated_report [format "%-64s %6s %10s" "gate" "flops" "SS slew"]

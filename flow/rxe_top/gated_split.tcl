@@ -8,8 +8,8 @@
 # each half hangs on a BUFx12f (LVT, as the trees) at its own centre,
 # which the gate drives. The ECO stage splits on its routed extraction
 # before its whole reroute; the hold stage splits again on the ECO's
-# extraction, whose clock wires it keeps, so that a net that the ECO's
-# reroute made longer is split on the route that stays.
+# extraction, whose clock wires it keeps, so that each net is judged on
+# the route that stays.
 
 proc gated_nets {block} {
     set nets {}
