@@ -168,9 +168,25 @@ check-selftest:
 	else \
 	    echo "SELFTEST hold_loop_met FAIL"; status=1; \
 	fi; \
+	if env FAKE_HOLDS='-2.40 7.20 9.00' FAKE_STATUS=none $(HOLD_LOOP_AGAIN) stage-a \
+	        > $(CHECK_SELF)/hold_loop_reused.log 2>&1 \
+	    && grep -q 'pass 2: files of an earlier run of the same inputs taken' $(CHECK_SELF)/hold_loop_reused.log \
+	    && grep -qx 'database of pass 2' $(CHECK_SELF)/hold_loop/hold.odb; then \
+	    echo "SELFTEST hold_loop_reused PASS (passes 1 and 2 taken, none run)"; \
+	else \
+	    echo "SELFTEST hold_loop_reused FAIL"; status=1; \
+	fi; \
+	$(CHECK_EXPECT) $(CHECK_SELF)/hold_loop_new_hash.log \
+	    'pass 1 wrote no status file' -- \
+	    env FAKE_HOLDS='-2.40 7.20 9.00' FAKE_STATUS=none $(HOLD_LOOP_AGAIN) stage-b || status=1; \
 	exit $$status
 
 # The hold loop driven by a stand-in pass, each case in a fresh folder
 HOLD_LOOP_CASE = bash -c 'rm -rf $(CHECK_SELF)/hold_loop && mkdir -p $(CHECK_SELF)/hold_loop && \
-    exec flow/common/hold_loop.sh 3 $(CHECK_CASES)/hold_loop/start.odb $(CHECK_CASES)/hold_loop/start.spef \
-    $(CHECK_SELF)/hold_loop/hold $(CHECK_SELF)/hold_loop/hold.log $(CHECK_CASES)/hold_loop/fake_pass.sh'
+    echo stage-a > $(CHECK_SELF)/hold_loop/hold.hash && $(HOLD_LOOP_RUN)'
+# The same loop again on the folder that a case left, with the stage hash
+# given as the first argument
+HOLD_LOOP_AGAIN = bash -c 'echo $$0 > $(CHECK_SELF)/hold_loop/hold.hash && $(HOLD_LOOP_RUN)'
+HOLD_LOOP_RUN = exec flow/common/hold_loop.sh 3 $(CHECK_CASES)/hold_loop/start.odb $(CHECK_CASES)/hold_loop/start.spef \
+    $(CHECK_SELF)/hold_loop/hold $(CHECK_SELF)/hold_loop/hold.log $(CHECK_SELF)/hold_loop/hold.hash \
+    $(CHECK_CASES)/hold_loop/fake_pass.sh

@@ -577,8 +577,12 @@ first pass's repair margin  hold loop         20 ps    frozen top: 7 ps + the la
                                               10 ps    kit ECO top, whose stage dropped 2 ps
 later passes' margin        hold loop         7 ps +   the drop that the pass before saw,
                                               drop     10 to 25 ps
-passes                      hold loop         3        the stage fails if the third
-                                                       pass's extraction is under +7.0
+passes                      hold loop         4        the stage fails if the fourth
+                                                       pass's extraction is under +7.0;
+                                                       a pass that splits gated clock
+                                                       nets moves their flops' clock
+                                                       edge, which only the next pass's
+                                                       extraction reads
 hold guard of each swap     threshold swap    +7.0 ps  the hold loop's target, so that
                                                        no swap takes a path under it
 setup goal at SS            threshold swap    +12 ps   10 ps aim + 2 ps for the swap's

@@ -137,7 +137,7 @@ $(ECO_TOP)/hold.hash: $(ECO_TOP)/eco.odb FORCE
 
 $(ECO_TOP)/hold.odb: $(ECO_TOP)/hold.hash
 	flow/common/hold_loop.sh $(TOP_HOLD_PASSES) $(ECO_TOP)/eco.odb $(ECO_TOP)/eco.spef $(ECO_TOP)/hold \
-	    $(ECO_TOP)/logs/hold.log env $(ECO_TOP_RUN) flow/eco/top_eco_hold.tcl
+	    $(ECO_TOP)/logs/hold.log $(ECO_TOP)/hold.hash env $(ECO_TOP_RUN) flow/eco/top_eco_hold.tcl
 
 $(ECO_TOP)/hold.spef: $(ECO_TOP)/hold.odb ;
 

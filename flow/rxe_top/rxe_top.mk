@@ -177,7 +177,7 @@ $(TOP)/5_3_eco.odb: $(TOP)/eco.hash
 # Hold is repaired again on the ECO's extraction, with only the changed
 # nets routed again, in passes until the extracted hold meets the target
 # (flow/common/hold_loop.sh).
-TOP_HOLD_PASSES ?= 3
+TOP_HOLD_PASSES ?= 4
 TOP_CLOSURE     := flow/common/top_closure.tcl flow/common/hold_chains.tcl flow/common/hold_loop.sh
 
 $(TOP)/hold.hash: $(TOP)/5_3_eco.odb FORCE
@@ -186,7 +186,7 @@ $(TOP)/hold.hash: $(TOP)/5_3_eco.odb FORCE
 
 $(TOP)/5_3_hold.odb: $(TOP)/hold.hash
 	flow/common/hold_loop.sh $(TOP_HOLD_PASSES) $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP)/5_3_hold \
-	    $(TOP)/logs/5_3_hold.log env $(TOP_RUN_AT) $(TOP_ECO_THREADS) flow/rxe_top/eco_hold.tcl
+	    $(TOP)/logs/5_3_hold.log $(TOP)/hold.hash env $(TOP_RUN_AT) $(TOP_ECO_THREADS) flow/rxe_top/eco_hold.tcl
 
 $(TOP)/5_3_hold.spef: $(TOP)/5_3_hold.odb ;
 

@@ -326,8 +326,9 @@ are pinned per stage (`TOP_THREADS` 8, `TOP_ROUTE_THREADS` 12,
 `TOP_ECO_THREADS` 12, `TOP_FINAL_THREADS` 12, `ENGINE_THREADS` 8,
 `ECO_THREADS` 3, `ECO_TOP_THREADS` 8), so that a rebuild repeats its
 runs; release 1.0's databases were made with the top's first three at
-3, 8 and 10. `TOP_HOLD_PASSES` (3) bounds the hold stage's passes on
-both tops.
+3, 8 and 10. `TOP_HOLD_PASSES` (4) bounds the hold stage's passes on
+both tops; a pass whose stage hash and stamp match is taken from an
+earlier run instead of run again (`flow/common/hold_loop.sh`).
 
 ## Layout of the repository
 
