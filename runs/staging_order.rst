@@ -450,10 +450,44 @@ extraction, whose clock wires the frozen top's hold stage keeps. The
 hold loop was started again at 20:55 at that commit; its first pass
 split 37 nets (74 BUFx12f), the worst at 107.7 ps at SS before.
 
-The first pass repaired hold to its 20 ps margin (no chain buffer) and
-was routing every signal net again, in the first optimization pass of
-its detailed route at 22:10, when this was written; its extraction, the
-threshold swap, the final files and a sign-off run of the clock and
-electrical checks (queued after them) had not run. The pass runs the
-hold stage of commit ``855bc37``; the commit after it changes only
-comments of that stage's scripts.
+The hold loop ran again from the ECO stage's files from 22:56 on
+2026-12-31, at commit ``076742a`` (12 threads), beside the
+sign-off runs of ``rxe_engine`` and ``rxe_engine_eco`` (3 threads each,
+SIGNOFF PASS with 29 and 30 checks passed; the project checks passed
+but the listed banned-cell row of the frozen partition). Each pass's
+summary is ``reports/5_3_hold_pN.rpt``:
+
+=================================  ==========  ==========  ==========
+Hold loop, frozen top              pass 1      pass 2      pass 3
+=================================  ==========  ==========  ==========
+extracted hold at the start        -80.0 ps    +1.3 ps     +3.2 ps
+extracted setup at the start       -27.9 ps    -31.5 ps    -32.1 ps
+entry gates' worst pin at SS       107.7 ps    64.9 ps     65.3 ps
+gated nets split (BUFx12f)         37 (74)     3 (6)       1 (2)
+partition clock repeaters added    3           0           0
+hold repair margin                 20 ps       25 ps       25 ps
+cells added or resized             7,056       3,384       --
+route                              every       every       changed
+                                   signal net  signal net  nets
+extracted hold after the pass      +1.3 ps     +3.2 ps     --
+extracted setup after the pass     -31.3 ps    -32.1 ps    --
+=================================  ==========  ==========  ==========
+
+Each pass ended its detailed route with 0 violations (about 75
+minutes for a whole reroute). After the first pass's split the entry
+gates' worst register clock pin read 64.9 ps at SS on the pass's own
+extraction, against 107.7 ps before it; by the SS/TT ratios above that
+is 45 to 53 ps at TT. The second pass's worst hold path,
+``u_staging/list_q[1707]`` to the scan input of ``list_q[1698]`` at
+FF, ends on a flop whose gated net that pass had split: its capture
+clock arrived 68 ps after the launch clock, later than the estimate
+the repair judged on. The third pass was routing its changed nets
+when this was written. Its status, the threshold swap, the final files
+and the sign-off runs of both top levels had not run.
+
+Commit ``9a97862`` lets the hold stage run a fourth pass, and has each
+pass stamp its files with the stage hash, so that a later run with the
+same inputs takes the finished passes instead of running them again.
+The stamps of passes 1 and 2 of this build were written with that
+commit's stage hash, whose only new input is the loop script: the
+passes' own scripts and inputs are unchanged.

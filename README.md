@@ -159,21 +159,25 @@ The record can only be renewed by a whole sign-off run with `--record`
 of each top level that passes.
 
 The chain was built again from empty folders on 2026-12-31 in the
-working checkout, and had reached the frozen top's hold loop when this
-was written: the partition and its kit ECO, and the top through its
-detailed route (0 violations, 539,151 um of wire, as in the build of
-section 7 of that record). On its routed extraction the ECO stage read
-the entry gates' worst flop at 90.1 ps at SS, and split 131 of the 256
-gated nets with 262 BUFx12f cells. After its whole reroute its
-extraction still read 47 register clock pins over 60 ps at TT, the worst
-86.9 ps, behind gates that the stage had passed over because the tree
-builder had hung a delay buffer on their nets. Commit `855bc37` has both
-tops' hold stages split such nets as well, on the ECO's extraction,
-whose clock wires they keep: on this build the frozen top's first hold
-pass split 37 more nets (74 BUFx12f), from 107.7 ps at SS; the hold loop
-was running when this was written. Whether the `clocks` check passes is
-open until the top is signed off; the global route of the same clock
-tree read 80.6 ps at TT where sign-off read 85.8 ps.
+working checkout (`runs/staging_order.rst`, section 8): the partition
+and its kit ECO, whose sign-off runs give SIGNOFF PASS (29 and 30
+checks passed; the project checks pass but the listed banned-cell row
+of the frozen partition), and the top through its detailed route (0
+violations, 539,151 um of wire). On its routed extraction the ECO stage
+read the entry gates' worst flop at 90.1 ps at SS and split 131 of the
+256 gated nets with 262 BUFx12f cells; after its whole reroute 47
+register clock pins still read over 60 ps at TT, behind gates with a
+tree delay buffer on their nets. The hold loop, which splits those too
+since commit `855bc37`, split 37 nets in its first pass and 3 and 1 in
+the next two, and its passes' extractions read the entry gates' worst
+flop at 64.9 and 65.3 ps at SS (about 45 to 53 ps at TT by the ratios
+read on the global route), against 107.7 ps before it. Extracted hold
+was +1.3 ps after the first pass and +3.2 ps after the second, under
+the +7 ps target, and setup -32.1 ps, which the threshold swap after
+the loop is to take back. The third pass was routing when this was
+written; commit `9a97862` allows a fourth and keeps the finished passes
+of a build for its next run. Whether the `clocks` check passes is open
+until the top is signed off.
 
 Not done for the current RTL: a SIGNOFF PASS of `rxe_top` and of
 `rxe_top_eco`, and with them new `record` figures in
@@ -243,7 +247,11 @@ In `signoff/pending` and the run records:
   `signoff/pending`, and the ECO databases have none;
 - the frozen top's first hold pass adds thousands of BUFx2 cells at its
   20 ps margin (about 5,060 in the 1.0.1 rebuild, 6,714 on the current
-  RTL), and then routes every signal net again;
+  RTL), and then routes every signal net again; on the build of
+  2026-12-31 its first two passes each routed every signal net again
+  (about 75 minutes each) and left extracted hold at +1.3 and +3.2 ps,
+  under the +7 ps target, because a pass that splits gated clock nets
+  moves their flops' clock edges after its repair;
 - release 1.0's kit ECO database holds a second BUFx4 on the
   `scan_in[6]` wire beside the one that the frozen hold stage placed,
   and its frozen top's latest port register reads 54.4 ps at FF, 1.1 ps
