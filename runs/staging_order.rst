@@ -466,11 +466,11 @@ entry gates' worst pin at SS       107.7 ps    64.9 ps     65.3 ps
 gated nets split (BUFx12f)         37 (74)     3 (6)       1 (2)
 partition clock repeaters added    3           0           0
 hold repair margin                 20 ps       25 ps       25 ps
-cells added or resized             7,056       3,384       --
+cells added or resized             7,056       3,384       129
 route                              every       every       changed
                                    signal net  signal net  nets
-extracted hold after the pass      +1.3 ps     +3.2 ps     --
-extracted setup after the pass     -31.3 ps    -32.1 ps    --
+extracted hold after the pass      +1.3 ps     +3.2 ps     +19.9 ps
+extracted setup after the pass     -31.3 ps    -32.1 ps    -32.9 ps
 =================================  ==========  ==========  ==========
 
 Each pass ended its detailed route with 0 violations (about 75
@@ -481,13 +481,15 @@ is 45 to 53 ps at TT. The second pass's worst hold path,
 ``u_staging/list_q[1707]`` to the scan input of ``list_q[1698]`` at
 FF, ends on a flop whose gated net that pass had split: its capture
 clock arrived 68 ps after the launch clock, later than the estimate
-the repair judged on. The third pass was routing its changed nets
-when this was written. Its status, the threshold swap, the final files
-and the sign-off runs of both top levels had not run.
+the repair judged on. The third pass routed only its changed nets
+(249, 0 violations) and met the +7 ps target at +19.9 ps, ending at
+04:31 on 2027-01-01; its files are the stage's output. The threshold
+swap had started, and the final files and the sign-off runs of both
+top levels had not run, when this was written.
 
 Commit ``9a97862`` lets the hold stage run a fourth pass, and has each
 pass stamp its files with the stage hash, so that a later run with the
 same inputs takes the finished passes instead of running them again.
-The stamps of passes 1 and 2 of this build were written with that
+The stamps of the three passes of this build were written with that
 commit's stage hash, whose only new input is the loop script: the
 passes' own scripts and inputs are unchanged.

@@ -173,10 +173,10 @@ the next two, and its passes' extractions read the entry gates' worst
 flop at 64.9 and 65.3 ps at SS (about 45 to 53 ps at TT by the ratios
 read on the global route), against 107.7 ps before it. Extracted hold
 was +1.3 ps after the first pass and +3.2 ps after the second, under
-the +7 ps target, and setup -32.1 ps, which the threshold swap after
-the loop is to take back. The third pass was routing when this was
-written; commit `9a97862` allows a fourth and keeps the finished passes
-of a build for its next run. Whether the `clocks` check passes is open
+the +7 ps target, and +19.9 ps after the third, which met it, with
+setup at -32.9 ps for the threshold swap after the loop to take back;
+the swap was running when this was written. Commit `9a97862` allows a
+fourth pass and keeps the finished passes of a build for its next run. Whether the `clocks` check passes is open
 until the top is signed off.
 
 Not done for the current RTL: a SIGNOFF PASS of `rxe_top` and of
